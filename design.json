@@ -22,29 +22,85 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.8889, "target_ns": 0.8889},
-    {"port": "fab_clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    },
+    {
+      "port": "fab_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "fab_rst_n", "active": "low", "sync": false},
-    {"port": "presetn", "active": "low", "sync": false}
+    {
+      "port": "fab_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "ssu_tb",
-    "files": ["model/ssu_model.sv", "tb/ssu_tb.sv"],
+    "files": [
+      "model/ssu_model.sv",
+      "tb/ssu_stimulus.sv",
+      "tb/ssu_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=short_strings",
+      "+test=full_half",
+      "+test=short_substrings",
+      "+test=resets",
+      "+test=straddle",
+      "+test=swap",
+      "+test=bounds",
+      "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=apb",
+      "+test=resets +seed=2"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/ssu_model.sv",
-  "macros": ["fakeram_256x128", "fakeram7_128x64", "fakeram7_256x32"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_128x64",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/ssu_func.sdc"]},
-  "goal": {"figure": "bench_output_beats_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/ssu_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_output_beats_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

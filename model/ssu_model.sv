@@ -224,7 +224,7 @@ package ssu_model_pkg;
       fill = batch(committed_swaps);
       value = '0;
       value[0] = committed_swaps > 0;
-      value[1] = committed_swaps > 0 ? 1'((committed_swaps - 1) % 2) : 1'b0;
+      value[1] = !1'(committed_swaps % 2);
       value[9:2] = 8'(committed_swaps);
       value[17:10] = fill.fill_beats >= HALF_BEATS ? 8'd255 : 8'(fill.fill_beats);
       value[18] = fill.fill_beats >= HALF_BEATS;

@@ -45,15 +45,18 @@ module ssu_queue #(
   localparam int QUEUE_POINTER = $clog2(QUEUE_DEPTH);
   localparam int BEAT_POINTER = $clog2(BEAT_DEPTH);
 
+  // Round the storage up to a power of two so that the pointers wrap freely
+  localparam int QUEUE_ENTRIES = 1 << QUEUE_POINTER;
+
   //--------------------------------------------------------------------------
   // Jobs waiting for the gather
   //--------------------------------------------------------------------------
 
-  logic [JOB_WIDTH-1:0]   job_entry [QUEUE_DEPTH];
+  logic [JOB_WIDTH-1:0]   job_entry [QUEUE_ENTRIES];
   logic [QUEUE_POINTER:0] job_write;
   logic [QUEUE_POINTER:0] job_read;
 
-  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_job
+  for (genvar i = 0; i < QUEUE_ENTRIES; i++) begin : g_job
     logic gated_clk;
 
     ssu_clock_gate u_gate (
@@ -93,11 +96,11 @@ module ssu_queue #(
   // End lookups returned in job order
   //--------------------------------------------------------------------------
 
-  logic [14:0]            lookup_entry [QUEUE_DEPTH];
+  logic [14:0]            lookup_entry [QUEUE_ENTRIES];
   logic [QUEUE_POINTER:0] lookup_write;
   logic [QUEUE_POINTER:0] lookup_read;
 
-  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_lookup
+  for (genvar i = 0; i < QUEUE_ENTRIES; i++) begin : g_lookup
     logic gated_clk;
 
     ssu_clock_gate u_gate (
@@ -137,7 +140,7 @@ module ssu_queue #(
   // Results in query order
   //--------------------------------------------------------------------------
 
-  logic [64:0]            result_entry [QUEUE_DEPTH];
+  logic [64:0]            result_entry [QUEUE_ENTRIES];
   logic [QUEUE_POINTER:0] result_write;
   logic [QUEUE_POINTER:0] result_read;
   logic                   result_stored;
@@ -163,7 +166,7 @@ module ssu_queue #(
   assign result_write_entry = result_push & ~result_bypass;
   assign packet_end = beat_push & beat_push_last;
 
-  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_result
+  for (genvar i = 0; i < QUEUE_ENTRIES; i++) begin : g_result
     logic gated_clk;
 
     ssu_clock_gate u_gate (
@@ -282,6 +285,14 @@ module ssu_queue #(
     if (beat_load) begin
       m_axis_tdata <= beat_next[511:0];
       m_axis_tkeep <= beat_next[575:512];
+    end
+  end
+
+  // Reset the last flag, since it is a control output
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      m_axis_tlast <= 1'b0;
+    end else if (beat_load) begin
       m_axis_tlast <= beat_next[576];
     end
   end

@@ -27,3 +27,9 @@ name = "fakeram7_256x32"
 [[macro]]
 name = "fakeram7_128x64"
 model = ["model/fakeram7_128x64.sv"]
+
+# own checks, each seen to fail on a planted fault
+[[fault]]
+patch = "tests/faults/tlast_unreset.patch"
+command = "tests/fourstate/run.sh build/fourstate-fault"
+says = "FOURSTATE FAIL"
