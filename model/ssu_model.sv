@@ -5,6 +5,7 @@ package ssu_model_pkg;
   localparam int BEAT_BYTES = 64;
   localparam int HALF_BEATS = 256;
   localparam int HALF_BYTES = BEAT_BYTES * HALF_BEATS;
+  localparam int DESCRIPTOR_DEPTH = 8;
 
   localparam logic [1:0] OP_POSITION = 2'd0;
   localparam logic [1:0] OP_SUBSTRING = 2'd1;

@@ -166,6 +166,7 @@ module ssu_tb;
   realtime flush_time = 0.0;
   longint core_release_cycle = 0;
   int descriptor_ready_run = 0;
+  bit credit_check = 1'b0;
 
   // Output hold tracking
   bit output_stalled = 1'b0;
@@ -532,6 +533,16 @@ module ssu_tb;
       if (s_axis_tvalid && !s_axis_tready && current_string != null && descriptor_ready_run >= 16 &&
           !core_reset_previous && cycle > core_release_cycle + 16) begin
         fail("ingest stalled in the middle of a string while descriptors drain freely");
+      end
+
+      // The descriptor FIFO holds 8, so ingest may stall for it only with 8 descriptors owed.
+      // Outside a string this is checked only where no SWAP waits and the fill half has room.
+      if (s_axis_tvalid && !s_axis_tready && !core_reset_previous && cycle > core_release_cycle + 16 &&
+          (current_string != null || credit_check) &&
+          pending_strings.size() + int'(descriptor_transfer) < DESCRIPTOR_DEPTH) begin
+        fail($sformatf("s_axis_tready low with %0d descriptors owed (%0d beats of the string taken)",
+                       pending_strings.size() + int'(descriptor_transfer),
+                       current_string != null ? current_string.beats.size() : 0));
       end
 
       if (ingest_transfer) begin
@@ -998,6 +1009,17 @@ module ssu_tb;
     send_beats(beats);
     send_string(stimulus.ascii_text("ok"));
 
+    // One gap at each byte of a last beat, alone or followed by one more byte
+    for (int gap = 0; gap < BEAT_BYTES - 1; gap++) begin
+      beats = stimulus.string_beats(stimulus.text_of_bytes(gap % 2 == 0 ? BEAT_BYTES : 2 * BEAT_BYTES, 0));
+      if (gap % 3 == 2) begin
+        beats[beats.size() - 1].keep = (64'd1 << (gap + 2)) - 64'd1;
+      end
+      beats[beats.size() - 1].keep[gap] = 1'b0;
+      send_beats(beats);
+    end
+    send_string(stimulus.text_of_bytes(BEAT_BYTES - 1, 0));
+
     // Faults in a later beat of a long string
     bytes = stimulus.text_of_bytes(150, 0);
     bytes[70] = 8'hA5;
@@ -1025,6 +1047,29 @@ module ssu_tb;
     wait_idle(10000);
     push_query(make_position(strings[2], 0, 1'b1));
     push_query(make_substring(strings[5], 1, 2, 1'b1));
+    wait_idle(10000);
+
+    // Many short strings against a slow descriptor consumer
+    progress("short strings with the descriptor FIFO full");
+    credit_check = 1'b1;
+    descriptor_ready_percent = 20;
+    for (int index = 0; index < 80; index++) begin
+      send_string(stimulus.random_text(stimulus.range(0, 12), 40));
+      if (index % 9 == 4) begin
+        send_string(stimulus.text_of_bytes(2 * BEAT_BYTES + stimulus.range(1, 64), 20));
+      end
+      if (index % 16 == 7) begin
+        send_string(stimulus.bytes_of(64'h41C3, 2));
+      end
+    end
+    wait_idle(10000);
+    credit_check = 1'b0;
+    descriptor_ready_percent = 100;
+    swap_and_wait();
+    readable_strings(strings);
+    foreach (strings[index]) begin
+      push_query(random_query(strings[index]));
+    end
   endtask
 
   // A half filled to its last beat, NOFIT, and shorter later batches
@@ -1168,6 +1213,18 @@ module ssu_tb;
     $display("FIGURE aligned_20_substrings_per_kcycle %0d", per_kcycle(output_count, output_first, output_last));
     progress($sformatf("100 aligned 20-code-point SUBSTRINGs: %0d accepted over %0d cycles, %0d beats out over %0d cycles",
                        query_count, query_last - query_first + 1, output_count, output_last - output_first + 1));
+
+    // Long SUBSTRINGs of varied starts and lengths, back to back with short ones
+    for (int index = 0; index < 60; index++) begin
+      ssu_known known;
+      known = strings[stimulus.range(0, strings.size() - 1)];
+      if (index % 3 == 2) begin
+        push_query(make_substring(known, stimulus.range(1, known.code_points), stimulus.range(1, 8), 1'b0));
+      end else begin
+        push_query(make_substring(known, stimulus.range(1, known.code_points / 2), stimulus.range(65, known.code_points), 1'b0));
+      end
+    end
+    wait_idle(20000);
 
     // The same traffic with a slow consumer must not hang
     output_ready_percent = 30;
@@ -1351,6 +1408,46 @@ module ssu_tb;
     foreach (strings[index]) begin
       push_query(random_query(strings[index]));
     end
+    wait_idle(10000);
+
+    // SWAPs right behind reads of the read half, which new strings overwrite as soon as it is the fill half
+    for (int round = 0; round < 16; round++) begin
+      ssu_known known;
+      for (int index = 0; index < 3; index++) begin
+        send_string(stimulus.text_of_bytes(stimulus.range(20, 300), 30));
+      end
+      wait_idle(10000);
+      readable_strings(strings);
+      known = strings[stimulus.range(0, strings.size() - 1)];
+      case (round % 4)
+        0: begin
+          push_query(make_substring(known, stimulus.range(1, known.code_points), stimulus.range(1, 60), 1'b0));
+        end
+        1: begin
+          push_query(make_substring(known, 1, 65535, 1'b0));
+        end
+        2: begin
+          push_query(make_position(known, 0, 1'b0));
+          push_query(make_substring(known, stimulus.range(1, 40), stimulus.range(1, 200), 1'b0));
+        end
+        default: begin
+          push_query(make_substring(known, stimulus.range(1, 10), stimulus.range(1, 70), 1'b0));
+          push_query(make_position(known, known.byte_count - 1, 1'b0));
+        end
+      endcase
+      push_swap();
+
+      // Send the next strings once the SWAP waits, so that it waits for nothing but the reads
+      while (swaps_accepted < swaps_pushed) begin
+        @(negedge clk);
+      end
+      wait_cycles(round % 3);
+      for (int index = 0; index < 3; index++) begin
+        send_string(stimulus.text_of_bytes(stimulus.range(20, 300), 30));
+      end
+      wait_idle(10000);
+    end
+    progress("SWAPs right behind reads done");
   endtask
 
   // Start and length classes, with the host's saturation

@@ -3,7 +3,7 @@
 set -euo pipefail
 
 root="$(cd "$(dirname "$0")/../.." && pwd)"
-out="${1:-$root/build/fourstate}"
+out="$(realpath -m "${1:-$root/build/fourstate}")"
 mkdir -p "$out"
 platform="$FLOW_HOME/platforms/asap7/verilog"
 

@@ -1,0 +1,113 @@
+# SSU implementation flow
+
+export FLOW_HOME ?= /opt/orfs/flow
+export BUILD_DIR ?= build/ssu
+export THREADS ?= 6
+export TMPDIR := /tmp
+
+# Synthesis settings
+export RTL_FILES ?= $(wildcard rtl/*.sv)
+export SYNTH_VT ?= L
+export FLOW_VT ?= L SL
+export SYNTH_PERIOD_PS ?= 888.9
+export QUEUE_DEPTH ?=
+
+# Floorplan and placement settings
+export CORE_AREA ?= 36965.9
+export PLACE_DENSITY ?= 0.62
+export PLACE_REPAIR_TIMING ?= 1
+
+# Constraints by mode
+export SDC_FUNC ?= constraints/ssu_func.sdc
+export SDC_SHIFT ?= constraints/ssu_shift.sdc
+
+.DELETE_ON_ERROR:
+
+OPENROAD := openroad -no_init -no_splash -exit
+FLOW_SCRIPTS := flow/setup.tcl
+SIGNOFF_CONFIG := signoff/ssu.toml
+
+.PHONY: ci function fourstate check-fourstate-fault synth floorplan place_global place ci-flow early check-flow check-targets check-bad-targets reports clean
+
+# Continuous integration: the README's test command
+ci: function fourstate check-fourstate-fault
+	$(MAKE) ci-flow
+	$(MAKE) early
+
+# Bench and mutants on the RTL
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD_DIR)/function
+
+# Four-state reset check in Icarus, and the planted fault that must fail it
+fourstate:
+	tests/fourstate/run.sh $(BUILD_DIR)/fourstate
+
+check-fourstate-fault:
+	rm -rf $(BUILD_DIR)/fourstate-fault
+	mkdir -p $(BUILD_DIR)/fourstate-fault
+	cp -r design.json rtl model tests $(BUILD_DIR)/fourstate-fault/
+	cd $(BUILD_DIR)/fourstate-fault && patch -s -p1 < tests/faults/tlast_unreset.patch
+	@if $(BUILD_DIR)/fourstate-fault/tests/fourstate/run.sh $(BUILD_DIR)/fourstate-fault/out > $(BUILD_DIR)/fourstate-fault.log 2>&1; then \
+	  echo "check-fourstate-fault: the planted fault passed the four-state check"; exit 1; fi
+	@grep -m1 "FOURSTATE FAIL" $(BUILD_DIR)/fourstate-fault.log
+	@echo "check-fourstate-fault: the planted fault failed as expected"
+
+synth: $(BUILD_DIR)/synth.v
+floorplan: $(BUILD_DIR)/floorplan.odb
+place_global: $(BUILD_DIR)/place_global.odb
+place: $(BUILD_DIR)/placed.odb
+
+$(BUILD_DIR)/synth.v: $(RTL_FILES) flow/synth.tcl flow/synth_stats.py
+	mkdir -p $(BUILD_DIR)
+	yosys -q -l $(BUILD_DIR)/synth.log -c flow/synth.tcl
+	python3 flow/synth_stats.py $@ $(BUILD_DIR)/synth_stats.txt
+
+$(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/synth.v $(SDC_FUNC) $(FLOW_SCRIPTS) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pins/*.txt flow/pdn.tcl flow/scan_swap.tcl flow/passthru.tcl
+	$(OPENROAD) -log $(BUILD_DIR)/floorplan.log flow/floorplan.tcl
+
+$(BUILD_DIR)/place_global.odb: $(BUILD_DIR)/floorplan.odb flow/global_place.tcl flow/scan_stitch.tcl
+	$(OPENROAD) -log $(BUILD_DIR)/place_global.log flow/global_place.tcl
+
+$(BUILD_DIR)/placed.odb: $(BUILD_DIR)/place_global.odb flow/detail_place.tcl
+	$(OPENROAD) -log $(BUILD_DIR)/placed.log flow/detail_place.tcl
+
+# Checks on the globally placed database
+CHECK_DB ?= $(BUILD_DIR)/place_global.odb
+
+check-flow: $(CHECK_DB)
+	@for sdc in $(SDC_FUNC) $(SDC_SHIFT); do \
+	  log=$(BUILD_DIR)/check_flow_$$(basename $$sdc .sdc).log; \
+	  CHECK_DB=$(CHECK_DB) CHECK_SDC=$$sdc $(OPENROAD) -log $$log flow/check_flow.tcl > /dev/null || { grep -E "FAIL|Error|unconstrained:" $$log; exit 1; }; \
+	  if grep -E "\[WARNING STA-[0-9]+\].*(not found|no valid objects)" $$log; then \
+	    echo "check-flow: a constraint in $$sdc matches nothing"; exit 1; fi; \
+	  grep -E "^(pass|FAIL)" $$log; \
+	done
+
+check-targets: $(CHECK_DB)
+	CHECK_DB=$(CHECK_DB) $(OPENROAD) -log $(BUILD_DIR)/check_targets.log flow/check_targets.tcl
+	@grep -q "check_targets: every target met" $(BUILD_DIR)/check_targets.log
+
+# The bad floorplan must fail the target check
+check-bad-targets: $(CHECK_DB)
+	CHECK_DB=$(CHECK_DB) BAD_DB=$(BUILD_DIR)/bad_floorplan.odb $(OPENROAD) -log $(BUILD_DIR)/bad_floorplan.log tests/cases/bad_floorplan.tcl
+	@if CHECK_DB=$(BUILD_DIR)/bad_floorplan.odb $(OPENROAD) -log $(BUILD_DIR)/check_bad_targets.log flow/check_targets.tcl > /dev/null; then \
+	  echo "check-bad-targets: the bad floorplan passed the target check"; exit 1; fi
+	@grep "FAIL" $(BUILD_DIR)/check_bad_targets.log
+	@echo "check-bad-targets: the bad floorplan failed as expected"
+
+# Synthesis through global placement with its checks
+ci-flow: place_global
+	$(MAKE) check-flow check-targets check-bad-targets
+
+# Early sign-off on the placed database
+EARLY_DB ?= $(BUILD_DIR)/place_global.odb
+early: $(EARLY_DB)
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DB) --out $(BUILD_DIR)/early
+
+# Picture of the placed layout
+image: $(BUILD_DIR)/placed.png
+$(BUILD_DIR)/placed.png: $(BUILD_DIR)/placed.odb flow/image.tcl flow/image_view.tcl
+	xvfb-run -a openroad -no_init -no_splash -exit flow/image.tcl > $(BUILD_DIR)/image.log 2>&1
+
+clean:
+	rm -rf $(BUILD_DIR)

@@ -1,0 +1,169 @@
+# Scan chain stitching by location
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# Follow a clock net back through gates and buffers to its port
+proc clock_root {net} {
+  for {set depth 0} {$depth < 20} {incr depth} {
+    if {$net eq "NULL"} {
+      return ""
+    }
+    set bterms [$net getBTerms]
+    if {[llength $bterms] > 0} {
+      return [[lindex $bterms 0] getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A]
+    }
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Group scan flops by clock
+foreach domain {clk fab_clk pclk} {
+  set flops($domain) {}
+}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set root [clock_root [[$inst findITerm CLK] getNet]]
+  if {![info exists flops($root)]} {
+    error "scan flop [$inst getName] has no clock from clk, fab_clk or pclk"
+  }
+  lassign [$inst getLocation] x y
+  lappend flops($root) [list $inst $x $y]
+}
+puts "scan flops: clk [llength $flops(clk)], fab_clk [llength $flops(fab_clk)], pclk [llength $flops(pclk)]"
+
+# Order flops in a snake of horizontal bands, west to east then back
+proc snake {entries band} {
+  set keyed {}
+  foreach entry $entries {
+    lassign $entry inst x y
+    set row [expr {int($y / $band)}]
+    set along [expr {$row % 2 == 0 ? $x : -$x}]
+    lappend keyed [list $row $along $inst]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered [lindex $item 2]
+  }
+  return $ordered
+}
+
+# Split core flops into 14 vertical stripes by x, each stitched as a snake
+set band [expr {round(10.0 * $dbu)}]
+set core_flops [lsort -integer -index 1 $flops(clk)]
+set core_count [llength $core_flops]
+for {set chain 0} {$chain < 14} {incr chain} {
+  set first [expr {$chain * $core_count / 14}]
+  set last [expr {($chain + 1) * $core_count / 14 - 1}]
+  set chains($chain) [snake [lrange $core_flops $first $last] $band]
+}
+set chains(14) [snake $flops(fab_clk) $band]
+set chains(15) [snake $flops(pclk) $band]
+
+# Keep a synchroniser's first stage off the end of a chain
+proc is_first_stage {inst} {
+  return [string match *stage1* [$inst getName]]
+}
+
+# Return the net on an output port's driver input, replacing a tie by a buffer
+proc output_net {bterm_name} {
+  global block
+  set bterm [$block findBTerm $bterm_name]
+  set net [$bterm getNet]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set driver [$iterm getInst]
+    set master_name [[$driver getMaster] getName]
+    if {[string match TIE* $master_name]} {
+      $iterm disconnect
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer_$bterm_name"]
+      $buffer setLocation {*}[$driver getLocation]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm Y] connect $net
+      return [$buffer findITerm A]
+    }
+    return [$driver findITerm A]
+  }
+  error "output $bterm_name has no driver"
+}
+
+# Stitch each chain from its scan_in port to its scan_out port through SI and QN
+for {set chain 0} {$chain < 16} {incr chain} {
+  set members $chains($chain)
+  if {[llength $members] == 0} {
+    error "scan chain $chain is empty"
+  }
+  set last [expr {[llength $members] - 1}]
+  if {[is_first_stage [lindex $members $last]]} {
+    set end $last
+    while {$end > 0 && [is_first_stage [lindex $members $end]]} {
+      incr end -1
+    }
+    set tail_flop [lindex $members $end]
+    set members [lreplace $members $end $end [lindex $members $last]]
+    set members [lreplace $members $last $last $tail_flop]
+  }
+  set chains($chain) $members
+
+  set in_port [$block findBTerm "scan_in\[$chain\]"]
+  set net [$in_port getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $in_port connect $net
+  }
+  foreach flop $members {
+    set scan_input [$flop findITerm SI]
+    $scan_input disconnect
+    $scan_input connect $net
+    set net [[$flop findITerm QN] getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "[$flop getName]_scan"]
+      [$flop findITerm QN] connect $net
+    }
+  }
+  set tail [output_net "scan_out\[$chain\]"]
+  $tail disconnect
+  $tail connect $net
+  puts "chain $chain: [llength $members] flops, ends at [[lindex $members end] getName]"
+}
+
+# Remove ties left without loads
+foreach inst [$block getInsts] {
+  if {[string match TIE* [[$inst getMaster] getName]]} {
+    set used 0
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        set used 1
+      }
+    }
+    if {!$used} {
+      odb::dbInst_destroy $inst
+    }
+  }
+}
