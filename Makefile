@@ -72,7 +72,7 @@ $(BUILD_DIR)/placed.odb: $(BUILD_DIR)/place_global.odb flow/detail_place.tcl
 	$(OPENROAD) -log $(BUILD_DIR)/placed.log flow/detail_place.tcl
 
 # Checks on the globally placed database
-CHECK_DB ?= $(BUILD_DIR)/place_global.odb
+CHECK_DB ?= $(BUILD_DIR)/placed.odb
 
 check-flow: $(CHECK_DB)
 	@for sdc in $(SDC_FUNC) $(SDC_SHIFT); do \
@@ -95,12 +95,12 @@ check-bad-targets: $(CHECK_DB)
 	@grep "FAIL" $(BUILD_DIR)/check_bad_targets.log
 	@echo "check-bad-targets: the bad floorplan failed as expected"
 
-# Synthesis through global placement with its checks
-ci-flow: place_global
+# Synthesis through placement with its checks
+ci-flow: place
 	$(MAKE) check-flow check-targets check-bad-targets
 
 # Early sign-off on the placed database
-EARLY_DB ?= $(BUILD_DIR)/place_global.odb
+EARLY_DB ?= $(BUILD_DIR)/placed.odb
 early: $(EARLY_DB)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DB) --out $(BUILD_DIR)/early
 

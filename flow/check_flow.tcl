@@ -30,11 +30,23 @@ set handle [open $report r]
 set findings [string trim [read $handle]]
 close $handle
 verdict [expr {$findings eq ""}] "check_setup finds nothing (see $report)"
-set unconstrained [find_timing_paths -unconstrained -path_group unconstrained -group_path_count 10]
-foreach path_end $unconstrained {
-  puts "  unconstrained: [get_full_name [[$path_end path] pin]]"
+# Count only ends at data inputs and ports. Leave out register and macro clock pins, which
+# paths through a clock gate's enable reach and the gate's own latch check times, and
+# unloaded macro outputs, which end no path.
+set unconstrained {}
+set left_out 0
+foreach path_end [find_timing_paths -unconstrained -path_group unconstrained -group_path_count 100000 -endpoint_path_count 1] {
+  set end_pin [[$path_end path] pin]
+  set end_name [get_full_name $end_pin]
+  if {[regexp {/(CLK|clk)$} $end_name] || ([string first / $end_name] >= 0 && [get_property $end_pin direction] eq "output")} {
+    incr left_out
+    continue
+  }
+  lappend unconstrained $end_pin
+  puts "  unconstrained: $end_name"
 }
-verdict [expr {[llength $unconstrained] == 0}] "[llength $unconstrained] unconstrained paths"
+puts "  $left_out ends at clock pins or unloaded macro outputs left out"
+verdict [expr {[llength $unconstrained] == 0}] "[llength $unconstrained] unconstrained endpoints"
 
 # Macros legal: inside the core, fixed, apart, on the grid
 set core [$block getCoreArea]

@@ -275,31 +275,32 @@ for {set chain 0} {$chain < 16} {incr chain} {
   set last ""
   set wrong_clock 0
   while {1} {
-    # Pass through port buffers on the way
+    # Search the buffer tree on the net for the next scan input, since timing repair
+    # buffers a flop's output and the next flop may hang on any branch
     set next ""
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
+    set front [list $net]
+    for {set depth 0} {$depth < 12 && $next eq "" && [llength $front] > 0} {incr depth} {
+      set deeper {}
+      foreach probe $front {
+        foreach iterm [$probe getITerms] {
+          if {![$iterm isInputSignal]} {
+            continue
+          }
+          set inst [$iterm getInst]
+          set pin [[$iterm getMTerm] getName]
+          if {[string match SDFH* [[$inst getMaster] getName]] && $pin eq "SI"} {
+            set next $inst
+          } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+            lappend deeper [[$inst findITerm Y] getNet]
+          }
+        }
       }
-      set inst [$iterm getInst]
-      set pin [[$iterm getMTerm] getName]
-      if {[string match SDFH* [[$inst getMaster] getName]] && $pin eq "SI"} {
-        set next [list flop $inst]
-      } elseif {[string match BUF* [[$inst getMaster] getName]] && $next eq ""} {
-        set next [list buffer $inst]
-      }
+      set front $deeper
     }
     if {$next eq ""} {
       break
     }
-    lassign $next kind inst
-    if {$kind eq "buffer"} {
-      set net [[$inst findITerm Y] getNet]
-      if {[llength [$net getBTerms]] > 0} {
-        break
-      }
-      continue
-    }
+    set inst $next
     if {[dict exists $scan_flops [$inst getName]] && [dict get $scan_flops [$inst getName]]} {
       puts "  chain $chain visits [$inst getName] twice"
       set chain_ok 0
@@ -313,20 +314,22 @@ for {set chain 0} {$chain < 16} {incr chain} {
     set last $inst
     set net [[$inst findITerm QN] getNet]
   }
-  set reaches [expr {[lsearch -exact [lmap b [$net getBTerms] {$b getName}] "scan_out\[$chain\]"] >= 0}]
-  if {!$reaches} {
-    # The last flop may drive the port through buffers
-    set reaches 0
-    set probe $net
-    for {set hop 0} {$hop < 4 && !$reaches} {incr hop} {
-      set buffers [buffered_load $probe A]
-      if {[llength $buffers] == 0} {
-        break
+  # Search the last flop's buffer tree for the chain's scan output
+  set reaches 0
+  set front [list $net]
+  for {set depth 0} {$depth < 12 && !$reaches && [llength $front] > 0} {incr depth} {
+    set deeper {}
+    foreach probe $front {
+      if {[lsearch -exact [lmap b [$probe getBTerms] {$b getName}] "scan_out\[$chain\]"] >= 0} {
+        set reaches 1
       }
-      set probe [[[lindex $buffers 0] getInst] findITerm Y]
-      set probe [$probe getNet]
-      set reaches [expr {[lsearch -exact [lmap b [$probe getBTerms] {$b getName}] "scan_out\[$chain\]"] >= 0}]
+      foreach iterm [buffered_load $probe A] {
+        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+          lappend deeper [[[$iterm getInst] findITerm Y] getNet]
+        }
+      }
     }
+    set front $deeper
   }
   if {!$reaches || $wrong_clock > 0 || $length == 0} {
     puts "  chain $chain: $length flops, reaches scan_out $reaches, $wrong_clock on a clock other than $want"
