@@ -24,7 +24,7 @@ or the flow run that covers the finding.
      - high
      - Bases are rounded up to 16 and malformed strings are dropped, so every
        full beat holds at least 16 code points.
-     - ``r1_short``
+     - ``short_strings``
    * - R2
      - A half filled to 256 beats, queried in beat 255. The pair read wraps to
        beat 0 and takes it as beat 256. A partly filled half reads a stale next
@@ -32,7 +32,7 @@ or the flow run that covers the finding.
      - high
      - Beat d+1 is taken only when the target is at or past the end of beat d's
        own count.
-     - ``r2_full``, and gate-level runs from random memory contents
+     - ``full_half``. Gate-level runs from random memory contents are not run yet.
    * - R3
      - Beat slots were taken per read and returned per beat, so sixteen short
        SUBSTRINGs held every slot and the gather hung. The second read also
@@ -40,7 +40,7 @@ or the flow run that covers the finding.
      - high
      - One slot per output beat. The second read is skipped when the start
        plus four bytes per wanted code point lies in the first window.
-     - ``r3_burst``
+     - ``short_substrings``
    * - R4
      - After three writes every handshake toggle is 1. ``presetn`` alone
        cleared the request and the core ran a phantom access, ``rst_n`` alone
@@ -66,21 +66,21 @@ or the flow run that covers the finding.
      - The beat queue takes its depth from its own loop (about 8).
        ``QUEUE_DEPTH`` sizes the query queue only. The outline counts flops at
        scan size, and each band's density is checked.
-     - First placement, density by band
+     - First placement, density by band (``place-2``: 27% to 57%)
    * - R7
      - 62 'a' and then "€" (E2 82 AC at bytes 62 to 64), SUBSTRING(s, 1, 63).
        The count reaches zero in beat 0 and AC is lost.
      - medium
      - The last code point ends where its lead byte says, even in an extra
        beat, which the slot reservation counts.
-     - ``r7_straddle``
+     - ``straddle``
    * - R8
      - A SWAP accepted 3 beats into a 10-beat string. The string lands in the
        half that becomes readable, and the host queries the wrong half.
      - medium
      - Descriptors carry the half and batch, queries name their half (HALF on
        a mismatch), and the SWAP result gives the strings it closed.
-     - ``r8_swap``
+     - ``swap``
    * - R9
      - The query needed 70 bits. SUBSTRING(s, 16000, 500) on a string of 16,384
        code points could not be sent, and without the length "abc" ran into
@@ -88,7 +88,7 @@ or the flow run that covers the finding.
      - medium
      - The base is sent divided by 16, so the SUBSTRING word needs 60 bits and
        the output ends at the last wanted code point.
-     - ``r9_ranges``
+     - ``bounds``
    * - R10
      - With an unaligned start the byte-shift cycle also counted 64 leads and
        formed byte ranks, about 160 ps of select, 130 ps of wire and 570 ps of
@@ -96,7 +96,8 @@ or the flow run that covers the finding.
      - medium
      - Per-lane lead counts and in-lane prefixes are formed before the rotate,
        and the shift cycle adds three terms.
-     - Placed slow-corner timing
+     - Placed slow-corner timing (``place-2``: the gather stages meet
+       within 7 ps)
    * - R11
      - The ``s_axis`` capture registers were gated while the query and result
        registers ran free. The branches differ by up to 300 ps against a 44 ps
@@ -104,7 +105,7 @@ or the flow run that covers the finding.
      - medium
      - Every register that faces a port runs from the ungated tree with a mux
        enable.
-     - Sign-off clocks check after the tree
+     - Sign-off clocks check after the tree, not run yet
 
 A second review of the plan, again by readers who had only the requirements and
 the plan, found four more faults.
@@ -125,13 +126,15 @@ the plan, found four more faults.
      - high
      - The end is located in the index pair, or else looked up through the
        directory and index in a free issue cycle.
-     - ``r3_burst`` with substrings of 64 and 20 code points
+     - ``short_substrings`` with substrings of 64 and 20 code points: 1,000
+       per 1,000 cycles at ``QUEUE_DEPTH`` 16, 581 at depth 8, where the
+       credit loop limits them (open)
    * - S2
      - Under continuous ingest a string was lost at every buffer swap.
      - high
      - ``s_axis_tready`` is held low before a new string's first beat while the
        fill half is full or a SWAP waits.
-     - ``r8_swap``
+     - ``swap``
    * - S3
      - Start and length were saturated separately. S = -40000 and L = 40010
        became -32768 and 40010, and the ECO revision returned 7,241 code
@@ -139,10 +142,10 @@ the plan, found four more faults.
      - high
      - The host clamps the start and shortens the length by the same amount,
        in a 16-bit length field, so the end of the range is kept.
-     - ``r9_ranges``
+     - ``bounds``
    * - S4
      - Whether an empty SUBSTRING sent a packet was not defined.
      - medium
      - Every successful SUBSTRING sends exactly one packet. An empty one is a
        single beat with TKEEP 0 and TLAST 1.
-     - ``r9_ranges``
+     - ``bounds``

@@ -11,8 +11,8 @@ control registers sit on APB. The block is hardened flat in ASAP7 at
 
 ![Placed layout](runs/placed.png)
 
-The picture is the detailed-placement database of the run `place-2` (commit
-named in the table below): data banks in one row north of centre, the index
+The picture is the detailed-placement database of the run `place-2` (RTL of
+commit 0b7b758, power grid of 8a63e42): data banks in one row north of centre, the index
 columns and directory macros at the west, the ECO region beside them.
 
 ## Targets and results
@@ -25,17 +25,18 @@ yet, so the verdict on the design is open.
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | clock `clk` | 0.8889 ns | 0.8889 ns in the SDC | constraints/ssu_func.sdc |
-| placed WNS on `clk`, SS, 5% OCV, 25 ps uncertainty | no worse than -45 ps | see runs/README.rst, `place-2` | `place-2`, 0b7b758 |
-| port budgets (ingest 445, output 355, host 400, pass-through 550/500, APB 4000 ps) | met | all met at placement, smallest margin on ingest inputs | `place-2`, 0b7b758 |
+| placed WNS on `clk`, SS, 5% OCV, 25 ps uncertainty | no worse than -45 ps | -6.8 ps (TNS -71.0 ps, 29 endpoints) | `place-2`, 0b7b758 |
+| port budgets (ingest 445, output 355, host 400, pass-through 550/500, APB 4000 ps) | met | all met at placement, smallest margin +37.3 ps on ingest inputs | `place-2`, 0b7b758 |
 | SUBSTRING latency | at most 13 cycles | 12 (11 when the start's bytes fit one window) | bench `workload`, 0b7b758 |
 | POSITION latency | at most 7 cycles | 5 | bench `workload`, 0b7b758 |
 | ingest beats per 1,000 cycles | at least 950 | 1000 | bench `workload`, 0b7b758 |
 | output beats per 1,000 cycles | at least 950 | 953 | bench `workload`, 0b7b758 |
 | queries per 1,000 cycles | at least 950 | 1000 | bench `workload`, 0b7b758 |
-| placed cells | about 50,000 | see runs/README.rst (about 79,000) | `place-2`, 0b7b758 |
-| SLVT share | at most 35% | under 1% at placement | `place-2`, 0b7b758 |
-| starting utilization | 48% | 46.2% (outline fixed at `QUEUE_DEPTH` 16) | runs/first_synthesis.rst |
+| placed cells | about 50,000 | 78,929 | `place-2`, 0b7b758 |
+| SLVT share | at most 35% | 3.2% at placement | `place-2`, 0b7b758 |
+| starting utilization | 48% | 46.2% (outline fixed at `QUEUE_DEPTH` 16); 49.3% after placement | runs/first_synthesis.rst, `place-2` |
 | mutants | 26 of 30, 14 of 20 | 48 of 50 caught | `make function`, 0b7b758 |
+| band densities (finding R6) | checked separately | 27% (ECO region) to 57% (south band) | `place-2`, runs/first_placement.rst |
 | IR drop, DRC, LVS, hold, routing | per the limits | not run yet | |
 
 ## Tools
