@@ -1,7 +1,7 @@
 // String slice top
 
 module ssu #(
-  parameter int QUEUE_DEPTH = 8
+  parameter int QUEUE_DEPTH = 16
 ) (
   input  logic         clk,
   input  logic         fab_clk,

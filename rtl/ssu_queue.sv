@@ -166,12 +166,14 @@ module ssu_queue #(
   assign result_write_entry = result_push & ~result_bypass;
   assign packet_end = beat_push & beat_push_last;
 
+  // Write the entry at the write pointer on every push, bypassed or not. The entry is free
+  // either way, and the clock-gate enable then does not wait for res_ready.
   for (genvar i = 0; i < QUEUE_ENTRIES; i++) begin : g_result
     logic gated_clk;
 
     ssu_clock_gate u_gate (
       .clk         (clk),
-      .enable      (result_write_entry && result_write[QUEUE_POINTER-1:0] == QUEUE_POINTER'(i)),
+      .enable      (result_push && result_write[QUEUE_POINTER-1:0] == QUEUE_POINTER'(i)),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)
     );
@@ -241,12 +243,14 @@ module ssu_queue #(
   assign beat_write_entry = beat_push & ~beat_bypass;
   assign beat_next = beat_stored ? beat_entry[beat_read[BEAT_POINTER-1:0]] : {beat_push_last, beat_push_keep, beat_push_data};
 
+  // Write the entry at the write pointer on every push, as for results, so that the
+  // clock-gate enable does not wait for m_axis_tready.
   for (genvar i = 0; i < BEAT_DEPTH; i++) begin : g_beat
     logic gated_clk;
 
     ssu_clock_gate u_gate (
       .clk         (clk),
-      .enable      (beat_write_entry && beat_write[BEAT_POINTER-1:0] == BEAT_POINTER'(i)),
+      .enable      (beat_push && beat_write[BEAT_POINTER-1:0] == BEAT_POINTER'(i)),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)
     );
