@@ -2,7 +2,7 @@
 
 export FLOW_HOME ?= /opt/orfs/flow
 export BUILD_DIR ?= build/ssu
-export THREADS ?= 6
+export THREADS ?= 8
 export TMPDIR := /tmp
 
 # Synthesis settings
@@ -17,6 +17,10 @@ export CORE_AREA ?= 36965.9
 export PLACE_DENSITY ?= 0.62
 export PLACE_REPAIR_TIMING ?= 1
 
+# Clock tree and routing settings
+export HOLD_MARGIN ?= 10
+ROUTE_ENV := FLOW_CORNERS="slow fast" FLOW_SCAN_FREE=1
+
 # Constraints by mode
 export SDC_FUNC ?= constraints/ssu_func.sdc
 export SDC_SHIFT ?= constraints/ssu_shift.sdc
@@ -27,7 +31,7 @@ OPENROAD := openroad -no_init -no_splash -exit
 FLOW_SCRIPTS := flow/setup.tcl
 SIGNOFF_CONFIG := signoff/ssu.toml
 
-.PHONY: ci function fourstate check-fourstate-fault synth floorplan place_global place ci-flow early check-flow check-targets check-bad-targets reports clean
+.PHONY: views signoff ci function fourstate check-fourstate-fault scan check-scan-fault synth floorplan place_global place cts global_route detail_route final gds ci-flow early check-flow check-targets check-bad-targets reports clean
 
 # Continuous integration: the README's test command
 ci: function fourstate check-fourstate-fault
@@ -36,7 +40,7 @@ ci: function fourstate check-fourstate-fault
 
 # Bench and mutants on the RTL
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD_DIR)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/function
 
 # Four-state reset check in Icarus, and the planted fault that must fail it
 fourstate:
@@ -51,6 +55,22 @@ check-fourstate-fault:
 	  echo "check-fourstate-fault: the planted fault passed the four-state check"; exit 1; fi
 	@grep -m1 "FOURSTATE FAIL" $(BUILD_DIR)/fourstate-fault.log
 	@echo "check-fourstate-fault: the planted fault failed as expected"
+
+# Scan shift flush on the final netlist, and the cut chain that must fail it
+SCAN_NETLIST ?= $(BUILD_DIR)/final.v
+
+scan: $(SCAN_NETLIST)
+	tests/scan/run.sh $(SCAN_NETLIST) $(BUILD_DIR)/scan
+
+check-scan-fault: $(SCAN_NETLIST)
+	rm -rf $(BUILD_DIR)/scan-fault
+	mkdir -p $(BUILD_DIR)/scan-fault
+	python3 tests/faults/scan_cut.py $(SCAN_NETLIST) $(BUILD_DIR)/scan-fault/cut.v
+	@if tests/scan/run.sh $(BUILD_DIR)/scan-fault/cut.v $(BUILD_DIR)/scan-fault > $(BUILD_DIR)/scan-fault.log 2>&1; then \
+	  echo "check-scan-fault: the cut chain passed the scan check"; exit 1; fi
+	@grep "FAIL" $(BUILD_DIR)/scan-fault.log
+	@grep -q "^SCAN FAIL" $(BUILD_DIR)/scan-fault.log
+	@echo "check-scan-fault: the cut chain failed as expected"
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
@@ -70,6 +90,43 @@ $(BUILD_DIR)/place_global.odb: $(BUILD_DIR)/floorplan.odb flow/global_place.tcl 
 
 $(BUILD_DIR)/placed.odb: $(BUILD_DIR)/place_global.odb flow/detail_place.tcl
 	$(OPENROAD) -log $(BUILD_DIR)/placed.log flow/detail_place.tcl
+
+cts: $(BUILD_DIR)/cts.odb
+global_route: $(BUILD_DIR)/global_route.odb
+detail_route: $(BUILD_DIR)/detail_route.odb
+final: $(BUILD_DIR)/final.odb
+gds: $(BUILD_DIR)/final.gds
+
+$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/placed.odb flow/cts.tcl flow/clock_balance.tcl flow/clock_arrival.tcl flow/clock_report.tcl
+	$(ROUTE_ENV) $(OPENROAD) -log $(BUILD_DIR)/cts.log flow/cts.tcl
+
+$(BUILD_DIR)/global_route.odb: $(BUILD_DIR)/cts.odb flow/global_route.tcl
+	$(ROUTE_ENV) $(OPENROAD) -log $(BUILD_DIR)/global_route.log flow/global_route.tcl
+
+$(BUILD_DIR)/detail_route.odb: $(BUILD_DIR)/global_route.odb flow/detail_route.tcl
+	$(ROUTE_ENV) $(OPENROAD) -log $(BUILD_DIR)/detail_route.log flow/detail_route.tcl
+
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/detail_route.odb flow/final.tcl
+	$(ROUTE_ENV) $(OPENROAD) -log $(BUILD_DIR)/final.log flow/final.tcl
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb flow/gds.sh
+	flow/gds.sh
+
+# Hand-off views, one corner a session so that each model keeps its own delays
+views: $(BUILD_DIR)/views/ssu_slow.lib $(BUILD_DIR)/views/ssu_fast.lib $(BUILD_DIR)/views/ssu_typical.lib
+
+$(BUILD_DIR)/views/ssu_%.lib: $(BUILD_DIR)/final.gds flow/views.tcl
+	FLOW_CORNERS=$* $(OPENROAD) -log $(BUILD_DIR)/views_$*.log flow/views.tcl
+
+# The final stage writes the netlist, DEF and parasitics beside the database
+$(BUILD_DIR)/final.v $(BUILD_DIR)/final.def $(BUILD_DIR)/final.spef: $(BUILD_DIR)/final.odb ;
+
+# Full sign-off from the RTL: layout to GDS, the project's own checks, then the sign-off command
+signoff: views
+	$(MAKE) fourstate check-fourstate-fault scan check-scan-fault
+	CHECK_DB=$(BUILD_DIR)/final.odb $(OPENROAD) -log $(BUILD_DIR)/check_targets_final.log flow/check_targets.tcl
+	@grep -q "check_targets: every target met" $(BUILD_DIR)/check_targets_final.log
+	signoff run $(SIGNOFF_CONFIG)
 
 # Checks on the globally placed database
 CHECK_DB ?= $(BUILD_DIR)/placed.odb

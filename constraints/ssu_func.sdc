@@ -90,8 +90,14 @@ set_output_delay {*}$apb -max 4000 [get_ports {scan_out[15]}]
 set_output_delay {*}$apb -min 0 [get_ports {scan_out[15]}]
 
 # Scan enable is held low in functional use, so its paths to scan flops and clock gates
-# are timed in shift mode only.
-set_case_analysis 0 [get_ports scan_en]
+# are timed in shift mode only. The flow leaves it free from the clock tree on
+# (FLOW_SCAN_FREE), so that hold repair also covers the shift paths.
+if {![info exists ::env(FLOW_SCAN_FREE)]} {
+  set_case_analysis 0 [get_ports scan_en]
+} else {
+  # Scan enable is static in both modes, so the flow times only the shift paths between flops.
+  set_false_path -from [get_ports scan_en]
+}
 
 # Resets, asynchronous to every clock
 set_input_delay {*}$core 0 [get_ports rst_n]

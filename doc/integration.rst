@@ -176,8 +176,13 @@ to it, so share the chip's limit out between the two levels.
 Hand-off views
 ==============
 
-``make`` builds these views for each revision from a clean checkout. The base
-revision is ``ssu`` and the ECO revision ``ssu_eco``.
+``make views`` builds these views of the base revision from a clean checkout
+into build/ssu/views (``ssu.gds``, ``ssu.lef``, ``ssu_slow.lib``,
+``ssu_typical.lib``, ``ssu_fast.lib``, ``ssu.v``, ``ssu.spef`` and the two
+SDC files). Each Liberty model is written in an OpenROAD session of its own
+with only its corner loaded, and without the ports' driving cell, so that the
+fast model keeps the fast delays. The ECO revision, ``ssu_eco``, is not built
+yet.
 
 .. list-table::
    :header-rows: 1

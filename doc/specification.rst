@@ -361,6 +361,32 @@ pass-through stages. Gated and free branches can differ by up to 300 ps, and
 sign-off requires port registers to arrive within 5% of the period of their
 clock's mean arrival (44 ps on ``clk``).
 
+Clock trees
+-----------
+
+The trees are built by OpenROAD's tree builder with LVT buffers (BUFx4, BUFx8
+and BUFx12, a BUFx12 at each root), clusters of at most 30 um and a buffer at
+least every 60 um of trunk. Clock wires are estimated on M5 while the trees are
+built, because the kit's default clock resistance is that of M2. Three steps
+around the builder make the trees fit the design:
+
+* The memories' clock pins are taken off the net before the trees are built,
+  and each is joined afterwards to the nearest leaf net of the ungated
+  ``clk`` tree. Left to itself, the builder puts the macros on a tree of their
+  own that arrives well before the registers, and their 50 ps hold at the
+  address and data pins then takes many delay buffers.
+* The builder places each clock gate early enough for its own branch, but it
+  balances the branches against each other only coarsely. After the trees are
+  built, every clock gate whose registers arrive on average more than 12 ps
+  before the ungated registers gets a BUFx2 in front of its clock pin, in
+  rounds, until none does. The ungated registers hold the port registers, so
+  this brings the mean arrival of the whole tree to theirs, and it also gives
+  each clock gate's enable more of the cycle.
+* Hold and setup are repaired after the trees, with the constraints read again
+  so that port delays count from the mean clock arrival.
+
+``fab_clk`` has one tree that spans both pass-through stages, west and east.
+
 
 Resets
 ======
@@ -405,9 +431,11 @@ Scan
 ====
 
 Every flop is swapped to a scan flop and stitched into one of 16 chains by the
-project's own script, because ``scan_replace`` crashes on ASAP7. Flops are
-ordered by location after placement, so a chain stays within its own region of
-the block.
+project's own script, because ``scan_replace`` crashes on ASAP7. After global
+placement the core flops are split into 14 vertical stripes, one chain each.
+Within a chain the flops are grouped by the clock gate (or port) that clocks
+them and ordered by location inside each group, so that neighbours on a chain
+share a clock branch and the shift paths need little hold repair.
 
 .. list-table::
    :header-rows: 1

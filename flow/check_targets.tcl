@@ -33,18 +33,28 @@ set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set macro_area 0.0
 set cell_area 0.0
 set macros {}
+set cells 0
+set slvt_cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
     lappend macros $inst
-  } else {
+  } elseif {[$master getType] ne "CORE_SPACER"} {
     set cell_area [expr {$cell_area + $area}]
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr slvt_cells
+    }
   }
 }
 set utilization [expr {$cell_area / ($core_area - $macro_area)}]
 verdict [expr {$utilization >= 0.40 && $utilization <= 0.70}] "utilization [format %.1f [expr {100 * $utilization}]]% of the free core lies within 40% to 70%"
+
+# SLVT share of the cells, fill aside
+set slvt_share [expr {100.0 * $slvt_cells / $cells}]
+verdict [expr {$slvt_share <= 35.0}] "SLVT cells $slvt_cells of $cells ([format %.1f $slvt_share]%), at most 35%"
 
 # Macros inside the core, on the grid, apart, and fixed in place
 set grid [[ord::get_db_tech] getManufacturingGrid]
@@ -119,7 +129,7 @@ verdict $ordered "data banks run by lane from west to east"
 set halo [expr {round(1.0 * $dbu)}]
 set intruders 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+  if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] in {CORE_WELLTAP CORE_SPACER}} {
     continue
   }
   if {![$inst isPlaced]} {

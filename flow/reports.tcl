@@ -3,26 +3,35 @@
 set report_dir $build_dir/reports
 file mkdir $report_dir
 source $build_dir/bands.tcl
-estimate_parasitics -placement
+# Estimate parasitics unless the stage has extracted them
+if {![info exists parasitics]} {
+  set parasitics -placement
+}
+if {$parasitics ne "extracted"} {
+  estimate_parasitics $parasitics
+}
 
 # Report slack per clock
 set handle [open $report_dir/${stage}_timing.txt w]
-puts $handle "clock     WNS (ps)  TNS (ps)  failing endpoints"
+puts $handle "clock     check  WNS (ps)  TNS (ps)  failing endpoints"
 foreach clock {clk fab_clk pclk} {
-  set worst [find_timing_paths -path_group $clock -group_path_count 1]
-  set wns [expr {[llength $worst] ? [sta::time_sta_ui [[lindex $worst 0] slack]] : 0.0}]
-  set failing [find_timing_paths -path_group $clock -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
-  set tns 0.0
-  foreach path_end $failing {
-    set tns [expr {$tns + [sta::time_sta_ui [$path_end slack]]}]
+  foreach {check delay} {setup max hold min} {
+    set worst [find_timing_paths -path_group $clock -path_delay $delay -group_path_count 1]
+    set wns [expr {[llength $worst] ? [sta::time_sta_ui [[lindex $worst 0] slack]] : 0.0}]
+    set failing [find_timing_paths -path_group $clock -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
+    set tns 0.0
+    foreach path_end $failing {
+      set tns [expr {$tns + [sta::time_sta_ui [$path_end slack]]}]
+    }
+    puts $handle [format "%-9s %-5s  %8.1f  %8.1f  %d" $clock $check $wns $tns [llength $failing]]
   }
-  puts $handle [format "%-9s %8.1f  %8.1f  %d" $clock $wns $tns [llength $failing]]
 }
 close $handle
 
 # Report the worst paths of each clock
 foreach clock {clk fab_clk pclk} {
   report_checks -path_group $clock -group_path_count 5 -fields {slew cap fanout} -digits 1 > $report_dir/${stage}_paths_$clock.txt
+  report_checks -path_group $clock -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 > $report_dir/${stage}_hold_$clock.txt
 }
 
 # Report port paths against their budgets

@@ -35,6 +35,17 @@ proc clock_root {net} {
   return ""
 }
 
+# Name the clock gate or port that drives a flop's clock pin
+proc clock_driver {clock_pin} {
+  set net [$clock_pin getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return [$net getName]
+}
+
 # Group scan flops by clock
 foreach domain {clk fab_clk pclk} {
   set flops($domain) {}
@@ -48,22 +59,24 @@ foreach inst [$block getInsts] {
     error "scan flop [$inst getName] has no clock from clk, fab_clk or pclk"
   }
   lassign [$inst getLocation] x y
-  lappend flops($root) [list $inst $x $y]
+  lappend flops($root) [list $inst $x $y [clock_driver [$inst findITerm CLK]]]
 }
 puts "scan flops: clk [llength $flops(clk)], fab_clk [llength $flops(fab_clk)], pclk [llength $flops(pclk)]"
 
-# Order flops in a snake of horizontal bands, west to east then back
+# Order flops by clock gate, each gate's flops in a snake of horizontal bands
+# Neighbours on a chain then share a clock branch, which keeps hold repair on the
+# shift paths small.
 proc snake {entries band} {
   set keyed {}
   foreach entry $entries {
-    lassign $entry inst x y
+    lassign $entry inst x y driver
     set row [expr {int($y / $band)}]
     set along [expr {$row % 2 == 0 ? $x : -$x}]
-    lappend keyed [list $row $along $inst]
+    lappend keyed [list $driver $row $along $inst]
   }
   set ordered {}
-  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-    lappend ordered [lindex $item 2]
+  foreach item [lsort -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]] {
+    lappend ordered [lindex $item 3]
   }
   return $ordered
 }

@@ -19,12 +19,21 @@ foreach macro {fakeram_256x128 fakeram7_128x64 fakeram7_256x32} {
 # Mute the kit's known Liberty warnings
 source $platform_dir/liberty_suppressions.tcl
 
-# Read the slow corner, which sets the clock
-foreach vt $::env(FLOW_VT) {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    read_liberty [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_SS_nldm_*.lib*]
-  }
+# Read the slow corner, which sets the clock, and the fast one for hold from the clock tree on
+# The memories have one view, which serves every corner.
+set corners [expr {[info exists ::env(FLOW_CORNERS)] ? $::env(FLOW_CORNERS) : "slow"}]
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
 }
-foreach macro {fakeram_256x128 fakeram7_128x64 fakeram7_256x32} {
-  read_liberty $platform_dir/lib/NLDM/$macro.lib
+foreach corner $corners {
+  set corner_args [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+  set process [dict get {slow SS fast FF typical TT} $corner]
+  foreach vt $::env(FLOW_VT) {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      read_liberty {*}$corner_args [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${process}_nldm_*.lib*]
+    }
+  }
+  foreach macro {fakeram_256x128 fakeram7_128x64 fakeram7_256x32} {
+    read_liberty {*}$corner_args $platform_dir/lib/NLDM/$macro.lib
+  }
 }

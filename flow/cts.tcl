@@ -1,0 +1,126 @@
+# Clock tree synthesis and repair
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db $build_dir/placed.odb
+read_sdc $::env(SDC_FUNC)
+source $platform_dir/setRC.tcl
+
+# Estimate clock wires on M5, where the trunks are routed
+# The kit's default clock resistance is an M2-like 51 ohm/um, which would overstate insertion delay.
+set_wire_rc -clock -layer M5
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+set block [ord::get_db_block]
+
+# Take the memory clock pins off the tree
+# The tree builder puts macros on a tree of their own, which then arrives well before the
+# registers. The pins are joined to leaf nets of the register tree once it is built.
+set memory_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set pin [$inst findITerm clk]
+  lappend memory_pins [list $pin [[$pin getNet] getName]]
+  $pin disconnect
+}
+puts "memory clock pins held aside: [llength $memory_pins]"
+
+# Build the trees of clk, fab_clk and pclk
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# Keep clusters within 30 um and buffer the trunks every 60 um, which halved the spread
+# of fab_clk and cut that of clk by a tenth against the builder's defaults.
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers \
+  -sink_clustering_enable -sink_clustering_max_diameter 30 -distance_between_buffers 60
+
+# Return each clock net to the root of its tree
+# Follow a leaf net up through buffers and inverters; stop at a clock gate.
+proc tree_root {net} {
+  while {1} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV|CKINV|HB)} [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+# Hang each memory on the nearest leaf of the ungated register tree of its clock
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set flops 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      incr flops
+    }
+  }
+  if {$driver eq "" || $flops == 0 || [tree_root $net] eq ""} {
+    continue
+  }
+  lappend leaves [list $net [tree_root $net] {*}[$driver getLocation]]
+}
+foreach entry $memory_pins {
+  lassign $entry pin root
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance 1e30
+  foreach leaf $leaves {
+    lassign $leaf net leaf_root x y
+    if {$leaf_root ne $root} {
+      continue
+    }
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no leaf of $root for [[$pin getInst] getName]"
+  }
+  $pin connect $best
+  puts [format "memory %s on %s, %.1f um from its driver" [[$pin getInst] getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+}
+
+# Read the constraints again with propagated clocks and latency-based port delays
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+estimate_parasitics -placement
+
+# Bring early clock-gate branches level with the ungated registers
+source $flow_dir/clock_balance.tcl
+
+# Repair the clock nets' slew and length, then setup and hold
+repair_clock_nets
+set_dont_use [get_lib_cells {*_ASAP7_75t_SL}]
+repair_design
+unset_dont_use [get_lib_cells {*_ASAP7_75t_SL}]
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+# Legalise the new buffers
+detailed_placement
+check_placement -verbose
+global_connect
+write_db $build_dir/cts.odb
+
+# Report timing, ports, bands and clocks
+set stage cts
+source $flow_dir/reports.tcl
+source $flow_dir/clock_report.tcl

@@ -1,0 +1,17 @@
+# Detailed routing
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db $build_dir/global_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+source $platform_dir/setRC.tcl
+
+# Route on M2 to M7 along the global guides
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+  -output_drc $build_dir/reports/detail_route_drc.rpt \
+  -droute_end_iter 64 -verbose 1
+
+# Check antennas on the routed wires
+check_antennas -report_file $build_dir/reports/detail_route_antennas.txt
+
+write_db $build_dir/detail_route.odb
