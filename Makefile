@@ -19,6 +19,7 @@ export PLACE_REPAIR_TIMING ?= 1
 
 # Clock tree and routing settings
 export HOLD_MARGIN ?= 10
+export GRT_REPAIR ?= 0
 ROUTE_ENV := FLOW_CORNERS="slow fast" FLOW_SCAN_FREE=1
 
 # Constraints by mode
@@ -31,7 +32,7 @@ OPENROAD := openroad -no_init -no_splash -exit
 FLOW_SCRIPTS := flow/setup.tcl
 SIGNOFF_CONFIG := signoff/ssu.toml
 
-.PHONY: views signoff ci function fourstate check-fourstate-fault scan check-scan-fault synth floorplan place_global place cts global_route detail_route final gds ci-flow early check-flow check-targets check-bad-targets reports clean
+.PHONY: image image-final views signoff ci function fourstate check-fourstate-fault scan check-scan-fault synth floorplan place_global place cts global_route detail_route final gds ci-flow early check-flow check-targets check-bad-targets reports clean
 
 # Continuous integration: the README's test command
 ci: function fourstate check-fourstate-fault
@@ -161,10 +162,14 @@ EARLY_DB ?= $(BUILD_DIR)/placed.odb
 early: $(EARLY_DB)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DB) --out $(BUILD_DIR)/early
 
-# Picture of the placed layout
+# Pictures of the placed and routed layout
 image: $(BUILD_DIR)/placed.png
 $(BUILD_DIR)/placed.png: $(BUILD_DIR)/placed.odb flow/image.tcl flow/image_view.tcl
-	xvfb-run -a openroad -no_init -no_splash -exit flow/image.tcl > $(BUILD_DIR)/image.log 2>&1
+	IMAGE_DB=$< IMAGE_PNG=$@ xvfb-run -a openroad -no_init -no_splash -exit flow/image.tcl > $(BUILD_DIR)/image.log 2>&1
+
+image-final: $(BUILD_DIR)/final.png
+$(BUILD_DIR)/final.png: $(BUILD_DIR)/final.odb flow/image.tcl flow/image_view.tcl
+	IMAGE_DB=$< IMAGE_PNG=$@ xvfb-run -a openroad -no_init -no_splash -exit flow/image.tcl > $(BUILD_DIR)/image_final.log 2>&1
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -7,8 +7,8 @@ read_sdc $::env(SDC_FUNC)
 source $platform_dir/setRC.tcl
 
 # Route on M2 to M7 along the global guides
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
-  -output_drc $build_dir/reports/detail_route_drc.rpt \
+set_routing_layers -signal M2-M7 -clock M4-M7
+detailed_route -output_drc $build_dir/reports/detail_route_drc.rpt \
   -droute_end_iter 64 -verbose 1
 
 # Check antennas on the routed wires

@@ -1,4 +1,4 @@
-# Placement picture view
+# Layout picture view
 gui::fit
 gui::set_display_controls "*" visible false
 gui::set_display_controls "Layers/*" visible true
@@ -8,5 +8,7 @@ gui::set_display_controls "Misc/Scale bar" visible true
 gui::set_display_controls "Shape Types/Pins" visible true
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Shape Types/Routing/*" visible false
-save_image -resolution 0.1 $::env(BUILD_DIR)/placed.png
+if {![string match *final* $::env(IMAGE_DB)]} {
+  gui::set_display_controls "Shape Types/Routing/*" visible false
+}
+save_image -resolution 0.1 $::env(IMAGE_PNG)

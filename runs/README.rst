@@ -1,10 +1,12 @@
 Runs
 ====
 
-Each row is one run of the flow. Timing is at the slow corner (SS, 0.63 V,
-100 C) with 5% derates, 10% on the macros, 25 ps setup uncertainty, scan flops
-and clock gates in, and ideal clocks, since no tree is built yet. Hold,
-overflow and DRC wait for the clock tree and routing.
+Each row is one run of the flow. Setup is at the slow corner (SS, 0.63 V,
+100 C) and hold at the worse of the slow and fast (FF) corners, with 5%
+derates, 10% on the macros, 25 ps setup and 8 ps hold uncertainty, and scan
+flops and clock gates in. Up to detailed placement the clocks are ideal; from
+the clock tree on they are propagated, with parasitics estimated from
+placement (``cts``), from global routes (``grt``) or extracted (``final``).
 
 =========  ===========  ===============  ===========  ==========  ======  =========  ===  ==========================================
 run        commit       stage reached    WNS clk ps   TNS clk ps  hold    overflow   DRC  area
@@ -12,13 +14,23 @@ run        commit       stage reached    WNS clk ps   TNS clk ps  hold    overfl
 synth-1    b99f99f      synthesis        n/a          n/a         n/a     n/a        n/a  69,668 cells, 9,446.6 um2 (depth 16)
 place-1    b99f99f+     detailed place   -1.2         -1.2        n/a     n/a        n/a  82,146 cells, 11,472.3 um2, 51.7%
 place-2    0b7b758      detailed place   -6.8         -71.0       n/a     n/a        n/a  78,929 cells, 10,945.9 um2, 49.3%
+cts-1      2e5646c      clock tree       -133.2       -13,672.7   n/a     n/a        n/a  stopped in repair; worst at a queue clock-gate enable
+cts-2      2e5646c+     clock tree       -24.3        -2,593.1    -78.5   n/a        n/a  108,448 cells, 13,976.6 um2, 62.9%; 4,427 hold buffers
+place-3    62f3c54      detailed place   2.1          0.0         29.8    n/a        n/a  80,560 cells, 50.9%
+run-1      62f3c54      clock tree       -33.6        -3,563.4    -21.6   n/a        n/a  96,331 cells, 12,869.0 um2, 58.0%; clk spread 171 ps
+run-1      62f3c54      global route     -222.8       -15,852.3   -184.1  0          n/a  stopped in repair; clk spread 287 ps (clocks on M4 to M7)
 =========  ===========  ===============  ===========  ==========  ======  =========  ===  ==========================================
 
 ``b99f99f+`` is the RTL of that commit with the query-path changes made before
 the next commit; its figures are kept because they decided the outline and
-the power grid. Area is the standard-cell area, and the percentage is the
+the power grid. ``2e5646c+`` is that commit's RTL at ``QUEUE_DEPTH`` 16.
+``cts-1`` ran on ``place-2``. The ``cts`` rows of ``run-1`` are at the end of
+the stage, after repair and legalisation; the ``global route`` row is the
+estimate before repair. Area is the standard-cell area, and the percentage is the
 utilization of the core less the macros.
 
 Records: first_synthesis.rst (cell counts and the queue depth),
 floorplan.rst (the outline), first_placement.rst (timing, band densities and
-the power grid).
+the power grid), clock_tree.rst (clock-gate enables, tree settings and branch
+balance), first_full_run.rst (routing, the first full sign-off run and its
+misses).

@@ -17,27 +17,35 @@ columns and directory macros at the west, the ECO region beside them.
 
 ## Targets and results
 
-Figures come from the runs named, on the commit given. Timing at placement
-uses ideal clocks; the macro figures rest on the kit's typical-only views and
-are estimates. Nothing here is signed off: no full `signoff run` has been made
-yet, so the verdict on the design is open.
+Figures come from the runs named, on the commit given (runs/ holds the table
+and records). The macro figures rest on the kit's typical-only views and are
+estimates. The design is not signed off. The first full run, `run-1`, took
+the design to GDS to run every check once, and its clock trees, balanced on a
+placement estimate, spread once routed, so its timing is far from the targets
+(runs/first_full_run.rst). Every miss of its sign-off run stands in
+signoff/pending.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | clock `clk` | 0.8889 ns | 0.8889 ns in the SDC | constraints/ssu_func.sdc |
-| placed WNS on `clk`, SS, 5% OCV, 25 ps uncertainty | no worse than -45 ps | -6.8 ps (TNS -71.0 ps, 29 endpoints) | `place-2`, 0b7b758 |
-| port budgets (ingest 445, output 355, host 400, pass-through 550/500, APB 4000 ps) | met | all met at placement, smallest margin +37.3 ps on ingest inputs | `place-2`, 0b7b758 |
-| SUBSTRING latency | at most 13 cycles | 12 (11 when the start's bytes fit one window) | bench `workload`, 0b7b758 |
-| POSITION latency | at most 7 cycles | 5 | bench `workload`, 0b7b758 |
-| ingest beats per 1,000 cycles | at least 950 | 1000 | bench `workload`, 0b7b758 |
-| output beats per 1,000 cycles | at least 950 | 953 | bench `workload`, 0b7b758 |
-| queries per 1,000 cycles | at least 950 | 1000 | bench `workload`, 0b7b758 |
-| placed cells | about 50,000 | 78,929 | `place-2`, 0b7b758 |
-| SLVT share | at most 35% | 3.2% at placement | `place-2`, 0b7b758 |
-| starting utilization | 48% | 46.2% (outline fixed at `QUEUE_DEPTH` 16); 49.3% after placement | runs/first_synthesis.rst, `place-2` |
-| mutants | 26 of 30, 14 of 20 | 48 of 50 caught | `make function`, 0b7b758 |
-| band densities (finding R6) | checked separately | 27% (ECO region) to 57% (south band) | `place-2`, runs/first_placement.rst |
-| IR drop, DRC, LVS, hold, routing | per the limits | not run yet | |
+| setup, SS, 5% OCV, 25 ps uncertainty | not negative | +2.1 ps at placement (ideal clocks); -33.6 ps after the clock tree; -393.1 ps at global route | `place-3`, `run-1`, 62f3c54 |
+| hold, SS and FF, 8 ps uncertainty | not negative | -21.6 ps after the clock tree; -197.6 ps at global route | `run-1`, 62f3c54 |
+| port registers within 5% of the mean clock arrival | 44 ps on `clk` | all but 3 inside after the tree; 90 to 190 ps early at global route | `run-1`, runs/first_full_run.rst |
+| port budgets (ingest 445, output 355, host 400, pass-through 550/500, APB 4000 ps) | met | all met at placement, smallest margin +0.7 ps on ingest inputs after the tree | `run-1`, 62f3c54 |
+| SUBSTRING latency | at most 13 cycles | 12 (11 when the start's bytes fit one window) | bench `workload`, bab50ea |
+| POSITION latency | at most 7 cycles | 5 | bench `workload`, bab50ea |
+| ingest beats per 1,000 cycles | at least 950 | 1000 | bench `workload`, bab50ea |
+| output beats per 1,000 cycles | at least 950 | 953 | bench `workload`, bab50ea |
+| queries per 1,000 cycles | at least 950 | 1000; one-beat SUBSTRINGs 930 | bench `workload`, `short_substrings`, bab50ea |
+| placed cells | about 50,000 | 80,560 at placement, 96,331 after the clock tree | `place-3`, `run-1` |
+| SLVT share | at most 35% | 1.7% after the clock tree | `run-1`, 62f3c54 |
+| starting utilization | 48% | 50.9% after placement (outline fixed at the depth-16 synthesis) | `place-3` |
+| coverage | 90% of lines and branches | 100% and 100% (one unreachable case arm excluded) | `make function`, bab50ea |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | `make function`, bab50ea |
+| global route overflow | none | 0 | `run-1` |
+| IR drop, DRC, LVS, routing | per the limits | see the sign-off run below | `run-1` |
+
+SIGNOFF_RESULT_PLACEHOLDER
 
 ## Tools
 
@@ -51,13 +59,18 @@ Debian's `xvfb` and `xauth`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench and mutants, the four-state run and its planted fault, the flow through global placement with its checks, and early sign-off |
-| `make function` | `signoff run signoff/ssu.toml --only lock,design,bench,mutants` |
+| `make ci` | the test command: bench, coverage and mutants, the four-state run and its planted fault, the flow through detailed placement with its checks, and early sign-off |
+| `make function` | `signoff run signoff/ssu.toml --only lock,design,bench,coverage,mutants` |
 | `make fourstate` | four-state reset run in Icarus (tests/fourstate) |
-| `make synth`, `make floorplan`, `make place_global`, `make place` | the flow stages, each with a checkpoint in build/ssu |
-| `make check-flow`, `make check-targets` | constraint, macro and supply checks, and the floorplan and scan targets, on the placed database |
+| `make synth`, `floorplan`, `place_global`, `place`, `cts`, `global_route`, `detail_route`, `final`, `gds` | the flow stages, each with a checkpoint in build/ssu |
+| `make views` | the hand-off views in build/ssu/views (doc/integration.rst) |
+| `make scan`, `make check-scan-fault` | the scan flush through all 16 chains of the final netlist, and the cut chain that must fail it |
+| `make check-flow`, `make check-targets` | constraint, macro and supply checks, and the floorplan, SLVT and scan targets, on the placed database |
 | `make early` | `signoff run --early` on the placed database |
-| `make image` | the layout picture |
+| `make signoff` | everything from the RTL to GDS and views, the project's own checks (four-state run, scan flush, targets on the final database), then the whole `signoff run` |
+| `make image`, `make image-final` | the placed and routed layout pictures |
+
+Runs are repeatable at a fixed thread count; `THREADS` is 8 by default.
 
 `build/` may be a link to a folder of your own outside the checkout.
 
@@ -71,30 +84,45 @@ Debian's `xvfb` and `xauth`.
 - doc/integration.rst: notes for chip integration.
 - runs/: the run table and records.
 
+## RTL freeze
+
+The RTL is frozen at commit bab50ea. A later RTL change needs a reason from a
+report, a review or a failing test, named in its commit message.
+
 ## Closed
 
 - Specification, interface and review table (R1 to R11, and the four cases
   S1 to S4 of the second review).
 - Reference model and self-checking top-level bench, twelve runs, all passing
-  on the RTL, with the goals' figures printed.
+  on the RTL, with the goals' figures printed; coverage 100% of lines and
+  branches, in CI.
 - Full RTL at full size, one module per file, with its 18 macros.
-- Constraints for `func` and `shift`, and the flow through detailed placement
-  with scan swap, 16 chains, power grid and the ECO region at lower density.
+  `QUEUE_DEPTH` is 16, as planned: one-beat SUBSTRINGs run at 930 per 1,000
+  cycles, against 571 at depth 8, and the outline was sized for 16.
+- Constraints for `func` and `shift`, and the flow from synthesis to GDS with
+  scan swap, 16 chains grouped by clock gate, power grid, the ECO region at
+  lower density, clock trees with the memories on ungated leaves and the
+  clock-gate branches levelled, global and detailed routing, fill and views.
+- Scan flush simulation of all 16 chains on the final netlist, with a cut
+  chain that fails it.
+- Sign-off entries for the scan ports, the crossings, the unread byte-address
+  bits and `apb_penable`, and the reserved result and descriptor bits.
 
 ## Open
 
-- `QUEUE_DEPTH` is 8, nearest 50,000 cells, and the design is still about
-  79,000 placed cells. At depth 8 one-beat SUBSTRINGs run at 571 per 1,000
-  cycles, below the two thirds that the requirements expect, because a
-  SUBSTRING keeps its credit until its packet ends (runs/first_synthesis.rst).
-- The outline was fixed at the depth-16 synthesis, so the starting
-  utilization is 46.2%, not 48%.
-- Two mutants survive: a 32-bit saturating counter's top bit (not reachable in
-  a short run) and a gather hold term that a traced comparison showed changes
-  no output.
-- The worst placed path is the gather's byte-shift select fanning out to 512
-  data bits; duplicating the shift registers per lane is the next RTL change.
-- `apb_penable` is not read: the APB slave decodes the setup phase and answers
-  in the access phase.
-- Not built yet: clock trees, routing, GDS, the full `signoff run` in both
-  modes, scan shift simulation, coverage, RTL freeze and the ECO revision.
+- Timing is not closed. The clock trees are balanced on an M5 estimate and
+  spread from 171 ps to 287 ps once the clock nets are routed, which puts the
+  port registers 90 to 190 ps early and leaves large setup and hold misses
+  (runs/first_full_run.rst). The trees must be balanced on routed parasitics
+  before repair at global route (`GRT_REPAIR`, 0 until then) is worth running.
+- The worst setup path at the clock tree is the gather's byte-shift select
+  (four shift bits to 512 data bits). Duplicated shift registers are merged
+  again by synthesis, so this is left to repair for now.
+- The design is about 80,000 placed cells before the tree, over the planned
+  50,000, at any queue depth (runs/first_synthesis.rst).
+- Three mutants survive: a 32-bit saturating counter's top bit, a gather hold
+  term that changes no output, and an inverted clock on one result-queue
+  entry, whose early write no zero-delay simulation can see.
+- The ECO revision is not built.
+- The scan flush proves the chains' structure and shift at zero delay only;
+  shift timing rests on the `shift` mode of the sign-off run.
