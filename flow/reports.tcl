@@ -128,7 +128,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   if {[$master isBlock]} {
     set placed_macro_area [expr {$placed_macro_area + $area}]
-  } else {
+  } elseif {[$master getType] ne "CORE_SPACER"} {
     incr cells
     regexp {_([A-Z]+)$} [$master getName] -> flavour
     incr flavour_count($flavour)
