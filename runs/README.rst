@@ -19,6 +19,8 @@ cts-2      2e5646c+     clock tree       -24.3        -2,593.1    -78.5   n/a   
 place-3    62f3c54      detailed place   2.1          0.0         29.8    n/a        n/a  80,560 cells, 50.9%
 run-1      62f3c54      clock tree       -33.6        -3,563.4    -21.6   n/a        n/a  96,331 cells, 12,869.0 um2, 58.0%; clk spread 171 ps
 run-1      62f3c54      global route     -222.8       -15,852.3   -184.1  0          n/a  stopped in repair; clk spread 287 ps (clocks on M4 to M7)
+run-1      1a933cd      global route     -393.1       -195,399.7  -197.6  0          n/a  no repair (GRT_REPAIR 0); clk spread 317 ps
+run-1      1a933cd      sign-off         -471.3       -123,300    -240.9  0          7    routed and filled, DRC and LVS pass
 =========  ===========  ===============  ===========  ==========  ======  =========  ===  ==========================================
 
 ``b99f99f+`` is the RTL of that commit with the query-path changes made before
@@ -26,7 +28,9 @@ the next commit; its figures are kept because they decided the outline and
 the power grid. ``2e5646c+`` is that commit's RTL at ``QUEUE_DEPTH`` 16.
 ``cts-1`` ran on ``place-2``. The ``cts`` rows of ``run-1`` are at the end of
 the stage, after repair and legalisation; the ``global route`` row is the
-estimate before repair. Area is the standard-cell area, and the percentage is the
+estimate before repair. The ``sign-off`` row is the sign-off command's own
+extraction and timing (TNS is its sum of setup misses at SS); DRC there
+counts the router checker's markers, the KLayout deck found none to judge. Area is the standard-cell area, and the percentage is the
 utilization of the core less the macros.
 
 Records: first_synthesis.rst (cell counts and the queue depth),
@@ -34,3 +38,7 @@ floorplan.rst (the outline), first_placement.rst (timing, band densities and
 the power grid), clock_tree.rst (clock-gate enables, tree settings and branch
 balance), first_full_run.rst (routing, the first full sign-off run and its
 misses).
+
+runs/signoff.csv holds the main figures of the last whole sign-off run. It is
+written by ``signoff run signoff/ssu.toml --record`` and not edited by hand;
+the ``record`` check compares later runs with it.

@@ -9,11 +9,11 @@ stream. A 288-bit pass-through bus crosses the block on its own clock, and
 control registers sit on APB. The block is hardened flat in ASAP7 at
 1.125 GHz (SS, 0.63 V, 100 C) with 18 SRAM macros.
 
-![Placed layout](runs/placed.png)
+![Routed layout](runs/routed.png)
 
-The picture is the detailed-placement database of the run `place-2` (RTL of
-commit 0b7b758, power grid of 8a63e42): data banks in one row north of centre, the index
-columns and directory macros at the west, the ECO region beside them.
+The picture is the routed and filled database of `run-1` (RTL of commit
+bab50ea, flow of 1a933cd): the eight data banks in one row north of centre,
+the index columns and directory macros at the west.
 
 ## Targets and results
 
@@ -28,9 +28,9 @@ signoff/pending.
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | clock `clk` | 0.8889 ns | 0.8889 ns in the SDC | constraints/ssu_func.sdc |
-| setup, SS, 5% OCV, 25 ps uncertainty | not negative | +2.1 ps at placement (ideal clocks); -33.6 ps after the clock tree; -393.1 ps at global route | `place-3`, `run-1`, 62f3c54 |
-| hold, SS and FF, 8 ps uncertainty | not negative | -21.6 ps after the clock tree; -197.6 ps at global route | `run-1`, 62f3c54 |
-| port registers within 5% of the mean clock arrival | 44 ps on `clk` | all but 3 inside after the tree; 90 to 190 ps early at global route | `run-1`, runs/first_full_run.rst |
+| setup, SS, 5% OCV, 25 ps uncertainty | not negative | +2.1 ps at placement (ideal clocks); -33.6 ps after the clock tree; -471.3 ps at sign-off | `place-3`, `run-1`, 1a933cd |
+| hold, SS and FF, 8 ps uncertainty | not negative | -21.6 ps after the clock tree; -241.0 ps at sign-off (FF) | `run-1`, 1a933cd |
+| port registers within 5% of the mean clock arrival | 44 ps on `clk` | all but 3 inside after the tree; 153 ps at sign-off | `run-1`, runs/first_full_run.rst |
 | port budgets (ingest 445, output 355, host 400, pass-through 550/500, APB 4000 ps) | met | all met at placement, smallest margin +0.7 ps on ingest inputs after the tree | `run-1`, 62f3c54 |
 | SUBSTRING latency | at most 13 cycles | 12 (11 when the start's bytes fit one window) | bench `workload`, bab50ea |
 | POSITION latency | at most 7 cycles | 5 | bench `workload`, bab50ea |
@@ -43,9 +43,24 @@ signoff/pending.
 | coverage | 90% of lines and branches | 100% and 100% (one unreachable case arm excluded) | `make function`, bab50ea |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | `make function`, bab50ea |
 | global route overflow | none | 0 | `run-1` |
-| IR drop, DRC, LVS, routing | per the limits | see the sign-off run below | `run-1` |
+| static IR drop | at most 3% per rail | 2.26% (15.8 mV) | `run-1` sign-off |
+| DRC, LVS | no marker beyond a stock block's | both pass | `run-1` sign-off |
+| routing | no marker | 7 M4 spacing markers at stacked macros | `run-1` sign-off |
 
-SIGNOFF_RESULT_PLACEHOLDER
+The first whole `signoff run` on the routed `run-1` (RTL bab50ea, flow
+1a933cd) gave these verdicts. Passed: lock, design, bench, coverage, mutants,
+gatesim, size, equiv, structure, crossings, placement, macros, grid, power,
+IR drop, DRC, LVS, corners and parasitics. Failed, each listed in
+signoff/pending with its figure and cause: slack (setup -471 ps at SS, hold
+-241 ps at FF), electrical (slew up to 1.0 ns on a shared tie net, one
+capacitance pin), rtl (registers of two gather arrays paired by the wrong
+name) and routing (seven M4 spacing markers at stacked macros). The verdict was SIGNOFF FAIL, since the clocks check (port skew 153 ps
+against 44 ps, clock slew 223 ps against 60 ps) was not yet on the pending
+list when the run started; all five failed checks are listed now. IR drop was
+2.26% (limit 3%), power 114.7 mW at SS (92.2 mW of it the memories' stated
+figures), 89,890 placed cells.
+The project's own checks on the same run: the scan flush passed on all 16
+chains, the four-state run passes, and SLVT is 1.8% of the cells.
 
 ## Tools
 
