@@ -11,7 +11,9 @@ stream. A 288-bit pass-through bus from the decompression slice crosses the
 block on its own clock, and control and status registers sit on APB.
 
 The block is hardened flat in ASAP7 and signed off at 1.125 GHz at SS, 0.63 V,
-100 C. It holds about 50,000 placed cells and 18 SRAM macros. The targets are
+100 C. It holds 18 SRAM macros and about 70,000 synthesised and 80,000 placed
+cells at a query-queue depth of 16, where the requirements estimate 50,000
+(see Size). The targets are
 those of "Requirements: haubourdin-ssu partition hand-off". The ports, word
 formats, register map and the outcome of each case seen at the ports are given
 in "SSU interface".
@@ -606,9 +608,14 @@ utilization of 0.48, plus the macro area. The macro area is 14,827 um2
 (8 x 1,404.5 + 8 x 361.2 + 2 x 351.1). A 2:1 outline of area A is
 ``sqrt(2A)`` wide and half that high.
 
-The estimate column below was used for the plan. The first-synthesis column is
-filled in from the area report of that run. The outline is then fixed and
-joins the sign-off limits at RTL freeze.
+The estimate column below was used for the plan. The first-synthesis column
+comes from the area report of that synthesis at ``QUEUE_DEPTH`` 16 and the
+first placement (runs/floorplan.rst, runs/first_placement.rst). The planned
+size is corrected to about 70,000 synthesised and 80,000 placed cells, against
+the requirements' estimate of 50,000. The 512-bit datapaths and the inverters
+on the scan flops' QN outputs set the count, and the design is neither padded
+nor cut to meet the estimate. The outline is fixed at this synthesis and
+stands in the sign-off limits as a goal of at most 39,000 um2 of die area.
 
 .. list-table::
    :header-rows: 1
@@ -617,24 +624,30 @@ joins the sign-off limits at RTL freeze.
    * - Quantity
      - Estimate
      - First synthesis
+   * - Cells
+     - 50,000
+     - 69,668 (about 80,000 placed)
    * - Standard-cell area, flops at scan size
      - 8,500 um2
-     -
+     - 10,626.5 um2
    * - Divided by 0.48
      - 17,708 um2
-     -
+     - 22,138.5 um2
    * - Plus macros
      - 32,535 um2
-     -
-   * - Outline (2:1)
+     - 36,965.9 um2
+   * - Core (2:1)
      - 255 x 128 um
+     - 274.32 x 135.00 um
+   * - Die with core margin
      -
+     - 278.64 x 139.32 um (38,820.1 um2)
    * - North band density
      -
-     -
+     - 56.2% after placement
    * - South band density
      -
-     -
+     - 57.1% after placement
 
 Check each band's density separately, because the average hides them. At the
 estimate outline the macros and the data-row gaps take 221.6 um of the width

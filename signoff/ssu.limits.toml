@@ -124,3 +124,9 @@ max = 13
 [[goal]]
 figure = "bench_position_latency_cycles"
 max = 7
+
+# outline at RTL freeze: 2:1, 48% starting utilization of the synthesised cells
+# (flops at scan size) over the core less the macros, plus the core margin
+[[goal]]
+figure = "die_area_um2"
+max = 39000
