@@ -43,11 +43,28 @@ read_slang {*}$slang_args {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $top
 
+# Map arrays to flops
+# Left to synth, the memory passes widen the words of an array that is read only
+# at fixed indices, and its flops are then named after the wide words.
+memory -nowiden
+
+# Keep the flops of kept registers
+# read_slang puts keep on the register's wire only, and opt_merge would otherwise
+# merge deliberate copies of a register back into one flop.
+setattr -set keep 1 w:* a:keep %i {%ci1:+[Q]}
+
+# Mark register outputs
+# opt_clean then prefers the register's own wire over its aliases and keeps it at
+# full width, so that each flop is named with the RTL's register and bit index.
+setattr -set rtl_register 1 c:* {%co1:+[Q]} w:* %i
+
 # Elaborate and flatten
 # The Kogge-Stone carry network replaces ripple carries, and no full-adder map is used.
+# State machines keep the RTL's encoding, since a recoded state register keeps its
+# name but not its meaning.
 set extra_map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
-synth -top $top -flatten -extra-map $extra_map -run :fine
-synth -top $top -flatten -extra-map $extra_map -noabc -run fine:
+synth -top $top -flatten -nofsm -extra-map $extra_map -run :fine
+synth -top $top -flatten -nofsm -extra-map $extra_map -noabc -run fine:
 opt -purge
 
 # Name every register bit after its wire

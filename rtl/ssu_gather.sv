@@ -359,8 +359,12 @@ module ssu_gather #(
   logic         emit_8;
   logic         start_8;
   logic         empty_8;
-  logic [3:0]   shift_8;
   logic [15:0]  count_8;
+
+  // Copy the shift select for each quarter of the byte lanes to split its fanout.
+  // keep stops synthesis from merging the copies back into shift_8.
+  (* keep *) logic [3:0]      shift_8;
+  (* keep *) logic [3:0][3:0] lane_shift_8;
 
   ssu_clock_gate u_gate_8 (
     .clk         (clk),
@@ -385,6 +389,7 @@ module ssu_gather #(
     start_8 <= start_7;
     empty_8 <= empty_7;
     shift_8 <= shift_7;
+    lane_shift_8 <= {4{shift_7}};
     count_8 <= count_7;
   end
 
@@ -422,7 +427,7 @@ module ssu_gather #(
       head_offset[m] = use_current ? current_offset[m] : previous_offset[m];
     end
     for (int i = 0; i < 64; i++) begin
-      shifted[8 * i +: 8] = joined_byte[i + int'(shift_8)];
+      shifted[8 * i +: 8] = joined_byte[i + int'(lane_shift_8[i / 16])];
       leads_upto[i] = {2'd0, joined_prefix[i + int'(shift_8)]} + head_offset[(i + int'(shift_8)) / 16];
     end
   end

@@ -51,7 +51,7 @@ reason = "flops are swapped to scan flops and stitched into 16 chains after glob
 [[allow]]
 what = "unread_input"
 names = ["apb_penable"]
-reason = "the APB slave answers every register in the access phase with no wait state, so it decodes the setup phase and needs no enable"
+reason = "the slave takes each transfer at the end of its setup phase, because an APB master always follows a setup phase with the access phase of the same transfer and holds address, direction and data until the slave is ready (see the interface description, Transfers)"
 
 [[allow]]
 what = "unread_input"
@@ -83,10 +83,10 @@ reason = "request and acknowledge toggles, each through a two-flop synchroniser"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb.core_addr*", "u_apb.core_write_reg", "u_apb.core_wdata*"]
+from = ["u_apb.u_handshake.hold_addr*", "u_apb.u_handshake.hold_write_reg", "u_apb.u_handshake.hold_wdata*"]
 reason = "access address, direction and data, held from before the request toggle until the acknowledge returns"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb.link_rdata*"]
+from = ["u_apb.u_handshake.read_hold*"]
 reason = "read data, held from before the acknowledge toggle until the next request"
