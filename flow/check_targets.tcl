@@ -85,6 +85,24 @@ foreach inst $macros {
 }
 verdict [expr {$legal && [llength $macros] == 18}] "[llength $macros] macros inside the core, on the grid, fixed and apart"
 
+# Stacked macros at least 1.08 um apart, for M4 spacing at their lowest pins
+set stack_gap [expr {round(1.08 * $dbu)}]
+set crowded 0
+foreach inst $macros {
+  set box [$inst getBBox]
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]} {
+      set gap [expr {[$other_box yMin] - [$box yMax]}]
+      if {$gap >= 0 && $gap < $stack_gap} {
+        puts "  [$other getName] stands [format %.3f [microns $gap]] um above [$inst getName]"
+        incr crowded
+      }
+    }
+  }
+}
+verdict [expr {$crowded == 0}] "$crowded stacked macro pairs closer than 1.08 um"
+
 # Macro orientation and order
 proc index_of {name keys} {
   foreach key $keys {

@@ -67,7 +67,12 @@ set west_strip [expr {round($west_strip / $snap) * $snap}]
 set row_gap [expr {round($row_gap / $snap) * $snap}]
 
 # Place the macro row north of centre, since the south band holds the gather
-set macro_row_height 86.4
+# Stacked macros stand at least 1.08 um apart, because an abutted macro leaves the lowest
+# read-data pin of the one above it too close for M4 spacing. The gap is a whole number of M4
+# tracks, the grid that place_macro keeps, and the row grows by the index column's three gaps.
+set track_pitch 0.048
+set macro_gap [expr {ceil(1.08 / $track_pitch) * $track_pitch}]
+set macro_row_height [expr {ceil((4 * 21.6 + 3 * $macro_gap) / $row_height) * $row_height}]
 set spare_height [expr {$core_height - $macro_row_height}]
 set south_band [expr {round(0.6 * $spare_height / $row_height) * $row_height}]
 set macro_row_y [expr {$margin + $south_band}]
@@ -117,5 +122,71 @@ source $flow_dir/scan_swap.tcl
 
 # Place the pass-through stages beside their ports
 source $flow_dir/passthru.tcl
+
+# Give every tie load its own tie cell
+foreach tie_pin {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
+  repair_tie_fanout $tie_pin
+}
+
+# Move each output buffer fed by a tie, and its tie, to the buffer's port
+# repair_tie_fanout puts a tie that drives a port at the port, but a tie behind a port buffer is
+# left at the core corner like every unplaced load.
+set core [$block getCoreArea]
+set row_pitch [expr {round($row_height * $dbu)}]
+set site_pitch [expr {round($site_width * $dbu)}]
+set port_ties 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set buffer [$iterm getInst]
+    if {![$iterm isOutputSignal] || ![string match BUF* [[$buffer getMaster] getName]]} {
+      continue
+    }
+    set tie_net [[$buffer findITerm A] getNet]
+    if {$tie_net eq "NULL"} {
+      continue
+    }
+    foreach tie_iterm [$tie_net getITerms] {
+      set tie [$tie_iterm getInst]
+      if {![$tie_iterm isOutputSignal] || ![string match TIE* [[$tie getMaster] getName]]} {
+        continue
+      }
+      set pin_box [$bterm getBBox]
+      set width [expr {[[$tie getMaster] getWidth] + [[$buffer getMaster] getWidth]}]
+      set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+      set x [expr {min(max($x, [$core xMin]), [$core xMax] - $width)}]
+      set x [expr {[$core xMin] + ($x - [$core xMin]) / $site_pitch * $site_pitch}]
+      set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+      set y [expr {min(max($y, [$core yMin]), [$core yMax] - $row_pitch)}]
+      set y [expr {[$core yMin] + ($y - [$core yMin]) / $row_pitch * $row_pitch}]
+      $tie setLocation $x $y
+      $tie setPlacementStatus PLACED
+      $buffer setLocation [expr {$x + [[$tie getMaster] getWidth]}] $y
+      $buffer setPlacementStatus PLACED
+      incr port_ties
+    }
+  }
+}
+
+# Report the largest tie fanout
+set ties 0
+set largest_fanout 0
+foreach inst [$block getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL"} {
+      set fanout [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+      set largest_fanout [expr {max($largest_fanout, $fanout)}]
+    }
+  }
+  incr ties
+}
+puts "tie cells $ties, largest fanout $largest_fanout, $port_ties with their port buffer at the port"
 
 write_db $build_dir/floorplan.odb

@@ -22,6 +22,12 @@ proc macros_of {master_name} {
   return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
 }
 
+# Snap a height up to the M4 track grid
+proc on_track_grid {y} {
+  global track_pitch
+  return [expr {ceil($y / $track_pitch - 1e-6) * $track_pitch}]
+}
+
 # Place one macro at a lower-left corner in microns
 proc put_macro {inst x y orientation} {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
@@ -72,7 +78,7 @@ foreach inst $index_macros {
   set parity [name_index $name {parity bank}]
   set word [name_index $name {word part}]
   set slot [expr {3 - (2 * $parity + $word)}]
-  set y [expr {$macro_row_y + $slot * $index_height}]
+  set y [expr {[on_track_grid $macro_row_y] + $slot * ($index_height + $macro_gap)}]
   if {$half == 0} {
     put_macro $inst $index_x $y MY
   } else {
@@ -81,8 +87,9 @@ foreach inst $index_macros {
 }
 
 # Directory macros west of the index columns, pins facing the west strip, half 0 to the north
+set directory_y [on_track_grid [expr {$macro_row_y + ($macro_row_height - 2 * $directory_height - $macro_gap) / 2}]]
 foreach inst $directory_macros {
   set half [name_index [$inst getName] half]
-  set y [expr {$macro_row_y + $row_offset + (1 - $half) * $directory_height}]
+  set y [expr {$directory_y + (1 - $half) * ($directory_height + $macro_gap)}]
   put_macro $inst $directory_x $y R0
 }

@@ -81,7 +81,64 @@ proc snake {entries band} {
   return $ordered
 }
 
-# Split core flops into 14 vertical stripes by x, each stitched as a snake
+# Keep a synchroniser's first stage off the end of a chain
+proc is_first_stage {inst} {
+  return [string match *stage1* [$inst getName]]
+}
+
+# Return the centre of a port's pin
+proc port_centre {name} {
+  global block
+  set box [[$block findBTerm $name] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Return the distance in microns from a flop to a port
+proc port_distance {inst name} {
+  global dbu
+  lassign [port_centre $name] port_x port_y
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  return [expr {(abs($x - $port_x) + abs($y - $port_y)) / double($dbu)}]
+}
+
+# Take the flop nearest a port out of a domain's list
+proc take_nearest {domain port_name skip_first_stage} {
+  upvar #0 flops($domain) entries
+  set best -1
+  set best_distance 0
+  set index 0
+  foreach entry $entries {
+    set inst [lindex $entry 0]
+    if {!($skip_first_stage && [is_first_stage $inst])} {
+      set distance [port_distance $inst $port_name]
+      if {$best < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+    }
+    incr index
+  }
+  if {$best < 0} {
+    error "no $domain flop left for $port_name"
+  }
+  set inst [lindex $entries $best 0]
+  set entries [lreplace $entries $best $best]
+  return $inst
+}
+
+# Set aside a tail flop beside each scan_out port and a head flop beside each scan_in port
+# The core ports are all on the west edge, so an eastern chain gains two long hops. These are
+# timed at the shift clock, whereas a chain ending far from its port puts the long wire on a
+# functional output path.
+for {set chain 0} {$chain < 16} {incr chain} {
+  set domain [expr {$chain < 14 ? "clk" : ($chain == 14 ? "fab_clk" : "pclk")}]
+  set chain_tail($chain) [take_nearest $domain "scan_out\[$chain\]" 1]
+  set chain_head($chain) [take_nearest $domain "scan_in\[$chain\]" 0]
+}
+
+# Split the other core flops into 14 vertical stripes by x, each stitched as a snake
 set band [expr {round(10.0 * $dbu)}]
 set core_flops [lsort -integer -index 1 $flops(clk)]
 set core_count [llength $core_flops]
@@ -92,11 +149,6 @@ for {set chain 0} {$chain < 14} {incr chain} {
 }
 set chains(14) [snake $flops(fab_clk) $band]
 set chains(15) [snake $flops(pclk) $band]
-
-# Keep a synchroniser's first stage off the end of a chain
-proc is_first_stage {inst} {
-  return [string match *stage1* [$inst getName]]
-}
 
 # Return the net on an output port's driver input, replacing a tie by a buffer
 proc output_net {bterm_name} {
@@ -124,20 +176,7 @@ proc output_net {bterm_name} {
 
 # Stitch each chain from its scan_in port to its scan_out port through SI and QN
 for {set chain 0} {$chain < 16} {incr chain} {
-  set members $chains($chain)
-  if {[llength $members] == 0} {
-    error "scan chain $chain is empty"
-  }
-  set last [expr {[llength $members] - 1}]
-  if {[is_first_stage [lindex $members $last]]} {
-    set end $last
-    while {$end > 0 && [is_first_stage [lindex $members $end]]} {
-      incr end -1
-    }
-    set tail_flop [lindex $members $end]
-    set members [lreplace $members $end $end [lindex $members $last]]
-    set members [lreplace $members $last $last $tail_flop]
-  }
+  set members [list $chain_head($chain) {*}$chains($chain) $chain_tail($chain)]
   set chains($chain) $members
 
   set in_port [$block findBTerm "scan_in\[$chain\]"]
@@ -159,7 +198,9 @@ for {set chain 0} {$chain < 16} {incr chain} {
   set tail [output_net "scan_out\[$chain\]"]
   $tail disconnect
   $tail connect $net
-  puts "chain $chain: [llength $members] flops, ends at [[lindex $members end] getName]"
+  puts [format "chain %d: %d flops, from %s at %.1f um from scan_in to %s at %.1f um from scan_out" $chain [llength $members] \
+    [$chain_head($chain) getName] [port_distance $chain_head($chain) "scan_in\[$chain\]"] \
+    [$chain_tail($chain) getName] [port_distance $chain_tail($chain) "scan_out\[$chain\]"]]
 }
 
 # Remove ties left without loads
