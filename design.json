@@ -74,7 +74,7 @@
       "+test=resets",
       "+test=straddle",
       "+test=swap",
-      "+test=bounds",
+      "+test=bounds,eco_starts",
       "+test=backpressure +seed=1",
       "+test=backpressure +seed=2",
       "+test=apb",

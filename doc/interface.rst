@@ -336,10 +336,44 @@ before it sends them, in this order:
 2. If S > 32767, then S = 32767.
 3. L = min(L, 65535).
 
-This keeps the end of the range S + L whenever that end can reach code point
-16,384, so the ECO revision returns the right range. For example, S = -40000
-and L = 40010 are sent as S = -32768 and L = 32778, and the ECO revision
-returns code points 1 to 9.
+Step 1 shortens L by as much as it raises S, so S + L - 1, the last code point
+wanted, is kept. Step 3 cuts L only where S + L - 1 is still at least 32,766,
+past the end of any string. The ECO revision therefore returns the SQL range for
+every S and L. The start field holds S in two's complement, so -32768 is sent as
+0x8000 and -1 as 0xFFFF.
+
+.. list-table:: Saturation examples on a string of 20 code points
+   :header-rows: 1
+   :widths: 22 26 18 34
+
+   * - SQL S and L
+     - Sent S and L
+     - Base revision
+     - ECO revision
+   * - -100000 and 100010
+     - -32768 (0x8000) and 32778 (0x800A)
+     - START
+     - OK, code points 1 to 9, N = 9
+   * - -100000 and 100001
+     - -32768 and 32769
+     - START
+     - OK, empty, N = 0
+   * - -100000 and 50000
+     - -32768 and 0
+     - START
+     - OK, empty, N = 0
+   * - -1 and 5
+     - -1 (0xFFFF) and 5
+     - START
+     - OK, code points 1 to 3, N = 3
+   * - -2 and 4,294,967,295
+     - -2 and 65535
+     - START
+     - OK, code points 1 to 20, N = 20
+   * - 40000 and 3
+     - 32767 (0x7FFF) and 3
+     - OK, empty, N = 0
+     - OK, empty, N = 0
 
 With strlen the string length and S and L as sent, the outcome is:
 
@@ -369,6 +403,13 @@ With strlen the string length and S and L as sent, the outcome is:
 A successful SUBSTRING sends N = min(L, strlen - S + 1) code points, with S
 and L as applied, and N is returned in the result. N is 0 for an empty packet
 and for every error. The ECO revision never returns START.
+
+In the ECO revision a start below 1 is applied as S = 1 with length L + S - 1,
+the length shortened by the shortfall 1 - S. When L + S - 1 is 0 or less,
+nothing remains. The result word then holds status OK (0), the tag, opcode 1
+and N = 0, with every other bit 0, and the packet is exactly one beat with
+``m_axis_tkeep`` zero and TLAST 1. The query is not an error, so it does not
+count in ERRORS.
 
 POSITION
 --------
@@ -562,6 +603,44 @@ cycle, the clear is applied first and the event then counts.
      - A result with a status other than OK
    * - [3]
      - A SWAP done
+
+Transfers
+---------
+
+The slave follows the AMBA APB protocol with ``apb_pready`` and
+``apb_pslverr``. It takes a transfer at the ``pclk`` edge that ends the setup
+phase, which is the first edge at which ``apb_psel`` is sampled 1 while no
+response is pending. The address, direction and write data are captured at
+that edge, and ``apb_penable`` is not read.
+
+This relies on three rules that the AMBA APB protocol sets for every master,
+and your master must keep them:
+
+* Every setup phase is followed in the next cycle by an access phase, with
+  ``apb_psel`` still 1 and ``apb_penable`` 1. A transfer is never withdrawn
+  after its setup phase.
+* ``apb_paddr``, ``apb_pwrite`` and ``apb_pwdata`` hold from the setup phase
+  until the edge at which ``apb_pready`` is sampled 1.
+* ``apb_penable`` falls after that edge, so the next transfer begins with its
+  own setup phase.
+
+Under these rules a setup phase always leads to an access phase of the same
+transfer, so the slave can decode it one cycle before ``apb_penable`` rises
+and answer a ``pclk`` register in the first access cycle. While its response
+is pending the slave ignores ``apb_psel``, so the access phase is not taken as
+a new transfer. A core register holds ``apb_pready`` low in the access phase
+until the handshake returns. Only ``presetn`` may cut a transfer short, as
+described under Resets. The testbench checks the three rules on its own master
+in every ``pclk`` cycle outside reset.
+
+A master that drops ``apb_psel`` after a setup phase breaks the protocol, and
+the slave still performs the transfer. A SCRATCH write takes effect, and
+``apb_pready`` pulses for one cycle while ``apb_psel`` is low. A core-register
+access is sent through the handshake, and a core write takes effect. Its
+``apb_pready`` returns some cycles later. If you have started another transfer
+by then, the slave does not perform it and completes it with the abandoned
+access's response instead. Do not connect a master that can abandon a
+transfer.
 
 
 Resets

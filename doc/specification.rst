@@ -800,11 +800,33 @@ SQL-standard start semantics.
      - SUBSTRING start below 1
    * - Base
      - ``ssu``
-     - Status START, no packet
+     - Status START (1), count 0, no packet
    * - ECO
      - ``ssu_eco``
-     - The length is shortened by the start's shortfall and the start becomes
-       1. When nothing remains the result is empty.
+     - Start 1 and length L + S - 1, or an empty result when that length is 0
+       or less
+
+In the ECO revision a SUBSTRING with start S below 1 and length L is served as
+a query with start 1 and its length shortened by the shortfall 1 - S. This
+gives the SQL range, code points max(S, 1) to S + L - 1 clipped to the string.
+When L + S - 1 is 0 or less, nothing remains. The query then returns status OK
+(0) with a count of 0 in its result word, and sends one output beat with TKEEP
+zero and TLAST 1, as every other empty SUBSTRING does. A start of 1 or more is
+served as in the base revision, so the ECO revision never returns START.
+
+The issue stage makes the change in cycle 1. For a start below 1 it takes the
+string base as the absolute code point and the directory address, the string
+length as the code points available, and L + S - 1 as the length. The query
+is marked empty when that length is 0 or less or the string is empty. The host
+saturates S and L into their 16-bit fields so that S + L - 1 is kept, and the
+outcome of each case at the ports is given in "SSU interface", section
+"SUBSTRING".
+
+The reference model and the testbench take the revision from the define
+``SSU_ECO``, which the ECO copy's bench sets. Without it they expect the base
+revision. The ``eco_starts`` test sends starts of 1, 0, -1, -2, -1000, -32768,
+-40000 and -100000 with lengths that leave something, exactly nothing and less
+than nothing, and judges each result and packet against the SQL range.
 
 The ECO revision has its own sign-off configuration, with the same limits as
 the base and a table of the frozen items. It changes the

@@ -23,6 +23,13 @@ package ssu_model_pkg;
 
   localparam logic [31:0] APB_ID_VALUE = 32'h5355_0001;
 
+  // Revision: SSU_ECO selects the ECO start semantics
+`ifdef SSU_ECO
+  localparam bit ECO_REVISION = 1'b1;
+`else
+  localparam bit ECO_REVISION = 1'b0;
+`endif
+
   typedef struct packed {
     logic [511:0] data;
     logic [63:0]  keep;
@@ -183,7 +190,7 @@ package ssu_model_pkg;
     logic [3:0] events;
 
     function new();
-      eco_revision = 1'b0;
+      eco_revision = ECO_REVISION;
       reset();
     endfunction
 
@@ -419,6 +426,7 @@ package ssu_model_pkg;
         string_length = int'(word[50:36]);
         start = int'($signed(word[35:20]));
         length = int'(word[19:4]);
+        // Shorten the length by the start's shortfall
         if (eco_revision && start < 1) begin
           length = length + start - 1;
           start = 1;

@@ -741,6 +741,47 @@ module ssu_tb;
     end
   end
 
+  // APB protocol monitor
+  // A setup phase must lead to an access phase, with the address, direction and write data held
+  // until apb_pready completes it. Only the APB reset may cut a transfer short. The bus is
+  // sampled in the middle of each pclk cycle, since the master drives it on the rising edge.
+  bit apb_transfer_open = 1'b0;
+  logic apb_held_write = 1'b0;
+  logic [11:0] apb_held_address = '0;
+  logic [31:0] apb_held_data = '0;
+
+  always @(negedge pclk) begin : apb_monitor
+    if (!presetn) begin
+      apb_transfer_open = 1'b0;
+    end else begin
+      if (apb_penable && !apb_psel) begin
+        fail("APB: apb_penable high without apb_psel");
+      end
+      if (apb_transfer_open) begin
+        if (!apb_psel || !apb_penable) begin
+          fail($sformatf("APB: transfer to %h left before its access phase completed (psel %0d, penable %0d)",
+                         apb_held_address, apb_psel, apb_penable));
+        end else if (apb_pwrite !== apb_held_write || apb_paddr !== apb_held_address ||
+                     (apb_pwrite && apb_pwdata !== apb_held_data)) begin
+          fail($sformatf("APB: address, direction or write data of the transfer to %h changed before it completed",
+                         apb_held_address));
+        end
+      end else if (apb_psel && apb_penable) begin
+        fail($sformatf("APB: access phase to %h without a setup phase", apb_paddr));
+      end
+
+      // Follow the transfer into the next cycle
+      if (apb_psel && !apb_penable) begin
+        apb_transfer_open = 1'b1;
+        apb_held_write = apb_pwrite;
+        apb_held_address = apb_paddr;
+        apb_held_data = apb_pwdata;
+      end else if (!apb_psel || !apb_penable || apb_pready) begin
+        apb_transfer_open = 1'b0;
+      end
+    end
+  end
+
   // Ask the master for an access, starting at the next pclk edge
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] write_data,
                             output logic [31:0] read_data, output bit error, output int waits, output bit completed);
@@ -1150,6 +1191,50 @@ module ssu_tb;
     end
   endtask
 
+  // Tell whether fab_clk or pclk has an edge within the next span_ps picoseconds
+  function automatic bit other_clock_edge(longint span_ps);
+    longint now_ps;
+    real now;
+    now = $realtime;
+    now_ps = longint'(now * 1000.0);
+    for (longint time_ps = now_ps; time_ps <= now_ps + span_ps; time_ps++) begin
+      if (time_ps % 500 == 0 || (time_ps - pclk_phase_ps) % 5000 == 0) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Pulse scan_en across falling edges of clk while results wait in the queue. Flops and clock
+  // gates sample scan_en only on a rising edge of their clock, so the pulses must change
+  // nothing. A gate clocked on the falling edge would load its registers at each pulse, and the
+  // corrupted results would reach the scoreboard. The scan flops of the other clock domains
+  // share scan_en in the netlist, so a pulse is skipped when fab_clk or pclk has an edge in it.
+  task automatic scan_enable_pulses(ssu_known strings [$]);
+    int pulses;
+    for (int round = 0; round < 3; round++) begin
+      result_ready_percent = 0;
+      for (int index = 0; index < 24; index++) begin
+        push_query(random_query(strings[stimulus.range(0, strings.size() - 1)]));
+      end
+      wait_cycles(40);
+      pulses = 0;
+      while (pulses < 8) begin
+        @(posedge clk);
+        #(real'(clk_half_ps - 20) / 1000.0);
+        if (!other_clock_edge(40)) begin
+          scan_en = 1'b1;
+          #40ps;
+          scan_en = 1'b0;
+          pulses++;
+        end
+      end
+      result_ready_percent = 100;
+      wait_idle(10000);
+    end
+    progress("scan_en pulses on falling edges of clk changed no result");
+  endtask
+
   // Back-to-back one-beat SUBSTRINGs
   task automatic test_short_substrings();
     ssu_known strings [$];
@@ -1235,6 +1320,9 @@ module ssu_tb;
     end
     wait_idle(20000);
     output_ready_percent = 100;
+
+    // Queued results under scan_en pulses
+    scan_enable_pulses(strings);
   endtask
 
   // Code points across lane and beat boundaries
@@ -1820,6 +1908,191 @@ module ssu_tb;
     end
   endtask
 
+  // Test list
+  string test_list [$];
+
+  function automatic void split_tests(string text);
+    int from;
+    test_list.delete();
+    from = 0;
+    for (int index = 0; index <= text.len(); index++) begin
+      if (index == text.len() || text[index] == ",") begin
+        test_list.push_back(text.substr(from, index - 1));
+        from = index + 1;
+      end
+    end
+  endfunction
+
+  // Starts at and below 1
+  bit case_watch = 1'b0;
+  beat_t case_beats [$];
+  logic [63:0] case_results [$];
+  int case_count = 0;
+
+  always @(posedge clk) begin : case_monitor
+    beat_t beat;
+    if (case_watch && m_axis_tvalid && m_axis_tready) begin
+      beat.data = m_axis_tdata;
+      beat.keep = m_axis_tkeep;
+      beat.last = m_axis_tlast;
+      case_beats.push_back(beat);
+    end
+    if (case_watch && res_valid && res_ready) begin
+      case_results.push_back(res_data);
+    end
+  end
+
+  // One SUBSTRING alone, judged against the SQL range and the revision's start rule
+  task automatic start_case(ssu_known known, longint start, longint length);
+    string label;
+    longint last;
+    int first;
+    int wanted;
+    int code;
+    int kept;
+    bit rejected;
+    bytes_t expected;
+    logic [63:0] result;
+
+    // Find the SQL range, clipped to the string
+    first = start < 1 ? 1 : int'(start);
+    last = start + length - 1;
+    if (last > known.code_points) begin
+      last = known.code_points;
+    end
+    wanted = last >= first ? int'(last - first + 1) : 0;
+    rejected = !ECO_REVISION && start < 1;
+    code = 0;
+    foreach (known.bytes[offset]) begin
+      if (is_lead(known.bytes[offset])) begin
+        code++;
+      end
+      if (code >= first && code < first + wanted) begin
+        expected.push_back(known.bytes[offset]);
+      end
+    end
+    label = $sformatf("start %0d length %0d on %0d code points", start, length, known.code_points);
+
+    // Run it with nothing else in flight
+    case_beats.delete();
+    case_results.delete();
+    case_watch = 1'b1;
+    push_query(make_substring(known, start, length, 1'b0));
+    wait_idle(2000);
+    // Wait past the first beat's latency so that a stray beat lands in this case
+    wait_cycles(20);
+    case_watch = 1'b0;
+    case_count++;
+
+    // Check the result word
+    if (case_results.size() != 1) begin
+      fail($sformatf("%s: %0d results", label, case_results.size()));
+    end else begin
+      result = case_results[0];
+      if (rejected && (result[57:56] != RES_START || result[15:0] != 16'd0)) begin
+        fail($sformatf("%s: result %h, expected status START and count 0", label, result));
+      end
+      if (!rejected && (result[57:56] != RES_OK || result[15:0] != 16'(wanted))) begin
+        fail($sformatf("%s: result %h, expected status OK and count %0d", label, result, wanted));
+      end
+    end
+
+    // Check the packet
+    if (rejected) begin
+      if (case_beats.size() != 0) begin
+        fail($sformatf("%s: %0d output beats after START", label, case_beats.size()));
+      end
+    end else if (wanted == 0) begin
+      if (case_beats.size() != 1 || case_beats[0].keep != '0 || case_beats[0].last != 1'b1) begin
+        fail($sformatf("%s: %0d beats (first keep %h last %0d), expected one beat with keep 0 and last 1",
+                       label, case_beats.size(), case_beats.size() > 0 ? case_beats[0].keep : 64'd0,
+                       case_beats.size() > 0 ? case_beats[0].last : 1'b0));
+      end
+    end else if (case_beats.size() != (expected.size() + BEAT_BYTES - 1) / BEAT_BYTES) begin
+      fail($sformatf("%s: %0d beats for %0d bytes", label, case_beats.size(), expected.size()));
+    end else begin
+      kept = 0;
+      foreach (case_beats[index]) begin
+        if (case_beats[index].last != (index == case_beats.size() - 1)) begin
+          fail($sformatf("%s: TLAST %0d on beat %0d of %0d", label, case_beats[index].last, index, case_beats.size()));
+        end
+        for (int byte_index = 0; byte_index < BEAT_BYTES; byte_index++) begin
+          if (case_beats[index].keep[byte_index]) begin
+            if (kept >= expected.size() || case_beats[index].data[8 * byte_index +: 8] != expected[kept]) begin
+              fail($sformatf("%s: byte %0d of the packet wrong or extra", label, kept));
+              return;
+            end
+            kept++;
+          end
+        end
+      end
+      if (kept != expected.size()) begin
+        fail($sformatf("%s: %0d bytes kept, expected %0d", label, kept, expected.size()));
+      end
+    end
+  endtask
+
+  task automatic test_eco_starts();
+    ssu_known strings [$];
+    ssu_known twenty;
+    longint starts [$];
+    longint lengths [$];
+    logic [15:0] start_field;
+    logic [15:0] length_field;
+
+    // Drain an earlier test, so that the strings below land in one batch
+    wait_idle(20000);
+    if (ECO_REVISION) begin
+      progress("ECO revision");
+    end else begin
+      progress("base revision");
+    end
+    send_string(stimulus.random_text(20, 50));
+    send_string(stimulus.bytes_of(64'h0, 0));
+    send_string(stimulus.random_text(1, 100));
+    send_string(stimulus.random_text(300, 30));
+    wait_idle(5000);
+    swap_and_wait();
+    readable_strings(strings);
+    foreach (strings[index]) begin
+      if (strings[index].code_points == 20) begin
+        twenty = strings[index];
+      end
+    end
+    if (twenty == null) begin
+      fail("no string of 20 code points stored");
+      return;
+    end
+
+    // Start -100000 and length 100010 as the host sends them, then code points 1 to 9
+    saturate(-100000, 100010, start_field, length_field);
+    if (start_field != 16'h8000 || length_field != 16'd32778) begin
+      fail($sformatf("start -100000 length 100010 sent as start %h length %0d", start_field, length_field));
+    end
+    start_case(twenty, -100000, 100010);
+
+    // Lengths that leave something, exactly nothing and less than nothing
+    starts = '{1, 0, -1, -2, -1000, -32768, -40000, -100000};
+    foreach (strings[index]) begin
+      int count;
+      count = strings[index].code_points;
+      foreach (starts[which]) begin
+        longint shortfall;
+        bit tried [longint];
+        tried.delete();
+        shortfall = 1 - starts[which];
+        lengths = '{shortfall + 1, shortfall + 9, shortfall + count, shortfall + count + 5, shortfall, shortfall - 1, 0, 4294967295};
+        foreach (lengths[choice]) begin
+          if (lengths[choice] >= 0 && !tried.exists(lengths[choice])) begin
+            tried[lengths[choice]] = 1'b1;
+            start_case(strings[index], starts[which], lengths[choice]);
+          end
+        end
+      end
+      progress($sformatf("string of %0d code points: %0d start cases so far", count, case_count));
+    end
+  endtask
+
   // Clocks
   initial begin : clocks
     string text;
@@ -1891,6 +2164,7 @@ module ssu_tb;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
+    split_tests(test_name);
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
@@ -1907,21 +2181,25 @@ module ssu_tb;
     presetn = 1'b1;
     wait_cycles(20);
 
-    case (test_name)
-      "workload": test_workload();
-      "short_strings": test_short_strings();
-      "full_half": test_full_half();
-      "short_substrings": test_short_substrings();
-      "resets": test_resets();
-      "straddle": test_straddle();
-      "swap": test_swap();
-      "bounds": test_bounds();
-      "backpressure": test_backpressure();
-      "apb": test_apb();
-      default: begin
-        fail($sformatf("no test named %s", test_name));
-      end
-    endcase
+    // Run the tests of a comma-separated list in turn, since the bench is limited to twelve runs
+    foreach (test_list[which]) begin
+      case (test_list[which])
+        "workload": test_workload();
+        "short_strings": test_short_strings();
+        "full_half": test_full_half();
+        "short_substrings": test_short_substrings();
+        "resets": test_resets();
+        "straddle": test_straddle();
+        "swap": test_swap();
+        "bounds": test_bounds();
+        "backpressure": test_backpressure();
+        "apb": test_apb();
+        "eco_starts": test_eco_starts();
+        default: begin
+          fail($sformatf("no test named %s", test_list[which]));
+        end
+      endcase
+    end
     finish_test();
   end
 

@@ -1,0 +1,590 @@
+#!/usr/bin/env python3
+"""ECO netlist change on the base layout."""
+
+import collections
+import glob
+import gzip
+import json
+import os
+import random
+import re
+import subprocess
+import sys
+
+FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+LIB_DIR = f"{FLOW_HOME}/platforms/asap7/lib/NLDM"
+FLOW_VT = os.environ.get("FLOW_VT", "L SL").split()
+SYNTH_VT = os.environ.get("SYNTH_VT", "L").split()[0]
+DONT_USE = ["*x1p*_ASAP7*", "*xp*_ASAP7*", "SDF*", "ICG*", "DFFHQx4_ASAP7*"]
+WIDTH = 256
+MASK = (1 << WIDTH) - 1
+
+# Query word fields of the issue unit's head entry (bit positions in the 64-bit word)
+FIELDS = {"start": (20, 16), "strlen": (36, 15), "base": (51, 10), "half": (61, 1), "op": (62, 2)}
+
+def log(text):
+    print(f"derive_change: {text}", flush=True)
+
+
+# Cell library
+def read_liberty():
+    cells = {}
+    paths = []
+    for vt in FLOW_VT:
+        for group in ("AO", "INVBUF", "OA", "SIMPLE"):
+            paths += glob.glob(f"{LIB_DIR}/asap7sc7p5t_{group}_{vt}VT_SS_nldm_*.lib.gz")
+        paths += glob.glob(f"{LIB_DIR}/asap7sc7p5t_SEQ_{vt}VT_SS_nldm_220123.lib")
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as handle:
+            text = handle.read()
+        starts = [m for m in re.finditer(r"\n  cell \((\S+?)\) \{", text)]
+        for index, match in enumerate(starts):
+            end = starts[index + 1].start() if index + 1 < len(starts) else len(text)
+            body = text[match.end():end]
+            pins = {}
+            for pin in re.finditer(r"\bpin \((\w+)\) \{(.*?)\n    \}", body, re.S):
+                direction = re.search(r"direction : (\w+);", pin.group(2))
+                function = re.search(r'\bfunction : "([^"]*)";', pin.group(2))
+                pins[pin.group(1)] = (direction.group(1) if direction else None,
+                                      function.group(1) if function else None)
+            cells[match.group(1)] = {"pins": pins, "sequential": bool(re.search(r"\bff \(", body))}
+    return cells
+
+
+def python_function(function):
+    if function in ("0", "1"):
+        return {"0": "0", "1": "MASK"}[function]
+    text = function.replace("!", " ~").replace("*", " & ").replace("+", " | ")
+    return re.sub(r"\b([A-Za-z_]\w*)\b", r"v['\1']", text).strip()
+
+
+# Base netlist
+class Netlist:
+    def __init__(self, path, cells):
+        self.cells = cells
+        self.instances = {}
+        self.ports = {}
+        with open(path) as handle:
+            text = handle.read()
+        header_end = text.find(";", text.find("module ")) + 1
+        for kind, width, names in re.findall(r"^\s*(input|output|inout)\s+(\[\d+:\d+\])?\s*([^;]+);", text, re.M):
+            for name in names.split(","):
+                name = name.strip().lstrip("\\")
+                if width:
+                    high, low = map(int, width[1:-1].split(":"))
+                    for bit in range(min(high, low), max(high, low) + 1):
+                        self.ports[f"{name}[{bit}]"] = kind
+                else:
+                    self.ports[name] = kind
+        instance = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)
+        connection = re.compile(r"\.(\w+)\s*\(\s*(\{[^}]*\}|\\\S+\s|[^()\s]*)\s*\)")
+        for match in instance.finditer(text, header_end):
+            master, name, body = match.groups()
+            if master in ("input", "output", "inout", "wire", "assign", "module"):
+                continue
+            pins = {}
+            for pin in connection.finditer(body):
+                value = pin.group(2).strip()
+                if value.startswith("{"):
+                    bits = [bit.strip().lstrip("\\") for bit in value[1:-1].split(",")]
+                    for index, bit in enumerate(reversed(bits)):
+                        pins[f"{pin.group(1)}[{index}]"] = bit
+                elif value:
+                    pins[pin.group(1)] = value.lstrip("\\")
+            self.instances[name.lstrip("\\")] = (master, pins)
+
+        # Drivers and loads of each net
+        self.driver = {}
+        self.loads = collections.defaultdict(list)
+        for name, (master, pins) in self.instances.items():
+            for pin, net in pins.items():
+                if self.is_output(master, pin):
+                    self.driver[net] = (name, pin)
+                else:
+                    self.loads[net].append((name, pin))
+        self.order = self.topological()
+
+    def is_output(self, master, pin):
+        if master not in self.cells:
+            return pin.startswith("rd_out")
+        return self.cells[master]["pins"].get(pin, (None,))[0] == "output"
+
+    def is_cut(self, name):
+        master = self.instances[name][0]
+        cell = self.cells.get(master)
+        if cell is None or cell["sequential"]:
+            return True
+        return any(d == "output" and f is None for d, f in cell["pins"].values())
+
+    def flops(self):
+        return [name for name, (master, pins) in self.instances.items()
+                if self.cells.get(master, {}).get("sequential") and "QN" in pins and "D" in pins]
+
+    def topological(self):
+        state = {}
+        order = []
+        for start in self.instances:
+            if start in state or self.is_cut(start):
+                continue
+            stack = [(start, False)]
+            while stack:
+                name, done = stack.pop()
+                if done:
+                    order.append(name)
+                    continue
+                if name in state:
+                    continue
+                state[name] = 1
+                stack.append((name, True))
+                master, pins = self.instances[name]
+                for pin, net in pins.items():
+                    if self.is_output(master, pin) or net not in self.driver:
+                        continue
+                    source = self.driver[net][0]
+                    if source not in state and not self.is_cut(source):
+                        stack.append((source, False))
+        return order
+
+    def simulate(self, rng, fixed, bias=0):
+        value = {}
+        for net, kind in self.ports.items():
+            if kind == "input":
+                value[net] = random_word(rng, bias)
+        for net, (name, _) in self.driver.items():
+            if self.is_cut(name):
+                value[net] = fixed.get(net, random_word(rng, bias))
+        code = {}
+        for name in self.order:
+            master, pins = self.instances[name]
+            inputs = {pin: value.get(net, 0) for pin, net in pins.items()}
+            for pin, (direction, function) in self.cells[master]["pins"].items():
+                if direction == "output" and pin in pins:
+                    key = (master, pin)
+                    if key not in code:
+                        code[key] = compile(python_function(function), master, "eval")
+                    value[pins[pin]] = eval(code[key], {"MASK": MASK}, {"v": inputs}) & MASK
+        return value
+
+    def cone(self, net):
+        cells, cuts, stack = [], set(), [net]
+        seen = set()
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            if current not in self.driver or self.is_cut(self.driver[current][0]):
+                cuts.add(current)
+                continue
+            name = self.driver[current][0]
+            cells.append(name)
+            master, pins = self.instances[name]
+            stack += [n for p, n in pins.items() if not self.is_output(master, p)]
+        return cells, cuts
+
+
+def random_word(rng, bias):
+    word = rng.getrandbits(WIDTH)
+    for _ in range(abs(bias)):
+        word = word & rng.getrandbits(WIDTH) if bias > 0 else word | rng.getrandbits(WIDTH)
+    return word
+
+
+# Register correspondence by random simulation
+# Synthesis keeps a second copy of some registers (the issue unit's read pointer feeds
+# the head select from a copy without an RTL name). Registers are split into classes
+# until every class has one next-state signature, starting from a single class.
+def register_classes(netlist, rng):
+    flops = netlist.flops()
+    classes = {flop: 0 for flop in flops}
+    count = 1
+    for _ in range(60):
+        state = {k: rng.getrandbits(WIDTH) for k in set(classes.values())}
+        fixed = {netlist.instances[f][1]["QN"]: state[classes[f]] for f in flops}
+        value = netlist.simulate(rng, fixed)
+        keys = {}
+        classes = {f: keys.setdefault((classes[f], value.get(netlist.instances[f][1]["D"], 0)), len(keys))
+                   for f in flops}
+        if len(keys) == count:
+            break
+        count = len(keys)
+    return classes
+
+
+def register(name):
+    return f"u_issue.{name}_reg"
+
+
+# Reference signals of the issue unit, from register values
+def head_bits(netlist):
+    bits = {}
+    for index in range(64):
+        names = [register(f"entry[{entry}][{index}]") for entry in (0, 1)]
+        if all(name in netlist.instances for name in names):
+            bits[index] = names
+    return bits
+
+
+def reference_values(netlist, value, entries):
+    def state(name):
+        return ~value[netlist.instances[name][1]["QN"]] & MASK
+
+    pointer = state(register("read_pointer"))
+    return {index: (pointer & state(one)) | (~pointer & state(zero) & MASK)
+            for index, (zero, one) in entries.items()}
+
+
+def find_signals(netlist, classes, wanted, rng):
+    flops = netlist.flops()
+    signatures = collections.defaultdict(list)
+    references = collections.defaultdict(list)
+    for bias in (0, 0, 2, -2, 3, -3):
+        state = {k: random_word(rng, bias) for k in set(classes.values())}
+        fixed = {netlist.instances[f][1]["QN"]: state[classes[f]] for f in flops}
+        value = netlist.simulate(rng, fixed, bias)
+        for net, word in value.items():
+            signatures[net].append(word)
+        for index, word in reference_values(netlist, value, wanted).items():
+            references[index].append(word)
+    by_signature = collections.defaultdict(list)
+    for net, words in signatures.items():
+        if all(w == 0 for w in words) or all(w == MASK for w in words):
+            continue
+        by_signature[tuple(words)].append(net)
+    found = {}
+    for index, words in references.items():
+        candidates = [(net, False) for net in by_signature.get(tuple(words), [])]
+        candidates += [(net, True) for net in by_signature.get(tuple(~w & MASK for w in words), [])]
+        if candidates:
+            found[index] = candidates
+    return found
+
+
+def depth(netlist):
+    level = {}
+    for name in netlist.order:
+        master, pins = netlist.instances[name]
+        inputs = [level.get(n, 0) for p, n in pins.items() if not netlist.is_output(master, p)]
+        for pin, net in pins.items():
+            if netlist.is_output(master, pin):
+                level[net] = 1 + max(inputs, default=0)
+    return level
+
+
+# SAT proof of the chosen nets against the reference, with the register classes assumed
+def prove(netlist, classes, wanted, chosen, folder):
+    representative = {}
+    for flop, key in sorted(classes.items()):
+        representative.setdefault(key, netlist.instances[flop][1]["QN"])
+    cut_map = {}
+    cells = set()
+    for index, (net, _) in chosen.items():
+        cone_cells, cuts = netlist.cone(net)
+        cells.update(cone_cells)
+        for cut in cuts:
+            source = netlist.driver.get(cut)
+            if source and source[0] in classes:
+                cut_map[cut] = representative[classes[source[0]]]
+            else:
+                cut_map[cut] = cut
+    for zero, one in wanted.values():
+        for name in (zero, one, register("read_pointer")):
+            qn = netlist.instances[name][1]["QN"]
+            cut_map.setdefault(qn, representative[classes[name]])
+    names = {}
+
+    def wire(net):
+        net = cut_map.get(net, net)
+        return names.setdefault(net, f"n{len(names)}")
+
+    inputs = sorted({cut_map[c] for c in cut_map})
+    lines = ["module check(" + ", ".join(wire(n) for n in inputs) + ", difference);"]
+    lines += [f"  input {wire(n)};" for n in inputs]
+    lines.append(f"  output [{len(chosen) - 1}:0] difference;")
+    for name in sorted(cells):
+        master, pins = netlist.instances[name]
+        for net in pins.values():
+            if net not in cut_map:
+                names.setdefault(net, f"n{len(names)}")
+    declared = set(wire(n) for n in inputs)
+    for net in sorted(set(names.values()) - declared):
+        lines.append(f"  wire {net};")
+    for number, name in enumerate(sorted(cells)):
+        master, pins = netlist.instances[name]
+        connections = ", ".join(f".{pin}({wire(net)})" for pin, net in pins.items())
+        lines.append(f"  {master} g{number} ({connections});")
+
+    def state(name):
+        return f"~{wire(netlist.instances[name][1]['QN'])}"
+
+    pointer = state(register("read_pointer"))
+    for bit, (index, (net, inverted)) in enumerate(sorted(chosen.items())):
+        zero, one = wanted[index]
+        reference = f"({pointer} ? {state(one)} : {state(zero)})"
+        lines.append(f"  assign difference[{bit}] = {'~' if inverted else ''}{wire(net)} ^ {reference};")
+    lines.append("endmodule")
+    os.makedirs(folder, exist_ok=True)
+    with open(f"{folder}/check.v", "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+    libraries = " ".join(library_files())
+    script = [f"read_liberty -ignore_miss_func {path}" for path in library_files()]
+    script += ["read_verilog check.v", "hierarchy -top check", "flatten", "opt_clean"]
+    for bit in range(len(chosen)):
+        script.append(f"sat -prove difference[{bit}] 0 -verify")
+    with open(f"{folder}/check.ys", "w") as handle:
+        handle.write("\n".join(script) + "\n")
+    result = subprocess.run(["yosys", "-q", "-l", "check.log", "check.ys"], cwd=folder,
+                            capture_output=True, text=True)
+    del libraries
+    return result.returncode == 0
+
+
+def library_files():
+    paths = []
+    for vt in FLOW_VT:
+        for group in ("AO", "INVBUF", "OA", "SIMPLE"):
+            paths += glob.glob(f"{LIB_DIR}/asap7sc7p5t_{group}_{vt}VT_SS_nldm_*.lib.gz")
+    return paths
+
+
+# Load pin of the net that leads to a pin through its own buffers
+# The new logic goes ahead of such buffers, so that hold buffers on the way stay in the path.
+def cut_point(netlist, instance, pin):
+    net = netlist.instances[instance][1][pin]
+    while net in netlist.driver and len(netlist.loads[net]) == 1:
+        name, _ = netlist.driver[net]
+        master, pins = netlist.instances[name]
+        if not master.startswith("BUF") or "A" not in pins:
+            break
+        instance, pin, net = name, "A", pins["A"]
+    return net, (instance, pin)
+
+
+# Logic of the change in Verilog, with the base nets it reads and the pins it drives
+# The selects and the muxes ahead of the moved pins are written as cells, one AO22 a bit,
+# and each register gets its own pair of select drivers to keep their fanout low.
+# The rest (clip check, length adder, empty check) is left to the mapper.
+def change_module(netlist, signals, directory):
+    ports, inputs, outputs, body = [], {}, {}, []
+    count = collections.Counter()
+
+    def read(port, net, inverted=False):
+        inputs[port] = net
+        ports.append(f"input {port}")
+        return f"~{port}" if inverted else port
+
+    def state(port, name):
+        return read(f"{port}_n", netlist.instances[name][1]["QN"], True)
+
+    def cell(master, **pins):
+        count[master] += 1
+        connections = ", ".join(f".{pin}({net})" for pin, net in pins.items())
+        body.append(f"{master}_ASAP7_75t_{SYNTH_VT} {master.lower()}_{count[master]} ({connections});")
+
+    def field(name):
+        low, width = FIELDS[name]
+        bits = []
+        for index in range(low, low + width):
+            port = f"{name}_{index - low}"
+            if index in signals:
+                net, inverted = signals[index]
+                bits.append(read(port + ("_n" if inverted else ""), net, inverted))
+            else:
+                zero, one = [state(f"{port}_entry_{e}", register(f"entry[{e}][{index}]")) for e in (0, 1)]
+                bits.append(f"({pointer} ? {one} : {zero})")
+        body.append(f"wire [{width - 1}:0] {name} = {{{', '.join(reversed(bits))}}};")
+
+    def moved(port, instance, pin):
+        net, load = cut_point(netlist, instance, pin)
+        outputs[port] = load
+        ports.append(f"output {port}")
+        return read(f"{port}_base", net)
+
+    # Clip check
+    pointer = state("read_pointer", register("read_pointer"))
+    for name in FIELDS:
+        field(name)
+    lookup = state("lookup_go", register("lookup_go"))
+    valid = " | ".join(state(f"entries_{i}", register(f"entries[{i}]")) for i in range(2))
+    body.append("wire clip = (op == 2'd1) & (start[15] | (start == 16'd0));")
+    body.append(f"wire clip_row = clip & ~{lookup};")
+    body.append(f"wire valid = {valid};")
+    body.append("wire clip_go = clip_row & valid;")
+
+    # Clipped length and empty flag from the base length, which the old next state carries
+    length = [moved(f"length_1_{i}", register(f"length_1[{i}]"), "D") for i in range(16)]
+    body.append("wire [15:0] length = {" + ", ".join(reversed(length)) + "};")
+    body.append("wire [16:0] clip_length = {1'b0, length} + {start[15], start} - 17'd1;")
+    body.append("wire clip_empty = clip_length[16] | (clip_length[15:0] == 16'd0) | (strlen == 15'd0);")
+
+    # Stage 1 registers
+    clipped = {
+        "target_1": ["1'b0"] * 4 + [f"base[{i}]" for i in range(10)] + ["1'b0"] * 2,
+        "available_1": [f"strlen[{i}]" for i in range(15)] + ["1'b0"],
+        "length_1": [f"clip_length[{i}]" for i in range(16)],
+        "flags": ["clip_empty", "1'b0"],
+    }
+    for group, values in clipped.items():
+        body.append(f"wire select_{group}, select_{group}_n;")
+        cell("AND2x4", A="clip_row", B="valid", Y=f"select_{group}")
+        cell("NAND2x2", A="clip_row", B="valid", Y=f"select_{group}_n")
+        for bit, value in enumerate(values):
+            if group == "length_1":
+                port, old = f"length_1_{bit}", length[bit]
+            elif group == "flags":
+                port = ["empty_1", "status_1_0"][bit]
+                old = moved(port, register(["empty_1", "status_1[0]"][bit]), "D")
+            else:
+                port = f"{group}_{bit}"
+                old = moved(port, register(f"{group}[{bit}]"), "D")
+            if value == "1'b0":
+                cell("AND2x2", A=f"select_{group}_n", B=old, Y=port)
+            else:
+                body.append(f"wire {port}_clip = {value};")
+                cell("AO22x1", A1=f"select_{group}", A2=f"{port}_clip", B1=f"select_{group}_n", B2=old, Y=port)
+    status = "status_1_0_base"
+
+    # Directory macros, address and enable of each half
+    # A clipped query reads from the string's base row unless the half is being written.
+    # Under clip_go the old next state of status bit 0 is the half check, since the base
+    # reports START exactly when the half is right.
+    for half, macro in sorted(directory.items()):
+        write = read(f"write_{half}", netlist.instances[macro][1]["we_in"])
+        body.append(f"wire address_select_{half} = clip_row & ~{write};")
+        body.append(f"wire address_select_{half}_n = ~address_select_{half};")
+        for bit in range(8):
+            old = moved(f"address_{half}_{bit}", macro, f"addr_in[{bit}]")
+            body.append(f"wire address_{half}_{bit}_clip = base[{bit + 2}];")
+            cell("AO22x1", A1=f"address_select_{half}", A2=f"address_{half}_{bit}_clip",
+                 B1=f"address_select_{half}_n", B2=old, Y=f"address_{half}_{bit}")
+        enable = moved(f"enable_{half}", macro, "ce_in")
+        match = "half" if half else "~half"
+        body.append(f"assign enable_{half} = {enable} | (clip_go & {status} & {match});")
+
+    text = ["// ECO logic of the issue unit, generated by eco/derive_change.py", "",
+            "module eco_change(" + ", ".join(p.split()[1] for p in ports) + ");"]
+    text += [f"  {p};" for p in ports]
+    text += [f"  {line}" for line in body]
+    text.append("endmodule")
+    return "\n".join(text) + "\n", inputs, outputs
+
+
+def map_change(folder):
+    libraries = []
+    for group in ("AO", "INVBUF", "OA", "SIMPLE"):
+        libraries += glob.glob(f"{LIB_DIR}/asap7sc7p5t_{group}_{SYNTH_VT}VT_SS_nldm_*.lib.gz")
+    liberty = " ".join(f"-liberty {path}" for path in libraries)
+    dont_use = " ".join(f"-dont_use {pattern}" for pattern in DONT_USE)
+    script = [
+        f"read_liberty -lib {' '.join(libraries)}",
+        "read_verilog change.v",
+        "synth -top eco_change -flatten -noabc",
+        f"abc {liberty} {dont_use} -script +strash;dch,-f;map,-a;topo;stime,-p",
+        "opt_clean -purge",
+        "splitnets -ports",
+        f"stat {liberty}",
+        "write_verilog -noattr -noexpr -nohex -nodec change_mapped.v",
+    ]
+    with open(f"{folder}/map.ys", "w") as handle:
+        handle.write("\n".join(script) + "\n")
+    subprocess.run(["yosys", "-q", "-l", "map.log", "map.ys"], cwd=folder, check=True)
+
+
+def read_mapped(path):
+    with open(path) as handle:
+        text = handle.read()
+    instances = []
+    for master, name, body in re.findall(r"^\s*(\w+_ASAP7_75t_\w+)\s+(\S+)\s*\((.*?)\);", text, re.S | re.M):
+        pins = dict((p, n.strip().lstrip("\\")) for p, n in re.findall(r"\.(\w+)\(([^()]*)\)", body))
+        instances.append((master, pins))
+    aliases = dict((a.lstrip("\\"), b.lstrip("\\")) for a, b in re.findall(r"^\s*assign\s+(\S+)\s*=\s*(\S+)\s*;", text, re.M))
+    return instances, aliases
+
+
+# OpenROAD edit commands
+def change_tcl(instances, aliases, inputs, outputs):
+    lines = ["# ECO edits, generated by eco/derive_change.py", "",
+             "set block [ord::get_db_block]", "set db [ord::get_db]"]
+    nets = {}
+
+    def net(name):
+        name = aliases.get(name, name)
+        if name in inputs:
+            return f"[$block findNet {{{inputs[name]}}}]"
+        if name not in nets:
+            nets[name] = f"eco_net_{len(nets)}" if name not in outputs else f"eco_{name}"
+            lines.append(f"odb::dbNet_create $block {nets[name]}")
+        return f"[$block findNet {nets[name]}]"
+
+    for number, (master, pins) in enumerate(instances):
+        lines.append(f"set instance [odb::dbInst_create $block [$db findMaster {master}] eco_cell_{number}]")
+        for pin, name in pins.items():
+            lines.append(f"[$instance findITerm {pin}] connect {net(name)}")
+    for port, (instance, pin) in sorted(outputs.items()):
+        lines.append(f"set iterm [[$block findInst {{{instance}}}] findITerm {{{pin}}}]")
+        lines.append("$iterm disconnect")
+        lines.append(f"$iterm connect {net(port)}")
+    return "\n".join(lines) + "\n"
+
+
+def main():
+    base_netlist, folder = sys.argv[1], sys.argv[2]
+    os.makedirs(folder, exist_ok=True)
+    rng = random.Random(2024)
+
+    log(f"reading {base_netlist}")
+    cells = read_liberty()
+    netlist = Netlist(base_netlist, cells)
+    log(f"{len(netlist.instances)} instances, {len(netlist.order)} in logic order")
+
+    classes = register_classes(netlist, rng)
+    merged = len(classes) - len(set(classes.values()))
+    log(f"{len(set(classes.values()))} register classes, {merged} registers merged")
+
+    # Find the head entry's fields among the base nets
+    wanted = head_bits(netlist)
+    needed = sorted(i for low, width in FIELDS.values() for i in range(low, low + width))
+    wanted = {i: wanted[i] for i in needed}
+    found = find_signals(netlist, classes, wanted, rng)
+    level = depth(netlist)
+    chosen = {}
+    for index in needed:
+        if index in found:
+            chosen[index] = min(found[index], key=lambda c: (level.get(c[0], 0), c[0]))
+    missing = sorted(set(needed) - set(chosen))
+    log(f"{len(chosen)} head bits found by simulation, {len(missing)} selected again from the entries {missing}")
+    if not prove(netlist, classes, wanted, chosen, f"{folder}/prove"):
+        sys.exit(f"derive_change: SAT check failed, see {folder}/prove/check.log")
+    log("head bits proved equal to the entry select by SAT")
+
+    # Directory macros by half
+    directory = {}
+    for name, (master, _) in netlist.instances.items():
+        if master.startswith("fakeram7_256x32"):
+            directory[int(re.search(r"g_half\[(\d)\]", name).group(1))] = name
+    if sorted(directory) != [0, 1]:
+        sys.exit("derive_change: expected two directory macros")
+
+    text, inputs, outputs = change_module(netlist, chosen, directory)
+    with open(f"{folder}/change.v", "w") as handle:
+        handle.write(text)
+    map_change(folder)
+    instances, aliases = read_mapped(f"{folder}/change_mapped.v")
+    with open(f"{folder}/change.tcl", "w") as handle:
+        handle.write(change_tcl(instances, aliases, inputs, outputs))
+    summary = {
+        "cells": len(instances),
+        "masters": dict(collections.Counter(m for m, _ in instances)),
+        "head_bits": {str(i): {"net": n, "inverted": inv} for i, (n, inv) in chosen.items()},
+        "inputs": inputs,
+        "moved_pins": {port: list(load) for port, load in outputs.items()},
+    }
+    with open(f"{folder}/change.json", "w") as handle:
+        json.dump(summary, handle, indent=1)
+    log(f"{len(instances)} cells in the change, {len(outputs)} pins moved to it")
+
+
+if __name__ == "__main__":
+    main()
