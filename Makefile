@@ -19,7 +19,7 @@ export PLACE_REPAIR_TIMING ?= 1
 
 # Clock tree and routing settings
 export HOLD_MARGIN ?= 10
-export GRT_REPAIR ?= 0
+export GRT_REPAIR ?= 1
 ROUTE_ENV := FLOW_CORNERS="slow fast" FLOW_SCAN_FREE=1
 
 # Constraints by mode
@@ -29,7 +29,7 @@ export SDC_SHIFT ?= constraints/ssu_shift.sdc
 .DELETE_ON_ERROR:
 
 OPENROAD := openroad -no_init -no_splash -exit
-FLOW_SCRIPTS := flow/setup.tcl
+FLOW_SCRIPTS := flow/setup.tcl flow/parasitics.tcl
 SIGNOFF_CONFIG := signoff/ssu.toml
 
 .PHONY: image image-final views signoff ci function fourstate check-fourstate-fault scan check-scan-fault synth floorplan place_global place cts global_route detail_route final gds ci-flow early check-flow check-targets check-bad-targets reports clean
@@ -98,10 +98,10 @@ detail_route: $(BUILD_DIR)/detail_route.odb
 final: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds
 
-$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/placed.odb flow/cts.tcl flow/clock_balance.tcl flow/clock_arrival.tcl flow/clock_report.tcl
+$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/placed.odb flow/cts.tcl flow/clock_level.tcl flow/clock_arrival.tcl flow/clock_report.tcl
 	$(ROUTE_ENV) $(OPENROAD) -log $(BUILD_DIR)/cts.log flow/cts.tcl
 
-$(BUILD_DIR)/global_route.odb: $(BUILD_DIR)/cts.odb flow/global_route.tcl
+$(BUILD_DIR)/global_route.odb: $(BUILD_DIR)/cts.odb flow/global_route.tcl flow/clock_level.tcl
 	$(ROUTE_ENV) $(OPENROAD) -log $(BUILD_DIR)/global_route.log flow/global_route.tcl
 
 $(BUILD_DIR)/detail_route.odb: $(BUILD_DIR)/global_route.odb flow/detail_route.tcl
@@ -173,3 +173,74 @@ $(BUILD_DIR)/final.png: $(BUILD_DIR)/final.odb flow/image.tcl flow/image_view.tc
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+# ---------------------------------------------------------------------------
+# ECO revision
+# ---------------------------------------------------------------------------
+
+# A patched copy of the sources, beside an unpatched copy of the RTL
+ECO_DIR ?= build/ssu_eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_BASE := $(ECO_DIR)/base
+ECO_CONFIG := signoff/ssu_eco.toml
+
+.PHONY: eco-src eco-function eco-synth eco-prove
+
+eco-src:
+	rm -rf $(ECO_SRC) $(ECO_BASE)
+	mkdir -p $(ECO_SRC) $(ECO_BASE)
+	cp -r design.json rtl model tb tests $(ECO_SRC)/
+	cp -r rtl $(ECO_BASE)/
+	@for patch in eco/*.patch; do \
+	  echo "eco-src: applying $$patch"; \
+	  patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; \
+	done
+	python3 eco/relocate.py $(ECO_SRC)/design.json $(ECO_SRC)
+
+$(ECO_SRC)/design.json:
+	$(MAKE) eco-src
+
+# Bench on the patched copy
+eco-function: $(ECO_SRC)/design.json
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out $(ECO_DIR)/function
+
+# Both copies through the same synthesis, then the registers and cones that differ.
+# The comparison with the base layout's netlist also shows what changed in the base since it was built.
+eco-synth: $(ECO_SRC)/design.json
+	BUILD_DIR=$(ECO_BASE) RTL_FILES="$$(ls $(ECO_BASE)/rtl/*.sv)" yosys -q -l $(ECO_BASE)/synth.log -c flow/synth.tcl
+	BUILD_DIR=$(ECO_DIR) RTL_FILES="$$(ls $(ECO_SRC)/rtl/*.sv)" yosys -q -l $(ECO_DIR)/synth.log -c flow/synth.tcl
+	python3 flow/synth_stats.py $(ECO_BASE)/synth.v $(ECO_BASE)/synth_stats.txt
+	python3 flow/synth_stats.py $(ECO_DIR)/synth.v $(ECO_DIR)/synth_stats.txt
+	python3 eco/cone_diff.py $(ECO_BASE)/synth.v $(ECO_DIR)/synth.v > $(ECO_DIR)/cone_diff.txt
+	python3 eco/cone_diff.py $(BUILD_DIR)/synth.v $(ECO_DIR)/synth.v > $(ECO_DIR)/cone_diff_layout.txt
+	@sed -n '/^Summary/,$$p' $(ECO_DIR)/cone_diff.txt
+
+# Base and ECO issue units proved equal for starts of 1 and above
+eco-prove: $(ECO_SRC)/design.json
+	python3 eco/prove_issue.py $(ECO_BASE)/rtl/ssu_issue.sv $(ECO_SRC)/rtl/ssu_issue.sv $(ECO_DIR)/prove
+
+# ECO layout: the change applied by script to a copy of the base revision's routed database.
+# The copy is taken once, so the base is never rebuilt from here. Remove $(ECO_DIR)/start
+# to take a newer base.
+ECO_START := $(ECO_DIR)/start
+
+.PHONY: eco
+.PRECIOUS: $(ECO_START)/%
+
+eco: $(ECO_DIR)/final.gds
+
+$(ECO_START)/%:
+	@test -f $(BUILD_DIR)/$* || { echo "eco: $(BUILD_DIR)/$* is missing, build the base layout first"; exit 1; }
+	mkdir -p $(ECO_START)
+	cp $(BUILD_DIR)/$* $@
+
+$(ECO_DIR)/change/change.tcl: $(ECO_START)/final.v eco/derive_change.py
+	python3 eco/derive_change.py $(ECO_START)/final.v $(ECO_DIR)/change
+
+$(ECO_DIR)/final.odb: $(ECO_START)/final.odb $(ECO_START)/final.spef $(ECO_START)/bands.tcl $(ECO_DIR)/change/change.tcl flow/eco.tcl $(FLOW_SCRIPTS)
+	BUILD_DIR=$(ECO_START) ECO_DIR=$(ECO_DIR) $(ROUTE_ENV) $(OPENROAD) -log $(ECO_DIR)/eco.log flow/eco.tcl
+
+$(ECO_DIR)/final.v $(ECO_DIR)/final.def $(ECO_DIR)/final.spef $(ECO_DIR)/final.sdc: $(ECO_DIR)/final.odb ;
+
+$(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb flow/gds.sh
+	BUILD_DIR=$(ECO_DIR) flow/gds.sh

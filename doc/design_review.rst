@@ -149,3 +149,83 @@ the plan, found four more faults.
      - Every successful SUBSTRING sends exactly one packet. An empty one is a
        single beat with TKEEP 0 and TLAST 1.
      - ``bounds``
+
+The clock distribution was planned again after ``run-1``, whose trees spread
+from 171 ps to 290 to 470 ps once routed. The new plan (the specification's
+Clock trees) was reviewed by one reader who had no part in it and had the
+requirements, the plan and the trial figures of the new plan on ``run-1``'s
+placement. The reader reported eight faults.
+
+.. list-table:: Clock distribution review
+   :header-rows: 1
+   :widths: 6 37 8 31 18
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The root is at the west port and the east corner is about 350 um of
+       wire away, so six trunk stages, a clock gate, its own tree and a leaf
+       come to about 410 ps before levelling. Levelling to the 95th percentile
+       pads every leaf up to the slow gated branches (trial: 517 to 663 ps,
+       mean 549), so on-chip variation costs about 55 ps, not 40.
+     - high
+     - The target is the 80th percentile. A common spine to the die centre and
+       split gates at their clusters were not built (open).
+     - ``run-2`` clock report; insertion over budget (open)
+   * - C2
+     - Levelling at SS alone left gather flops 121 ps apart at FF and -41 ps
+       hold misses, and hold buffers added after the first levelling stay in
+       after the second.
+     - high
+     - Leaves are levelled at SS and FF together, with the buffer count that
+       leaves the smaller worst error, and hold is repaired once, at global
+       route.
+     - ``run-2`` clock report (FF rows), global-route hold
+   * - C3
+     - Trunks are estimated as M3 but routed on M4 to M7, and leaves mostly on
+       M2, so the placement estimate is off in both directions, and a target
+       fixed on placement parasitics pads every leaf in the second round.
+     - medium
+     - The second levelling runs on global-route parasitics with its own
+       target. Separate trunk and leaf estimates were not set (open).
+     - ``run-2`` global-route clock report
+   * - C4
+     - BUFx4 on a 30 um cluster of 20 to 30 flops slews 55 to 70 ps at TT, and
+       an ICGx1 over about 8 fF exceeds 60 ps.
+     - medium
+     - Leaves are built with BUFx8 and BUFx12 only. Gates that drive flops
+       directly were not split (open).
+     - Sign-off clocks check
+   * - C5
+     - A memory joins the nearest ungated leaf, not the leaf of the registers
+       that drive its pins, so FF skew adds to its 50 ps hold at about 1,770
+       pins in the channels.
+     - medium
+     - Leaves are levelled at FF as well, which bounds that skew. Memory leaves
+       shared with the driving registers were not built (open).
+     - Sign-off slack (hold at FF)
+   * - C6
+     - The port delays count from the mean clock arrival only if the
+       constraints are read again after the trees change.
+     - medium
+     - The constraints are read again after each levelling, at the clock tree
+       and at global route.
+     - Sign-off clocks and slack checks
+   * - C7
+     - The levelling rule did not say how the buffer count is rounded or what
+       happens to a late leaf that has no stronger driver.
+     - low
+     - The count is the one with the smallest worst error over both corners,
+       and BUFx12 leaves step up to BUFx16f. A late BUFx16f or clock-gate leaf
+       stays late.
+     - flow/clock_level.tcl
+   * - C8
+     - Nothing is measured after detailed routing, where hold buffers and
+       legalisation move arrivals again.
+     - low
+     - The final stage reports the trees on extracted parasitics. A third
+       levelling after routing was not built (open).
+     - ``final`` clock report

@@ -366,26 +366,49 @@ clock's mean arrival (44 ps on ``clk``).
 Clock trees
 -----------
 
-The trees are built by OpenROAD's tree builder with LVT buffers (BUFx4, BUFx8
-and BUFx12, a BUFx12 at each root), clusters of at most 30 um and a buffer at
-least every 60 um of trunk. Clock wires are estimated on M5 while the trees are
-built, because the kit's default clock resistance is that of M2. Three steps
-around the builder make the trees fit the design:
+Each clock enters on the west edge and is driven from a BUFx16f root buffer
+placed at its port, so the port's own driver sees one pin and the tree starts
+with a sharp edge. OpenROAD's tree builder then forms the trunk and the leaf
+clusters with LVT buffers, BUFx8 and BUFx12 only, because a BUFx4 on a full
+cluster slews over 60 ps at TT. Clusters are at most 30 um across, with a
+buffer at least every 60 um of trunk. Each clock gate is a sink of the ``clk``
+trunk and drives a tree of its own. The memories' clock pins are taken off the
+net before the trees are built, and each is joined afterwards to the nearest
+leaf of the ungated ``clk`` tree. Left to itself, the builder puts the macros
+on a tree of their own that arrives well before the registers, and their 50 ps
+hold at the address and data pins then takes many delay buffers.
 
-* The memories' clock pins are taken off the net before the trees are built,
-  and each is joined afterwards to the nearest leaf net of the ungated
-  ``clk`` tree. Left to itself, the builder puts the macros on a tree of their
-  own that arrives well before the registers, and their 50 ps hold at the
-  address and data pins then takes many delay buffers.
-* The builder places each clock gate early enough for its own branch, but it
-  balances the branches against each other only coarsely. After the trees are
-  built, every clock gate whose registers arrive on average more than 12 ps
-  before the ungated registers gets a BUFx2 in front of its clock pin, in
-  rounds, until none does. The ungated registers hold the port registers, so
-  this brings the mean arrival of the whole tree to theirs, and it also gives
-  each clock gate's enable more of the cycle.
-* Hold and setup are repaired after the trees, with the constraints read again
-  so that port delays count from the mean clock arrival.
+The router keeps clock trunks on M4 to M7 and routes every leaf net like a
+signal, mostly on M2 and M3. While the trees are built, clock wires are
+therefore estimated with M3's resistance and capacitance. An M5 estimate put
+the leaves of ``run-1`` 100 to 250 ps early once they were routed.
+
+The builder balances the branches of a tree against each other only coarsely,
+so every leaf is levelled afterwards, once on placement parasitics after the
+trees are built and again on global-route parasitics. A leaf is a clock net
+that reaches register or memory clock pins. Each clock's target is the 80th
+percentile of its leaves' mean arrivals, at SS and at FF, fixed in the first
+round of each levelling. The late fifth of the leaves holds the largest gated
+branches, and padding every leaf up to them would add insertion delay. A BUFx2
+ahead of a leaf driver adds about 18 ps at SS but only 10 ps at FF, where wires
+keep all of their delay, so an early leaf gets the number of BUFx2 that leaves
+the smaller worst error over the two corners. A leaf that is more than 12 ps
+late at both corners gets the next stronger driver, up to BUFx16f. The port
+registers sit on ordinary leaves, so they land inside the window around the
+mean arrival that sign-off allows (5% of the period, 44 ps on ``clk``). The
+constraints are read again after each levelling, so that the port delays
+count from the levelled trees. Hold is repaired once, at global route, after
+the second levelling.
+
+Insertion delay is budgeted from on-chip variation. The 5% derate slows the
+launch branch and speeds the capture branch below their common point, so a
+path pays about 10% of the uncommon insertion delay at SS, plus the skew that
+levelling leaves. The gather and queue paths cross the die and split near the
+root. Setup slack at placement is within a few ps of zero, so the trees may
+cost at most about 40 ps of it, and the insertion delay below the root buffer
+should stay under 400 ps at SS. The present trees do not meet this budget (see
+"SSU design review", item C1). The clock slew at every register and memory
+clock pin must stay within 60 ps at TT.
 
 ``fab_clk`` has one tree that spans both pass-through stages, west and east.
 

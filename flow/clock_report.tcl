@@ -13,6 +13,20 @@ foreach clock {clk fab_clk pclk} {
   puts $handle [format "%-9s %5d  %8.1f  %9.1f  %8.1f  %11.1f" $clock [llength $times] [lindex $times 0] $mean [lindex $times end] [expr {[lindex $times end] - [lindex $times 0]}]]
 }
 
+# Report the same at FF where that corner is loaded
+array unset fast_times
+foreach pin [array names arrival_fast] {
+  lappend fast_times($arrival_clock($pin)) $arrival_fast($pin)
+}
+foreach clock {clk fab_clk pclk} {
+  if {![info exists fast_times($clock)]} {
+    continue
+  }
+  set times [lsort -real $fast_times($clock)]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  puts $handle [format "%-9s %5d  %8.1f  %9.1f  %8.1f  %11.1f  (FF)" $clock [llength $times] [lindex $times 0] $mean [lindex $times end] [expr {[lindex $times end] - [lindex $times 0]}]]
+}
+
 # Report memory clock arrivals against the registers' mean
 # The memories' clock pin is the only lower-case clk pin among the sinks.
 set memory_times {}

@@ -3,11 +3,12 @@ source [file join [file dirname [info script]] setup.tcl]
 
 read_db $build_dir/placed.odb
 read_sdc $::env(SDC_FUNC)
-source $platform_dir/setRC.tcl
+source $flow_dir/parasitics.tcl
 
-# Estimate clock wires on M5, where the trunks are routed
-# The kit's default clock resistance is an M2-like 51 ohm/um, which would overstate insertion delay.
-set_wire_rc -clock -layer M5
+# Estimate clock wires on M3
+# The router keeps only the trunks on M4 to M7 and routes every leaf net like a signal,
+# mostly on M2 and M3. An M5 estimate put run-1's leaves 100 to 250 ps early once routed.
+set_wire_rc -clock -layer M3
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 set block [ord::get_db_block]
@@ -27,11 +28,13 @@ foreach inst [$block getInsts] {
 puts "memory clock pins held aside: [llength $memory_pins]"
 
 # Build the trees of clk, fab_clk and pclk
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# Leaves get BUFx8 or stronger, since a BUFx4 on a full 30 um cluster slews over 60 ps at TT
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 # Keep clusters within 30 um and buffer the trunks every 60 um, which halved the spread
 # of fab_clk and cut that of clk by a tenth against the builder's defaults.
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers \
-  -sink_clustering_enable -sink_clustering_max_diameter 30 -distance_between_buffers 60
+  -sink_clustering_enable -sink_clustering_max_diameter 30 -distance_between_buffers 60 \
+  -obstruction_aware
 
 # Return each clock net to the root of its tree
 # Follow a leaf net up through buffers and inverters; stop at a clock gate.
@@ -102,17 +105,33 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 estimate_parasitics -placement
 
-# Bring early clock-gate branches level with the ungated registers
-source $flow_dir/clock_balance.tcl
+# Drive each tree from a strong buffer at its port
+# The port's own driver then sees one pin, and the tree starts with a sharp edge.
+set core [$block getCoreArea]
+foreach port {clk fab_clk pclk} {
+  set bterm [$block findBTerm $port]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {max([$core xMin] + 2 * $dbu, min([$core xMax] - 2 * $dbu, ([$box xMin] + [$box xMax]) / 2))}]
+  set y [expr {max([$core yMin] + 2 * $dbu, min([$core yMax] - 2 * $dbu, ([$box yMin] + [$box yMax]) / 2))}]
+  insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net [get_nets $port] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name clock_root_$port -net_name ${port}_root
+}
+estimate_parasitics -placement
 
-# Repair the clock nets' slew and length, then setup and hold
+# Bring every leaf level with the late end of its clock's leaves
+set level_parasitics -placement
+source $flow_dir/clock_level.tcl
+read_sdc $::env(SDC_FUNC)
+
+# Repair the clock nets' slew and length, then setup
+# Hold is repaired once, at global route, after the leaves are levelled on routes.
 repair_clock_nets
 set_dont_use [get_lib_cells {*_ASAP7_75t_SL}]
 repair_design
 unset_dont_use [get_lib_cells {*_ASAP7_75t_SL}]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
 # Legalise the new buffers
 detailed_placement

@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] setup.tcl]
 
 read_db $build_dir/place_global.odb
 read_sdc $::env(SDC_FUNC)
-source $platform_dir/setRC.tcl
+source $flow_dir/parasitics.tcl
 
 # Make the ECO region's blockage soft
 # The legaliser takes a partial blockage as a hard one, so after global placement it is kept

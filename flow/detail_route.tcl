@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] setup.tcl]
 read_db $build_dir/global_route.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
-source $platform_dir/setRC.tcl
+source $flow_dir/parasitics.tcl
 
 # Route on M2 to M7 along the global guides
 set_routing_layers -signal M2-M7 -clock M4-M7

@@ -2,9 +2,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 read_db $build_dir/detail_route.odb
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
-source $platform_dir/setRC.tcl
+source $flow_dir/parasitics.tcl
 
 # Fill every gap in the rows
 # Plain fillers only: decap cells placed after routing can break spacing to the wires.
@@ -12,7 +10,7 @@ filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL F
 check_placement -verbose
 global_connect
 
-# Write the database, DEF, netlist and constraints
+# Write the database, DEF and netlist
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
 set physical_only {}
@@ -24,11 +22,24 @@ foreach lib [[ord::get_db] getLibs] {
   }
 }
 write_verilog -remove_cells [lsort -unique $physical_only] $build_dir/final.v
+
+# Extract parasitics and read them back at each corner
+# extract_parasitics leaves the timer without wires, so the SPEF is read back. Read once,
+# it left the fast corner's setup 24 ps off on run-1's database.
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $build_dir/final.spef
+foreach corner $corners {
+  read_spef {*}[expr {[llength $corners] > 1 ? [list -corner $corner] : {}}] $build_dir/final.spef
+}
+
+# Read the constraints on the extracted layout
+# The port delays count from the register nearest the mean clock arrival, which the SDC
+# measures as it is read, so it must come after the parasitics.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
 write_sdc $build_dir/final.sdc
 
-# Extract parasitics and report
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/final.spef
+# Report timing, ports and bands
 set stage final
 set parasitics extracted
 source $flow_dir/reports.tcl

@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] setup.tcl]
 
 read_db $build_dir/floorplan.odb
 read_sdc $::env(SDC_FUNC)
-source $platform_dir/setRC.tcl
+source $flow_dir/parasitics.tcl
 set_routing_layers -signal M2-M7 -clock M2-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 

@@ -4,25 +4,36 @@ source [file join [file dirname [info script]] setup.tcl]
 read_db $build_dir/cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
-source $platform_dir/setRC.tcl
+source $flow_dir/parasitics.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 
-# Route signals on M2 to M7 and clocks on M4 to M7
-# M8 and M9 carry only the supply mesh. Clocks left on M2 and M3 spread by 470 ps,
-# against 290 ps on M4 to M7, since the trees were built for M5 wires.
+# Route signals on M2 to M7 and clock trunks on M4 to M7
+# M8 and M9 carry only the supply mesh. The router applies the clock layers to the trunks
+# only; leaf nets route like signals.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+
+# Keep tracks free on the crowded lower layers
+# Run-1 used 50% of M2 and 56% of M3 against 12% of M7 and left 37,036 violations after the
+# first detailed-routing pass, most of them at pins. Reserving more of M2 and M3 moves
+# wires up and leaves the detailed router room at the pins.
+set_global_routing_layer_adjustment M2-M3 0.45
+set_global_routing_layer_adjustment M4-M5 0.25
+set_global_routing_layer_adjustment M6-M7 0.15
 
 # Find pin access, then route
 pin_access
 global_route -congestion_iterations 100 -congestion_report_file $build_dir/reports/global_route_congestion.rpt -verbose
 
+# Level the clock leaves again on routed parasitics
+estimate_parasitics -global_routing
+set level_parasitics -global_routing
+source $flow_dir/clock_level.tcl
+
+# Read the constraints again, so that port delays count from the levelled trees as routed
+read_sdc $::env(SDC_FUNC)
+
 # Repair with routed parasitics
-# The trees are balanced on an M5 estimate and spread by about 290 ps once routed, so
-# repair against them would add thousands of hold buffers. GRT_REPAIR stays 0 until the
-# trees are balanced on routed parasitics.
 if {$::env(GRT_REPAIR)} {
-  estimate_parasitics -global_routing
   repair_design
   global_route -start_incremental
   detailed_placement

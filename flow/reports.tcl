@@ -28,6 +28,26 @@ foreach clock {clk fab_clk pclk} {
 }
 close $handle
 
+# Report the worst slack at each corner
+set handle [open $report_dir/${stage}_corners.txt w]
+puts $handle "corner     setup WNS (ps)  hold WNS (ps)"
+foreach corner $corners {
+  set scene [expr {[llength $corners] > 1 ? $corner : [get_scenes *]}]
+  set line [format "%-5s %-3s" $corner [dict get {slow SS fast FF typical TT} $corner]]
+  foreach delay {max min} {
+    set worst [find_timing_paths -scenes $scene -path_delay $delay -sort_by_slack -group_path_count 1]
+    append line [format "  %13.1f" [expr {[llength $worst] ? [sta::time_sta_ui [[lindex $worst 0] slack]] : 0.0}]]
+  }
+  puts $handle $line
+}
+if {$parasitics eq "extracted"} {
+  sta::redirect_string_begin
+  report_parasitic_annotation
+  regexp {Found (\d+) unannotated drivers} [sta::redirect_string_end] -> unannotated
+  puts $handle "extracted parasitics, $unannotated drivers without them"
+}
+close $handle
+
 # Report the worst paths of each clock
 foreach clock {clk fab_clk pclk} {
   report_checks -path_group $clock -group_path_count 5 -fields {slew cap fanout} -digits 1 > $report_dir/${stage}_paths_$clock.txt
@@ -143,6 +163,6 @@ foreach flavour [lsort [array names flavour_count]] {
 }
 puts $handle "utilization [format %.1f [expr {100 * $placed_area / ($core_area - $placed_macro_area)}]]% of the free core, [format %.1f [expr {100 * ($placed_area + $placed_macro_area) / $core_area}]]% with macros"
 close $handle
-foreach file {timing ports bands area} {
+foreach file {timing corners ports bands area} {
   puts [exec cat $report_dir/${stage}_$file.txt]
 }

@@ -1,0 +1,203 @@
+# ECO on the routed base database
+source [file join [file dirname [info script]] setup.tcl]
+
+set eco_dir $::env(ECO_DIR)
+set report_dir $eco_dir/reports
+file mkdir $report_dir
+set start_time [clock seconds]
+proc elapsed {} {
+  return [format "%.1f min" [expr {([clock seconds] - $::start_time) / 60.0}]]
+}
+
+read_db $build_dir/final.odb
+source $flow_dir/parasitics.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set block [ord::get_db_block]
+
+# Time the pins of the change on the base parasitics
+foreach corner $corners {
+  read_spef {*}[expr {[llength $corners] > 1 ? [list -corner $corner] : {}}] $build_dir/final.spef
+}
+source $eco_dir/change/endpoints.tcl
+proc endpoint_slack {pin delay} {
+  set paths [find_timing_paths -to $pin -path_delay $delay -group_path_count 1]
+  if {![llength $paths]} {
+    return "none"
+  }
+  return [format %.1f [sta::time_sta_ui [[lindex $paths 0] slack]]]
+}
+proc endpoint_pin {instance pin} {
+  return [get_pins $instance/$pin]
+}
+foreach endpoint $eco_endpoints {
+  set pin [endpoint_pin {*}$endpoint]
+  set base_slack($endpoint) [list [endpoint_slack $pin max] [endpoint_slack $pin min]]
+}
+puts "eco: base timing read ([elapsed])"
+
+# Remove the fill and record where every cell stands
+remove_fillers
+foreach inst [$block getInsts] {
+  set start_place([$inst getName]) [list {*}[$inst getLocation] [$inst getOrient]]
+}
+
+# Route as the base did
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M3 0.45
+set_global_routing_layer_adjustment M4-M5 0.25
+set_global_routing_layer_adjustment M6-M7 0.15
+global_route -start_incremental
+
+# Apply the netlist change
+source $eco_dir/change/change.tcl
+foreach inst $eco_cells {
+  set new_cell([$inst getName]) 1
+}
+puts "eco: [llength $eco_cells] cells added, [llength $eco_nets] nets touched ([elapsed])"
+
+# Put each new cell at the mean of the pins it connects
+# Inputs count their driver and outputs their loads, so a cell that taps a long net sits
+# by the net's source. Cells that only see other new cells follow them over a few passes.
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set placed {}
+for {set pass 0} {$pass < 6} {incr pass} {
+  foreach inst $eco_cells {
+    set points {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set owner [$other getInst]
+        if {$owner eq $inst || ([info exists new_cell([$owner getName])] && $owner ni $placed)} {
+          continue
+        }
+        if {[$iterm isOutputSignal] != [$other isInputSignal]} {
+          continue
+        }
+        lappend points [pin_centre $other]
+      }
+    }
+    if {[llength $points]} {
+      set x [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double([llength $points]))}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points]))}]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      if {$inst ni $placed} {
+        lappend placed $inst
+      }
+    }
+  }
+}
+if {[llength $placed] != [llength $eco_cells]} {
+  error "eco: [expr {[llength $eco_cells] - [llength $placed]}] new cells found no connected pin"
+}
+
+# Legalise the new cells only
+# Every other cell is LOCKED for the placer and set back to PLACED afterwards.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![info exists new_cell([$inst getName])]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement -max_displacement {40 20}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Count the cells added, moved and removed
+set moved 0
+set kept 0
+foreach name [array names start_place] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  incr kept
+  if {[list {*}[$inst getLocation] [$inst getOrient]] ne $start_place($name)} {
+    incr moved
+  }
+}
+set removed [expr {[array size start_place] - $kept}]
+set added [llength $eco_cells]
+set handle [open $report_dir/eco_cells.txt w]
+puts $handle "cells added    $added"
+puts $handle "cells moved    $moved"
+puts $handle "cells removed  $removed"
+puts $handle "added + moved  [expr {$added + $moved}] (limit 300)"
+close $handle
+puts "eco: cells added $added, moved $moved, removed $removed"
+if {$added + $moved > 300} {
+  error "eco: [expr {$added + $moved}] cells added or moved, over the limit of 300"
+}
+
+# Reroute the nets whose pins changed
+foreach net $eco_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+puts "eco: global routing done ([elapsed])"
+
+set route_start [clock seconds]
+detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
+puts "eco: detailed routing took [format %.1f [expr {([clock seconds] - $route_start) / 60.0}]] min"
+check_antennas -report_file $report_dir/eco_antennas.txt
+
+# Fill the rows again
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+check_placement -verbose
+global_connect
+
+# Write the database, DEF and netlist
+write_db $eco_dir/final.odb
+write_def $eco_dir/final.def
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP} || [string match TAPCELL* [$master getName]] || [string match FILLER* [$master getName]]} {
+      lappend physical_only [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells [lsort -unique $physical_only] $eco_dir/final.v
+
+# Extract parasitics and read them back at each corner
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $eco_dir/final.spef
+foreach corner $corners {
+  read_spef {*}[expr {[llength $corners] > 1 ? [list -corner $corner] : {}}] $eco_dir/final.spef
+}
+read_sdc $::env(SDC_FUNC)
+write_sdc $eco_dir/final.sdc
+
+# Report the slack at each pin of the change, before and after
+set handle [open $report_dir/eco_endpoints.txt w]
+puts $handle [format "%-52s %10s %10s %10s %10s" pin "setup base" "setup eco" "hold base" "hold eco"]
+foreach endpoint $eco_endpoints {
+  set pin [endpoint_pin {*}$endpoint]
+  lassign $base_slack($endpoint) setup hold
+  puts $handle [format "%-52s %10s %10s %10s %10s" [join $endpoint /] $setup [endpoint_slack $pin max] $hold [endpoint_slack $pin min]]
+}
+close $handle
+report_checks -through [get_cells eco_cell_*] -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 > $report_dir/eco_paths.txt
+report_checks -through [get_cells eco_cell_*] -path_delay min -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 > $report_dir/eco_hold.txt
+
+# Report timing, ports and bands as the base does
+file copy -force $build_dir/bands.tcl $eco_dir/bands.tcl
+set build_dir $eco_dir
+set stage eco
+set parasitics extracted
+source $flow_dir/reports.tcl
+source $flow_dir/clock_report.tcl
+puts "eco: done ([elapsed])"
