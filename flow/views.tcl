@@ -2,6 +2,11 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 read_db $build_dir/final.odb
+
+# Read the extracted parasitics, then the constraints
+# The port delays count from the register nearest the mean clock arrival, which the SDC
+# measures as it is read, so the wires must be in by then.
+read_spef $build_dir/final.spef
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 
@@ -9,8 +14,7 @@ read_sdc $::env(SDC_FUNC)
 # A driving cell on the clock port would be folded into every arc of the model.
 set_drive 0 [all_inputs]
 
-# Read the extracted parasitics and write the timing model
-read_spef $build_dir/final.spef
+# Write the timing model
 set corner [lindex $corners 0]
 file mkdir $build_dir/views
 write_timing_model -library_name ssu_$corner -cell_name ssu $build_dir/views/ssu_$corner.lib
