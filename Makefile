@@ -32,7 +32,7 @@ OPENROAD := openroad -no_init -no_splash -exit
 FLOW_SCRIPTS := flow/setup.tcl flow/parasitics.tcl
 SIGNOFF_CONFIG := signoff/ssu.toml
 
-.PHONY: image image-final views signoff ci function fourstate check-fourstate-fault scan check-scan-fault synth floorplan place_global place cts global_route detail_route final gds ci-flow early check-flow check-targets check-bad-targets reports clean
+.PHONY: image image-final views signoff ci function fourstate check-fourstate-fault scan check-scan-fault synth floorplan place_global place cts global_route detail_route post_route final gds ci-flow early check-flow check-targets check-bad-targets reports clean
 
 # Continuous integration: the README's test command
 ci: function fourstate check-fourstate-fault
@@ -95,6 +95,7 @@ $(BUILD_DIR)/placed.odb: $(BUILD_DIR)/place_global.odb flow/detail_place.tcl
 cts: $(BUILD_DIR)/cts.odb
 global_route: $(BUILD_DIR)/global_route.odb
 detail_route: $(BUILD_DIR)/detail_route.odb
+post_route: $(BUILD_DIR)/post_route.odb
 final: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds
 
@@ -107,7 +108,10 @@ $(BUILD_DIR)/global_route.odb: $(BUILD_DIR)/cts.odb flow/global_route.tcl flow/c
 $(BUILD_DIR)/detail_route.odb: $(BUILD_DIR)/global_route.odb flow/detail_route.tcl
 	$(ROUTE_ENV) $(OPENROAD) -log $(BUILD_DIR)/detail_route.log flow/detail_route.tcl
 
-$(BUILD_DIR)/final.odb: $(BUILD_DIR)/detail_route.odb flow/final.tcl
+$(BUILD_DIR)/post_route.odb: $(BUILD_DIR)/detail_route.odb flow/post_route.tcl
+	$(ROUTE_ENV) $(OPENROAD) -log $(BUILD_DIR)/post_route.log flow/post_route.tcl
+
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/post_route.odb flow/final.tcl
 	$(ROUTE_ENV) $(OPENROAD) -log $(BUILD_DIR)/final.log flow/final.tcl
 
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb flow/gds.sh
@@ -183,6 +187,7 @@ ECO_DIR ?= build/ssu_eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_BASE := $(ECO_DIR)/base
 ECO_CONFIG := signoff/ssu_eco.toml
+ECO_VARS = -D eco_dir=$(ECO_DIR) -D base_dir=$(BUILD_DIR)
 
 .PHONY: eco-src eco-function eco-synth eco-prove
 
@@ -202,7 +207,7 @@ $(ECO_SRC)/design.json:
 
 # Bench on the patched copy
 eco-function: $(ECO_SRC)/design.json
-	signoff run $(ECO_CONFIG) --only lock,design,bench --out $(ECO_DIR)/function
+	signoff run $(ECO_CONFIG) $(ECO_VARS) --only lock,design,bench --out $(ECO_DIR)/function
 
 # Both copies through the same synthesis, then the registers and cones that differ.
 # The comparison with the base layout's netlist also shows what changed in the base since it was built.
@@ -224,7 +229,7 @@ eco-prove: $(ECO_SRC)/design.json
 # to take a newer base.
 ECO_START := $(ECO_DIR)/start
 
-.PHONY: eco
+.PHONY: eco eco-frozen eco-equiv eco-scan
 .PRECIOUS: $(ECO_START)/%
 
 eco: $(ECO_DIR)/final.gds
@@ -244,3 +249,14 @@ $(ECO_DIR)/final.v $(ECO_DIR)/final.def $(ECO_DIR)/final.spef $(ECO_DIR)/final.s
 
 $(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb flow/gds.sh
 	BUILD_DIR=$(ECO_DIR) flow/gds.sh
+
+# Checks of the ECO layout: frozen items and size, equivalence with the patched RTL, scan flush
+eco-frozen: $(ECO_DIR)/final.gds $(ECO_SRC)/design.json
+	signoff run $(ECO_CONFIG) $(ECO_VARS) --only frozen --out $(ECO_DIR)/frozen
+
+eco-equiv: $(ECO_DIR)/final.odb $(ECO_SRC)/design.json
+	@test -f $(ECO_DIR)/synth.v || { echo "eco-equiv: run make eco-synth first"; exit 1; }
+	signoff run $(ECO_CONFIG) $(ECO_VARS) --only equiv,rtl --out $(ECO_DIR)/equiv
+
+eco-scan: $(ECO_DIR)/final.v
+	tests/scan/run.sh $(ECO_DIR)/final.v $(ECO_DIR)/scan

@@ -172,7 +172,7 @@ placement. The reader reported eight faults.
        pads every leaf up to the slow gated branches (trial: 517 to 663 ps,
        mean 549), so on-chip variation costs about 55 ps, not 40.
      - high
-     - The target is the 80th percentile. A common spine to the die centre and
+     - The target is the 90th percentile. A common spine to the die centre and
        split gates at their clusters were not built (open).
      - ``run-2`` clock report; insertion over budget (open)
    * - C2
@@ -218,9 +218,9 @@ placement. The reader reported eight faults.
      - The levelling rule did not say how the buffer count is rounded or what
        happens to a late leaf that has no stronger driver.
      - low
-     - The count is the one with the smallest worst error over both corners,
-       and BUFx12 leaves step up to BUFx16f. A late BUFx16f or clock-gate leaf
-       stays late.
+     - The count is the one with the smallest worst error over both corners.
+       Late leaves are left as they are, since stronger leaf drivers slowed
+       their whole branch by about 240 ps in a trial.
      - flow/clock_level.tcl
    * - C8
      - Nothing is measured after detailed routing, where hold buffers and

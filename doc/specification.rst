@@ -386,14 +386,16 @@ the leaves of ``run-1`` 100 to 250 ps early once they were routed.
 The builder balances the branches of a tree against each other only coarsely,
 so every leaf is levelled afterwards, once on placement parasitics after the
 trees are built and again on global-route parasitics. A leaf is a clock net
-that reaches register or memory clock pins. Each clock's target is the 80th
+that reaches register or memory clock pins. Each clock's target is the 90th
 percentile of its leaves' mean arrivals, at SS and at FF, fixed in the first
-round of each levelling. The late fifth of the leaves holds the largest gated
+round of each levelling. The late tenth of the leaves holds the largest gated
 branches, and padding every leaf up to them would add insertion delay. A BUFx2
 ahead of a leaf driver adds about 18 ps at SS but only 10 ps at FF, where wires
 keep all of their delay, so an early leaf gets the number of BUFx2 that leaves
-the smaller worst error over the two corners. A leaf that is more than 12 ps
-late at both corners gets the next stronger driver, up to BUFx16f. The port
+the smaller worst error over the two corners. Late leaves are left as they
+are. A stronger leaf driver loads the branch above it and delays every other
+leaf of that branch, and in a trial stronger drivers on the late leaves made
+their whole branches about 240 ps late. The port
 registers sit on ordinary leaves, so they land inside the window around the
 mean arrival that sign-off allows (5% of the period, 44 ps on ``clk``). The
 constraints are read again after each levelling, so that the port delays

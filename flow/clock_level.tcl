@@ -2,8 +2,8 @@
 
 # Every leaf net of a tree (one that reaches register or memory clock pins) is brought level
 # with its clock's leaves at SS and at FF together. A leaf whose pins arrive early gets delay
-# buffers ahead of its driver, and one that arrives late at both corners gets a stronger
-# driver. The caller sets level_parasitics to -placement or -global_routing; with routes,
+# buffers ahead of its driver. Late leaves are left as they are: a stronger leaf driver loads
+# the branch above it, which then delays every other leaf of that branch. The caller sets level_parasitics to -placement or -global_routing; with routes,
 # each round is routed incrementally, so the figures are those of the wires as routed.
 source $flow_dir/clock_arrival.tcl
 
@@ -17,8 +17,6 @@ set level_step_slow 18.4
 set level_step_fast 10.1
 set level_window 12.0
 
-# Stronger driver for each clock buffer
-set level_upsize {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set level_name [string map {- ""} $level_parasitics]
 array unset target
 array unset target_fast
@@ -106,25 +104,24 @@ for {set round 1} {$round <= 4} {incr round} {
     lappend measured [list $driver $input $clock $mean $mean_fast]
   }
 
-  # Take the 80th percentile of each clock's leaf means as its target, fixed in the first round
-  # The late fifth of the leaves holds the largest gated branches; padding every leaf up to
+  # Take the 90th percentile of each clock's leaf means as its target, fixed in the first round
+  # The late tenth of the leaves holds the largest gated branches; padding every leaf up to
   # them would add insertion delay, which on-chip variation charges to every path.
   foreach clock [array names leaf_means] {
     if {![info exists target($clock)]} {
-      set target($clock) [percentile $leaf_means($clock) 0.8]
+      set target($clock) [percentile $leaf_means($clock) 0.9]
       if {[info exists leaf_means_fast($clock)]} {
-        set target_fast($clock) [percentile $leaf_means_fast($clock) 0.8]
+        set target_fast($clock) [percentile $leaf_means_fast($clock) 0.9]
       }
     }
   }
 
-  # Delay early leaves and strengthen late ones
+  # Delay early leaves
   if {$level_parasitics eq "-global_routing"} {
     global_route -start_incremental
   }
   set delayed 0
   set buffers 0
-  set resized 0
   foreach entry $measured {
     lassign $entry driver input clock mean mean_fast
     set deficit [expr {$target($clock) - $mean}]
@@ -143,7 +140,6 @@ for {set round 1} {$round <= 4} {incr round} {
         set best_count $count
       }
     }
-    set late [expr {-$deficit > $level_window && ($deficit_fast eq "" || -$deficit_fast > $level_window)}]
 
     if {$best_count > 0 && $best_error < abs($deficit) - 0.5 * $level_window} {
       lassign [$driver getLocation] x y
@@ -157,12 +153,6 @@ for {set round 1} {$round <= 4} {incr round} {
         incr buffers
       }
       incr delayed
-    } elseif {$late} {
-      set master [[$driver getMaster] getName]
-      if {[dict exists $level_upsize $master]} {
-        replace_cell [get_cells [string map {\\ ""} [$driver getName]]] [dict get $level_upsize $master]
-        incr resized
-      }
     }
   }
   set summary {}
@@ -170,15 +160,26 @@ for {set round 1} {$round <= 4} {incr round} {
     set fast [expr {[info exists target_fast($clock)] ? [format " (FF %.1f ps)" $target_fast($clock)] : ""}]
     lappend summary [format "%s %.1f ps%s" $clock $target($clock) $fast]
   }
-  puts [format "clock level round %d: targets %s; %d leaves delayed by %d buffers, %d drivers strengthened" \
-    $round [join $summary ", "] $delayed $buffers $resized]
+  puts [format "clock level round %d: targets %s; %d leaves delayed by %d buffers" \
+    $round [join $summary ", "] $delayed $buffers]
   flush stdout
-  detailed_placement
+
+  # Legalise and route the new buffers, then estimate again
+  # On placement parasitics the new nets are estimated as they are made, and the buffers are
+  # legalised once at the end. A fresh estimate after legalising stopped one run with
+  # EST-0104 (inconsistent parasitics state), so a failed estimate leaves the incremental one.
   if {$level_parasitics eq "-global_routing"} {
+    detailed_placement
     global_route -end_incremental
+    estimate_parasitics -global_routing
   }
-  estimate_parasitics $level_parasitics
-  if {$delayed == 0 && $resized == 0} {
+  if {$delayed == 0} {
     break
+  }
+}
+if {$level_parasitics eq "-placement"} {
+  detailed_placement
+  if {[catch {estimate_parasitics -placement} message]} {
+    puts "clock level: estimate after legalising failed ($message)"
   }
 }

@@ -25,6 +25,10 @@ pin_access
 global_route -congestion_iterations 100 -congestion_report_file $build_dir/reports/global_route_congestion.rpt -verbose
 
 # Level the clock leaves again on routed parasitics
+# The detailed placer must hold its site grid before buffers are inserted in incremental
+# routing, or it crashes when it legalises the first one (pointOffMacro, signal 8). One
+# pass over the legal placement builds the grid and moves nothing.
+detailed_placement
 estimate_parasitics -global_routing
 set level_parasitics -global_routing
 source $flow_dir/clock_level.tcl

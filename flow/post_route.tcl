@@ -1,0 +1,63 @@
+# Repair on the routed database
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db $build_dir/detail_route.odb
+source $flow_dir/parasitics.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+set block [ord::get_db_block]
+
+# Time the routed wires as extracted
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $build_dir/post_route_before.spef
+foreach corner $corners {
+  read_spef {*}[expr {[llength $corners] > 1 ? [list -corner $corner] : {}}] $build_dir/post_route_before.spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Note every cell's master and place, to find what repair touches
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# Repair slew, capacitance, setup and hold
+# New nets are estimated from their placement, and the rest keep their extracted wires.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+
+# Drop the wires of every net on a new, moved or resized cell
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[info exists before($name)] && $before($name) eq $now} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "post-route repair: [dict size $touched] nets to route again"
+
+# Route the touched nets again
+global_route -end_incremental -congestion_report_file $build_dir/reports/post_route_congestion.rpt
+set_routing_layers -signal M2-M7 -clock M4-M7
+detailed_route -output_drc $build_dir/reports/post_route_drc.rpt -droute_end_iter 64 -verbose 1
+check_antennas -report_file $build_dir/reports/post_route_antennas.txt
+global_connect
+write_db $build_dir/post_route.odb

@@ -103,44 +103,60 @@ Runs are repeatable at a fixed thread count; `THREADS` is 8 by default.
 ## RTL freeze
 
 The RTL is frozen at commit bab50ea. A later RTL change needs a reason from a
-report, a review or a failing test, named in its commit message.
+report, a review or a failing test, named in its commit message. One change
+has been made since: commit e2f65a5 gives the gather's byte shift four kept
+copies of its shift select, because that select (about 2,000 loads a bit) set
+the worst setup path after the clock tree in `run-1`.
+
+The ECO revision's RTL change is not in rtl/. It is the patch
+eco/ssu_eco_rtl.patch, which `make eco-src` applies to a copy (eco/README.rst).
 
 ## Closed
 
-- Specification, interface and review table (R1 to R11, and the four cases
-  S1 to S4 of the second review).
+- Specification, interface and review tables (R1 to R11, S1 to S4, and C1 to
+  C8 of the clock distribution review, with the items still open marked).
 - Reference model and self-checking top-level bench, twelve runs, all passing
   on the RTL, with the goals' figures printed; coverage 100% of lines and
-  branches, in CI.
-- Full RTL at full size, one module per file, with its 18 macros.
-  `QUEUE_DEPTH` is 16, as planned: one-beat SUBSTRINGs run at 930 per 1,000
-  cycles, against 571 at depth 8, and the outline was sized for 16.
+  branches, in CI. Every drawn mutant is caught (30 of 30) and 18 of 20 in the
+  control logic.
+- Full RTL at full size, one module per file, with its 18 macros, at
+  `QUEUE_DEPTH` 16.
 - Constraints for `func` and `shift`, and the flow from synthesis to GDS with
-  scan swap, 16 chains grouped by clock gate, power grid, the ECO region at
-  lower density, clock trees with the memories on ungated leaves and the
-  clock-gate branches levelled, global and detailed routing, fill and views.
+  scan swap, 16 chains grouped by clock gate and ended beside their ports,
+  power grid, the ECO region at lower density, a gap between stacked macros,
+  one tie cell per load, clock trees levelled at SS and FF after the tree and
+  again on global routes, repair at global route and after detailed routing,
+  fill and views.
+- Synthesis keeps the RTL's register names, so the `rtl` check pairs every
+  register (checked on the synthesised netlist, not yet on a layout).
+- The flow's final timing equals the sign-off command's on the same database
+  (runs/correlation.rst).
 - Scan flush simulation of all 16 chains on the final netlist, with a cut
   chain that fails it.
-- Sign-off entries for the scan ports, the crossings, the unread byte-address
-  bits and `apb_penable`, and the reserved result and descriptor bits.
+- ECO revision: specification, model switch, bench test (`eco_starts`), RTL
+  and test patches with `make eco-src eco-function`, and signoff/ssu_eco.toml.
 
 ## Open
 
-- Timing is not closed. The clock trees are balanced on an M5 estimate and
-  spread from 171 ps to 287 ps once the clock nets are routed, which puts the
-  port registers 90 to 190 ps early and leaves large setup and hold misses
-  (runs/first_full_run.rst). The trees must be balanced on routed parasitics
-  before repair at global route (`GRT_REPAIR`, 0 until then) is worth running.
-- The worst setup path at the clock tree is the gather's byte-shift select
-  (four shift bits to 512 data bits). Duplicated shift registers are merged
-  again by synthesis, so this is left to repair for now.
-- The design is about 70,000 synthesised and 80,000 placed cells at queue
+- Timing is not closed. `run-2`, with the new clock plan, is described in
+  runs/README.rst.
+- The clock trees insert about 530 ps at SS, over the plan's budget of
+  400 ps (clock distribution review, C1).
+- One-beat SUBSTRINGs run at 930 per 1,000 cycles and long SUBSTRINGs' output
+  beats at 953, where the requirements ask for one a cycle. Both come from the
+  gather. It reads a 64-byte window from the lane that holds the start byte,
+  and when the wanted bytes run past that window the first read yields no
+  beat, and the gather does not overlap jobs. Each such job costs one output
+  cycle (15 of 200 one-beat SUBSTRINGs in `short_substrings`, 9 of 10 long
+  ones in `workload`). `workload` also loses five cycles once, where its
+  first job waits for an end lookup. The RTL is frozen, so this stays.
+- The test for mutant 11 (an inverted clock on one result-entry gate) pulses
+  `scan_en` around falling clock edges while results wait, which functional
+  use never does. Mutants 92 and 100 of the control logic survive.
+- The design is about 73,000 synthesised and 80,000 placed cells at queue
   depth 16, over the requirements' estimate of 50,000 at any queue depth
   (runs/first_synthesis.rst). The plan is corrected to those figures, and the
   design is neither padded nor cut.
-- Three mutants survive: a 32-bit saturating counter's top bit, a gather hold
-  term that changes no output, and an inverted clock on one result-queue
-  entry, whose early write no zero-delay simulation can see.
-- The ECO revision is not built.
+- The ECO revision's layout is not built yet.
 - The scan flush proves the chains' structure and shift at zero delay only;
   shift timing rests on the `shift` mode of the sign-off run.
