@@ -38,6 +38,7 @@ proc find_leaves {} {
     }
     set driver ""
     set pins {}
+    set branches 0
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
@@ -45,9 +46,15 @@ proc find_leaves {} {
         set driver $inst
       } elseif {[string match SDFH* $master] || [[$inst getMaster] isBlock]} {
         lappend pins [string map {\\ ""} [$inst getName]]/[[$iterm getMTerm] getName]
+      } elseif {[string match ICG* $master]} {
+        incr branches
+      } elseif {[$inst findITerm Y] ne "NULL" && [[$inst findITerm Y] getNet] ne "NULL"} {
+        incr branches
       }
     }
-    if {$driver eq "" || [llength $pins] == 0} {
+
+    # A net that also drives buffers or gates is no leaf: delay on it would reach the leaves below
+    if {$driver eq "" || [llength $pins] == 0 || $branches > 0} {
       continue
     }
     set master [[$driver getMaster] getName]

@@ -65,14 +65,21 @@ foreach net [$block getNets] {
   }
   set driver ""
   set flops 0
+  set branches 0
   foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set output [$inst findITerm Y]
     if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    } elseif {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      set driver $inst
+    } elseif {[string match SDFH* [[$inst getMaster] getName]]} {
       incr flops
+    } elseif {[string match ICG* [[$inst getMaster] getName]] || ($output ne "NULL" && [$output getNet] ne "NULL")} {
+      incr branches
     }
   }
-  if {$driver eq "" || $flops == 0 || [tree_root $net] eq ""} {
+
+  # Take only nets that drive registers alone, so the memory shares its leaf's arrival
+  if {$driver eq "" || $flops == 0 || $branches > 0 || [tree_root $net] eq ""} {
     continue
   }
   lappend leaves [list $net [tree_root $net] {*}[$driver getLocation]]
