@@ -88,6 +88,17 @@ Building the ECO copy
    * - ``eco-prove``
      - Proves the base and ECO issue units equal for starts of 1 and above
        (``eco/prove_issue.py``).
+   * - ``eco``
+     - Applies the change to a copy of the base layout and writes
+       ``final.odb``, ``final.v``, ``final.def``, ``final.spef``,
+       ``final.sdc`` and ``final.gds`` in ``$(ECO_DIR)``.
+   * - ``eco-frozen``
+     - Runs the frozen check and the size goal of ``signoff/ssu_eco.toml``.
+   * - ``eco-equiv``
+     - Compares the ECO layout's netlist with ``$(ECO_DIR)/synth.v`` and
+       with the patched RTL (needs ``eco-synth``).
+   * - ``eco-scan``
+     - Flushes the scan chains of the ECO netlist.
 
 The patches are ``ssu_eco_rtl.patch`` (the issue unit) and
 ``ssu_eco_tests.patch``, which defines ``SSU_ECO`` for the bench so that the
@@ -133,13 +144,128 @@ flow's delay mapping and Kogge-Stone adders. Only the area mapping fits the
 limit of 300 cells added or moved.
 
 
+ECO layout
+==========
+
+The ECO layout is the base revision's routed database with the change added by
+a script. Only the new cells are placed, and only the nets that gain or lose a
+pin are routed again. The macros, the power grid, the clock tree, the pins and
+every base cell stay where they are.
+
+Run ``make eco``. It copies ``final.odb``, ``final.v``, ``final.spef`` and
+``bands.tcl`` of the base from ``BUILD_DIR`` to ``$(ECO_DIR)/start`` once, so
+the base is never rebuilt from the ECO targets. Remove that folder to start
+again from a newer base. Nothing in the change names a cell or net of a
+particular base run: registers are found by their RTL names, the directory
+macros by their master and half, and every other net by its function.
+
+Deriving the change
+-------------------
+
+``eco/derive_change.py`` reads the base netlist and writes the change to
+``$(ECO_DIR)/change``. The change is a two-way select in front of each pin whose
+function changes. The old driver stays and feeds the select's unclipped input,
+so no base cell becomes dead and none is removed.
+
+Two facts keep the selects small. A register's old next state, under
+``clip_go`` (the head is a valid clipped query and no lookup is pending), is
+the base's value for the same query. The old next state of ``length_1`` is
+therefore the length L, and that of ``status_1[0]`` is the half check, because
+the base reports START exactly when the half is right. The selects then need
+only the start, string length, base, half and operation fields of the head
+entry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - Pins
+     - Value for a clipped query
+     - Cells
+   * - D of ``target_1[13:4]``
+     - ``base``
+     - AO22 a bit
+   * - D of ``target_1[3:0]``, ``target_1[15:14]``
+     - 0
+     - AND2 a bit
+   * - D of ``available_1[14:0]``, ``available_1[15]``
+     - ``strlen``, 0
+     - AO22, AND2
+   * - D of ``length_1``
+     - L + S - 1
+     - AO22 a bit, 15 FAx1
+   * - D of ``empty_1``
+     - L + S - 1 below 1, or ``strlen`` = 0
+     - AO22
+   * - D of ``status_1[0]``
+     - 0 (OK instead of START)
+     - AND2
+   * - ``addr_in`` of each directory macro
+     - ``base[9:2]``, unless that half is written
+     - AO22 a bit
+   * - ``ce_in`` of each directory macro
+     - old enable, or ``clip_go`` with the half check and this half
+     - mapped
+
+The address select uses ``clip_row`` (a clipped query at the head and no
+lookup pending) without the valid entry count, because the patched RTL drives
+the address from the head entry in every cycle.
+
+Each moved pin is taken at the start of the buffers that lead only to it. The
+hold buffers on several directory address pins then stay behind the new select.
+
+The flat netlist has no net named after the head entry, since ABC renames
+internal nets. The script finds each needed bit of ``entry[read_pointer]`` among
+the base nets by simulation, in either polarity, from random and biased values
+on the register outputs. Synthesis keeps a second copy of the read pointer
+without an RTL name, so the registers are first split into classes with one
+next-state signature each, and each class gets one value. Each match is then
+proved by SAT on its fan-in cone, with the register classes assumed. A bit
+without a match is selected again from its two entry registers. This is the
+simulation and SAT sweeping of "Integrating AIG Package, Simulator, and SAT
+Solver" (sections "Simulation (SIM)", "SIM and SAT" and "Case Study: SAT
+sweeping").
+
+The selects, their drivers and the full adders are written as cells. Yosys and
+ABC map the rest for area (``map -a``) with the flow's list of barred cells.
+ABC builds a parallel carry network for L + S - 1, about twice the cells of a
+ripple, so the carry ripples through FAx1 cells, with every second stage on
+inverted inputs. The mapped change is proved equal to its behavioural
+description by SAT before it is written out.
+
+Applying the change
+-------------------
+
+``flow/eco.tcl`` works on the copy in one OpenROAD session:
+
+1. It reads the base parasitics and records the slack at every moved pin.
+2. It removes the fillers and records the place of every cell.
+3. It starts incremental global routing, adds the cells and moves the pins.
+4. It puts each new cell at the mean of the pins it connects (the driver of
+   each input net and the loads of each output net), then legalises with
+   every other cell LOCKED, and sets them back to PLACED.
+5. It counts the cells added, moved and removed, and stops above 300.
+6. It destroys the wires of every net that gained or lost a pin, ends the
+   incremental global routing, and runs the detailed router.
+7. It fills the rows, writes the database, DEF, netlist, parasitics and SDC,
+   and reports the slack at the moved pins before and after.
+
+``make eco`` then streams the GDS with ``flow/gds.sh``.
+
 Sign-off configuration
 ======================
 
 ``signoff/ssu_eco.toml`` has the same limits, modes, macros, exclusions and
 crossings as ``signoff/ssu.toml``, and reads the patched copy's design JSON and
 the files under ``build/ssu_eco``. Its ``[frozen]`` table compares the final
-layout with the base's ``build/ssu/final.odb``.
+layout with the base's ``build/ssu/final.odb``. Both folders are the entries
+``eco_dir`` and ``base_dir`` of its ``[vars]`` table, which the ECO targets set
+from ``ECO_DIR`` and ``BUILD_DIR``. To check a layout built elsewhere, give
+them on the command line:
+
+.. code-block:: sh
+
+   signoff run signoff/ssu_eco.toml -D eco_dir=DIR -D base_dir=BASE --only frozen --out OUT
 
 .. list-table::
    :header-rows: 1

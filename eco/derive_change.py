@@ -87,12 +87,12 @@ class Netlist:
             for pin in connection.finditer(body):
                 value = pin.group(2).strip()
                 if value.startswith("{"):
-                    bits = [bit.strip().lstrip("\\") for bit in value[1:-1].split(",")]
+                    bits = [database_name(bit) for bit in value[1:-1].split(",")]
                     for index, bit in enumerate(reversed(bits)):
                         pins[f"{pin.group(1)}[{index}]"] = bit
                 elif value:
-                    pins[pin.group(1)] = value.lstrip("\\")
-            self.instances[name.lstrip("\\")] = (master, pins)
+                    pins[pin.group(1)] = database_name(value)
+            self.instances[database_name(name)] = (master, pins)
 
         # Drivers and loads of each net
         self.driver = {}
@@ -184,6 +184,14 @@ class Netlist:
         return cells, cuts
 
 
+# Database names escape the brackets of a Verilog escaped identifier
+def database_name(name):
+    name = name.strip()
+    if name.startswith("\\"):
+        return name[1:].replace("[", "\\[").replace("]", "\\]")
+    return name
+
+
 def random_word(rng, bias):
     word = rng.getrandbits(WIDTH)
     for _ in range(abs(bias)):
@@ -213,7 +221,7 @@ def register_classes(netlist, rng):
 
 
 def register(name):
-    return f"u_issue.{name}_reg"
+    return database_name(f"\\u_issue.{name}_reg")
 
 
 # Reference signals of the issue unit, from register values
@@ -328,7 +336,6 @@ def prove(netlist, classes, wanted, chosen, folder):
     with open(f"{folder}/check.v", "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
-    libraries = " ".join(library_files())
     script = [f"read_liberty -ignore_miss_func {path}" for path in library_files()]
     script += ["read_verilog check.v", "hierarchy -top check", "flatten", "opt_clean"]
     for bit in range(len(chosen)):
@@ -337,13 +344,12 @@ def prove(netlist, classes, wanted, chosen, folder):
         handle.write("\n".join(script) + "\n")
     result = subprocess.run(["yosys", "-q", "-l", "check.log", "check.ys"], cwd=folder,
                             capture_output=True, text=True)
-    del libraries
     return result.returncode == 0
 
 
-def library_files():
+def library_files(vts=None):
     paths = []
-    for vt in FLOW_VT:
+    for vt in vts.split() if vts else FLOW_VT:
         for group in ("AO", "INVBUF", "OA", "SIMPLE"):
             paths += glob.glob(f"{LIB_DIR}/asap7sc7p5t_{group}_{vt}VT_SS_nldm_*.lib.gz")
     return paths
@@ -367,8 +373,13 @@ def cut_point(netlist, instance, pin):
 # and each register gets its own pair of select drivers to keep their fanout low.
 # The rest (clip check, length adder, empty check) is left to the mapper.
 def change_module(netlist, signals, directory):
-    ports, inputs, outputs, body = [], {}, {}, []
+    ports, inputs, outputs, body, endpoints = [], {}, {}, [], []
+    reference = []
     count = collections.Counter()
+
+    def both(line):
+        body.append(line)
+        reference.append(line)
 
     def read(port, net, inverted=False):
         inputs[port] = net
@@ -394,9 +405,10 @@ def change_module(netlist, signals, directory):
             else:
                 zero, one = [state(f"{port}_entry_{e}", register(f"entry[{e}][{index}]")) for e in (0, 1)]
                 bits.append(f"({pointer} ? {one} : {zero})")
-        body.append(f"wire [{width - 1}:0] {name} = {{{', '.join(reversed(bits))}}};")
+        both(f"wire [{width - 1}:0] {name} = {{{', '.join(reversed(bits))}}};")
 
     def moved(port, instance, pin):
+        endpoints.append((instance, pin))
         net, load = cut_point(netlist, instance, pin)
         outputs[port] = load
         ports.append(f"output {port}")
@@ -408,16 +420,17 @@ def change_module(netlist, signals, directory):
         field(name)
     lookup = state("lookup_go", register("lookup_go"))
     valid = " | ".join(state(f"entries_{i}", register(f"entries[{i}]")) for i in range(2))
-    body.append("wire clip = (op == 2'd1) & (start[15] | (start == 16'd0));")
-    body.append(f"wire clip_row = clip & ~{lookup};")
-    body.append(f"wire valid = {valid};")
-    body.append("wire clip_go = clip_row & valid;")
+    both("wire clip = (op == 2'd1) & (start[15] | (start == 16'd0));")
+    both(f"wire clip_row = clip & ~{lookup};")
+    both(f"wire valid = {valid};")
+    both("wire clip_go = clip_row & valid;")
 
     # Clipped length and empty flag from the base length, which the old next state carries
     length = [moved(f"length_1_{i}", register(f"length_1[{i}]"), "D") for i in range(16)]
-    body.append("wire [15:0] length = {" + ", ".join(reversed(length)) + "};")
-    body.append("wire [16:0] clip_length = {1'b0, length} + {start[15], start} - 17'd1;")
-    body.append("wire clip_empty = clip_length[16] | (clip_length[15:0] == 16'd0) | (strlen == 15'd0);")
+    both("wire [15:0] length = {" + ", ".join(reversed(length)) + "};")
+    adder(body, cell)
+    reference.append("wire [16:0] clip_length = {1'b0, length} + {start[15], start} - 17'd1;")
+    both("wire clip_empty = clip_length[16] | (clip_length[15:0] == 16'd0) | (strlen == 15'd0);")
 
     # Stage 1 registers
     clipped = {
@@ -439,6 +452,7 @@ def change_module(netlist, signals, directory):
             else:
                 port = f"{group}_{bit}"
                 old = moved(port, register(f"{group}[{bit}]"), "D")
+            reference.append(f"assign {port} = clip_go ? {value} : {old};")
             if value == "1'b0":
                 cell("AND2x2", A=f"select_{group}_n", B=old, Y=port)
             else:
@@ -457,18 +471,53 @@ def change_module(netlist, signals, directory):
         for bit in range(8):
             old = moved(f"address_{half}_{bit}", macro, f"addr_in[{bit}]")
             body.append(f"wire address_{half}_{bit}_clip = base[{bit + 2}];")
+            reference.append(f"assign address_{half}_{bit} = clip_row & ~{write} ? base[{bit + 2}] : {old};")
             cell("AO22x1", A1=f"address_select_{half}", A2=f"address_{half}_{bit}_clip",
                  B1=f"address_select_{half}_n", B2=old, Y=f"address_{half}_{bit}")
         enable = moved(f"enable_{half}", macro, "ce_in")
         match = "half" if half else "~half"
-        body.append(f"assign enable_{half} = {enable} | (clip_go & {status} & {match});")
+        both(f"assign enable_{half} = {enable} | (clip_go & {status} & {match});")
 
-    text = ["// ECO logic of the issue unit, generated by eco/derive_change.py", "",
-            "module eco_change(" + ", ".join(p.split()[1] for p in ports) + ");"]
-    text += [f"  {p};" for p in ports]
-    text += [f"  {line}" for line in body]
-    text.append("endmodule")
-    return "\n".join(text) + "\n", inputs, outputs
+    text = ["// ECO logic of the issue unit, generated by eco/derive_change.py", ""]
+    for module, lines in (("eco_change", body), ("eco_reference", reference)):
+        text.append(f"module {module}(" + ", ".join(p.split()[1] for p in ports) + ");")
+        text += [f"  {p};" for p in ports]
+        text += [f"  {line}" for line in lines]
+        text += ["endmodule", ""]
+    return "\n".join(text), inputs, outputs, endpoints
+
+
+# Clipped length, length + start - 1 over 17 bits
+# The mapper builds a parallel carry network here, about twice the cells of a ripple, so
+# the carry ripples through full adders. FAx1 gives both outputs inverted, and its
+# function is self-dual, so every second stage takes inverted inputs and the carry needs
+# no inverter between stages.
+def adder(body, cell):
+    body.append("wire [16:0] operand = {start[15], start};")
+    body.append("wire [17:0] zero_below;")
+    body.append("wire [16:0] decrement;")
+    body.append("assign zero_below[0] = 1'b1;")
+    for bit in range(17):
+        body.append(f"assign zero_below[{bit + 1}] = zero_below[{bit}] & ~operand[{bit}];")
+        body.append(f"assign decrement[{bit}] = operand[{bit}] ^ zero_below[{bit}];")
+    body.append("wire [16:0] clip_length;")
+    body.append("assign clip_length[0] = length[0] ^ decrement[0];")
+    body.append("wire carry_1 = length[0] & decrement[0];")
+    carry = "carry_1"
+    for bit in range(1, 16):
+        body.append(f"wire adder_{bit}_carry, adder_{bit}_sum;")
+        if bit % 2:
+            cell("FAx1", A=f"length[{bit}]", B=f"decrement[{bit}]", CI=carry,
+                 CON=f"adder_{bit}_carry", SN=f"adder_{bit}_sum")
+            body.append(f"assign clip_length[{bit}] = ~adder_{bit}_sum;")
+        else:
+            body.append(f"wire adder_{bit}_a = ~length[{bit}];")
+            body.append(f"wire adder_{bit}_b = ~decrement[{bit}];")
+            cell("FAx1", A=f"adder_{bit}_a", B=f"adder_{bit}_b", CI=carry,
+                 CON=f"adder_{bit}_carry", SN=f"adder_{bit}_sum")
+            body.append(f"assign clip_length[{bit}] = adder_{bit}_sum;")
+        carry = f"adder_{bit}_carry"
+    body.append(f"assign clip_length[16] = decrement[16] ^ ~{carry};")
 
 
 def map_change(folder):
@@ -480,6 +529,7 @@ def map_change(folder):
     script = [
         f"read_liberty -lib {' '.join(libraries)}",
         "read_verilog change.v",
+        "hierarchy -top eco_change",
         "synth -top eco_change -flatten -noabc",
         f"abc {liberty} {dont_use} -script +strash;dch,-f;map,-a;topo;stime,-p",
         "opt_clean -purge",
@@ -490,6 +540,27 @@ def map_change(folder):
     with open(f"{folder}/map.ys", "w") as handle:
         handle.write("\n".join(script) + "\n")
     subprocess.run(["yosys", "-q", "-l", "map.log", "map.ys"], cwd=folder, check=True)
+
+
+# Proof of the mapped change against its behavioural description
+def prove_change(folder):
+    script = [f"read_liberty -ignore_miss_func {path}" for path in library_files(SYNTH_VT)]
+    script += [
+        "read_verilog change.v",
+        "delete eco_change",
+        "read_verilog change_mapped.v",
+        "proc",
+        "flatten",
+        "opt_clean",
+        "miter -equiv -flatten -make_assert eco_reference eco_change miter",
+        "hierarchy -top miter",
+        "sat -verify -prove-asserts -show-ports miter",
+    ]
+    with open(f"{folder}/prove_change.ys", "w") as handle:
+        handle.write("\n".join(script) + "\n")
+    result = subprocess.run(["yosys", "-q", "-l", "prove_change.log", "prove_change.ys"], cwd=folder,
+                            capture_output=True, text=True)
+    return result.returncode == 0
 
 
 def read_mapped(path):
@@ -504,9 +575,11 @@ def read_mapped(path):
 
 
 # OpenROAD edit commands
+# eco_cells lists the new cells, and eco_nets every net that gains or loses a pin.
 def change_tcl(instances, aliases, inputs, outputs):
     lines = ["# ECO edits, generated by eco/derive_change.py", "",
-             "set block [ord::get_db_block]", "set db [ord::get_db]"]
+             "set block [ord::get_db_block]", "set db [ord::get_db]",
+             "set eco_cells {}", "set eco_nets {}", ""]
     nets = {}
 
     def net(name):
@@ -514,18 +587,36 @@ def change_tcl(instances, aliases, inputs, outputs):
         if name in inputs:
             return f"[$block findNet {{{inputs[name]}}}]"
         if name not in nets:
-            nets[name] = f"eco_net_{len(nets)}" if name not in outputs else f"eco_{name}"
-            lines.append(f"odb::dbNet_create $block {nets[name]}")
+            nets[name] = f"eco_{name}" if name in outputs else f"eco_net_{len(nets)}"
+            lines.append(f"lappend eco_nets [odb::dbNet_create $block {nets[name]}]")
         return f"[$block findNet {nets[name]}]"
 
+    # Check the base nets
+    lines.append("foreach name {")
+    lines += [f"  {{{n}}}" for n in sorted(set(inputs.values()))]
+    lines.append("} {")
+    lines.append("  set net [$block findNet $name]")
+    lines.append('  if {$net eq "NULL"} { error "eco: base net $name not found" }')
+    lines.append("  lappend eco_nets $net")
+    lines.append("}")
+    lines.append("")
+
+    # Add the cells
     for number, (master, pins) in enumerate(instances):
         lines.append(f"set instance [odb::dbInst_create $block [$db findMaster {master}] eco_cell_{number}]")
+        lines.append("lappend eco_cells $instance")
         for pin, name in pins.items():
             lines.append(f"[$instance findITerm {pin}] connect {net(name)}")
+    lines.append("")
+
+    # Move the loads to the new drivers
     for port, (instance, pin) in sorted(outputs.items()):
         lines.append(f"set iterm [[$block findInst {{{instance}}}] findITerm {{{pin}}}]")
+        lines.append("lappend eco_nets [$iterm getNet]")
         lines.append("$iterm disconnect")
         lines.append(f"$iterm connect {net(port)}")
+    lines.append("set eco_nets [lsort -unique $eco_nets]")
+
     return "\n".join(lines) + "\n"
 
 
@@ -552,7 +643,7 @@ def main():
     chosen = {}
     for index in needed:
         if index in found:
-            chosen[index] = min(found[index], key=lambda c: (level.get(c[0], 0), c[0]))
+            chosen[index] = min(found[index], key=lambda c: (c[1], level.get(c[0], 0), c[0]))
     missing = sorted(set(needed) - set(chosen))
     log(f"{len(chosen)} head bits found by simulation, {len(missing)} selected again from the entries {missing}")
     if not prove(netlist, classes, wanted, chosen, f"{folder}/prove"):
@@ -563,17 +654,23 @@ def main():
     directory = {}
     for name, (master, _) in netlist.instances.items():
         if master.startswith("fakeram7_256x32"):
-            directory[int(re.search(r"g_half\[(\d)\]", name).group(1))] = name
+            directory[int(re.search(r"g_half\\\[(\d)\\\]", name).group(1))] = name
     if sorted(directory) != [0, 1]:
         sys.exit("derive_change: expected two directory macros")
 
-    text, inputs, outputs = change_module(netlist, chosen, directory)
+    text, inputs, outputs, endpoints = change_module(netlist, chosen, directory)
     with open(f"{folder}/change.v", "w") as handle:
         handle.write(text)
     map_change(folder)
+    if not prove_change(folder):
+        sys.exit(f"derive_change: the mapped change differs from its description, see {folder}/prove_change.log")
+    log("mapped change proved equal to its behavioural description by SAT")
     instances, aliases = read_mapped(f"{folder}/change_mapped.v")
     with open(f"{folder}/change.tcl", "w") as handle:
         handle.write(change_tcl(instances, aliases, inputs, outputs))
+    with open(f"{folder}/endpoints.tcl", "w") as handle:
+        handle.write("# Pins whose timing the change alters, generated by eco/derive_change.py\n")
+        handle.write("set eco_endpoints {\n" + "".join(f"  {{{{{i}}} {{{p}}}}}\n" for i, p in endpoints) + "}\n")
     summary = {
         "cells": len(instances),
         "masters": dict(collections.Counter(m for m, _ in instances)),

@@ -23,9 +23,9 @@ run-1      1a933cd      global route     -393.1       -195,399.7  -197.6  0     
 run-1      1a933cd      sign-off         -471.3       -123,300    -240.9  0          7    routed and filled, DRC and LVS pass
 run-1      18bea18      final            -471.3       n/a         -241.0  0          7    the final stage's figures on run-1's database after correlation
 clk-1      18bea18+     clock tree       2.1          0.0         -41.4   n/a        n/a  new tree on run-1's placement, SS levelling; clk spread 146 ps
-run-2      e2f65a5+     detailed place   0.8          0.0         7.8     n/a        n/a  72,909 synthesised, 83,408 placed cells, 11,556.6 um2, 52.0%
+run-2      943f160      detailed place   0.8          0.0         7.8     n/a        n/a  72,909 synthesised, 83,408 placed cells, 11,556.6 um2, 52.0%
 run-2      18bea18      clock tree       3.9          0.0         -206.8  n/a        n/a  first tree; clk spread 272 ps, no hold repair at this stage
-run-2      2f63e55+     clock tree       4.6          0.0         -82.9   n/a        n/a  third tree; clk spread 184 ps at SS, 117 at FF; ports within 44 ps
+run-2      943f160      clock tree       4.6          0.0         -82.9   n/a        n/a  third tree; clk spread 184 ps at SS, 117 at FF; ports within 44 ps
 =========  ===========  ===============  ===========  ==========  ======  =========  ===  ==========================================
 
 ``b99f99f+`` is the RTL of that commit with the query-path changes made before
@@ -38,8 +38,8 @@ extraction and timing (TNS is its sum of setup misses at SS); DRC there
 counts the router checker's markers, the KLayout deck found none to judge. Area is the standard-cell area, and the percentage is the
 utilization of the core less the macros.
 
-``e2f65a5+`` is that commit with the floorplan of 2b5edab. ``18bea18+`` is
-that commit's clock scripts run on ``run-1``'s placement.
+``18bea18+`` is that commit's clock scripts run on ``run-1``'s placement. The
+placement of ``run-2`` is the same at 943f160 as at the commit it ran on.
 
 Records: first_synthesis.rst (cell counts and the queue depth),
 floorplan.rst (the outline), first_placement.rst (timing, band densities and

@@ -1,17 +1,22 @@
 # SSU ECO revision sign-off configuration
 include = "signoff/ssu.limits.toml"
-design = "build/ssu_eco/src/design.json"
+design = "$eco_dir/src/design.json"
 patience = 4
 
+# build folders of the ECO and of the base it starts from
+[vars]
+eco_dir = "build/ssu_eco"
+base_dir = "build/ssu"
+
 [files]
-synth = "build/ssu_eco/synth.v"
-odb = "build/ssu_eco/final.odb"
-gds = "build/ssu_eco/final.gds"
+synth = "$eco_dir/synth.v"
+odb = "$eco_dir/final.odb"
+gds = "$eco_dir/final.gds"
 
 # unchanged from the base revision's database
 # V7 to M9 carry only the supply mesh, so freezing them freezes the grid above M7.
 [frozen]
-start = "build/ssu/final.odb"
+start = "$base_dir/final.odb"
 keep = ["ports", "clock_tree", "pins", "pin_order", "outline", "placement"]
 layers = ["V7", "M8", "V8", "M9"]
 
