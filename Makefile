@@ -32,12 +32,20 @@ OPENROAD := openroad -no_init -no_splash -exit
 FLOW_SCRIPTS := flow/setup.tcl flow/parasitics.tcl
 SIGNOFF_CONFIG := signoff/ssu.toml
 
-.PHONY: image image-final views signoff ci function fourstate check-fourstate-fault scan check-scan-fault synth floorplan place_global place cts global_route detail_route post_route final gds ci-flow early check-flow check-targets check-bad-targets reports clean
+.PHONY: image image-final views signoff ci ci-rtl ci-layout function fourstate check-fourstate-fault scan check-scan-fault synth floorplan place_global place cts global_route detail_route post_route final gds ci-flow early check-flow check-targets check-bad-targets reports clean
 
 # Continuous integration: the README's test command
-ci: function fourstate check-fourstate-fault
-	$(MAKE) ci-flow
-	$(MAKE) early
+# The RTL checks and the layout checks share no files, so they run side by side.
+ci:
+	$(MAKE) -j2 ci-rtl ci-layout
+
+ci-rtl:
+	$(MAKE) function
+	$(MAKE) fourstate
+	$(MAKE) check-fourstate-fault
+
+ci-layout: place
+	$(MAKE) -j4 check-flow check-targets check-bad-targets early
 
 # Bench and mutants on the RTL
 function:
@@ -159,7 +167,7 @@ check-bad-targets: $(CHECK_DB)
 
 # Synthesis through placement with its checks
 ci-flow: place
-	$(MAKE) check-flow check-targets check-bad-targets
+	$(MAKE) -j3 check-flow check-targets check-bad-targets
 
 # Early sign-off on the placed database
 EARLY_DB ?= $(BUILD_DIR)/placed.odb

@@ -17,21 +17,32 @@ read_sdc $::env(SDC_FUNC)
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Note every cell's master and place, to find what repair touches
+# Note every cell's master and place, and every net's pins, to find what repair touches
+proc net_pins {net} {
+  return [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+}
 foreach inst [$block getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+foreach net [$block getNets] {
+  set pins_before([$net getName]) [net_pins $net]
 }
 
 # Repair slew, capacitance, setup and hold
 # New nets are estimated from their placement, and the rest keep their extracted wires.
+# Buffers are kept, so no load moves to another net without a new cell beside it.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M3 0.45
+set_global_routing_layer_adjustment M4-M5 0.25
+set_global_routing_layer_adjustment M6-M7 0.15
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin 0 -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 
-# Drop the wires of every net on a new, moved or resized cell
+# Drop the wires of every net on a new, moved or resized cell, or whose pins changed
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -46,6 +57,15 @@ foreach inst [$block getInsts] {
     }
   }
 }
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial] || [dict exists $touched $name]} {
+    continue
+  }
+  if {![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net]} {
+    dict set touched $name $net
+  }
+}
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -53,6 +73,29 @@ dict for {name net} $touched {
   }
 }
 puts "post-route repair: [dict size $touched] nets to route again"
+
+# Count what repair added, resized and moved
+set added 0
+set resized 0
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists before($name)]} {
+    incr added
+  } elseif {[lindex $before($name) 0] ne [[$inst getMaster] getName]} {
+    incr resized
+  } elseif {[lrange $before($name) 1 2] ne [$inst getLocation]} {
+    incr moved
+  }
+}
+set handle [open $build_dir/reports/post_route_repair.txt w]
+puts $handle "cells added    $added"
+puts $handle "cells resized  $resized"
+puts $handle "cells moved    $moved"
+puts $handle "nets rerouted  [dict size $touched]"
+close $handle
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 
 # Route the touched nets again
 global_route -end_incremental -congestion_report_file $build_dir/reports/post_route_congestion.rpt
