@@ -178,8 +178,8 @@ Hand-off views
 
 ``make views`` builds these views of the base revision from a clean checkout
 into build/ssu/views (``ssu.gds``, ``ssu.lef``, ``ssu_slow.lib``,
-``ssu_typical.lib``, ``ssu_fast.lib``, ``ssu.v``, ``ssu.spef`` and the two
-SDC files). Each Liberty model is written in an OpenROAD session of its own
+``ssu_typical.lib``, ``ssu_fast.lib``, ``ssu.v``, ``ssu_slow.spef``,
+``ssu_typical.spef``, ``ssu_fast.spef`` and the two SDC files). Each Liberty model is written in an OpenROAD session of its own
 with only its corner loaded, and without the ports' driving cell, so that the
 fast model keeps the fast delays. The ECO revision, ``ssu_eco``, is not built
 yet.
@@ -200,7 +200,9 @@ yet.
      - Gate-level Verilog with scan stitched, for gate-level simulation and
        equivalence
    * - SPEF
-     - Extracted parasitics of the routed block
+     - Extracted parasitics of the routed block, one file a corner. The kit
+       has one set of extraction rules, so the three files hold the same
+       extraction.
    * - SDC
      - The block's clocks, port budgets and exceptions, by mode (``func`` and
        ``shift``)

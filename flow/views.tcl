@@ -19,11 +19,14 @@ set corner [lindex $corners 0]
 file mkdir $build_dir/views
 write_timing_model -library_name ssu_$corner -cell_name ssu $build_dir/views/ssu_$corner.lib
 
+# Give each corner its parasitics under its own name
+# The kit has one set of extraction rules, so the three files hold the same extraction.
+exec cp $build_dir/final.spef $build_dir/views/ssu_$corner.spef
+
 # Write the abstract once, with the slow corner
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build_dir/views/ssu.lef
   write_verilog $build_dir/views/ssu.v
-  exec cp $build_dir/final.spef $build_dir/views/ssu.spef
   exec cp $build_dir/final.gds $build_dir/views/ssu.gds
   foreach sdc [list $::env(SDC_FUNC) $::env(SDC_SHIFT)] {
     exec cp $sdc $build_dir/views/
