@@ -6,6 +6,10 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 source $flow_dir/parasitics.tcl
 
+# Route with the routing thread count, also pinned
+# Detailed routing takes most of a rebuild and little else runs beside it.
+set_thread_count $::env(ROUTE_THREADS)
+
 # Route on M2 to M7 along the global guides
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route -output_drc $build_dir/reports/detail_route_drc.rpt \

@@ -98,6 +98,7 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Route the touched nets again
+set_thread_count $::env(ROUTE_THREADS)
 global_route -end_incremental -congestion_report_file $build_dir/reports/post_route_congestion.rpt
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route -output_drc $build_dir/reports/post_route_drc.rpt -droute_end_iter 64 -verbose 1
