@@ -86,7 +86,7 @@ Debian's `xvfb` and `xauth`.
 | `make signoff` | everything from the RTL to GDS and views, the project's own checks (four-state run, scan flush, targets on the final database), then the whole `signoff run` |
 | `make image`, `make image-final` | the placed and routed layout pictures |
 
-Runs are repeatable at a fixed thread count; `THREADS` is 8 by default.
+Runs are repeatable at a fixed thread count: `THREADS` (8) for every stage and `ROUTE_THREADS` (12) for detailed routing.
 
 `build/` may be a link to a folder of your own outside the checkout.
 
