@@ -26,6 +26,8 @@ clk-1      18bea18+     clock tree       2.1          0.0         -41.4   n/a   
 run-2      943f160      detailed place   0.8          0.0         7.8     n/a        n/a  72,909 synthesised, 83,408 placed cells, 11,556.6 um2, 52.0%
 run-2      18bea18      clock tree       3.9          0.0         -206.8  n/a        n/a  first tree; clk spread 272 ps, no hold repair at this stage
 run-2      943f160      clock tree       4.6          0.0         -82.9   n/a        n/a  third tree; clk spread 184 ps at SS, 117 at FF; ports within 44 ps
+run-2      b2d40d7      global route     -18.6        -12,451.8   -175.4  0          n/a  setup repaired; hold repair stopped after 2 h (10,212 endpoints)
+grt0       b2d40d7      global route     -97.4        -13,209.3   -175.4  0          n/a  no repair; 91,437 cells, 12,551.8 um2, 56.5%; clk spread 276 ps
 =========  ===========  ===============  ===========  ==========  ======  =========  ===  ==========================================
 
 ``b99f99f+`` is the RTL of that commit with the query-path changes made before
@@ -38,6 +40,10 @@ extraction and timing (TNS is its sum of setup misses at SS); DRC there
 counts the router checker's markers, the KLayout deck found none to judge. Area is the standard-cell area, and the percentage is the
 utilization of the core less the macros.
 
+``grt0`` is ``run-2``'s global-route stage run again from the same tree with
+``GRT_REPAIR`` 0, and is the database that ``run-2`` routes
+(runs/second_full_run.rst).
+
 ``18bea18+`` is that commit's clock scripts run on ``run-1``'s placement. The
 placement of ``run-2`` is the same at 943f160 as at the commit it ran on.
 
@@ -46,7 +52,9 @@ floorplan.rst (the outline), first_placement.rst (timing, band densities and
 the power grid), clock_tree.rst (clock-gate enables, tree settings and branch
 balance), first_full_run.rst (routing, the first full sign-off run and its
 misses), correlation.rst (the final stage's timing against sign-off's),
-clock_levelling.rst (the clock trees levelled on routes).
+clock_levelling.rst (the clock trees levelled on routes),
+second_full_run.rst (the rebuild with the new clock plan, routing and repair
+after routing).
 
 runs/signoff.csv holds the main figures of the last whole sign-off run. It is
 written by ``signoff run signoff/ssu.toml --record`` and not edited by hand;
