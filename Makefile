@@ -135,12 +135,17 @@ $(BUILD_DIR)/views/ssu_%.lib: $(BUILD_DIR)/final.gds flow/views.tcl
 # The final stage writes the netlist, DEF and parasitics beside the database
 $(BUILD_DIR)/final.v $(BUILD_DIR)/final.def $(BUILD_DIR)/final.spef: $(BUILD_DIR)/final.odb ;
 
-# Full sign-off from the RTL: layout to GDS, the project's own checks, then the sign-off command
+# Full sign-off from the RTL: layout to GDS, the project's own checks, the sign-off command, then the ECO
+# Every step runs even after a failure, so that one run shows every miss, and the target fails at the end.
 signoff: views
-	$(MAKE) fourstate check-fourstate-fault scan check-scan-fault
-	CHECK_DB=$(BUILD_DIR)/final.odb $(OPENROAD) -log $(BUILD_DIR)/check_targets_final.log flow/check_targets.tcl
-	@grep -q "check_targets: every target met" $(BUILD_DIR)/check_targets_final.log
-	signoff run $(SIGNOFF_CONFIG)
+	@status=0; \
+	$(MAKE) fourstate check-fourstate-fault scan check-scan-fault || status=1; \
+	CHECK_DB=$(BUILD_DIR)/final.odb $(OPENROAD) -log $(BUILD_DIR)/check_targets_final.log flow/check_targets.tcl > /dev/null; \
+	grep -q "check_targets: every target met" $(BUILD_DIR)/check_targets_final.log || { grep FAIL $(BUILD_DIR)/check_targets_final.log; status=1; }; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) eco-signoff || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: at least one check failed, see above"; fi; \
+	exit $$status
 
 # Checks on the globally placed database
 CHECK_DB ?= $(BUILD_DIR)/placed.odb
@@ -238,7 +243,7 @@ eco-prove: $(ECO_SRC)/design.json
 # to take a newer base.
 ECO_START := $(ECO_DIR)/start
 
-.PHONY: eco eco-frozen eco-equiv eco-scan
+.PHONY: eco eco-frozen eco-equiv eco-scan eco-signoff
 .PRECIOUS: $(ECO_START)/%
 
 eco: $(ECO_DIR)/final.gds
@@ -269,3 +274,15 @@ eco-equiv: $(ECO_DIR)/final.odb $(ECO_SRC)/design.json
 
 eco-scan: $(ECO_DIR)/final.v
 	tests/scan/run.sh $(ECO_DIR)/final.v $(ECO_DIR)/scan
+
+# ECO sign-off on the base's final database: layout, synthesis for the equivalence, scan flush, then every check.
+# A start copied from another base would fail the frozen check, so the target stops first and names the folder.
+eco-signoff:
+	@test -f $(BUILD_DIR)/final.odb || { echo "eco-signoff: $(BUILD_DIR)/final.odb is missing, build the base layout first"; exit 1; }
+	@if [ -f $(ECO_START)/final.odb ] && ! cmp -s $(ECO_START)/final.odb $(BUILD_DIR)/final.odb; then \
+	  echo "eco-signoff: $(ECO_START) holds another base than $(BUILD_DIR), remove it to start again"; exit 1; fi
+	$(MAKE) eco-src
+	$(MAKE) eco-synth
+	$(MAKE) eco
+	$(MAKE) eco-scan
+	signoff run $(ECO_CONFIG) $(ECO_VARS)

@@ -61,8 +61,9 @@ worst address bit (``addr_in[7]`` of the half 0 directory) has 31.7 ps of setup
 slack at the slow corner, and the enable has 82.3 ps (OpenSTA on the final
 database and its parasitics, without the sign-off derates). The clipped row is chosen
 by a select after the target adder, whose control (``clip``) settles long
-before the sum. In the layout, that select can take the place of the buffer
-that drives each address pin, so that the path gains little delay.
+before the sum. In the layout the select stands in front of the buffers that
+drive each address pin, so the late path gains one AO22, and the enable gains
+one gate.
 
 
 Building the ECO copy
@@ -99,6 +100,11 @@ Building the ECO copy
        with the patched RTL (needs ``eco-synth``).
    * - ``eco-scan``
      - Flushes the scan chains of the ECO netlist.
+   * - ``eco-signoff``
+     - Runs ``eco-src``, ``eco-synth``, ``eco`` and ``eco-scan``, then every
+       check of ``signoff/ssu_eco.toml``. It needs the base's final database
+       and stops if ``$(ECO_DIR)/start`` holds another one. ``make signoff``
+       runs it after the base's sign-off.
 
 The patches are ``ssu_eco_rtl.patch`` (the issue unit) and
 ``ssu_eco_tests.patch``, which defines ``SSU_ECO`` for the bench so that the
@@ -125,23 +131,24 @@ to the base RTL and synthesis script since that layout was built.
      - Flops
      - Area (um2)
    * - Unpatched copy
-     - 73,856
+     - 72,909
      - 16,191
-     - 9,838.5
+     - 9,759.1
    * - Patched copy
-     - 74,123
+     - 72,670
      - 16,191
-     - 9,875.1
+     - 9,742.9
 
 Every register of the ECO netlist has its name in the unpatched one. The cone
 comparison shows, however, that a full synthesis is not a local change. ABC
 maps the flattened design as one network, and the small change in the issue
-unit moves its choices across the whole block, so that 5,009 of 19,165
+unit moves its choices across the whole block, so that 4,840 of 19,165
 endpoints change structure. Use the synthesised netlist as the reference for
 equivalence, and build the layout change from the added logic alone. Mapped on
 its own, that logic takes about 220 cells for area and about 370 with the
 flow's delay mapping and Kogge-Stone adders. Only the area mapping fits the
-limit of 300 cells added or moved.
+limit of 300 cells added or moved, and its 16-bit adders ripple, so the layout
+change writes its carry tree as cells (see Deriving the change).
 
 
 ECO layout
@@ -167,13 +174,15 @@ Deriving the change
 function changes. The old driver stays and feeds the select's unclipped input,
 so no base cell becomes dead and none is removed.
 
-Two facts keep the selects small. A register's old next state, under
-``clip_go`` (the head is a valid clipped query and no lookup is pending), is
-the base's value for the same query. The old next state of ``length_1`` is
-therefore the length L, and that of ``status_1[0]`` is the half check, because
-the base reports START exactly when the half is right. The selects then need
-only the start, string length, base, half and operation fields of the head
-entry.
+A register's old next state, under ``clip_go`` (the head is a valid clipped
+query and no lookup is pending), is the base's value for the same query, so
+each select keeps it as its unclipped input. The clipped values need the
+length, start, string length, base, half and operation fields of the head
+entry. The length is read from the head entry and not from the old next state
+of ``length_1``, which passes the stage's load enable and settles too late for
+an adder behind it. The half check of the enable is taken from the ingest's
+``read_valid`` and ``fill_half`` registers (``read_half`` is the inverse of
+``fill_half``) for the same reason.
 
 .. list-table::
    :header-rows: 1
@@ -193,7 +202,7 @@ entry.
      - AO22, AND2
    * - D of ``length_1``
      - L + S - 1
-     - AO22 a bit, 15 FAx1
+     - AO22 a bit, carry tree
    * - D of ``empty_1``
      - L + S - 1 below 1, or ``strlen`` = 0
      - AO22
@@ -204,7 +213,8 @@ entry.
      - ``base[9:2]``, unless that half is written
      - AO22 a bit
    * - ``ce_in`` of each directory macro
-     - old enable, or ``clip_go`` with the half check and this half
+     - old enable, or ``clip_go`` with ``read_valid``, this half named and
+       this half readable
      - mapped
 
 The address select uses ``clip_row`` (a clipped query at the head and no
@@ -221,17 +231,26 @@ on the register outputs. Synthesis keeps a second copy of the read pointer
 without an RTL name, so the registers are first split into classes with one
 next-state signature each, and each class gets one value. Each match is then
 proved by SAT on its fan-in cone, with the register classes assumed. A bit
-without a match is selected again from its two entry registers. This is the
+without a match is selected again from the QN outputs of its two entry
+registers by an AOI22, with the pointer in both polarities from an INVx3 and a
+BUFx4 of the change's own. Synthesis merges most length bits into the load
+enable of ``length_1``, so about 14 bits are selected again. This is the
 simulation and SAT sweeping of "Integrating AIG Package, Simulator, and SAT
 Solver" (sections "Simulation (SIM)", "SIM and SAT" and "Case Study: SAT
 sweeping").
 
-The selects, their drivers and the full adders are written as cells. Yosys and
-ABC map the rest for area (``map -a``) with the flow's list of barred cells.
-ABC builds a parallel carry network for L + S - 1, about twice the cells of a
-ripple, so the carry ripples through FAx1 cells, with every second stage on
-inverted inputs. The mapped change is proved equal to its behavioural
-description by SAT before it is written out.
+L + S - 1 is formed in two steps. A full adder with an all-ones third input
+gives the XNOR of two bits as sum and their OR as carry, so the minus one
+becomes a second row without a borrow chain. The two rows are added with a
+Sklansky carry tree of AO21 and AND2 cells, four levels deep. A ripple of
+FAx1 cells is about 60 cells smaller, but it ends some 650 ps after the head
+entry at the slow corner, which no stage 1 register can absorb.
+
+The selects, their drivers, the reselected head bits and the carry tree are
+written as cells. Yosys and ABC map the rest for area (``map -a``) with the
+flow's list of barred cells. The mapped change is proved equal to its
+behavioural description by SAT before it is written out. It has about 260
+cells.
 
 Applying the change
 -------------------
@@ -242,12 +261,17 @@ Applying the change
 2. It removes the fillers and records the place of every cell.
 3. It starts incremental global routing, adds the cells and moves the pins.
 4. It puts each new cell at the mean of the pins it connects (the driver of
-   each input net and the loads of each output net), then legalises with
-   every other cell LOCKED, and sets them back to PLACED.
-5. It counts the cells added, moved and removed, and stops above 300.
-6. It destroys the wires of every net that gained or lost a pin, ends the
+   each input net and the loads of each output net). A cell that drives a
+   moved pin counts only its old net among its inputs, so it stays on the
+   late path.
+5. It sizes the new cells for setup on placement parasitics
+   (``repair_timing`` without buffering or cloning), with every base cell
+   dont_touch.
+6. It legalises with every other cell LOCKED, and sets them back to PLACED.
+7. It counts the cells added, moved and removed, and stops above 300.
+8. It destroys the wires of every net that gained or lost a pin, ends the
    incremental global routing, and runs the detailed router.
-7. It fills the rows, writes the database, DEF, netlist, parasitics and SDC,
+9. It fills the rows, writes the database, DEF, netlist, parasitics and SDC,
    and reports the slack at the moved pins before and after.
 
 ``make eco`` then streams the GDS with ``flow/gds.sh``.

@@ -20,7 +20,7 @@ WIDTH = 256
 MASK = (1 << WIDTH) - 1
 
 # Query word fields of the issue unit's head entry (bit positions in the 64-bit word)
-FIELDS = {"start": (20, 16), "strlen": (36, 15), "base": (51, 10), "half": (61, 1), "op": (62, 2)}
+FIELDS = {"length": (4, 16), "start": (20, 16), "strlen": (36, 15), "base": (51, 10), "half": (61, 1), "op": (62, 2)}
 
 def log(text):
     print(f"derive_change: {text}", flush=True)
@@ -370,8 +370,9 @@ def cut_point(netlist, instance, pin):
 
 # Logic of the change in Verilog, with the base nets it reads and the pins it drives
 # The selects and the muxes ahead of the moved pins are written as cells, one AO22 a bit,
-# and each register gets its own pair of select drivers to keep their fanout low.
-# The rest (clip check, length adder, empty check) is left to the mapper.
+# and each register gets its own pair of select drivers to keep their fanout low. So are
+# the reselected head bits and the length adder's carry tree. The rest (clip check, the
+# adder's rows and sums, empty check) is left to the mapper.
 def change_module(netlist, signals, directory):
     ports, inputs, outputs, body, endpoints = [], {}, {}, [], []
     reference = []
@@ -396,16 +397,22 @@ def change_module(netlist, signals, directory):
 
     def field(name):
         low, width = FIELDS[name]
-        bits = []
+        bits, reference_bits = [], []
         for index in range(low, low + width):
             port = f"{name}_{index - low}"
             if index in signals:
                 net, inverted = signals[index]
                 bits.append(read(port + ("_n" if inverted else ""), net, inverted))
+                reference_bits.append(bits[-1])
             else:
-                zero, one = [state(f"{port}_entry_{e}", register(f"entry[{e}][{index}]")) for e in (0, 1)]
-                bits.append(f"({pointer} ? {one} : {zero})")
-        both(f"wire [{width - 1}:0] {name} = {{{', '.join(reversed(bits))}}};")
+                zero, one = [read(f"{port}_entry_{e}_n", netlist.instances[register(f"entry[{e}][{index}]")][1]["QN"])
+                             for e in (0, 1)]
+                body.append(f"wire {port};")
+                cell("AOI22x1", A1="pointer", A2=one, B1="pointer_n", B2=zero, Y=port)
+                bits.append(port)
+                reference_bits.append(f"({pointer} ? ~{one} : ~{zero})")
+        body.append(f"wire [{width - 1}:0] {name} = {{{', '.join(reversed(bits))}}};")
+        reference.append(f"wire [{width - 1}:0] {name} = {{{', '.join(reversed(reference_bits))}}};")
 
     def moved(port, instance, pin):
         endpoints.append((instance, pin))
@@ -415,19 +422,25 @@ def change_module(netlist, signals, directory):
         return read(f"{port}_base", net)
 
     # Clip check
+    # Head bits without a base net are selected again from the entries' outputs (AOI22 on
+    # QN), with the pointer in both polarities from cells of their own, so the load on the
+    # register's output grows by two pins only.
     pointer = state("read_pointer", register("read_pointer"))
+    if any(index not in signals for low, width in FIELDS.values() for index in range(low, low + width)):
+        body.append("wire pointer, pointer_n;")
+        cell("INVx3", A="read_pointer_n", Y="pointer")
+        cell("BUFx4", A="read_pointer_n", Y="pointer_n")
     for name in FIELDS:
         field(name)
-    lookup = state("lookup_go", register("lookup_go"))
+    lookup = state("lookup_pending", register("lookup_pending"))
     valid = " | ".join(state(f"entries_{i}", register(f"entries[{i}]")) for i in range(2))
     both("wire clip = (op == 2'd1) & (start[15] | (start == 16'd0));")
     both(f"wire clip_row = clip & ~{lookup};")
     both(f"wire valid = {valid};")
     both("wire clip_go = clip_row & valid;")
 
-    # Clipped length and empty flag from the base length, which the old next state carries
-    length = [moved(f"length_1_{i}", register(f"length_1[{i}]"), "D") for i in range(16)]
-    both("wire [15:0] length = {" + ", ".join(reversed(length)) + "};")
+    # Clipped length and empty flag from the head entry
+    # The old next state of length_1 comes through the stage's load enable, long after the head.
     adder(body, cell)
     reference.append("wire [16:0] clip_length = {1'b0, length} + {start[15], start} - 17'd1;")
     both("wire clip_empty = clip_length[16] | (clip_length[15:0] == 16'd0) | (strlen == 15'd0);")
@@ -444,9 +457,7 @@ def change_module(netlist, signals, directory):
         cell("AND2x4", A="clip_row", B="valid", Y=f"select_{group}")
         cell("NAND2x2", A="clip_row", B="valid", Y=f"select_{group}_n")
         for bit, value in enumerate(values):
-            if group == "length_1":
-                port, old = f"length_1_{bit}", length[bit]
-            elif group == "flags":
+            if group == "flags":
                 port = ["empty_1", "status_1_0"][bit]
                 old = moved(port, register(["empty_1", "status_1[0]"][bit]), "D")
             else:
@@ -458,12 +469,14 @@ def change_module(netlist, signals, directory):
             else:
                 body.append(f"wire {port}_clip = {value};")
                 cell("AO22x1", A1=f"select_{group}", A2=f"{port}_clip", B1=f"select_{group}_n", B2=old, Y=port)
-    status = "status_1_0_base"
 
     # Directory macros, address and enable of each half
     # A clipped query reads from the string's base row unless the half is being written.
-    # Under clip_go the old next state of status bit 0 is the half check, since the base
-    # reports START exactly when the half is right.
+    # It reads the half it names when that half is ready (read_valid, and read_half, the
+    # inverse of the ingest's fill_half). The half check is taken from those registers,
+    # because the status logic settles late.
+    ready = state("read_valid", database_name("\\u_ingest.read_valid_reg"))
+    filling = state("fill_half", database_name("\\u_ingest.fill_half_reg"))
     for half, macro in sorted(directory.items()):
         write = read(f"write_{half}", netlist.instances[macro][1]["we_in"])
         body.append(f"wire address_select_{half} = clip_row & ~{write};")
@@ -475,8 +488,8 @@ def change_module(netlist, signals, directory):
             cell("AO22x1", A1=f"address_select_{half}", A2=f"address_{half}_{bit}_clip",
                  B1=f"address_select_{half}_n", B2=old, Y=f"address_{half}_{bit}")
         enable = moved(f"enable_{half}", macro, "ce_in")
-        match = "half" if half else "~half"
-        both(f"assign enable_{half} = {enable} | (clip_go & {status} & {match});")
+        match = f"half & ~{filling}" if half else f"~half & {filling}"
+        both(f"assign enable_{half} = {enable} | (clip_go & {ready} & {match});")
 
     text = ["// ECO logic of the issue unit, generated by eco/derive_change.py", ""]
     for module, lines in (("eco_change", body), ("eco_reference", reference)):
@@ -488,36 +501,49 @@ def change_module(netlist, signals, directory):
 
 
 # Clipped length, length + start - 1 over 17 bits
-# The mapper builds a parallel carry network here, about twice the cells of a ripple, so
-# the carry ripples through full adders. FAx1 gives both outputs inverted, and its
-# function is self-dual, so every second stage takes inverted inputs and the carry needs
-# no inverter between stages.
+# The minus one is taken in first. With an all-ones third operand a full adder gives XNOR
+# as sum and OR as carry, so no borrow ripples through the start. The two rows are then
+# added with a Sklansky carry tree of AO21 cells, four levels deep, which the mapper
+# would otherwise flatten into a chain when it maps for area. Bit 0 of the carry row is
+# zero, so the tree starts at bit 1.
 def adder(body, cell):
     body.append("wire [16:0] operand = {start[15], start};")
-    body.append("wire [17:0] zero_below;")
-    body.append("wire [16:0] decrement;")
-    body.append("assign zero_below[0] = 1'b1;")
-    for bit in range(17):
-        body.append(f"assign zero_below[{bit + 1}] = zero_below[{bit}] & ~operand[{bit}];")
-        body.append(f"assign decrement[{bit}] = operand[{bit}] ^ zero_below[{bit}];")
-    body.append("wire [16:0] clip_length;")
-    body.append("assign clip_length[0] = length[0] ^ decrement[0];")
-    body.append("wire carry_1 = length[0] & decrement[0];")
-    carry = "carry_1"
-    for bit in range(1, 16):
-        body.append(f"wire adder_{bit}_carry, adder_{bit}_sum;")
-        if bit % 2:
-            cell("FAx1", A=f"length[{bit}]", B=f"decrement[{bit}]", CI=carry,
-                 CON=f"adder_{bit}_carry", SN=f"adder_{bit}_sum")
-            body.append(f"assign clip_length[{bit}] = ~adder_{bit}_sum;")
+    body.append("wire [16:0] row_sum = ~({1'b0, length} ^ operand);")
+    body.append("wire [16:0] row_carry = {length | operand[15:0], 1'b0};")
+    body.append("wire [16:0] half_sum = row_sum ^ row_carry;")
+    body.append("wire [15:1] row_generate = row_sum[15:1] & row_carry[15:1];")
+
+    # Carry tree over bits 1 to 15
+    width = 15
+    generate = {j: f"row_generate[{j + 1}]" for j in range(width)}
+    propagate = {j: f"half_sum[{j + 1}]" for j in range(width)}
+    first = {j: j for j in range(width)}
+    nodes = []
+    for level in range(4):
+        step_generate, step_propagate, step_first = dict(generate), dict(propagate), dict(first)
+        for j in range(width):
+            if not (j >> level) & 1:
+                continue
+            low = ((j >> level) << level) - 1
+            name = f"carry_{level}_{j}"
+            nodes.append(("generate", name, propagate[j], generate[low], generate[j]))
+            step_generate[j] = name
+            step_first[j] = first[low]
+            if first[low] > 0:
+                nodes.append(("propagate", f"{name}_p", propagate[j], propagate[low]))
+                step_propagate[j] = f"{name}_p"
+        generate, propagate, first = step_generate, step_propagate, step_first
+    loads = collections.Counter(net for node in nodes for net in node[2:])
+    for node in nodes:
+        kind, name = node[0], node[1]
+        strength = 2 if loads[name] >= 3 else 1
+        body.append(f"wire {name};")
+        if kind == "generate":
+            cell(f"AO21x{strength}", A1=node[2], A2=node[3], B=node[4], Y=name)
         else:
-            body.append(f"wire adder_{bit}_a = ~length[{bit}];")
-            body.append(f"wire adder_{bit}_b = ~decrement[{bit}];")
-            cell("FAx1", A=f"adder_{bit}_a", B=f"adder_{bit}_b", CI=carry,
-                 CON=f"adder_{bit}_carry", SN=f"adder_{bit}_sum")
-            body.append(f"assign clip_length[{bit}] = adder_{bit}_sum;")
-        carry = f"adder_{bit}_carry"
-    body.append(f"assign clip_length[16] = decrement[16] ^ ~{carry};")
+            cell("AND2x2", A=node[2], B=node[3], Y=name)
+    carries = ["1'b0", "1'b0"] + [generate[j] for j in range(width)]
+    body.append("wire [16:0] clip_length = half_sum ^ {" + ", ".join(reversed(carries)) + "};")
 
 
 def map_change(folder):
@@ -576,14 +602,18 @@ def read_mapped(path):
 
 # OpenROAD edit commands
 # eco_cells lists the new cells, and eco_nets every net that gains or loses a pin.
-def change_tcl(instances, aliases, inputs, outputs):
+# eco_anchor gives each cell that drives a moved pin the base net it now follows, so that
+# the placement can keep it on the old path.
+def change_tcl(instances, aliases, inputs, outputs, cells):
     lines = ["# ECO edits, generated by eco/derive_change.py", "",
              "set block [ord::get_db_block]", "set db [ord::get_db]",
-             "set eco_cells {}", "set eco_nets {}", ""]
+             "set eco_cells {}", "set eco_nets {}", "set eco_anchor {}", ""]
     nets = {}
 
     def net(name):
         name = aliases.get(name, name)
+        if name.startswith("1'b"):
+            sys.exit(f"derive_change: the mapped change ties a pin to {name}")
         if name in inputs:
             return f"[$block findNet {{{inputs[name]}}}]"
         if name not in nets:
@@ -607,6 +637,9 @@ def change_tcl(instances, aliases, inputs, outputs):
         lines.append("lappend eco_cells $instance")
         for pin, name in pins.items():
             lines.append(f"[$instance findITerm {pin}] connect {net(name)}")
+            port = aliases.get(name, name)
+            if cells[master]["pins"][pin][0] == "output" and f"{port}_base" in inputs:
+                lines.append(f"dict set eco_anchor eco_cell_{number} {{{inputs[f'{port}_base']}}}")
     lines.append("")
 
     # Move the loads to the new drivers
@@ -667,7 +700,7 @@ def main():
     log("mapped change proved equal to its behavioural description by SAT")
     instances, aliases = read_mapped(f"{folder}/change_mapped.v")
     with open(f"{folder}/change.tcl", "w") as handle:
-        handle.write(change_tcl(instances, aliases, inputs, outputs))
+        handle.write(change_tcl(instances, aliases, inputs, outputs, cells))
     with open(f"{folder}/endpoints.tcl", "w") as handle:
         handle.write("# Pins whose timing the change alters, generated by eco/derive_change.py\n")
         handle.write("set eco_endpoints {\n" + "".join(f"  {{{{{i}}} {{{p}}}}}\n" for i, p in endpoints) + "}\n")

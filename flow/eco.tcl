@@ -11,14 +11,15 @@ proc elapsed {} {
 
 read_db $build_dir/final.odb
 source $flow_dir/parasitics.tcl
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
 set block [ord::get_db_block]
 
 # Time the pins of the change on the base parasitics
+# The port delays count from the clock arrivals as the SDC is read, so it follows the parasitics.
 foreach corner $corners {
   read_spef {*}[expr {[llength $corners] > 1 ? [list -corner $corner] : {}}] $build_dir/final.spef
 }
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
 source $eco_dir/change/endpoints.tcl
 proc endpoint_slack {pin delay} {
   set paths [find_timing_paths -to $pin -path_delay $delay -group_path_count 1]
@@ -59,6 +60,8 @@ puts "eco: [llength $eco_cells] cells added, [llength $eco_nets] nets touched ([
 # Put each new cell at the mean of the pins it connects
 # Inputs count their driver and outputs their loads, so a cell that taps a long net sits
 # by the net's source. Cells that only see other new cells follow them over a few passes.
+# A cell that drives a moved pin counts only its anchor, the base net it now follows, among
+# its inputs. It then sits on the old path, which is the late one.
 proc pin_centre {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -67,9 +70,16 @@ set placed {}
 for {set pass 0} {$pass < 6} {incr pass} {
   foreach inst $eco_cells {
     set points {}
+    set anchor ""
+    if {[dict exists $eco_anchor [$inst getName]]} {
+      set anchor [$block findNet [dict get $eco_anchor [$inst getName]]]
+    }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {$anchor ne "" && [$iterm isInputSignal] && $net ne $anchor} {
         continue
       }
       foreach other [$net getITerms] {
@@ -97,6 +107,24 @@ for {set pass 0} {$pass < 6} {incr pass} {
 if {[llength $placed] != [llength $eco_cells]} {
   error "eco: [expr {[llength $eco_cells] - [llength $placed]}] new cells found no connected pin"
 }
+
+# Size the new cells for setup
+# Every base cell is dont_touch meanwhile, so only new cells change, and no buffer or clone
+# is added.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+set held {}
+foreach inst [$block getInsts] {
+  if {![info exists new_cell([$inst getName])] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
+puts "eco: new cells sized ([elapsed])"
 
 # Legalise the new cells only
 # Every other cell is LOCKED for the placer and set back to PLACED afterwards.
