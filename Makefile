@@ -20,7 +20,9 @@ export PLACE_REPAIR_TIMING ?= 1
 
 # Clock tree and routing settings
 export HOLD_MARGIN ?= 10
-export GRT_REPAIR ?= 1
+# Repair waits for the routed database: hold repair on global routes reroutes the grid for every
+# buffer and ran for over two hours in run-2 (runs/second_full_run.rst).
+export GRT_REPAIR ?= 0
 ROUTE_ENV := FLOW_CORNERS="slow fast" FLOW_SCAN_FREE=1
 
 # Constraints by mode
