@@ -399,8 +399,9 @@ their whole branches about 240 ps late. The port
 registers sit on ordinary leaves, so they land inside the window around the
 mean arrival that sign-off allows (5% of the period, 44 ps on ``clk``). The
 constraints are read again after each levelling, so that the port delays
-count from the levelled trees. Hold is repaired once, at global route, after
-the second levelling.
+count from the levelled trees. Setup and hold are repaired once, on the
+routed and extracted database (the post-route stage), because hold repair on
+global routes reroutes the grid for every buffer it adds.
 
 Insertion delay is budgeted from on-chip variation. The 5% derate slows the
 launch branch and speeds the capture branch below their common point, so a

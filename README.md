@@ -125,7 +125,7 @@ eco/ssu_eco_rtl.patch, which `make eco-src` applies to a copy (eco/README.rst).
   scan swap, 16 chains grouped by clock gate and ended beside their ports,
   power grid, the ECO region at lower density, a gap between stacked macros,
   one tie cell per load, clock trees levelled at SS and FF after the tree and
-  again on global routes, repair at global route and after detailed routing,
+  again on global routes, repair after detailed routing (post-route stage),
   fill and views.
 - Synthesis keeps the RTL's register names, so the `rtl` check pairs every
   register (checked on the synthesised netlist, not yet on a layout).
