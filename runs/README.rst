@@ -28,6 +28,7 @@ run-2      18bea18      clock tree       3.9          0.0         -206.8  n/a   
 run-2      943f160      clock tree       4.6          0.0         -82.9   n/a        n/a  third tree; clk spread 184 ps at SS, 117 at FF; ports within 44 ps
 run-2      b2d40d7      global route     -18.6        -12,451.8   -175.4  0          n/a  setup repaired; hold repair stopped after 2 h (10,212 endpoints)
 grt0       b2d40d7      global route     -97.4        -13,209.3   -175.4  0          n/a  no repair; 91,437 cells, 12,551.8 um2, 56.5%; clk spread 276 ps
+grt0       cd47e32      detailed route   n/a          n/a         n/a     0          74   stopped in pass 5 after 4 h (28,981 after the first pass)
 =========  ===========  ===============  ===========  ==========  ======  =========  ===  ==========================================
 
 ``b99f99f+`` is the RTL of that commit with the query-path changes made before

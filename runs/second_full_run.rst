@@ -74,3 +74,43 @@ The second levelling made the ``clk`` tree worse, not better.
 At global route, before any repair, setup was -97.4 ps and hold -175.4 ps at
 SS (4,926 endpoints) on ``clk``. The levelling added 2,920 delay buffers on
 top of the 2,219 of the first levelling.
+
+Detailed routing
+----------------
+
+``grt0`` was routed with 12 threads (``ROUTE_THREADS``). The first pass left
+fewer violations than ``run-1``'s, whose layer adjustments were flat::
+
+  [INFO DRT-0199]   Number of violations = 28981.     (run-1: 37,036)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20
+
+   * - Pass
+     - Violations after it
+     - Time (min)
+   * - 0 (first routing)
+     - 28,981
+     - 32
+   * - 1
+     - 3,893
+     - about 50
+   * - 2
+     - 2,804
+     - about 38
+   * - 3
+     - 265
+     - 31
+   * - 4
+     - 86
+     - about 15
+   * - 5 (guide tiles)
+     - 74 at 70%
+     - over 52, not ended
+
+The router used up to 36.6 GB. Pass 5 was still running when the run was
+stopped at 12:45 with the session, so ``run-2`` has no routed database yet,
+and the post-route stage, the final stage and the sign-off run have not run
+on it. Global-route usage was 51% of M2, 59% of M3 and 11% of M7, so the next
+route should reserve more of M2 and M3 and let more wires up to M7.

@@ -138,8 +138,11 @@ eco/ssu_eco_rtl.patch, which `make eco-src` applies to a copy (eco/README.rst).
 
 ## Open
 
-- Timing is not closed. `run-2`, with the new clock plan, is described in
-  runs/README.rst.
+- Timing is not closed. `run-2`, with the new clock plan, was rebuilt to
+  detailed routing and has no routed database yet (runs/second_full_run.rst).
+  Its second levelling, on global routes, widened the `clk` spread from 184 to
+  276 ps at SS, and left setup at -97.4 ps and hold at -175.4 ps before
+  repair. The post-route repair stage has not run yet.
 - The clock trees insert about 530 ps at SS, over the plan's budget of
   400 ps (clock distribution review, C1).
 - One-beat SUBSTRINGs run at 930 per 1,000 cycles and long SUBSTRINGs' output
@@ -157,6 +160,9 @@ eco/ssu_eco_rtl.patch, which `make eco-src` applies to a copy (eco/README.rst).
   depth 16, over the requirements' estimate of 50,000 at any queue depth
   (runs/first_synthesis.rst). The plan is corrected to those figures, and the
   design is neither padded nor cut.
-- The ECO revision's layout is not built yet.
+- The ECO revision's layout is not built yet. Its change (263 cells, no base
+  cell moved) was placed and globally routed on `run-2`'s global route as a
+  trial, where 12 of its 68 moved pins missed setup by up to 47 ps on
+  placement parasitics.
 - The scan flush proves the chains' structure and shift at zero delay only;
   shift timing rests on the `shift` mode of the sign-off run.
