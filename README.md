@@ -153,9 +153,16 @@ eco/ssu_eco_rtl.patch, which `make eco-src` applies to a copy (eco/README.rst).
   cycle (15 of 200 one-beat SUBSTRINGs in `short_substrings`, 9 of 10 long
   ones in `workload`). `workload` also loses five cycles once, where its
   first job waits for an end lookup. The RTL is frozen, so this stays.
-- The test for mutant 11 (an inverted clock on one result-entry gate) pulses
-  `scan_en` around falling clock edges while results wait, which functional
-  use never does. Mutants 92 and 100 of the control logic survive.
+- Mutant 11 (an inverted clock on the gate of result entry 13) is caught
+  only by the bench's `scan_en` pulses around falling clock edges, which
+  functional use never makes. With `scan_en` at 0 the mutant changes no
+  output. The gate then writes the entry at the falling edge before the
+  rising edge that should write it, with the same data, and the entry is
+  read on the edge where it is written only when 16 results are stored and
+  one more is pushed, which the issue stage's 16 credits rule out. A bench
+  assertion on the entry itself is not possible, because the bench may not
+  reach inside the design and the mutant is simulated on a flattened
+  netlist. Mutants 92 and 100 of the control logic survive.
 - The design is about 73,000 synthesised and 80,000 placed cells at queue
   depth 16, over the requirements' estimate of 50,000 at any queue depth
   (runs/first_synthesis.rst). The plan is corrected to those figures, and the
