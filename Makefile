@@ -23,6 +23,7 @@ export HOLD_MARGIN ?= 10
 # Repair waits for the routed database: hold repair on global routes reroutes the grid for every
 # buffer and ran for over two hours in run-2 (runs/second_full_run.rst).
 export GRT_REPAIR ?= 0
+export POST_ROUTE_HOLD ?= 1
 ROUTE_ENV := FLOW_CORNERS="slow fast" FLOW_SCAN_FREE=1
 
 # Constraints by mode

@@ -177,9 +177,51 @@ foreach net $eco_nets {
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 puts "eco: global routing done ([elapsed])"
 
+# Keep guides only on the nets to be routed
+# The detailed router routes every net that has a guide, on top of its old wires.
+set eco_net_names {}
+foreach net $eco_nets {
+  dict set eco_net_names [$net getName] 1
+}
+proc keep_eco_guides {} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && ![dict exists $::eco_net_names [$net getName]]} {
+      $net clearGuides
+    }
+  }
+}
+keep_eco_guides
+
+# Route the change
+# A new cell can leave a pin of an old neighbour without an access point, and the router then
+# stops (DRT-1231). That pin's net is routed again with the change: reconnecting the pin makes
+# the incremental global router give it a new guide.
 set route_start [clock seconds]
-detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
-puts "eco: detailed routing took [format %.1f [expr {([clock seconds] - $route_start) / 60.0}]] min"
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
+  set route_log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  if {$attempt >= 4 || ![regexp {Pin (\S+)/(\S+) does not have access point} $route_log -> inst_name pin_name]} {
+    error $message
+  }
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  set net [$iterm getNet]
+  puts "eco: [$net getName] is routed again, since $inst_name/$pin_name lost its access point"
+  dict set eco_net_names [$net getName] 1
+  global_route -start_incremental
+  $iterm disconnect
+  $iterm connect $net
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  global_route -end_incremental
+  keep_eco_guides
+}
+puts "eco: detailed routing took [format %.1f [expr {([clock seconds] - $route_start) / 60.0}]] min in $attempt attempts"
 check_antennas -report_file $report_dir/eco_antennas.txt
 
 # Fill the rows again

@@ -6,14 +6,20 @@ source $flow_dir/parasitics.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 set block [ord::get_db_block]
 
-# Time the routed wires as extracted
+# Time the routed wires as extracted, and estimate the nets that repair makes
+# Placement estimates are made first and the extracted wires then read over them, so the
+# resizer re-estimates only the nets that it changes. Without an estimate it timed those with
+# no wire at all (EST-0027) and could not rebuffer (RSZ-0075, about 1,000 times in the first
+# minutes of setup repair).
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $build_dir/post_route_before.spef
+estimate_parasitics -placement
 foreach corner $corners {
   read_spef {*}[expr {[llength $corners] > 1 ? [list -corner $corner] : {}}] $build_dir/post_route_before.spef
 }
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
+report_parasitic_annotation
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -29,7 +35,7 @@ foreach net [$block getNets] {
 }
 
 # Repair slew, capacitance, setup and hold
-# New nets are estimated from their placement, and the rest keep their extracted wires.
+# New and changed nets are estimated from their placement, and the rest keep their extracted wires.
 # Buffers are kept, so no load moves to another net without a new cell beside it.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M3 0.45
@@ -37,8 +43,13 @@ set_global_routing_layer_adjustment M4-M5 0.25
 set_global_routing_layer_adjustment M6-M7 0.15
 global_route -start_incremental
 repair_design
+report_parasitic_annotation
 repair_timing -setup -setup_margin 0 -skip_buffer_removal
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+report_worst_slack -max -digits 1
+if {$::env(POST_ROUTE_HOLD)} {
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+}
+report_parasitic_annotation
 detailed_placement
 check_placement -verbose
 
@@ -98,8 +109,19 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Route the touched nets again
-set_thread_count $::env(ROUTE_THREADS)
 global_route -end_incremental -congestion_report_file $build_dir/reports/post_route_congestion.rpt
+
+# Keep guides only on the nets to be routed
+# The detailed router routes every net that has a guide, on top of its old wires. With every
+# guide kept it found 2.8 million violations in its first pass and stopped on a broken net.
+foreach net [$block getNets] {
+  if {![$net isSpecial] && ![dict exists $touched [$net getName]]} {
+    $net clearGuides
+  }
+}
+write_db $build_dir/post_route_repaired.odb
+
+set_thread_count $::env(ROUTE_THREADS)
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route -output_drc $build_dir/reports/post_route_drc.rpt -droute_end_iter 64 -verbose 1
 check_antennas -report_file $build_dir/reports/post_route_antennas.txt
