@@ -28,7 +28,11 @@ run-2      18bea18      clock tree       3.9          0.0         -206.8  n/a   
 run-2      943f160      clock tree       4.6          0.0         -82.9   n/a        n/a  third tree; clk spread 184 ps at SS, 117 at FF; ports within 44 ps
 run-2      b2d40d7      global route     -18.6        -12,451.8   -175.4  0          n/a  setup repaired; hold repair stopped after 2 h (10,212 endpoints)
 grt0       b2d40d7      global route     -97.4        -13,209.3   -175.4  0          n/a  no repair; 91,437 cells, 12,551.8 um2, 56.5%; clk spread 276 ps
-grt0       cd47e32      detailed route   n/a          n/a         n/a     0          74   stopped in pass 5 after 4 h (28,981 after the first pass)
+grt0       cd47e32      detailed route   n/a          n/a         n/a     0          0    5 h 05 min on 12 threads (28,981 after the first pass)
+run-2      5137098      post route       -0.0         n/a         -149.6  n/a        n/a  repair on extracted wires; 16,341 cells added, 39,157 nets to reroute; stopped in incremental global route
+run-2      5137098      post route       n/a          n/a         n/a     n/a        n/a  setup repair only, 3,234 nets; detailed router found 1,060,550 violations in its first pass; stopped
+run-2      5137098      final            -146.4       -26,685.1   -171.7  0          0    on the unrepaired route; 91,437 cells, 12,551.8 um2, 56.5%; clk spread 254 ps SS, 170 FF
+run-2      5137098      sign-off         -146.4       -26,650     -171.7  0          0    SIGNOFF FAIL; routing, rtl and port skew pass; 113.999 mW
 =========  ===========  ===============  ===========  ==========  ======  =========  ===  ==========================================
 
 ``b99f99f+`` is the RTL of that commit with the query-path changes made before
@@ -45,6 +49,10 @@ utilization of the core less the macros.
 ``GRT_REPAIR`` 0, and is the database that ``run-2`` routes
 (runs/second_full_run.rst).
 
+The ``post route`` rows of ``run-2`` ran the stage in the steps that led to
+commit 5137098, the first without guide clearing and with hold repair, the
+second with guide clearing (runs/second_full_run.rst).
+
 ``18bea18+`` is that commit's clock scripts run on ``run-1``'s placement. The
 placement of ``run-2`` is the same at 943f160 as at the commit it ran on.
 
@@ -55,7 +63,7 @@ balance), first_full_run.rst (routing, the first full sign-off run and its
 misses), correlation.rst (the final stage's timing against sign-off's),
 clock_levelling.rst (the clock trees levelled on routes),
 second_full_run.rst (the rebuild with the new clock plan, routing and repair
-after routing).
+after routing), clock_route_trials.rst (global-route trials of the tree).
 
 runs/signoff.csv holds the main figures of the last whole sign-off run. It is
 written by ``signoff run signoff/ssu.toml --record`` and not edited by hand;

@@ -44,11 +44,17 @@ Trials
      - 133 / 78
      - 206 / 151
      - 205 / 163
-   * - port registers outside 44 ps
+   * - ingest input registers outside 44 ps
      - 132
      - 0
-     - 1
-     - 575
+     - 0
+     - 135
+     - 17
+   * - port registers outside, summed over the interface lists
+     - 132
+     - 0
+     - 2 (one output register, -44.7 ps)
+     - 675
      - 22
    * - ``clk`` setup WNS (ps), endpoints
      - -97.4, 630

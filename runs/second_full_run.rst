@@ -106,11 +106,137 @@ fewer violations than ``run-1``'s, whose layer adjustments were flat::
      - 86
      - about 15
    * - 5 (guide tiles)
-     - 74 at 70%
-     - over 52, not ended
+     - 73
+     - 64
+   * - 6 to 8 (guide tiles)
+     - 35, 10, 10
+     - 33
+   * - 9 (stubborn tiles)
+     - 0
+     - 35
 
-The router used up to 36.6 GB. Pass 5 was still running when the run was
-stopped at 12:45 with the session, so ``run-2`` has no routed database yet,
-and the post-route stage, the final stage and the sign-off run have not run
-on it. Global-route usage was 51% of M2, 59% of M3 and 11% of M7, so the next
-route should reserve more of M2 and M3 and let more wires up to M7.
+The route ended clean after 5 h 05 min, with no antenna violation::
+
+  [INFO DRT-0199]   Number of violations = 0.
+  [INFO DRT-0267] cpu time = 36:37:22, elapsed time = 05:05:29, memory = 31430.75 (MB), peak = 36561.59 (MB)
+
+The guide-tile passes 5 to 8 ran on about one thread each (cpu time equal to
+elapsed), and with pass 9 the last 86 violations took 2 h 12 min. The first pass's
+violations were mostly on M2 (6,831 end-of-line keep-out, 5,077 recheck,
+1,959 short), where every cell pin is reached, while M7 carried 49 mm of
+835 mm of wire. Global-route usage was 51% of M2, 59% of M3 and 11% of M7,
+so the next route should reserve more of M2 and M3 and let more wires up to
+M7.
+
+Repair after routing
+--------------------
+
+The post-route stage times the routed wires as extracted and repairs on them.
+Its first start read the extracted parasitics without any estimate, so the
+resizer timed every net that it made with no wire (``EST-0027``) and could not
+buffer (``RSZ-0075``, about 1,000 times in the first minutes). It was stopped.
+The stage now makes placement estimates first and reads the extracted
+parasitics over them, so only the nets that repair changes are estimated.
+Both starts read the same figures on the routed database: ``clk`` setup
+-146.4 ps (757 endpoints) and hold -171.7 ps at SS.
+
+The worst setup path still starts at the gather's shift select
+(``u_gather.shift_8[3]`` to ``u_gather.leads_9[56][6]``), launched at 595 ps
+and captured at 505 ps, so 90 ps of it is the spread of the tree. The worst
+hold paths are scan shifts inside the gather and the ingest pipeline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Post-route attempt
+     - Repair
+     - Rerouted
+     - Result
+   * - Setup and hold repair
+     - setup -146.4 to -0.03 ps (941 resized, 74 buffers, 13 clones); hold
+       -171.7 to -149.6 ps with 16,189 cells added, 8,012 moved
+     - 39,157 nets
+     - incremental global route ran 85 min on one thread in maze routing
+       without an end; stopped
+   * - Setup repair only (``POST_ROUTE_HOLD`` 0)
+     - setup as above; 152 cells added, 843 resized, 297 moved
+     - 3,234 nets
+     - the detailed router took every net's guide and routed all nets
+       again over their old wires (927,801 guides, 2,810,436 violations
+       after the first pass, 41 GB) and stopped with
+       ``checkConnectivity break, net s_axis_tdata[424]``
+   * - As above, guides kept only on the 3,234 nets
+     - as above
+     - 3,234 nets (65,700 guides)
+     - the first pass again reached 1,060,550 violations at 30%, as in the
+       attempt before; stopped after 30 min
+
+The third attempt shows that the violations do not come from the rerouted
+nets. The router's own check (``check_drc``) on the clean routed database,
+read back in a new session, already reports 953 markers (624 end-of-line
+keep-out, 134 metal spacing, 85 corner spacing, 83 end-of-line spacing, 27
+minimum width), so the routed wires as stored differ from the wires that the
+router left with 0 violations. The cause was not found in this session.
+The same incremental route serves the ECO (flow/eco.tcl).
+
+The final stage therefore ran on the routed database without repair
+(``post_route.odb`` is a copy of ``detail_route.odb``), so that the sign-off
+run and the ECO could run on a final database.
+
+Final stage and sign-off
+------------------------
+
+The final stage took 6 minutes and the GDS 3, and the flow's timing equals
+the sign-off command's on the same database (setup -146.4 ps, hold -171.7 ps
+at SS). The whole ``signoff run`` took 40 minutes, most of it the timing of
+the ``shift`` mode at SS::
+
+  SIGNOFF FAIL ssu (not signed off): 24 passed; failed: rtl, routing, clocks, electrical; open: slack
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Check
+     - ``run-1``
+     - ``run-2``
+   * - slack
+     - setup -471.3 ps, hold -240.9 ps
+     - setup -146.4 ps (753 endpoints), hold -171.7 ps at SS, -104.6 ps at
+       FF
+   * - clocks, port skew
+     - 153 ps
+     - passes (every port register within 44 ps)
+   * - clocks, slew at TT
+     - 223 ps
+     - 205 ps, 344 of 16,191 pins over 60 ps
+   * - electrical
+     - slew 1.0 ns, one capacitance pin
+     - slew 523 ps at SS (116 pins), capacitance passes, ``scan_en`` has
+       no port buffer
+   * - rtl
+     - 39 registers paired by the wrong name
+     - passes
+   * - routing
+     - 7 M4 spacing markers
+     - passes
+   * - IR drop, power
+     - 2.26%, 114.7 mW
+     - 2.54% (17.8 mV), 114.0 mW
+
+``rtl``, ``routing`` and ``clocks`` failed only on pending rows that no
+longer had a miss (capacitance, register names, the M4 markers and the port
+skew); those rows were taken out after the run. The project's own checks on
+the same database pass: the scan flush of all 16 chains (and the cut chain
+fails it), and the floorplan, SLVT (1.7%) and scan targets.
+
+What is open
+------------
+
+The route is clean, but it is the route of a tree that spread from 184 ps to
+254 ps once its trunks were routed, and no repair could be routed after it.
+The next run has to fix the tree on routed trunks first
+(runs/clock_route_trials.rst), and the incremental detailed route has to work
+on a database read back from disk, which the router's check of the clean
+route (953 markers) shows it does not yet.

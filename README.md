@@ -11,57 +11,56 @@ control registers sit on APB. The block is hardened flat in ASAP7 at
 
 ![Routed layout](runs/routed.png)
 
-The picture is the routed and filled database of `run-1` (RTL of commit
-bab50ea, flow of 1a933cd): the eight data banks in one row north of centre,
-the index columns and directory macros at the west.
+The picture is the routed and filled database of `run-2` (RTL of commit
+e2f65a5, flow of 5137098): the data banks in one row across the middle, the
+index columns and directory macros at the west.
 
 ## Targets and results
 
 Figures come from the runs named, on the commit given (runs/ holds the table
 and records). The macro figures rest on the kit's typical-only views and are
-estimates. The design is not signed off. The first full run, `run-1`, took
-the design to GDS to run every check once, and its clock trees, balanced on a
-placement estimate, spread once routed, so its timing is far from the targets
-(runs/first_full_run.rst). Every miss of its sign-off run stands in
-signoff/pending.
+estimates. The design is not signed off. The second full run, `run-2`, took the
+design to GDS with the new clock plan, but its trees spread once their trunks
+were routed and no repair could be routed after detailed routing, so its
+timing misses the targets (runs/second_full_run.rst). Every miss of its
+sign-off run stands in signoff/pending.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | clock `clk` | 0.8889 ns | 0.8889 ns in the SDC | constraints/ssu_func.sdc |
-| setup, SS, 5% OCV, 25 ps uncertainty | not negative | +2.1 ps at placement (ideal clocks); -33.6 ps after the clock tree; -471.3 ps at sign-off | `place-3`, `run-1`, 1a933cd |
-| hold, SS and FF, 8 ps uncertainty | not negative | -21.6 ps after the clock tree; -241.0 ps at sign-off (FF) | `run-1`, 1a933cd |
-| port registers within 5% of the mean clock arrival | 44 ps on `clk` | all but 3 inside after the tree; 153 ps at sign-off | `run-1`, runs/first_full_run.rst |
+| setup, SS, 5% OCV, 25 ps uncertainty | not negative | +0.8 ps at placement (ideal clocks); +4.6 ps after the clock tree; -146.4 ps at sign-off (753 endpoints) | `run-2`, 943f160 and 5137098 |
+| hold, SS and FF, 8 ps uncertainty | not negative | -82.9 ps after the clock tree; -171.7 ps at SS and -104.6 ps at FF at sign-off | `run-2`, 5137098 |
+| port registers within 5% of the mean clock arrival | 44 ps on `clk` | every port register inside at sign-off | `run-2`, 5137098 |
+| clock-pin slew at TT | 60 ps | 205 ps, 344 of 16,191 pins over | `run-2` sign-off |
 | port budgets (ingest 445, output 355, host 400, pass-through 550/500, APB 4000 ps) | met | all met at placement, smallest margin +0.7 ps on ingest inputs after the tree | `run-1`, 62f3c54 |
 | SUBSTRING latency | at most 13 cycles | 12 (11 when the start's bytes fit one window) | bench `workload`, bab50ea |
 | POSITION latency | at most 7 cycles | 5 | bench `workload`, bab50ea |
 | ingest beats per 1,000 cycles | at least 950 | 1000 | bench `workload`, bab50ea |
 | output beats per 1,000 cycles | at least 950 | 953 | bench `workload`, bab50ea |
 | queries per 1,000 cycles | at least 950 | 1000; one-beat SUBSTRINGs 930 | bench `workload`, `short_substrings`, bab50ea |
-| placed cells | about 50,000 in the requirements, corrected to 70,000 synthesised and 80,000 placed | 69,668 synthesised, 80,560 at placement, 96,331 after the clock tree | `synth-1`, `place-3`, `run-1` |
+| placed cells | about 50,000 in the requirements, corrected to 70,000 synthesised and 80,000 placed | 72,909 synthesised, 83,408 at placement, 91,437 routed | `run-2` |
 | die area | at most 39,000 um2 | 38,820.1 um2 (278.64 x 139.32 um) | floorplan, 1a933cd |
-| SLVT share | at most 35% | 1.7% after the clock tree | `run-1`, 62f3c54 |
+| SLVT share | at most 35% | 1.7% routed | `run-2`, 5137098 |
 | starting utilization | 48% | 50.9% after placement (outline fixed at the depth-16 synthesis) | `place-3` |
 | coverage | 90% of lines and branches | 100% and 100% (one unreachable case arm excluded) | `make function`, bab50ea |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | `make function`, bab50ea |
-| global route overflow | none | 0 | `run-1` |
-| static IR drop | at most 3% per rail | 2.26% (15.8 mV) | `run-1` sign-off |
-| DRC, LVS | no marker beyond a stock block's | both pass | `run-1` sign-off |
-| routing | no marker | 7 M4 spacing markers at stacked macros | `run-1` sign-off |
+| global route overflow | none | 0 | `run-2` |
+| static IR drop | at most 3% per rail | 2.54% (17.8 mV) | `run-2` sign-off |
+| DRC, LVS | no marker beyond a stock block's | both pass | `run-2` sign-off |
+| routing | no marker | passes (0 violations after detailed routing) | `run-2` sign-off |
 
-The first whole `signoff run` on the routed `run-1` (RTL bab50ea, flow
-1a933cd) gave these verdicts. Passed: lock, design, bench, coverage, mutants,
-gatesim, size, equiv, structure, crossings, placement, macros, grid, power,
-IR drop, DRC, LVS, corners and parasitics. Failed, each listed in
-signoff/pending with its figure and cause: slack (setup -471 ps at SS, hold
--241 ps at FF), electrical (slew up to 1.0 ns on a shared tie net, one
-capacitance pin), rtl (registers of two gather arrays paired by the wrong
-name) and routing (seven M4 spacing markers at stacked macros). The verdict was SIGNOFF FAIL, since the clocks check (port skew 153 ps
-against 44 ps, clock slew 223 ps against 60 ps) was not yet on the pending
-list when the run started; all five failed checks are listed now. IR drop was
-2.26% (limit 3%), power 114.7 mW at SS (92.2 mW of it the memories' stated
-figures), 89,890 placed cells.
-The project's own checks on the same run: the scan flush passed on all 16
-chains, the four-state run passes, and SLVT is 1.8% of the cells.
+The whole `signoff run` on the routed `run-2` (flow 5137098, with the final
+stage on the unrepaired route) gave SIGNOFF FAIL. Passed: lock, design,
+bench, coverage, mutants, gatesim, size, equiv, structure, crossings,
+placement, macros, grid, power, IR drop, DRC, LVS, corners, parasitics and
+sdc. Failed or open, each now in signoff/pending with its figure and cause:
+slack (setup -146.4 ps, hold -171.7 ps at SS), clock-pin slew at TT (205 ps),
+electrical (slew 523 ps at SS on 116 pins, `scan_en` without a port buffer).
+The `rtl`, `routing` and `clocks` checks also failed because their pending
+rows (register names, the M4 markers, port skew) no longer had a miss; those
+rows are gone. The project's own checks on the same database pass: the scan
+flush of all 16 chains (and the cut chain fails it), the four-state run, and
+the floorplan, SLVT and scan targets.
 
 ## Tools
 
@@ -78,7 +77,7 @@ Debian's `xvfb` and `xauth`.
 | `make ci` | the test command: bench, coverage and mutants, the four-state run and its planted fault, the flow through detailed placement with its checks, and early sign-off |
 | `make function` | `signoff run signoff/ssu.toml --only lock,design,bench,coverage,mutants` |
 | `make fourstate` | four-state reset run in Icarus (tests/fourstate) |
-| `make synth`, `floorplan`, `place_global`, `place`, `cts`, `global_route`, `detail_route`, `final`, `gds` | the flow stages, each with a checkpoint in build/ssu |
+| `make synth`, `floorplan`, `place_global`, `place`, `cts`, `global_route`, `detail_route`, `post_route`, `final`, `gds` | the flow stages, each with a checkpoint in build/ssu |
 | `make views` | the hand-off views in build/ssu/views (doc/integration.rst) |
 | `make scan`, `make check-scan-fault` | the scan flush through all 16 chains of the final netlist, and the cut chain that must fail it |
 | `make check-flow`, `make check-targets` | constraint, macro and supply checks, and the floorplan, SLVT and scan targets, on the placed database |
@@ -87,6 +86,7 @@ Debian's `xvfb` and `xauth`.
 | `make image`, `make image-final` | the placed and routed layout pictures |
 
 Runs are repeatable at a fixed thread count: `THREADS` (8) for every stage and `ROUTE_THREADS` (12) for detailed routing.
+`POST_ROUTE_HOLD=0` leaves hold repair out of the post-route stage.
 
 `build/` may be a link to a folder of your own outside the checkout.
 
@@ -125,10 +125,11 @@ eco/ssu_eco_rtl.patch, which `make eco-src` applies to a copy (eco/README.rst).
   scan swap, 16 chains grouped by clock gate and ended beside their ports,
   power grid, the ECO region at lower density, a gap between stacked macros,
   one tie cell per load, clock trees levelled at SS and FF after the tree and
-  again on global routes, repair after detailed routing (post-route stage),
-  fill and views.
-- Synthesis keeps the RTL's register names, so the `rtl` check pairs every
-  register (checked on the synthesised netlist, not yet on a layout).
+  again on global routes, fill and views.
+- Synthesis keeps the RTL's register names, and the `rtl` check pairs every
+  register on `run-2`'s layout.
+- The gap between stacked macros: `run-2` routes with no marker at sign-off.
+- Port registers sit within 44 ps of the mean `clk` arrival at sign-off.
 - The flow's final timing equals the sign-off command's on the same database
   (runs/correlation.rst).
 - Scan flush simulation of all 16 chains on the final netlist, with a cut
@@ -138,12 +139,24 @@ eco/ssu_eco_rtl.patch, which `make eco-src` applies to a copy (eco/README.rst).
 
 ## Open
 
-- Timing is not closed. `run-2`, with the new clock plan, was rebuilt to
-  detailed routing and has no routed database yet (runs/second_full_run.rst).
-  Its second levelling, on global routes, widened the `clk` spread from 184 to
-  276 ps at SS, and left setup at -97.4 ps and hold at -175.4 ps before
-  repair. The post-route repair stage has not run yet.
-- The clock trees insert about 530 ps at SS, over the plan's budget of
+- Timing is not closed: setup -146.4 ps and hold -171.7 ps at SS at
+  sign-off on `run-2` (runs/second_full_run.rst). Its `clk` tree spread from
+  184 ps after the tree to 254 ps once routed, because the router lays the
+  trunks on M4 to M7 around the macros, up to 1.7 times their half-perimeter
+  length, and the levelling on global routes does not converge
+  (runs/clock_route_trials.rst). The tree has to be balanced on routed trunks.
+- The post-route repair stage (flow/post_route.tcl) repairs setup to 0 ps on
+  the extracted wires, but its routing does not finish. With hold repair the
+  incremental global route of 39,157 nets ran for over 85 minutes; with setup
+  repair alone the detailed router reached a million violations in its first
+  pass. Its own check already finds 953 markers on the clean route read back
+  from disk, so the cause lies in the incremental route of a stored database
+  and is not found yet. `run-2`'s final stage ran on the unrepaired route.
+- Detailed routing of the whole design takes 5 hours on 12 threads, most of
+  it on M2 near the pins, so a rebuild does not fit one session.
+- Clock-pin slew reaches 205 ps at TT (limit 60 ps), data slew 523 ps at SS
+  (limit 320 ps), and `scan_en` reaches seven scan flops with no port buffer.
+- The clock trees insert about 580 ps at SS, over the plan's budget of
   400 ps (clock distribution review, C1).
 - One-beat SUBSTRINGs run at 930 per 1,000 cycles and long SUBSTRINGs' output
   beats at 953, where the requirements ask for one a cycle. Both come from the
