@@ -120,7 +120,7 @@ $(BUILD_DIR)/global_route.odb: $(BUILD_DIR)/cts.odb flow/global_route.tcl flow/c
 $(BUILD_DIR)/detail_route.odb: $(BUILD_DIR)/global_route.odb flow/detail_route.tcl
 	$(ROUTE_ENV) $(OPENROAD) -log $(BUILD_DIR)/detail_route.log flow/detail_route.tcl
 
-$(BUILD_DIR)/post_route.odb: $(BUILD_DIR)/detail_route.odb flow/post_route.tcl
+$(BUILD_DIR)/post_route.odb: $(BUILD_DIR)/detail_route.odb flow/post_route.tcl flow/check_wires.tcl
 	$(ROUTE_ENV) $(OPENROAD) -log $(BUILD_DIR)/post_route.log flow/post_route.tcl
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/post_route.odb flow/final.tcl
@@ -259,7 +259,7 @@ $(ECO_START)/%:
 $(ECO_DIR)/change/change.tcl: $(ECO_START)/final.v eco/derive_change.py
 	python3 eco/derive_change.py $(ECO_START)/final.v $(ECO_DIR)/change
 
-$(ECO_DIR)/final.odb: $(ECO_START)/final.odb $(ECO_START)/final.spef $(ECO_START)/bands.tcl $(ECO_DIR)/change/change.tcl flow/eco.tcl $(FLOW_SCRIPTS)
+$(ECO_DIR)/final.odb: $(ECO_START)/final.odb $(ECO_START)/final.spef $(ECO_START)/bands.tcl $(ECO_DIR)/change/change.tcl flow/eco.tcl flow/check_wires.tcl $(FLOW_SCRIPTS)
 	BUILD_DIR=$(ECO_START) ECO_DIR=$(ECO_DIR) $(ROUTE_ENV) $(OPENROAD) -log $(ECO_DIR)/eco.log flow/eco.tcl
 
 $(ECO_DIR)/final.v $(ECO_DIR)/final.def $(ECO_DIR)/final.spef $(ECO_DIR)/final.sdc: $(ECO_DIR)/final.odb ;

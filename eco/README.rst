@@ -270,11 +270,36 @@ Applying the change
 6. It legalises with every other cell LOCKED, and sets them back to PLACED.
 7. It counts the cells added, moved and removed, and stops above 300.
 8. It destroys the wires of every net that gained or lost a pin, ends the
-   incremental global routing, and runs the detailed router.
+   incremental global routing, and runs the detailed router. When the router
+   stops because a base pin beside a new cell has no access point
+   (DRT-1231), that pin is reconnected inside another incremental global
+   route, so its net gets a new guide, and the router runs again, up to four
+   times. The stage then stops if any signal net has no wire
+   (flow/check_wires.tcl).
 9. It fills the rows, writes the database, DEF, netlist, parasitics and SDC,
    and reports the slack at the moved pins before and after.
 
 ``make eco`` then streams the GDS with ``flow/gds.sh``.
+
+Trial on ``run-2``
+------------------
+
+The ECO ran on ``run-2``'s final database (unrepaired route) with 12 routing
+threads. It added 263 cells and moved none, and the detailed router stopped
+once on ``u_queue.g_beat[5].stored[386]_reg/SE`` (DRT-1231). With that pin's
+net routed again, the second attempt ended with 0 violations after 24 minutes
+in all. That run had also cleared the guides of every untouched net, which
+turned out to be wrong: the router wrote back only the nets that it routed,
+and 86,933 signal nets and every clock net lost their wires. The clock
+arrivals read on that database fell from a mean of 578 ps to 373 ps, which is
+how the loss showed. flow/check_wires.tcl now stops the stage on such a
+database (it reports 86,933 nets without a wire there, and passes on the
+base's final database), and the guides are no longer cleared.
+
+With every guide kept, the same router, on the post-route stage's repaired
+database, routed every net again over its old wires and did not finish
+(runs/second_full_run.rst). So no ECO layout exists yet, and the sign-off run
+of ``ssu_eco`` has not been made.
 
 Sign-off configuration
 ======================

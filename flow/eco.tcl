@@ -177,21 +177,6 @@ foreach net $eco_nets {
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 puts "eco: global routing done ([elapsed])"
 
-# Keep guides only on the nets to be routed
-# The detailed router routes every net that has a guide, on top of its old wires.
-set eco_net_names {}
-foreach net $eco_nets {
-  dict set eco_net_names [$net getName] 1
-}
-proc keep_eco_guides {} {
-  foreach net [[ord::get_db_block] getNets] {
-    if {![$net isSpecial] && ![dict exists $::eco_net_names [$net getName]]} {
-      $net clearGuides
-    }
-  }
-}
-keep_eco_guides
-
 # Route the change
 # A new cell can leave a pin of an old neighbour without an access point, and the router then
 # stops (DRT-1231). That pin's net is routed again with the change: reconnecting the pin makes
@@ -210,7 +195,6 @@ for {set attempt 1} {1} {incr attempt} {
   set iterm [[$block findInst $inst_name] findITerm $pin_name]
   set net [$iterm getNet]
   puts "eco: [$net getName] is routed again, since $inst_name/$pin_name lost its access point"
-  dict set eco_net_names [$net getName] 1
   global_route -start_incremental
   $iterm disconnect
   $iterm connect $net
@@ -219,10 +203,10 @@ for {set attempt 1} {1} {incr attempt} {
     odb::dbWire_destroy $wire
   }
   global_route -end_incremental
-  keep_eco_guides
 }
 puts "eco: detailed routing took [format %.1f [expr {([clock seconds] - $route_start) / 60.0}]] min in $attempt attempts"
 check_antennas -report_file $report_dir/eco_antennas.txt
+source $flow_dir/check_wires.tcl
 
 # Fill the rows again
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

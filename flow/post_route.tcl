@@ -110,20 +110,12 @@ report_worst_slack -min -digits 1
 
 # Route the touched nets again
 global_route -end_incremental -congestion_report_file $build_dir/reports/post_route_congestion.rpt
-
-# Keep guides only on the nets to be routed
-# The detailed router routes every net that has a guide, on top of its old wires. With every
-# guide kept it found 2.8 million violations in its first pass and stopped on a broken net.
-foreach net [$block getNets] {
-  if {![$net isSpecial] && ![dict exists $touched [$net getName]]} {
-    $net clearGuides
-  }
-}
 write_db $build_dir/post_route_repaired.odb
 
 set_thread_count $::env(ROUTE_THREADS)
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route -output_drc $build_dir/reports/post_route_drc.rpt -droute_end_iter 64 -verbose 1
 check_antennas -report_file $build_dir/reports/post_route_antennas.txt
+source $flow_dir/check_wires.tcl
 global_connect
 write_db $build_dir/post_route.odb

@@ -173,7 +173,10 @@ hold paths are scan shifts inside the gather and the ingest pipeline.
        attempt before; stopped after 30 min
 
 The third attempt shows that the violations do not come from the rerouted
-nets. The router's own check (``check_drc``) on the clean routed database,
+nets. Clearing the other nets' guides is no way out either: on the ECO's
+database the router then wrote back only the nets that it routed, and every
+other net lost its wires (eco/README.rst). The stage no longer clears guides,
+and flow/check_wires.tcl stops it when a signal net is left without a wire. The router's own check (``check_drc``) on the clean routed database,
 read back in a new session, already reports 953 markers (624 end-of-line
 keep-out, 134 metal spacing, 85 corner spacing, 83 end-of-line spacing, 27
 minimum width), so the routed wires as stored differ from the wires that the

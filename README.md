@@ -180,9 +180,12 @@ eco/ssu_eco_rtl.patch, which `make eco-src` applies to a copy (eco/README.rst).
   depth 16, over the requirements' estimate of 50,000 at any queue depth
   (runs/first_synthesis.rst). The plan is corrected to those figures, and the
   design is neither padded nor cut.
-- The ECO revision's layout is not built yet. Its change (263 cells, no base
-  cell moved) was placed and globally routed on `run-2`'s global route as a
-  trial, where 12 of its 68 moved pins missed setup by up to 47 ps on
-  placement parasitics.
+- The ECO revision has no valid layout yet, and no sign-off run. On
+  `run-2`'s final database the change (263 cells, no base cell moved) was
+  placed and routed with 0 violations, but that route had cleared the other
+  nets' guides and every untouched net lost its wires, which
+  flow/check_wires.tcl now catches (eco/README.rst). Routing the change with
+  every guide kept meets the same fault as the post-route stage. The views
+  of the ECO revision and release 1.0 wait for it.
 - The scan flush proves the chains' structure and shift at zero delay only;
   shift timing rests on the `shift` mode of the sign-off run.
