@@ -33,6 +33,7 @@ run-2      5137098      post route       -0.0         n/a         -149.6  n/a   
 run-2      5137098      post route       n/a          n/a         n/a     n/a        n/a  setup repair only, 3,234 nets; detailed router found 1,060,550 violations in its first pass; stopped
 run-2      5137098      final            -146.4       -26,685.1   -171.7  0          0    on the unrepaired route; 91,437 cells, 12,551.8 um2, 56.5%; clk spread 254 ps SS, 170 FF
 run-2      5137098      sign-off         -146.4       -26,650     -171.7  0          0    SIGNOFF FAIL; routing, rtl and port skew pass; 113.999 mW
+eco-1      5137098      ECO route        -67.3        -368.3      -186.1  n/a        0    263 cells added, 0 moved; not valid: 86,933 untouched nets lost their wires (eco/README.rst)
 =========  ===========  ===============  ===========  ==========  ======  =========  ===  ==========================================
 
 ``b99f99f+`` is the RTL of that commit with the query-path changes made before
