@@ -176,7 +176,21 @@ The third attempt shows that the violations do not come from the rerouted
 nets. Clearing the other nets' guides is no way out either: on the ECO's
 database the router then wrote back only the nets that it routed, and every
 other net lost its wires (eco/README.rst). The stage no longer clears guides,
-and flow/check_wires.tcl stops it when a signal net is left without a wire. The router's own check (``check_drc``) on the clean routed database,
+and flow/check_wires.tcl stops it when a signal net is left without a wire.
+
+A last probe ran the detailed router once more on the clean, unchanged
+routed database, with nothing to repair. Its new pin-access pass ran first,
+and the router stopped 8 minutes into its first pass on a pin that the ECO
+had also met::
+
+  [ERROR DRT-1231] Pin u_queue.g_beat\[5\].stored\[386\]_reg/SE does not have access point
+
+A second probe with ``-no_pin_access``, which takes the access points
+stored in the database, stopped on the same pin at the same point. So the
+router started again on a stored route cannot reach that pin with either set
+of access points, and the cause of the fault is still not known. The next
+step is to read the wires and access points around that pin, and to route a
+small window of the stored database. The router's own check (``check_drc``) on the clean routed database,
 read back in a new session, already reports 953 markers (624 end-of-line
 keep-out, 134 metal spacing, 85 corner spacing, 83 end-of-line spacing, 27
 minimum width), so the routed wires as stored differ from the wires that the
