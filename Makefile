@@ -114,13 +114,13 @@ gds: $(BUILD_DIR)/final.gds
 $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/placed.odb flow/cts.tcl flow/clock_level.tcl flow/clock_arrival.tcl flow/clock_report.tcl
 	$(ROUTE_ENV) $(OPENROAD) -log $(BUILD_DIR)/cts.log flow/cts.tcl
 
-$(BUILD_DIR)/global_route.odb: $(BUILD_DIR)/cts.odb flow/global_route.tcl flow/clock_level.tcl
+$(BUILD_DIR)/global_route.odb: $(BUILD_DIR)/cts.odb flow/global_route.tcl flow/routing.tcl flow/clock_level.tcl
 	$(ROUTE_ENV) $(OPENROAD) -log $(BUILD_DIR)/global_route.log flow/global_route.tcl
 
 $(BUILD_DIR)/detail_route.odb: $(BUILD_DIR)/global_route.odb flow/detail_route.tcl
 	$(ROUTE_ENV) $(OPENROAD) -log $(BUILD_DIR)/detail_route.log flow/detail_route.tcl
 
-$(BUILD_DIR)/post_route.odb: $(BUILD_DIR)/detail_route.odb flow/post_route.tcl flow/check_wires.tcl
+$(BUILD_DIR)/post_route.odb: $(BUILD_DIR)/detail_route.odb flow/post_route.tcl flow/routing.tcl flow/check_wires.tcl flow/route_changes.tcl
 	$(ROUTE_ENV) $(OPENROAD) -log $(BUILD_DIR)/post_route.log flow/post_route.tcl
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/post_route.odb flow/final.tcl
@@ -246,7 +246,7 @@ eco-prove: $(ECO_SRC)/design.json
 # to take a newer base.
 ECO_START := $(ECO_DIR)/start
 
-.PHONY: eco eco-frozen eco-equiv eco-scan eco-signoff
+.PHONY: eco eco-views eco-frozen eco-equiv eco-scan eco-signoff
 .PRECIOUS: $(ECO_START)/%
 
 eco: $(ECO_DIR)/final.gds
@@ -259,13 +259,19 @@ $(ECO_START)/%:
 $(ECO_DIR)/change/change.tcl: $(ECO_START)/final.v eco/derive_change.py
 	python3 eco/derive_change.py $(ECO_START)/final.v $(ECO_DIR)/change
 
-$(ECO_DIR)/final.odb: $(ECO_START)/final.odb $(ECO_START)/final.spef $(ECO_START)/bands.tcl $(ECO_DIR)/change/change.tcl flow/eco.tcl flow/check_wires.tcl $(FLOW_SCRIPTS)
+$(ECO_DIR)/final.odb: $(ECO_START)/final.odb $(ECO_START)/final.spef $(ECO_START)/bands.tcl $(ECO_DIR)/change/change.tcl flow/eco.tcl flow/routing.tcl flow/check_wires.tcl flow/route_changes.tcl $(FLOW_SCRIPTS)
 	BUILD_DIR=$(ECO_START) ECO_DIR=$(ECO_DIR) $(ROUTE_ENV) $(OPENROAD) -log $(ECO_DIR)/eco.log flow/eco.tcl
 
 $(ECO_DIR)/final.v $(ECO_DIR)/final.def $(ECO_DIR)/final.spef $(ECO_DIR)/final.sdc: $(ECO_DIR)/final.odb ;
 
 $(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb flow/gds.sh
 	BUILD_DIR=$(ECO_DIR) flow/gds.sh
+
+# Hand-off views of the ECO revision, one corner a session as for the base
+eco-views: $(ECO_DIR)/views/ssu_slow.lib $(ECO_DIR)/views/ssu_fast.lib $(ECO_DIR)/views/ssu_typical.lib
+
+$(ECO_DIR)/views/ssu_%.lib: $(ECO_DIR)/final.gds flow/views.tcl
+	BUILD_DIR=$(ECO_DIR) FLOW_CORNERS=$* $(OPENROAD) -log $(ECO_DIR)/views_$*.log flow/views.tcl
 
 # Checks of the ECO layout: frozen items and size, equivalence with the patched RTL, scan flush
 eco-frozen: $(ECO_DIR)/final.gds $(ECO_SRC)/design.json
@@ -287,5 +293,6 @@ eco-signoff:
 	$(MAKE) eco-src
 	$(MAKE) eco-synth
 	$(MAKE) eco
+	$(MAKE) eco-views
 	$(MAKE) eco-scan
 	signoff run $(ECO_CONFIG) $(ECO_VARS)

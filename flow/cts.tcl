@@ -36,6 +36,17 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_max_diameter 30 -distance_between_buffers 60 \
   -obstruction_aware
 
+# Take out the builder's delay buffers
+# The builder brings each clock gate's input level with the register pins but leaves out the
+# gate's own tree, so its delay buffers (38 on this block) put the small gated trees 100 to 200 ps
+# behind the rest. Its -delay_buffer_derate option has no effect in this OpenROAD build.
+# remove_buffers gets one cell at a time, because with no cell found it removes every buffer.
+set delay_buffers [get_cells -quiet delaybuf_*]
+foreach buffer $delay_buffers {
+  remove_buffers $buffer
+}
+puts "clock tree: [llength $delay_buffers] delay buffers removed"
+
 # Return each clock net to the root of its tree
 # Follow a leaf net up through buffers and inverters; stop at a clock gate.
 proc tree_root {net} {

@@ -44,10 +44,7 @@ foreach inst [$block getInsts] {
 }
 
 # Route as the base did
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M3 0.45
-set_global_routing_layer_adjustment M4-M5 0.25
-set_global_routing_layer_adjustment M6-M7 0.15
+source $flow_dir/routing.tcl
 global_route -start_incremental
 
 # Apply the netlist change
@@ -178,33 +175,8 @@ global_route -end_incremental -congestion_report_file $report_dir/eco_congestion
 puts "eco: global routing done ([elapsed])"
 
 # Route the change
-# A new cell can leave a pin of an old neighbour without an access point, and the router then
-# stops (DRT-1231). That pin's net is routed again with the change: reconnecting the pin makes
-# the incremental global router give it a new guide.
-set route_start [clock seconds]
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
-  set route_log [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  if {$attempt >= 4 || ![regexp {Pin (\S+)/(\S+) does not have access point} $route_log -> inst_name pin_name]} {
-    error $message
-  }
-  set iterm [[$block findInst $inst_name] findITerm $pin_name]
-  set net [$iterm getNet]
-  puts "eco: [$net getName] is routed again, since $inst_name/$pin_name lost its access point"
-  global_route -start_incremental
-  $iterm disconnect
-  $iterm connect $net
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  global_route -end_incremental
-}
-puts "eco: detailed routing took [format %.1f [expr {([clock seconds] - $route_start) / 60.0}]] min in $attempt attempts"
+source $flow_dir/route_changes.tcl
+route_changes $report_dir/eco_drc.rpt
 check_antennas -report_file $report_dir/eco_antennas.txt
 source $flow_dir/check_wires.tcl
 

@@ -23,6 +23,18 @@ source $flow_dir/scan_stitch.tcl
 # Buffer the ports and repair slew, capacitance and fanout
 estimate_parasitics -placement
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
+
+# Buffer scan_en by hand
+# buffer_ports skips an input under case analysis, and repair_design then left seven SE
+# pins on the port net itself.
+set block [ord::get_db_block]
+set scan_enable [[$block findBTerm scan_en] getNet]
+set box [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set core [$block getCoreArea]
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$scan_enable getName]] \
+  -location [list [expr {([$core xMin] + $dbu) / double($dbu)}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+  -buffer_name scan_en_port_buffer -net_name scan_en_buffered
 repair_design
 
 # Repair setup on the placed netlist

@@ -7,18 +7,8 @@ read_sdc $::env(SDC_FUNC)
 source $flow_dir/parasitics.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 
-# Route signals on M2 to M7 and clock trunks on M4 to M7
-# M8 and M9 carry only the supply mesh. The router applies the clock layers to the trunks
-# only; leaf nets route like signals.
-set_routing_layers -signal M2-M7 -clock M4-M7
-
-# Keep tracks free on the crowded lower layers
-# Run-1 used 50% of M2 and 56% of M3 against 12% of M7 and left 37,036 violations after the
-# first detailed-routing pass, most of them at pins. Reserving more of M2 and M3 moves
-# wires up and leaves the detailed router room at the pins.
-set_global_routing_layer_adjustment M2-M3 0.45
-set_global_routing_layer_adjustment M4-M5 0.25
-set_global_routing_layer_adjustment M6-M7 0.15
+# Route on M2 to M7 with the lower layers reserved
+source $flow_dir/routing.tcl
 
 # Find pin access, then route
 pin_access
@@ -32,6 +22,13 @@ detailed_placement
 estimate_parasitics -global_routing
 set level_parasitics -global_routing
 source $flow_dir/clock_level.tcl
+
+# Route every net again from scratch
+# The levelling's incremental rounds can leave a short tree net on a long detour (one
+# levelling net of 204 fF and 1,280 ps slew in one trial), and the detailed router follows
+# the guides that are saved. A fresh route laid that net short.
+global_route -congestion_iterations 100 -congestion_report_file $build_dir/reports/global_route_congestion_final.rpt
+estimate_parasitics -global_routing
 
 # Read the constraints again, so that port delays count from the levelled trees as routed
 read_sdc $::env(SDC_FUNC)

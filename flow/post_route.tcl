@@ -28,20 +28,36 @@ proc net_pins {net} {
   return [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
 }
 foreach inst [$block getInsts] {
-  set before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  set before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 foreach net [$block getNets] {
   set pins_before([$net getName]) [net_pins $net]
 }
 
+# Give each data input port a buffer of its own
+# An input port that meets more than one pin fails the port-buffer rule. Clock ports have
+# their root buffers from the tree step.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set core [$block getCoreArea]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getITerms]] < 2} {
+    continue
+  }
+  set loads [llength [$net getITerms]]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {max([$core xMin] + $dbu, min([$core xMax] - $dbu, ([$box xMin] + [$box xMax]) / 2))}]
+  set y [expr {max([$core yMin] + $dbu, min([$core yMax] - $dbu, ([$box yMin] + [$box yMax]) / 2))}]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$net getName]] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name [string map {[ _ ] _} [$bterm getName]]_port_buffer \
+    -net_name [string map {[ _ ] _} [$bterm getName]]_buffered
+  puts "post-route repair: [$bterm getName] gets a port buffer ahead of $loads pins"
+}
+
 # Repair slew, capacitance, setup and hold
 # New and changed nets are estimated from their placement, and the rest keep their extracted wires.
 # Buffers are kept, so no load moves to another net without a new cell beside it.
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M3 0.45
-set_global_routing_layer_adjustment M4-M5 0.25
-set_global_routing_layer_adjustment M6-M7 0.15
-global_route -start_incremental
 repair_design
 report_parasitic_annotation
 repair_timing -setup -setup_margin 0 -skip_buffer_removal
@@ -50,14 +66,29 @@ if {$::env(POST_ROUTE_HOLD)} {
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 }
 report_parasitic_annotation
+
+# Legalise the new and resized cells only
+# Every other cell is LOCKED for the placer and set back to PLACED afterwards, so that no
+# routed net moves with a neighbour.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Drop the wires of every net on a new, moved or resized cell, or whose pins changed
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
   if {[info exists before($name)] && $before($name) eq $now} {
     continue
   }
@@ -95,7 +126,7 @@ foreach inst [$block getInsts] {
     incr added
   } elseif {[lindex $before($name) 0] ne [[$inst getMaster] getName]} {
     incr resized
-  } elseif {[lrange $before($name) 1 2] ne [$inst getLocation]} {
+  } elseif {[lrange $before($name) 1 3] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
     incr moved
   }
 }
@@ -109,12 +140,15 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Route the touched nets again
-global_route -end_incremental -congestion_report_file $build_dir/reports/post_route_congestion.rpt
-write_db $build_dir/post_route_repaired.odb
-
+# A fresh global route gives every net a guide in a few minutes, where the incremental one ran
+# for over 85 minutes on the 39,157 nets that hold repair touched. The detailed router uses
+# only the guides of the nets without wires.
 set_thread_count $::env(ROUTE_THREADS)
-set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route -output_drc $build_dir/reports/post_route_drc.rpt -droute_end_iter 64 -verbose 1
+source $flow_dir/routing.tcl
+global_route -congestion_iterations 100 -congestion_report_file $build_dir/reports/post_route_congestion.rpt
+write_db $build_dir/post_route_repaired.odb
+source $flow_dir/route_changes.tcl
+route_changes $build_dir/reports/post_route_drc.rpt
 check_antennas -report_file $build_dir/reports/post_route_antennas.txt
 source $flow_dir/check_wires.tcl
 global_connect

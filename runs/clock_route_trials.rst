@@ -108,3 +108,53 @@ clock nets before the signals and hold them, then level the leaves once on
 those wires, instead of levelling again on a global route that moves them.
 ``tD``'s layer reserve goes with it, since it shortens the trunks (412 um to
 329 um) and empties M2. None of this has been run through detailed routing.
+
+Trial E: trial B's tree with trial D's reserve
+----------------------------------------------
+
+``tE`` is trial B's tree step and levelling on global routes with the lower
+layer reserve of ``tD`` (now flow/routing.tcl), from ``run-2``'s placement,
+on 4 threads. The tree step gave the best spread so far; the levelling on
+global routes then made one leaf far late:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - ``clk``, SS (FF)
+     - min / mean / max (ps)
+     - spread (ps)
+     - port registers outside 44 ps
+   * - after the tree
+     - 501.9 / 542.6 / 606.7
+     - 104.8 (87.3)
+     - 0
+   * - after levelling on global routes (5 rounds)
+     - 498.9 / 540.2 / 1203.4
+     - 704.5 (329.8)
+     - 0
+   * - the same database routed again from scratch
+     - 425.5 / 528.3 / 596.1
+     - 170.6 (107.0)
+     - n/a
+
+The late leaf is ``u_queue.g_lookup[1]``'s gated branch. One of its levelling
+buffers drives a net of 204 fF with a 1,280 ps slew, where a short chain
+between two buffers belongs. The levelling buffers' nets count as trunks, so
+the incremental router must take them to M4 to M7, and with the reserve it
+took one of them a long way round. A fresh global route of the same database
+lays the same net short, and gives 170.6 ps. Marking the levelling nets as
+signals changed nothing (the router's wire length was 993,988 um either way),
+so the router does not take clock nets from the net's signal type.
+
+Repair at global route (``GRT_REPAIR`` 1) on this tree stopped in
+``repair_design`` with::
+
+  [ERROR DRT-0297] inst wire22939 not found in db
+  [WARNING EST-0165] Exception during parasitic update: DRT-0297.
+
+The repair buffer ``wire22939`` was made and removed again before the
+parasitics were updated, and the router's pin access, started by
+``pin_access`` ahead of the global route, still looked for it. A run without
+``pin_access`` got past ``repair_design`` and spent over an hour in the first
+pass of setup repair (from -164.9 ps, 779 endpoints) on one thread.
