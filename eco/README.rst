@@ -270,16 +270,18 @@ Applying the change
 6. It legalises with every other cell LOCKED, and sets them back to PLACED.
 7. It counts the cells added, moved and removed, and stops above 300.
 8. It destroys the wires of every net that gained or lost a pin, ends the
-   incremental global routing, and runs the detailed router. When the router
-   stops because a base pin beside a new cell has no access point
-   (DRT-1231), that pin is reconnected inside another incremental global
-   route, so its net gets a new guide, and the router runs again, up to four
-   times. The stage then stops if any signal net has no wire
-   (flow/check_wires.tcl).
+   incremental global routing, and routes those nets with
+   flow/route_changes.tcl, which holds every other routed net as fixed
+   special wiring with its pins disconnected for the run, so the router
+   neither routes it again nor drops its wire (runs/incremental_route.rst).
+   The stage then stops if any held wire changed or any signal net has no
+   wire (flow/check_wires.tcl).
 9. It fills the rows, writes the database, DEF, netlist, parasitics and SDC,
    and reports the slack at the moved pins before and after.
 
-``make eco`` then streams the GDS with ``flow/gds.sh``.
+``make eco`` then streams the GDS with ``flow/gds.sh``, and ``make eco-views``
+writes the ECO revision's hand-off views, one corner a session, as for the
+base.
 
 Trial on ``run-2``
 ------------------
@@ -298,8 +300,13 @@ base's final database), and the guides are no longer cleared.
 
 With every guide kept, the same router, on the post-route stage's repaired
 database, routed every net again over its old wires and did not finish
-(runs/second_full_run.rst). So no ECO layout exists yet, and the sign-off run
-of ``ssu_eco`` has not been made.
+(runs/second_full_run.rst). On the ECO's own database (``eco-2``) it stopped
+once on the same pin and then, routing every guided net again, stood at
+16,138 violations after 80% of its first pass and 37 minutes; it was stopped.
+With the other nets held (``eco-3``), the change routed down to 16 shorts on
+M2 in a few passes, and then wandered between 16 and 44 violations in the
+later passes. So no clean ECO layout exists yet, and the sign-off run of
+``ssu_eco`` has not been made.
 
 Sign-off configuration
 ======================

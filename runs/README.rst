@@ -34,6 +34,9 @@ run-2      5137098      post route       n/a          n/a         n/a     n/a   
 run-2      5137098      final            -146.4       -26,685.1   -171.7  0          0    on the unrepaired route; 91,437 cells, 12,551.8 um2, 56.5%; clk spread 254 ps SS, 170 FF
 run-2      5137098      sign-off         -146.4       -26,650     -171.7  0          0    SIGNOFF FAIL; routing, rtl and port skew pass; 113.999 mW
 eco-1      5137098      ECO route        -67.3        -368.3      -186.1  n/a        0    263 cells added, 0 moved; not valid: 86,933 untouched nets lost their wires (eco/README.rst)
+eco-2      d4c9b92      ECO route        n/a          n/a         n/a     n/a        n/a  every guide kept: first pass at 16,138 violations after 37 min, every guided net routed again; stopped
+tE         eeea009+     global route     -390.1       -10,228.6   -602.7  0          n/a  trial B's tree with the new reserve; clk spread 104.8 ps after the tree, 704.5 after levelling on routes, 170.6 routed again from scratch
+rc-1..5    ff7a3c9      ECO route        n/a          n/a         n/a     n/a        0    217 nets unrouted and routed again with the other nets held (runs/incremental_route.rst)
 =========  ===========  ===============  ===========  ==========  ======  =========  ===  ==========================================
 
 ``b99f99f+`` is the RTL of that commit with the query-path changes made before
@@ -54,7 +57,9 @@ The ``post route`` rows of ``run-2`` ran the stage in the steps that led to
 commit 5137098, the first without guide clearing and with hold repair, the
 second with guide clearing (runs/second_full_run.rst).
 
-``18bea18+`` is that commit's clock scripts run on ``run-1``'s placement. The
+``eeea009+`` (``tE``) is that commit's flow with trial B's patch and the new
+layer reserve, which ff7a3c9 took over together with a fresh global route
+after the levelling. ``18bea18+`` is that commit's clock scripts run on ``run-1``'s placement. The
 placement of ``run-2`` is the same at 943f160 as at the commit it ran on.
 
 Records: first_synthesis.rst (cell counts and the queue depth),
@@ -64,7 +69,9 @@ balance), first_full_run.rst (routing, the first full sign-off run and its
 misses), correlation.rst (the final stage's timing against sign-off's),
 clock_levelling.rst (the clock trees levelled on routes),
 second_full_run.rst (the rebuild with the new clock plan, routing and repair
-after routing), clock_route_trials.rst (global-route trials of the tree).
+after routing), clock_route_trials.rst (global-route trials of the tree),
+incremental_route.rst (routing the post-route repair and the ECO on a stored
+route).
 
 runs/signoff.csv holds the main figures of the last whole sign-off run. It is
 written by ``signoff run signoff/ssu.toml --record`` and not edited by hand;

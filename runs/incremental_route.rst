@@ -83,3 +83,33 @@ them so:
    * - held nets special with their instance pins disconnected (12 threads)
      - routed clean: 270, 19, 18 and 0 violations in 4 passes, 13 min in
        all with pin access; written back without a crash
+
+The stages with held nets
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Run
+     - Result
+   * - ``eco-3``, the ECO on ``run-2``'s final database (8 threads)
+     - 263 cells added, 0 moved, 86,933 nets held (1,666,627 shapes). The
+       router came down to 16 shorts on M2 within a few passes and then
+       wandered between 16 and 44 violations in the later passes
+   * - ``pr-4``, post-route repair on ``run-2``'s route (``POST_ROUTE_HOLD``
+       0, 8 threads)
+     - ``scan_en`` got its port buffer (10 pins behind it), setup went from
+       -146.4 to -0.0 ps on the extracted wires, 2,675 nets lost their wires
+       and a fresh global route gave them guides. With 84,563 nets held, the
+       router went from 5,845 violations after the first pass to 23 (16 shorts
+       on M2, one on M7 and 6 end-of-line keep-outs) in 7 passes, and was
+       then killed by the machine's memory limit (36 GB, beside the ECO).
+       A second start was stopped to leave the memory to the ECO.
+
+The 16 shorts on M2 appear in both stages, so they do not come from either
+change. They are likely where the held copy differs from the wire it stands
+for (a patch or via of the stored wire read back wrongly) or where a held
+wire meets a disconnected pin; the router's report of them has still to be
+read. Until they are gone the method gives no clean route, and no sign-off
+run was made on either database.

@@ -144,18 +144,35 @@ eco/ssu_eco_rtl.patch, which `make eco-src` applies to a copy (eco/README.rst).
   184 ps after the tree to 254 ps once routed, because the router lays the
   trunks on M4 to M7 around the macros, up to 1.7 times their half-perimeter
   length, and the levelling on global routes does not converge
-  (runs/clock_route_trials.rst). The tree has to be balanced on routed trunks.
-- The post-route repair stage (flow/post_route.tcl) repairs setup to 0 ps on
-  the extracted wires, but its routing does not finish. With hold repair the
-  incremental global route of 39,157 nets ran for over 85 minutes; with setup
-  repair alone the detailed router reached a million violations in its first
-  pass. Its own check already finds 953 markers on the clean route read back
-  from disk, so the cause lies in the incremental route of a stored database
-  and is not found yet. `run-2`'s final stage ran on the unrepaired route.
+  (runs/clock_route_trials.rst). The flow now removes the tree builder's
+  delay buffers, levels with buffers given back, reserves more of M2 and M3
+  and routes afresh after levelling: on `run-2`'s placement that gave a
+  spread of 104.8 ps after the tree and 170.6 ps on global routes (trial
+  `tE`), against 276 ps for `run-2`. It has not been through detailed
+  routing, and the tree is still balanced on estimated trunks; routing the
+  clock nets first and holding them with flow/route_changes.tcl is the next
+  step. Repair at global route stops with `DRT-0297` after `pin_access`, so
+  `GRT_REPAIR` stays 0.
+- Routing a change on a stored route. The detailed router, started on a
+  routed database read from disk, routes every guided net again and drops
+  the wires of the rest, which is why neither the post-route repair nor the
+  ECO could be routed on `run-2`. flow/route_changes.tcl now holds every
+  routed net as special wiring, with its pins disconnected, and routes only
+  the changed nets; on 217 unrouted nets of `run-2`'s route it routed clean
+  in 13 minutes and wrote the database back (runs/incremental_route.rst).
+  On the ECO and on the post-route repair (2,675 nets, setup -146.4 to
+  -0.0 ps on extracted wires) the same method leaves 16 to 30 violations,
+  among them 16 shorts on M2 in both, whose cause is not yet read from the
+  router's report. The post-route run was stopped once by the machine's
+  memory limit beside the ECO. `run-2`'s final stage still rests on the
+  unrepaired route, and no new sign-off run was made.
 - Detailed routing of the whole design takes 5 hours on 12 threads, most of
   it on M2 near the pins, so a rebuild does not fit one session.
-- Clock-pin slew reaches 205 ps at TT (limit 60 ps), data slew 523 ps at SS
-  (limit 320 ps), and `scan_en` reaches seven scan flops with no port buffer.
+- Clock-pin slew reaches 205 ps at TT (limit 60 ps) and data slew 523 ps at
+  SS (limit 320 ps) on `run-2`. `scan_en` reaches seven scan flops with no
+  port buffer there; the placement stage now buffers it by hand (one pin on
+  the port net in CI's placement of ff7a3c9), and the post-route stage gives
+  any input port with more than one pin a buffer.
 - The clock trees insert about 580 ps at SS, over the plan's budget of
   400 ps (clock distribution review, C1).
 - One-beat SUBSTRINGs run at 930 per 1,000 cycles and long SUBSTRINGs' output
@@ -180,12 +197,9 @@ eco/ssu_eco_rtl.patch, which `make eco-src` applies to a copy (eco/README.rst).
   depth 16, over the requirements' estimate of 50,000 at any queue depth
   (runs/first_synthesis.rst). The plan is corrected to those figures, and the
   design is neither padded nor cut.
-- The ECO revision has no valid layout yet, and no sign-off run. On
-  `run-2`'s final database the change (263 cells, no base cell moved) was
-  placed and routed with 0 violations, but that route had cleared the other
-  nets' guides and every untouched net lost its wires, which
-  flow/check_wires.tcl now catches (eco/README.rst). Routing the change with
-  every guide kept meets the same fault as the post-route stage. The views
-  of the ECO revision and release 1.0 wait for it.
+- The ECO revision has no valid layout yet, and no sign-off run. Its change
+  (263 cells, no base cell moved) is placed on `run-2`'s final database and
+  routed with the method above, which leaves the shorts named there. The
+  views of the ECO revision (`make eco-views`) and release 1.0 wait for it.
 - The scan flush proves the chains' structure and shift at zero delay only;
   shift timing rests on the `shift` mode of the sign-off run.
