@@ -304,9 +304,10 @@ database, routed every net again over its old wires and did not finish
 once on the same pin and then, routing every guided net again, stood at
 16,138 violations after 80% of its first pass and 37 minutes; it was stopped.
 With the other nets held (``eco-3``), the change routed down to 16 shorts on
-M2 in a few passes, and then wandered between 16 and 44 violations in the
-later passes. So no clean ECO layout exists yet, and the sign-off run of
-``ssu_eco`` has not been made.
+M2, all between a new net and a held wire that crosses a new cell's pins,
+and ended there after 64 passes; the stage then stopped on its own wire
+check (runs/incremental_route.rst). So no clean ECO layout exists yet, and
+the sign-off run of ``ssu_eco`` has not been made.
 
 Sign-off configuration
 ======================

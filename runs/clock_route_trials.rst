@@ -156,5 +156,8 @@ Repair at global route (``GRT_REPAIR`` 1) on this tree stopped in
 The repair buffer ``wire22939`` was made and removed again before the
 parasitics were updated, and the router's pin access, started by
 ``pin_access`` ahead of the global route, still looked for it. A run without
-``pin_access`` got past ``repair_design`` and spent over an hour in the first
-pass of setup repair (from -164.9 ps, 779 endpoints) on one thread.
+``pin_access`` got past ``repair_design``. Its setup repair, on one thread,
+took about 50 minutes from -164.9 ps (779 endpoints) to -85.3 ps (427), and
+hold repair then started from -600.7 ps on the late leaf above; it was
+stopped there. ``GRT_REPAIR`` stays 0 in the flow, and ``pin_access`` stays
+in the global-route stage.

@@ -95,8 +95,11 @@ The stages with held nets
      - Result
    * - ``eco-3``, the ECO on ``run-2``'s final database (8 threads)
      - 263 cells added, 0 moved, 86,933 nets held (1,666,627 shapes). The
-       router came down to 16 shorts on M2 within a few passes and then
-       wandered between 16 and 44 violations in the later passes
+       router came down to 16 shorts on M2 within a few passes, wandered
+       between 16 and 68 violations in the later ones and ended its 64
+       passes with the 16 shorts, after 2 h on a machine shared with other
+       runs. The stage then stopped on its own check: every held net's wire
+       had a different encoded size after the pins were reconnected
    * - ``pr-4``, post-route repair on ``run-2``'s route (``POST_ROUTE_HOLD``
        0, 8 threads)
      - ``scan_en`` got its port buffer (10 pins behind it), setup went from
@@ -107,9 +110,21 @@ The stages with held nets
        then killed by the machine's memory limit (36 GB, beside the ECO).
        A second start was stopped to leave the memory to the ECO.
 
-The 16 shorts on M2 appear in both stages, so they do not come from either
-change. They are likely where the held copy differs from the wire it stands
-for (a patch or via of the stored wire read back wrongly) or where a held
-wire meets a disconnected pin; the router's report of them has still to be
-read. Until they are gone the method gives no clean route, and no sign-off
-run was made on either database.
+The router's report places all 16 shorts of ``eco-3`` in the ECO region
+(x 7 to 19 um, y 30 to 50 um), each a sliver of 0.04 to 0.14 um on M2
+between an ECO net and a held net, for example::
+
+  violation type: Short
+        srcs: net:_053488_ net:eco_net_55
+        bbox = (12.3250, 44.7300) - (12.3710, 44.7480) on Layer M2
+
+So the new cells were placed under held M2 wires that cross their pins, and
+a held wire cannot move out of the way. The post-route run's 16 M2 shorts
+are likely the same at its new and resized cells (its report was not
+written before it was killed). The fix that follows is to route again, with
+the change, every net whose held wire crosses a new or moved cell, as is
+done for a pin that loses its access point. The wire check after the run
+flagged all 86,933 held nets, also those far from any change, so either
+reconnecting the pins changes a wire's encoded size or the check is wrong;
+that is not settled. No clean route came out of either stage, and no
+sign-off run was made on either database.

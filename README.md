@@ -161,10 +161,10 @@ eco/ssu_eco_rtl.patch, which `make eco-src` applies to a copy (eco/README.rst).
   the changed nets; on 217 unrouted nets of `run-2`'s route it routed clean
   in 13 minutes and wrote the database back (runs/incremental_route.rst).
   On the ECO and on the post-route repair (2,675 nets, setup -146.4 to
-  -0.0 ps on extracted wires) the same method leaves 16 to 30 violations,
-  among them 16 shorts on M2 in both, whose cause is not yet read from the
-  router's report. The post-route run was stopped once by the machine's
-  memory limit beside the ECO. `run-2`'s final stage still rests on the
+  -0.0 ps on extracted wires) the same method leaves 16 shorts on M2, where
+  held wires cross the pins of new cells, and its check after the run
+  flagged every held wire, which is not yet explained. The post-route run
+  was stopped by the machine's memory limit beside the ECO. `run-2`'s final stage still rests on the
   unrepaired route, and no new sign-off run was made.
 - Detailed routing of the whole design takes 5 hours on 12 threads, most of
   it on M2 near the pins, so a rebuild does not fit one session.
