@@ -37,6 +37,8 @@ eco-1      5137098      ECO route        -67.3        -368.3      -186.1  n/a   
 eco-2      d4c9b92      ECO route        n/a          n/a         n/a     n/a        n/a  every guide kept: first pass at 16,138 violations after 37 min, every guided net routed again; stopped
 tE         eeea009+     global route     -390.1       -10,228.6   -602.7  0          n/a  trial B's tree with the new reserve; clk spread 104.8 ps after the tree, 704.5 after levelling on routes, 170.6 routed again from scratch
 rc-1..5    ff7a3c9      ECO route        n/a          n/a         n/a     n/a        0    217 nets unrouted and routed again with the other nets held (runs/incremental_route.rst)
+eco-3      ff7a3c9      ECO route        n/a          n/a         n/a     n/a        16   263 cells added, 0 moved, other nets held; 16 M2 shorts at new cells' pins after 64 passes; stopped on the wire check
+pr-4       ff7a3c9      post route       -0.0         n/a         -171.7  n/a        23   setup repair only, 2,675 nets; 23 violations after 7 passes, then killed by the memory limit
 =========  ===========  ===============  ===========  ==========  ======  =========  ===  ==========================================
 
 ``b99f99f+`` is the RTL of that commit with the query-path changes made before
