@@ -23,7 +23,9 @@ export HOLD_MARGIN ?= 10
 # Repair waits for the routed database: hold repair on global routes reroutes the grid for every
 # buffer and ran for over two hours in run-2 (runs/second_full_run.rst).
 export GRT_REPAIR ?= 0
-export POST_ROUTE_HOLD ?= 1
+# Hold repair after routing touched 39,157 nets of run-2 (runs/second_full_run.rst), more than
+# an incremental route can take; hold waits for a balanced tree.
+export POST_ROUTE_HOLD ?= 0
 ROUTE_ENV := FLOW_CORNERS="slow fast" FLOW_SCAN_FREE=1
 
 # Constraints by mode

@@ -411,7 +411,12 @@ root. Setup slack at placement is within a few ps of zero, so the trees may
 cost at most about 40 ps of it, and the insertion delay below the root buffer
 should stay under 400 ps at SS. The present trees do not meet this budget (see
 "SSU design review", item C1). The clock slew at every register and memory
-clock pin must stay within 60 ps at TT.
+clock pin must stay within 60 ps at TT. Routed leaves are longer than their
+estimates, so the post-route stage measures every clock pin on the extracted
+wires and holds it to 60 ps at SS, where slews are larger than at TT. A leaf
+driver with a slow pin is upsized once (BUFx8 to BUFx16f), and slow pins that
+are still over, or that hang on a branch net, get a BUFx8 leaf buffer for
+each 16 um square that they occupy.
 
 ``fab_clk`` has one tree that spans both pass-through stages, west and east.
 

@@ -141,6 +141,7 @@ check_placement -verbose
 # Count the cells added, moved and removed
 set moved 0
 set kept 0
+set changed_cells $eco_cells
 foreach name [array names start_place] {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
@@ -149,6 +150,7 @@ foreach name [array names start_place] {
   incr kept
   if {[list {*}[$inst getLocation] [$inst getOrient]] ne $start_place($name)} {
     incr moved
+    lappend changed_cells $inst
   }
 }
 set removed [expr {[array size start_place] - $kept}]
@@ -176,7 +178,7 @@ puts "eco: global routing done ([elapsed])"
 
 # Route the change
 source $flow_dir/route_changes.tcl
-route_changes $report_dir/eco_drc.rpt
+route_changes $report_dir/eco_drc.rpt $eco_dir/eco_failed.odb $changed_cells
 check_antennas -report_file $report_dir/eco_antennas.txt
 source $flow_dir/check_wires.tcl
 

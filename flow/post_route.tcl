@@ -55,6 +55,90 @@ foreach bterm [$block getBTerms] {
   puts "post-route repair: [$bterm getName] gets a port buffer ahead of $loads pins"
 }
 
+# Drive the clock nets whose register pins are slow
+# Run-2 had 344 register clock pins over the 60 ps limit at TT, on BUFx8 leaves of up to 32
+# registers and on lone registers left on branch nets. The slew at SS is the larger, so it is
+# held to 60 ps here. A leaf net gets a stronger driver, and the slow pins of a branch net
+# get leaf buffers of their own, one for each 16 um square.
+set clock_slew_limit 60.0
+set upsize {BUFx8_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+proc clock_sinks {net} {
+  set sinks {}
+  set branches 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[string match {BUF*} [[[$iterm getInst] getMaster] getName]]} {
+      incr branches
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return [list $sinks $branches]
+}
+proc sta_iterm {iterm} {
+  return [get_pins [string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+}
+proc slow_clock_pins {} {
+  set slow [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    lassign [clock_sinks $net] sinks branches
+    foreach iterm $sinks {
+      if {[get_property [sta_iterm $iterm] slew_max] > $::clock_slew_limit} {
+        dict lappend slow [$net getName] $iterm
+      }
+    }
+  }
+  return $slow
+}
+set clock_group_size [expr {16 * $dbu}]
+set upsized [dict create]
+set leaf_buffers 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set slow [slow_clock_pins]
+  puts "post-route repair: pass $pass, [llength [concat {*}[dict values $slow]]] clock pins on [dict size $slow] nets over $clock_slew_limit ps"
+
+  # Upsize each leaf driver once, and give slow pins leaf buffers where that is not enough
+  set leaf_drivers {}
+  dict for {name iterms} $slow {
+    set net [$block findNet $name]
+    lassign [clock_sinks $net] sinks branches
+    set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+    if {$branches == 0 && $driver ne "" && ![dict exists $upsized [$driver getName]] && [dict exists $upsize [[$driver getMaster] getName]]} {
+      lappend leaf_drivers $driver
+      continue
+    }
+    set groups [dict create]
+    foreach iterm $iterms {
+      set box [$iterm getBBox]
+      dict lappend groups [expr {[$box xMin] / $clock_group_size}],[expr {[$box yMin] / $clock_group_size}] $iterm
+    }
+    dict for {key group} $groups {
+      set x 0.0
+      set y 0.0
+      foreach iterm $group {
+        set box [$iterm getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu / [llength $group]}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu / [llength $group]}]
+      }
+      insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -net [get_nets -of_objects [sta_iterm [lindex $group 0]]] \
+        -load_pins [lmap iterm $group {sta_iterm $iterm}] -location [list $x $y] \
+        -buffer_name clock_slew_buffer -net_name clock_slew_net
+      incr leaf_buffers
+    }
+  }
+  foreach inst $leaf_drivers {
+    replace_cell [string map {\\ ""} [$inst getName]] [dict get $upsize [[$inst getMaster] getName]]
+    dict set upsized [$inst getName] 1
+  }
+}
+set slow [slow_clock_pins]
+puts "post-route repair: [dict size $upsized] clock drivers upsized, $leaf_buffers leaf buffers added, [llength [concat {*}[dict values $slow]]] clock pins still over $clock_slew_limit ps"
+
 # Repair slew, capacitance, setup and hold
 # New and changed nets are estimated from their placement, and the rest keep their extracted wires.
 # Buffers are kept, so no load moves to another net without a new cell beside it.
@@ -86,12 +170,14 @@ check_placement -verbose
 
 # Drop the wires of every net on a new, moved or resized cell, or whose pins changed
 set touched {}
+set changed_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
   if {[info exists before($name)] && $before($name) eq $now} {
     continue
   }
+  lappend changed_cells $inst
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -148,7 +234,7 @@ source $flow_dir/routing.tcl
 global_route -congestion_iterations 100 -congestion_report_file $build_dir/reports/post_route_congestion.rpt
 write_db $build_dir/post_route_repaired.odb
 source $flow_dir/route_changes.tcl
-route_changes $build_dir/reports/post_route_drc.rpt
+route_changes $build_dir/reports/post_route_drc.rpt $build_dir/post_route_failed.odb $changed_cells
 check_antennas -report_file $build_dir/reports/post_route_antennas.txt
 source $flow_dir/check_wires.tcl
 global_connect

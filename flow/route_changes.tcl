@@ -1,5 +1,33 @@
 # Detailed routing of changed nets on a routed database
 
+# List a wire's shapes and vias in path order
+proc wire_items {wire} {
+  set items {}
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set walker [odb::dbWirePathItr]
+  $walker begin $wire
+  while {[$walker getNextPath $path]} {
+    while {[$walker getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia]} {
+        set point [odb::dbWirePathShape_point_get $path_shape]
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set x [$point getX]
+        set y [$point getY]
+        lappend items [list via $via [[$via getBottomLayer] getName] $x $y $x $y]
+      } else {
+        set layer [$shape getTechLayer]
+        lappend items [list wire $layer [$layer getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  return $items
+}
+
 # Route only the nets that have no wire, and keep every other wire as it is
 # Started on a routed database read from disk, the detailed router routes again every net
 # that has a guide, and drops the wire of every net without one. Each routed net is therefore
@@ -8,76 +36,140 @@
 # as fixed metal and the pins as blockages. The copies are removed and the pins reconnected
 # afterwards. With the pins left on the special net, the router found them no access point
 # and crashed while writing the database back (dbITerm::setAccessPoint). Port pins stay
-# connected, since the router crashes on a port without a net.
-proc route_changes {drc_report} {
+# connected, since the router crashes on a port without a net. The router also writes an
+# empty wire back for every special net, so each held wire is detached from its net for the
+# run and attached again afterwards.
+#
+# A held wire on M1 or M2 over a new, moved or resized cell can cover the only access to one
+# of its pins, and the router then leaves a short on M2 that no pass removes (16 of them in
+# the first ECO). Such nets are routed again with the change, on their own guides.
+proc route_changes {drc_report failed_db changed_cells} {
   set block [ord::get_db_block]
   set start [clock seconds]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
-  # Copy each routed net's wire into special wiring
+  # Bin the changed cells, widened by four M2 tracks for the access stubs
+  set halo [expr {round(0.144 * $dbu)}]
+  set bin [expr {10 * $dbu}]
+  set areas [dict create]
+  foreach inst $changed_cells {
+    set box [$inst getBBox]
+    set area [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    lassign $area x0 y0 x1 y1
+    for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+      for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+        dict lappend areas $bx,$by $area
+      }
+    }
+  }
+  set low_layers {M1 M2}
+
+  # Hold each routed net, or free it where it crosses a changed cell
   set held {}
+  set freed 0
+  set unguided 0
   set shapes 0
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
   foreach net [$block getNets] {
     set wire [$net getWire]
     if {[$net isSpecial] || $wire eq "NULL"} {
       continue
     }
-    set special [odb::dbSWire_create $net ROUTED]
-    set walker [odb::dbWirePathItr]
-    $walker begin $wire
-    while {[$walker getNextPath $path]} {
-      while {[$walker getNextShape $path_shape]} {
-        set shape [odb::dbWirePathShape_shape_get $path_shape]
-        if {[$shape isVia]} {
-          set point [odb::dbWirePathShape_point_get $path_shape]
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} {
-            set via [$shape getVia]
+    set items [wire_items $wire]
+    set crossing 0
+    foreach item $items {
+      lassign $item kind object layer x0 y0 x1 y1
+      if {$layer ni $low_layers} {
+        continue
+      }
+      for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin && !$crossing} {incr bx} {
+        for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin && !$crossing} {incr by} {
+          if {![dict exists $areas $bx,$by]} {
+            continue
           }
-          odb::dbSBox_create $special $via [$point getX] [$point getY] NONE
-        } else {
-          odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+          foreach area [dict get $areas $bx,$by] {
+            lassign $area ax0 ay0 ax1 ay1
+            if {$x0 <= $ax1 && $x1 >= $ax0 && $y0 <= $ay1 && $y1 >= $ay0} {
+              set crossing 1
+              break
+            }
+          }
         }
-        incr shapes
+      }
+      if {$crossing} {
+        break
       }
     }
 
-    # Hold the net
-    set signature [list [$wire count] [$wire length]]
+    # Free a crossing net for the router
+    if {$crossing} {
+      odb::dbWire_destroy $wire
+      incr freed
+      if {![llength [$net getGuides]]} {
+        incr unguided
+      }
+      continue
+    }
+
+    # Copy the wire and hold the net
+    set special [odb::dbSWire_create $net ROUTED]
+    foreach item $items {
+      lassign $item kind object layer x0 y0 x1 y1
+      if {$kind eq "via"} {
+        odb::dbSBox_create $special $object $x0 $y0 NONE
+      } else {
+        odb::dbSBox_create $special $object $x0 $y0 $x1 $y1 NONE
+      }
+    }
+    incr shapes [llength $items]
     set pins [$net getITerms]
     foreach iterm $pins {
       $iterm disconnect
     }
+    $wire detach
     $net setSpecial
     $net clearGuides
-    lappend held [list $net $signature $pins]
+    lappend held [list $net $wire $items $pins]
   }
-  puts [format "route_changes: %d nets held with %d shapes (%.1f min)" [llength $held] $shapes \
-    [expr {([clock seconds] - $start) / 60.0}]]
+  puts [format "route_changes: %d nets held with %d shapes, %d nets over %d changed cells routed again (%.1f min)" \
+    [llength $held] $shapes $freed [llength $changed_cells] [expr {([clock seconds] - $start) / 60.0}]]
+  if {$unguided} {
+    error "route_changes: $unguided of the nets to route again have no guide"
+  }
 
   detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
 
-  # Give the held nets back and check that their wires are unchanged
-  set changed 0
+  # Give the held nets back and check that every shape is where it was
+  set changed {}
   foreach entry $held {
-    lassign $entry net signature pins
+    lassign $entry net wire items pins
     odb::dbNet_destroySWires $net
     $net clearSpecial
     foreach iterm $pins {
       $iterm connect $net
     }
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-      incr changed
-      continue
+    set written [$net getWire]
+    if {$written ne "NULL"} {
+      if {[llength [wire_items $written]]} {
+        lappend changed [$net getName]
+      }
+      odb::dbWire_destroy $written
     }
-    if {[list [$wire count] [$wire length]] ne $signature} {
-      incr changed
+    $wire attach $net
+    set now [wire_items $wire]
+    if {$now ne $items} {
+      if {![llength $changed]} {
+        set index 0
+        while {[lindex $now $index] eq [lindex $items $index]} {
+          incr index
+        }
+        puts "route_changes: [$net getName] has [llength $now] shapes, held [llength $items]; shape $index was [list [lindex $items $index]], is [list [lindex $now $index]]"
+      }
+      lappend changed [$net getName]
     }
   }
-  if {$changed} {
-    error "route_changes: $changed held nets lost or changed their wires"
+  if {[llength $changed]} {
+    write_db $failed_db
+    error "route_changes: [llength $changed] held nets lost or changed their wires, among them [lrange $changed 0 4]; the routed database is in $failed_db"
   }
   puts [format "route_changes: detailed routing took %.1f min, %d held nets unchanged" \
     [expr {([clock seconds] - $start) / 60.0}] [llength $held]]
