@@ -26,6 +26,7 @@ export GRT_REPAIR ?= 0
 # Hold repair after routing touched 39,157 nets of run-2 (runs/second_full_run.rst), more than
 # an incremental route can take; hold waits for a balanced tree.
 export POST_ROUTE_HOLD ?= 0
+export POST_ROUTE_ROUNDS ?= 3
 ROUTE_ENV := FLOW_CORNERS="slow fast" FLOW_SCAN_FREE=1
 
 # Constraints by mode
@@ -122,8 +123,15 @@ $(BUILD_DIR)/global_route.odb: $(BUILD_DIR)/cts.odb flow/global_route.tcl flow/r
 $(BUILD_DIR)/detail_route.odb: $(BUILD_DIR)/global_route.odb flow/detail_route.tcl
 	$(ROUTE_ENV) $(OPENROAD) -log $(BUILD_DIR)/detail_route.log flow/detail_route.tcl
 
-$(BUILD_DIR)/post_route.odb: $(BUILD_DIR)/detail_route.odb flow/post_route.tcl flow/routing.tcl flow/check_wires.tcl flow/route_changes.tcl
-	$(ROUTE_ENV) $(OPENROAD) -log $(BUILD_DIR)/post_route.log flow/post_route.tcl
+# Repair and route again in rounds until the extracted timing holds, at most POST_ROUTE_ROUNDS
+$(BUILD_DIR)/post_route.odb: $(BUILD_DIR)/detail_route.odb flow/post_route.tcl flow/extract.tcl flow/routing.tcl flow/check_wires.tcl flow/route_changes.tcl
+	EXTRACT_DB=$< EXTRACT_SPEF=$(BUILD_DIR)/post_route_before.spef $(OPENROAD) -log $(BUILD_DIR)/post_route_extract.log flow/extract.tcl
+	$(ROUTE_ENV) POST_ROUTE_INPUT=$< POST_ROUTE_ROUND=1 $(OPENROAD) -log $(BUILD_DIR)/post_route.log flow/post_route.tcl
+	@for round in $$(seq 2 $(POST_ROUTE_ROUNDS)); do \
+	  EXTRACT_DB=$@ EXTRACT_SPEF=$(BUILD_DIR)/post_route_before.spef $(OPENROAD) -log $(BUILD_DIR)/post_route_extract_$$round.log flow/extract.tcl || exit 1; \
+	  $(ROUTE_ENV) POST_ROUTE_INPUT=$@ POST_ROUTE_ROUND=$$round $(OPENROAD) -log $(BUILD_DIR)/post_route_$$round.log flow/post_route.tcl || exit 1; \
+	  if grep -q "timing met on the routed wires" $(BUILD_DIR)/post_route_$$round.log; then break; fi; \
+	done
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/post_route.odb flow/final.tcl
 	$(ROUTE_ENV) $(OPENROAD) -log $(BUILD_DIR)/final.log flow/final.tcl

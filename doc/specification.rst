@@ -399,9 +399,14 @@ their whole branches about 240 ps late. The port
 registers sit on ordinary leaves, so they land inside the window around the
 mean arrival that sign-off allows (5% of the period, 44 ps on ``clk``). The
 constraints are read again after each levelling, so that the port delays
-count from the levelled trees. Setup and hold are repaired once, on the
-routed and extracted database (the post-route stage), because hold repair on
-global routes reroutes the grid for every buffer it adds.
+count from the levelled trees. Setup is repaired on the routed and extracted
+database (the post-route stage), because repair on global routes reroutes the
+grid for every buffer it adds. Repair times the nets that it changes on
+placement estimates, and the router then lays them around every other wire,
+which stays as it is, so the stage runs in rounds. Each round extracts the
+wires that the last one left and stops once setup holds, up to three rounds.
+Hold repair after routing is off by default (``POST_ROUTE_HOLD``), since at the
+present tree spread it would add buffers at about 8,500 endpoints.
 
 Insertion delay is budgeted from on-chip variation. The 5% derate slows the
 launch branch and speeds the capture branch below their common point, so a

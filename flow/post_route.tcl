@@ -1,18 +1,19 @@
 # Repair on the routed database
 source [file join [file dirname [info script]] setup.tcl]
 
-read_db $build_dir/detail_route.odb
+# Start from the detailed route, or from the last round's result
+set round $::env(POST_ROUTE_ROUND)
+read_db $::env(POST_ROUTE_INPUT)
 source $flow_dir/parasitics.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 set block [ord::get_db_block]
 
 # Time the routed wires as extracted, and estimate the nets that repair makes
+# The wires are extracted before this stage in a run of their own (flow/extract.tcl).
 # Placement estimates are made first and the extracted wires then read over them, so the
 # resizer re-estimates only the nets that it changes. Without an estimate it timed those with
 # no wire at all (EST-0027) and could not rebuffer (RSZ-0075, about 1,000 times in the first
 # minutes of setup repair).
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $build_dir/post_route_before.spef
 estimate_parasitics -placement
 foreach corner $corners {
   read_spef {*}[expr {[llength $corners] > 1 ? [list -corner $corner] : {}}] $build_dir/post_route_before.spef
@@ -22,6 +23,17 @@ read_sdc $::env(SDC_FUNC)
 report_parasitic_annotation
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# Stop when a later round finds the routed timing met
+# Repair times the nets that it changes on placement estimates, so each round after the first
+# checks the result on its own extracted wires.
+set setup_met [expr {[sta::worst_slack_cmd max] >= 0.0}]
+set hold_met [expr {!$::env(POST_ROUTE_HOLD) || [sta::worst_slack_cmd min] >= 0.0}]
+puts "post-route repair: round $round, setup [expr {$setup_met ? "met" : "not met"}], hold [expr {$hold_met ? "met or not repaired" : "not met"}]"
+if {$round > 1 && $setup_met && $hold_met} {
+  puts "post-route repair: timing met on the routed wires"
+  exit
+}
 
 # Note every cell's master and place, and every net's pins, to find what repair touches
 proc net_pins {net} {
@@ -216,7 +228,7 @@ foreach inst [$block getInsts] {
     incr moved
   }
 }
-set handle [open $build_dir/reports/post_route_repair.txt w]
+set handle [open $build_dir/reports/post_route_repair_$round.txt w]
 puts $handle "cells added    $added"
 puts $handle "cells resized  $resized"
 puts $handle "cells moved    $moved"
@@ -231,11 +243,11 @@ report_worst_slack -min -digits 1
 # only the guides of the nets without wires.
 set_thread_count $::env(ROUTE_THREADS)
 source $flow_dir/routing.tcl
-global_route -congestion_iterations 100 -congestion_report_file $build_dir/reports/post_route_congestion.rpt
+global_route -congestion_iterations 100 -congestion_report_file $build_dir/reports/post_route_congestion_$round.rpt
 write_db $build_dir/post_route_repaired.odb
 source $flow_dir/route_changes.tcl
-route_changes $build_dir/reports/post_route_drc.rpt $build_dir/post_route_failed.odb $changed_cells
-check_antennas -report_file $build_dir/reports/post_route_antennas.txt
+route_changes $build_dir/reports/post_route_drc_$round.rpt $build_dir/post_route_failed.odb $changed_cells
+check_antennas -report_file $build_dir/reports/post_route_antennas_$round.txt
 source $flow_dir/check_wires.tcl
 global_connect
 write_db $build_dir/post_route.odb

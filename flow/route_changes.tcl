@@ -28,6 +28,18 @@ proc wire_items {wire} {
   return $items
 }
 
+# List a wire's encoding, patch rectangles included
+# The shapes of a path leave out the router's patch rectangles, so the check after the run
+# compares the encoding itself.
+proc wire_encoding {wire} {
+  set encoding {}
+  set length [$wire length]
+  for {set index 0} {$index < $length} {incr index} {
+    lappend encoding [$wire getOpcode $index] [$wire getData $index]
+  }
+  return $encoding
+}
+
 # Route only the nets that have no wire, and keep every other wire as it is
 # Started on a routed database read from disk, the detailed router routes again every net
 # that has a guide, and drops the wire of every net without one. Each routed net is therefore
@@ -38,7 +50,9 @@ proc wire_items {wire} {
 # and crashed while writing the database back (dbITerm::setAccessPoint). Port pins stay
 # connected, since the router crashes on a port without a net. The router also writes an
 # empty wire back for every special net, so each held wire is detached from its net for the
-# run and attached again afterwards.
+# run and attached again afterwards. Held nets get their guides back too, since a later
+# global route gives guides only to nets without wires, and a held net that a later change
+# frees needs its own.
 #
 # A held wire on M1 or M2 over a new, moved or resized cell can cover the only access to one
 # of its pins, and the router then leaves a short on M2 that no pass removes (16 of them in
@@ -125,10 +139,17 @@ proc route_changes {drc_report failed_db changed_cells} {
     foreach iterm $pins {
       $iterm disconnect
     }
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    set encoding [wire_encoding $wire]
     $wire detach
     $net setSpecial
     $net clearGuides
-    lappend held [list $net $wire $items $pins]
+    lappend held [list $net $wire $encoding $pins $guides]
   }
   puts [format "route_changes: %d nets held with %d shapes, %d nets over %d changed cells routed again (%.1f min)" \
     [llength $held] $shapes $freed [llength $changed_cells] [expr {([clock seconds] - $start) / 60.0}]]
@@ -141,11 +162,17 @@ proc route_changes {drc_report failed_db changed_cells} {
   # Give the held nets back and check that every shape is where it was
   set changed {}
   foreach entry $held {
-    lassign $entry net wire items pins
+    lassign $entry net wire encoding pins guides
     odb::dbNet_destroySWires $net
     $net clearSpecial
     foreach iterm $pins {
       $iterm connect $net
+    }
+    foreach guide $guides {
+      lassign $guide layer via_layer x0 y0 x1 y1 congested jumper connected
+      set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+      $guide setIsJumper $jumper
+      $guide setIsConnectedToTerm $connected
     }
     set written [$net getWire]
     if {$written ne "NULL"} {
@@ -155,15 +182,7 @@ proc route_changes {drc_report failed_db changed_cells} {
       odb::dbWire_destroy $written
     }
     $wire attach $net
-    set now [wire_items $wire]
-    if {$now ne $items} {
-      if {![llength $changed]} {
-        set index 0
-        while {[lindex $now $index] eq [lindex $items $index]} {
-          incr index
-        }
-        puts "route_changes: [$net getName] has [llength $now] shapes, held [llength $items]; shape $index was [list [lindex $items $index]], is [list [lindex $now $index]]"
-      }
+    if {[wire_encoding $wire] ne $encoding} {
       lappend changed [$net getName]
     }
   }
