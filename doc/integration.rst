@@ -32,8 +32,9 @@ Clocks
 The three clocks are asynchronous to each other, and the block holds its own
 crossings. Setup uncertainty is 25 ps and hold uncertainty 8 ps on every clock.
 In scan shift every clock runs at 10 ns. Every port register runs from the
-ungated tree and is clocked within 5% of the period of its clock's mean
-arrival.
+ungated tree and is meant to be clocked within 5% of the period of its clock's
+mean arrival. In the present layout one of them, the reset synchroniser's
+``u_core_reset.stage2_reg``, arrives 53.8 ps after the ``clk`` mean at SS.
 
 
 Resets
@@ -181,8 +182,9 @@ into build/ssu/views (``ssu.gds``, ``ssu.lef``, ``ssu_slow.lib``,
 ``ssu_typical.lib``, ``ssu_fast.lib``, ``ssu.v``, ``ssu_slow.spef``,
 ``ssu_typical.spef``, ``ssu_fast.spef`` and the two SDC files). Each Liberty model is written in an OpenROAD session of its own
 with only its corner loaded, and without the ports' driving cell, so that the
-fast model keeps the fast delays. The ECO revision, ``ssu_eco``, is not built
-yet.
+fast model keeps the fast delays. ``make eco-views`` builds the same views of
+the ECO revision, ``ssu_eco``, into build/ssu_eco/views from its layout on the
+base revision's final database.
 
 .. list-table::
    :header-rows: 1

@@ -306,8 +306,33 @@ once on the same pin and then, routing every guided net again, stood at
 With the other nets held (``eco-3``), the change routed down to 16 shorts on
 M2, all between a new net and a held wire that crosses a new cell's pins,
 and ended there after 64 passes; the stage then stopped on its own wire
-check (runs/incremental_route.rst). So no clean ECO layout exists yet, and
-the sign-off run of ``ssu_eco`` has not been made.
+check (runs/incremental_route.rst).
+
+ECO on ``pr-7``
+---------------
+
+Held wires were later found to come back empty from the router, and wires
+rewritten by extraction to lose the router's patches; both are fixed, and
+held nets whose wires cross a new cell are now routed again with the change
+(runs/incremental_route.rst). On ``pr-7``'s final database (the base after
+three post-route rounds) the ECO added 263 cells and moved none, held 86,596
+nets, routed the 415 changed nets and the 544 held nets that crossed a new
+cell, and ended with 0 violations (908, 186, 94, 10, 8, 8 and 0 in 7 passes,
+8.6 min on 8 threads, 12.4 min for the stage). Every held wire came back with
+its encoding unchanged, and every signal net has a wire.
+
+Of the 68 pins of the change, 13 miss setup at SS on the extracted wires,
+the worst ``addr_in[5]`` of the half-0 directory macro at -36.7 ps (+30.8 ps
+before the change), with the select in front of the address now on the path.
+No pin misses hold. Sizing the new cells ran on placement estimates with
+every base cell held, and nothing repaired the change after it was routed.
+
+``signoff run signoff/ssu_eco.toml --record`` on that layout gave SIGNOFF
+FAIL with the base revision's misses (setup -52.3 ps and hold -145.1 ps at
+SS, data slew, one port register at 53.5 ps, 1,816 routing markers, 36 more
+than the base revision's, and the DRC deck's corner-spacing markers). The
+``frozen`` table passes in all 10 items, with 263 cells added and none moved,
+removed or resized, and ``equiv``, ``rtl``, LVS and the clock-pin slew pass.
 
 Sign-off configuration
 ======================

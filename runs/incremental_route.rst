@@ -49,8 +49,10 @@ removed and its instance pins are disconnected. The router reads special
 wiring as fixed metal and never routes or writes a special net, and sees the
 disconnected pins as blockages, so only the changed nets, which have no
 wire, are routed. The copies are removed and the pins reconnected
-afterwards, and the script stops if any held net's wire changed (its encoded
-size is compared). flow/route_changes.tcl does this for both stages.
+afterwards, and the script stops if any held net's wire changed.
+flow/route_changes.tcl does this for both stages. The check first compared
+each wire's encoded size, and now compares every shape and via (see "Held
+wires lost in the router" below).
 
 The probes unrouted 217 nets of the clean route (every 400th net) and routed
 them so:
@@ -128,3 +130,242 @@ flagged all 86,933 held nets, also those far from any change, so either
 reconnecting the pins changes a wire's encoded size or the check is wrong;
 that is not settled. No clean route came out of either stage, and no
 sign-off run was made on either database.
+
+Held wires lost in the router
+-----------------------------
+
+The check that flagged every held net was right. Its message now names the
+first shape that differs, and a probe on ``run-2``'s route (18 nets of 8
+cells unrouted near x 150 um, y 60 um, 12 threads) showed::
+
+  route_changes: _000000_ has 0 shapes, held 79; shape 0 was {wire ... M2 81972 129402 82026 129420}, is {}
+
+The router writes an empty wire back for every special net, so every held
+net lost its wire in the router, as it had in ``eco-3`` and in the probes
+above that "routed clean". The new shapes were still routed against the held
+copies, which the router reads as fixed metal, so only the write-back was
+wrong. Each held wire is now detached from its net for the run
+(``dbWire::detach``) and attached again afterwards. The same probe then
+ended with::
+
+  route_changes: detailed routing took 4.2 min, 87030 held nets unchanged
+
+The check was also run on a bad input: with the router replaced by a step
+that destroys one held net's wire, it stopped with "1 held nets lost or
+changed their wires, among them _000000_".
+
+Held wires over changed cells
+-----------------------------
+
+A held wire on M1 or M2 that crosses a new, moved or resized cell (widened by
+four M2 tracks) now loses its wire and is routed with the change, on its own
+guide. With 214 cells of the ECO region marked as changed, 381 nets were
+freed in this way.
+
+``pr-5`` ran the post-route stage on ``run-2``'s route with both changes but
+before the detach. It added the clock-pin slew repair of the next section,
+whose faster leaves also took hold from -171.7 to -130.0 ps at SS, so setup
+repair needed fewer cells (setup +0.2 ps, 1,069 nets to route). 2,938 held
+nets crossed the 480 changed cells and were freed. The router went from
+13,518 violations after the first pass to 0 after 8 passes in about 30 min
+(13,518, 3,414, 2,315, 122, 5, 1, 1, 0), and the stage then stopped on the
+lost wires. Its database was not kept; the stage now writes it beside the
+report when the check fails.
+
+Clock-pin slew after routing
+----------------------------
+
+``run-2``'s sign-off found 344 register clock pins over 60 ps at TT. Timing
+its final database at SS and at TT on the same extracted wires showed why:
+BUFx8 leaf drivers of 22 to 32 registers whose routed leaves span up to
+50 x 20 um (``clknet_leaf_23_clk_regs``: 162 ps at SS, 128 ps at TT), and
+lone registers on branch nets (``clknet_3_6_0_clk_regs``: 211 ps at SS,
+205 ps at TT). The SS slew was the larger on every clock net, by 1% to 39%.
+
+The post-route stage now holds every register clock pin to 60 ps at SS, in
+up to three passes: a leaf driver with a slow pin is upsized once (BUFx8 to
+BUFx16f), and the slow pins of a branch net, or of a leaf that is still slow,
+get a BUFx8 for each 16 um square that they occupy. On ``run-2``'s final
+database, timed at SS with the extracted wires and placement estimates for
+the new nets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Step
+     - clock pins over 60 ps at SS
+     - nets
+   * - before
+     - 1,235
+     - 89
+   * - after pass 1 (76 drivers upsized, 13 leaf buffers)
+     - 184
+     - 19
+   * - after pass 2 (48 leaf buffers)
+     - 19
+     - 1
+   * - after pass 3 (1 driver upsized)
+     - 0
+     - 0
+
+Worst hold went from -171.7 to -130.0 ps at SS and worst setup from -146.4
+to -144.6 ps, before any data-path repair. Two other orders were tried
+first: with one leaf buffer for all slow pins of a net, 82 pins stayed over
+(a BUFx8 at the middle of pins 50 um apart); and swapping masters in the
+database before ``insert_buffer`` stopped the estimator with ``EST-0104``
+(inconsistent parasitics state), so buffers now go in first and drivers are
+resized with ``replace_cell``.
+
+The post-route stage with held wires
+------------------------------------
+
+``pr-6`` is the post-route stage of commit 5cb15ee on ``run-2``'s route,
+with ``POST_ROUTE_HOLD`` 0 and 12 router threads, followed by the final
+stage. It repeated ``pr-5`` exactly up to the router (the same 13,518,
+3,414, 2,315, 122, 5, 1, 1 and 0 violations), then kept every held wire::
+
+  route_changes: 83255 nets held with 1461793 shapes, 2938 nets over 480 changed cells routed again (0.4 min)
+  route_changes: detailed routing took 25.1 min, 83255 held nets unchanged
+  check_wires: every signal net is routed
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Final stage, extracted
+     - ``run-2`` (unrepaired route)
+     - ``pr-6``
+   * - setup WNS at SS
+     - -146.4 ps (753 endpoints)
+     - -63.9 ps (98 endpoints)
+   * - hold WNS at SS and FF
+     - -171.7 and -104.6 ps
+     - -145.3 and -96.3 ps
+   * - ``clk`` spread at SS and FF
+     - 254 and 170 ps
+     - 265.5 and 167.9 ps
+   * - cells
+     - 91,437
+     - 91,614 (177 added, 303 resized)
+   * - router violations
+     - 0
+     - 0
+
+Setup repair had reached +0.2 ps with placement estimates for the nets it
+changed, and -63.9 ps remained once they were routed. The worst path runs
+from ``u_queue.job_read[0]_reg`` to a data-bank address pin through the
+BUFx10 ``place13927``, whose net of 74 loads now adds about 170 ps of wire
+delay at one load. A second round of repair on the routed result, with its
+own wires extracted, is the next step for setup.
+
+Patch rectangles lost to extraction
+-----------------------------------
+
+The sign-off run on ``pr-6``'s database failed DRC and LVS, which ``run-2``
+had passed::
+
+  fail gds/wires: 9 wires, vias or pins of the database are missing from the GDS
+  fail rule/M2.S.6: 238 of 'Min. corner-to-corner spacing between two M2 : 20nm'
+  fail rule/M3.S.6: 1295 of 'Min. corner-to-corner spacing between two M3 : 20nm'
+  fail rule/V1.M2.EN.2: 21882 of 'enclosure of V1 by M2 on one side : 5nm'
+  fail rule/V1.S.3: 6 of 'Min. corner-to-corner spacing between two V1 instances ...'
+
+The markers lie in every window that the deck ran, not only near the
+change. At the first one, (157.04, 127.22) um, net ``_029774_`` has a V1 and
+a V2 stacked on one point. ``run-2``'s DEF gives that net the router's patch
+``NEW M2 ( 157041 127215 ) RECT ( 0 -9 23 9 )``, which extends the M2 pad
+past the cut; ``pr-6``'s DEF gives the same wire as one ordered path without
+it. Only 23,255 of the 150,736 patch rectangles of ``run-2`` were left, and
+86,737 of 87,118 nets had other wiring text. A probe on ``run-2``'s route
+showed the cause: ``extract_parasitics`` rewrites every net's wire in path
+order and drops its patches (net ``_000002_``: 355 encoding entries before,
+169 after), and the post-route stage extracted on the database that it
+later wrote. Detaching and attaching a wire, and disconnecting and
+reconnecting its pins, leave the encoding as it was.
+
+The fix extracts in a run of its own (flow/extract.tcl) ahead of each
+post-route round, and the stage reads the SPEF. The final stage already wrote
+its database and DEF before it extracted. The check in
+flow/route_changes.tcl now compares each held wire's whole encoding, patches
+included, instead of its path shapes, which had passed the reordered wires.
+It was seen to fail on a bad input (another wire appended to a held one:
+"1 held nets lost or changed their wires, among them _000000_") and to pass
+a run without the router (87,085 nets, 56 s). The held copies that the
+router sees still leave the patches out, because the Tcl interface gives no
+patch geometry, so a new wire may pass a held patch closer than the rules
+allow; the sign-off DRC is the check for that.
+
+Guides of held nets
+-------------------
+
+A second post-route round on ``pr-6``'s database stopped with "449 of the
+nets to route again have no guide", and the ECO on its final database with
+529. The first round had cleared the held nets' guides, and the global route
+in the later stage gave guides only to nets without wires. Held nets now get
+their guides back after the router (saved and recreated, 30 of 30 on a
+probe net).
+
+Post-route rounds
+-----------------
+
+``pr-7`` is the post-route stage of commit e858769 on ``run-2``'s route
+(``POST_ROUTE_HOLD`` 0, three rounds at most, 8 threads for repair and 12 for
+the router), followed by the final stage. Each round extracted the last
+round's wires in a run of its own, repaired on them, and routed the change
+with every other net held:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 18 20 16 18
+
+   * - Round
+     - setup before (extracted)
+     - setup after repair (estimated)
+     - cells added, resized
+     - nets routed
+     - router passes, violations left
+   * - 1
+     - -146.4 ps
+     - +0.2 ps
+     - 177, 303
+     - 1,069 + 2,938
+     - 8, 0 (21.8 min)
+   * - 2
+     - -63.9 ps
+     - +1.2 ps
+     - 25, 60
+     - 209 + 628
+     - 7, 0 (12.9 min)
+   * - 3
+     - -71.0 ps
+     - +0.3 ps
+     - 5, 41
+     - 134 + 310
+     - 64, 2 (14.9 min)
+
+The second number of "nets routed" counts held nets whose wires crossed a
+changed cell. Every round kept its 83,255 to 86,848 held wires unchanged,
+encoding included. The final stage then read::
+
+  clock     check  WNS (ps)  TNS (ps)  failing endpoints
+  clk       setup     -52.3    -970.4  70
+  clk       hold     -144.8  -174240.3  4613
+  slow  SS           -52.3         -144.8
+  fast  FF           167.1          -98.5
+
+The rounds do not converge: each one reaches about 0 ps on estimates and
+loses 52 to 71 ps once the change is routed. The worst path after round 3
+runs from ``u_gather.shift_8[3]_reg`` through the shift-select buffer
+``place12333`` (BUFx8, 57 loads, 163.7 ps) to ``u_gather.leads_9[28][6]``,
+the group that ``run-1`` already named. Nets freed because they cross a
+changed cell are routed again without any timing view, so a critical one
+can come back longer. A setup margin in repair that covers the routing
+loss, or rerouting only the freed nets that have slack to spare, are the
+next steps; neither was run.
+
+The router left two spacing markers on M3 in round 3, between
+``clknet_0_u_ingest.p4_clk`` and ``clock_level_net_placement_111417925`` at
+(53.70, 113.78) um, after 2,281, 422, 206 and 7 in its first passes, and stayed at
+2 to 9 markers for the remaining 60 passes. No
+step removes them yet.

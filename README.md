@@ -11,56 +11,77 @@ control registers sit on APB. The block is hardened flat in ASAP7 at
 
 ![Routed layout](runs/routed.png)
 
-The picture is the routed and filled database of `run-2` (RTL of commit
-e2f65a5, flow of 5137098): the data banks in one row across the middle, the
-index columns and directory macros at the west.
+The picture is the routed and filled database of `pr-7`: `run-2`'s route
+(RTL of commit e2f65a5) after three rounds of the post-route stage of commit
+e858769. The data banks stand in one row across the middle, with the index
+columns and directory macros at the west.
 
 ## Targets and results
 
 Figures come from the runs named, on the commit given (runs/ holds the table
 and records). The macro figures rest on the kit's typical-only views and are
-estimates. The design is not signed off. The second full run, `run-2`, took the
-design to GDS with the new clock plan, but its trees spread once their trunks
-were routed and no repair could be routed after detailed routing, so its
-timing misses the targets (runs/second_full_run.rst). Every miss of its
-sign-off run stands in signoff/pending.
+estimates. The design is not signed off. The second full run, `run-2`, took
+the design to GDS with the new clock plan, but its trees spread once their
+trunks were routed (runs/second_full_run.rst). The post-route stage, which
+now routes its changes with every other wire held, then ran three rounds on
+that route (`pr-7`, runs/incremental_route.rst). Setup came from -146.4 to
+-52.3 ps and clock-pin slew from 205 ps to 55.6 ps at TT, but hold still misses by
+145 ps, and the held-wire routing left markers that the router had not
+reported. Every miss of the sign-off run stands in signoff/pending.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | clock `clk` | 0.8889 ns | 0.8889 ns in the SDC | constraints/ssu_func.sdc |
-| setup, SS, 5% OCV, 25 ps uncertainty | not negative | +0.8 ps at placement (ideal clocks); +4.6 ps after the clock tree; -146.4 ps at sign-off (753 endpoints) | `run-2`, 943f160 and 5137098 |
-| hold, SS and FF, 8 ps uncertainty | not negative | -82.9 ps after the clock tree; -171.7 ps at SS and -104.6 ps at FF at sign-off | `run-2`, 5137098 |
-| port registers within 5% of the mean clock arrival | 44 ps on `clk` | every port register inside at sign-off | `run-2`, 5137098 |
-| clock-pin slew at TT | 60 ps | 205 ps, 344 of 16,191 pins over | `run-2` sign-off |
+| setup, SS, 5% OCV, 25 ps uncertainty | not negative | +0.8 ps at placement (ideal clocks); +4.6 ps after the clock tree; -146.4 ps on the unrepaired route; -52.3 ps at sign-off after three post-route rounds (70 endpoints) | `run-2`, 943f160 and 5137098; `pr-7`, e858769 |
+| hold, SS and FF, 8 ps uncertainty | not negative | -82.9 ps after the clock tree; -144.8 ps at SS and -98.5 ps at FF at sign-off | `run-2`, 943f160; `pr-7`, e858769 |
+| port registers within 5% of the mean clock arrival | 44 ps on `clk` | 1 of 1,428 outside at sign-off: `u_core_reset.stage2_reg` at 53.8 ps (`run-2`: none) | `pr-7` sign-off |
+| clock-pin slew at TT | 60 ps | 55.6 ps, no pin over (`run-2`: 205 ps, 344 pins over) | `pr-7` sign-off |
 | port budgets (ingest 445, output 355, host 400, pass-through 550/500, APB 4000 ps) | met | all met at placement, smallest margin +0.7 ps on ingest inputs after the tree | `run-1`, 62f3c54 |
 | SUBSTRING latency | at most 13 cycles | 12 (11 when the start's bytes fit one window) | bench `workload`, bab50ea |
 | POSITION latency | at most 7 cycles | 5 | bench `workload`, bab50ea |
 | ingest beats per 1,000 cycles | at least 950 | 1000 | bench `workload`, bab50ea |
 | output beats per 1,000 cycles | at least 950 | 953 | bench `workload`, bab50ea |
 | queries per 1,000 cycles | at least 950 | 1000; one-beat SUBSTRINGs 930 | bench `workload`, `short_substrings`, bab50ea |
-| placed cells | about 50,000 in the requirements, corrected to 70,000 synthesised and 80,000 placed | 72,909 synthesised, 83,408 at placement, 91,437 routed | `run-2` |
+| placed cells | about 50,000 in the requirements, corrected to 70,000 synthesised and 80,000 placed | 72,909 synthesised, 83,408 at placement, 91,644 routed | `run-2`; `pr-7` |
 | die area | at most 39,000 um2 | 38,820.1 um2 (278.64 x 139.32 um) | floorplan, 1a933cd |
-| SLVT share | at most 35% | 1.7% routed | `run-2`, 5137098 |
+| SLVT share | at most 35% | 1.8% routed | `pr-7`, e858769 |
 | starting utilization | 48% | 50.9% after placement (outline fixed at the depth-16 synthesis) | `place-3` |
 | coverage | 90% of lines and branches | 100% and 100% (one unreachable case arm excluded) | `make function`, bab50ea |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | `make function`, bab50ea |
 | global route overflow | none | 0 | `run-2` |
-| static IR drop | at most 3% per rail | 2.54% (17.8 mV) | `run-2` sign-off |
-| DRC, LVS | no marker beyond a stock block's | both pass | `run-2` sign-off |
-| routing | no marker | passes (0 violations after detailed routing) | `run-2` sign-off |
+| static IR drop | at most 3% per rail | 2.17% (15.2 mV) | `pr-7` sign-off |
+| DRC, LVS | no marker beyond a stock block's | LVS passes; DRC 401 markers in the deck's windows (M2.S.6 77, M3.S.6 294, M4.S.2 30); `run-2` passed both | `pr-7` sign-off |
+| routing | no marker | 1,780 markers at sign-off (`run-2`: 0); the router reported 2 | `pr-7` sign-off |
 
-The whole `signoff run` on the routed `run-2` (flow 5137098, with the final
-stage on the unrepaired route) gave SIGNOFF FAIL. Passed: lock, design,
-bench, coverage, mutants, gatesim, size, equiv, structure, crossings,
-placement, macros, grid, power, IR drop, DRC, LVS, corners, parasitics and
-sdc. Failed or open, each now in signoff/pending with its figure and cause:
-slack (setup -146.4 ps, hold -171.7 ps at SS), clock-pin slew at TT (205 ps),
-electrical (slew 523 ps at SS on 116 pins, `scan_en` without a port buffer).
-The `rtl`, `routing` and `clocks` checks also failed because their pending
-rows (register names, the M4 markers, port skew) no longer had a miss; those
-rows are gone. The project's own checks on the same database pass: the scan
-flush of all 16 chains (and the cut chain fails it), the four-state run, and
-the floorplan, SLVT and scan targets.
+The whole `signoff run` on `pr-7` gave SIGNOFF FAIL. Passed: lock, size,
+placement, structure, design, grid, bench, equiv, crossings, coverage, LVS,
+parasitics, corners, gatesim, power, macros, IR drop, mutants, rtl,
+exceptions, constrained, sdc, goals and faults. Open, each in signoff/pending
+with its figure and cause: slack (setup -52.3 ps, hold -144.8 ps at SS),
+electrical (data slew 468 ps at SS on 13 pins), routing (1,780 markers) and
+DRC (401 markers in the deck's windows). Failed: clocks, where one port
+register arrives 53.8 ps after the mean; it is now listed too. Clock-pin slew
+passes at 55.6 ps at TT, and `scan_en` now passes the port-buffer rule. The
+project's own checks on the same database pass: the scan flush of all 16
+chains (and the cut chain fails it), the four-state run (and its planted
+fault fails it), and the floorplan, SLVT and scan targets.
+
+The ECO revision `ssu_eco` was applied by flow/eco.tcl to `pr-7`'s final
+database (eco/README.rst) and signed off with signoff/ssu_eco.toml:
+
+| target | limit | measured | run, commit |
+|---|---|---|---|
+| cells added or moved | at most 300 | 263 added, 0 moved, 0 removed | ECO on `pr-7`, e858769 |
+| frozen: ports, clock tree, pins, pin order, outline, placement, V7 to M9 | unchanged | all 10 items pass | ECO sign-off |
+| equivalence with the patched RTL | proved | `equiv` and `rtl` pass | ECO sign-off |
+| setup at the change's 68 pins, SS | not negative | 13 miss, worst -36.7 ps at a directory address pin | eco/README.rst |
+| router violations of the change | none | 0 after 7 passes (8.6 min) | ECO on `pr-7` |
+| static IR drop | at most 3% per rail | 2.17% (15.2 mV) | `pr-7` sign-off |
+
+Its sign-off run gave SIGNOFF FAIL on the base revision's misses (slack,
+electrical, routing, DRC and the one port register), with 36 more routing
+markers (1,816) from its own held-wire route. Everything else passes,
+clock-pin slew included (55.6 ps at TT).
 
 ## Tools
 
@@ -83,10 +104,12 @@ Debian's `xvfb` and `xauth`.
 | `make check-flow`, `make check-targets` | constraint, macro and supply checks, and the floorplan, SLVT and scan targets, on the placed database |
 | `make early` | `signoff run --early` on the placed database |
 | `make signoff` | everything from the RTL to GDS and views, the project's own checks (four-state run, scan flush, targets on the final database), then the whole `signoff run` |
+| `make eco`, `make eco-views`, `make eco-signoff` | the ECO revision as a script on the base's final database, its views, and its whole sign-off with the patched copy, its synthesis and scan flush (eco/README.rst) |
 | `make image`, `make image-final` | the placed and routed layout pictures |
 
 Runs are repeatable at a fixed thread count: `THREADS` (8) for every stage and `ROUTE_THREADS` (12) for detailed routing.
-`POST_ROUTE_HOLD=0` leaves hold repair out of the post-route stage.
+The post-route stage repairs setup in up to `POST_ROUTE_ROUNDS` (3) rounds, and
+`POST_ROUTE_HOLD=1` adds hold repair to it.
 
 `build/` may be a link to a folder of your own outside the checkout.
 
@@ -129,50 +152,61 @@ eco/ssu_eco_rtl.patch, which `make eco-src` applies to a copy (eco/README.rst).
 - Synthesis keeps the RTL's register names, and the `rtl` check pairs every
   register on `run-2`'s layout.
 - The gap between stacked macros: `run-2` routes with no marker at sign-off.
-- Port registers sit within 44 ps of the mean `clk` arrival at sign-off.
+- Port registers sat within 44 ps of the mean `clk` arrival at `run-2`'s
+  sign-off; on `pr-7` one is out again (see Open).
 - The flow's final timing equals the sign-off command's on the same database
   (runs/correlation.rst).
 - Scan flush simulation of all 16 chains on the final netlist, with a cut
   chain that fails it.
 - ECO revision: specification, model switch, bench test (`eco_starts`), RTL
   and test patches with `make eco-src eco-function`, and signoff/ssu_eco.toml.
+- Changes are routed on a stored route (flow/route_changes.tcl): every other
+  routed net is held as special wiring with its pins disconnected and its
+  wire detached, held nets whose wires cross a changed cell are routed
+  again, and each held wire must come back with the same encoding. The ECO
+  on `pr-7` routed with 0 router violations in 8.6 minutes, and its
+  `frozen`, `equiv`, `rtl` and `lvs` checks pass (eco/README.rst).
+- The post-route stage: port buffers (`scan_en` now passes
+  `port_buffers`), clock-pin slew repair, and setup repair in rounds, each
+  on its own extraction, made in a run of its own so that the router's
+  patch rectangles survive.
 
 ## Open
 
-- Timing is not closed: setup -146.4 ps and hold -171.7 ps at SS at
-  sign-off on `run-2` (runs/second_full_run.rst). Its `clk` tree spread from
-  184 ps after the tree to 254 ps once routed, because the router lays the
-  trunks on M4 to M7 around the macros, up to 1.7 times their half-perimeter
-  length, and the levelling on global routes does not converge
+- Timing is not closed. On `pr-7` (`run-2`'s route after three post-route
+  rounds) sign-off reads setup -52.3 ps at SS and hold -144.8 ps at SS and
+  -98.5 ps at FF. Hold comes from the `clk` tree, which spreads from 184 ps
+  after the tree to 272 ps once routed: the router lays the trunks on M4 to
+  M7 around the macros, and the levelling on global routes does not converge
   (runs/clock_route_trials.rst). The flow now removes the tree builder's
   delay buffers, levels with buffers given back, reserves more of M2 and M3
-  and routes afresh after levelling: on `run-2`'s placement that gave a
-  spread of 104.8 ps after the tree and 170.6 ps on global routes (trial
-  `tE`), against 276 ps for `run-2`. It has not been through detailed
-  routing, and the tree is still balanced on estimated trunks; routing the
-  clock nets first and holding them with flow/route_changes.tcl is the next
-  step. Repair at global route stops with `DRT-0297` after `pin_access`, so
-  `GRT_REPAIR` stays 0.
-- Routing a change on a stored route. The detailed router, started on a
-  routed database read from disk, routes every guided net again and drops
-  the wires of the rest, which is why neither the post-route repair nor the
-  ECO could be routed on `run-2`. flow/route_changes.tcl now holds every
-  routed net as special wiring, with its pins disconnected, and routes only
-  the changed nets; on 217 unrouted nets of `run-2`'s route it routed clean
-  in 13 minutes and wrote the database back (runs/incremental_route.rst).
-  On the ECO and on the post-route repair (2,675 nets, setup -146.4 to
-  -0.0 ps on extracted wires) the same method leaves 16 shorts on M2, where
-  held wires cross the pins of new cells, and its check after the run
-  flagged every held wire, which is not yet explained. The post-route run
-  was stopped by the machine's memory limit beside the ECO. `run-2`'s final stage still rests on the
-  unrepaired route, and no new sign-off run was made.
+  and routes afresh after levelling (trial `tE`: 170.6 ps on global routes);
+  that has not been through detailed routing. Hold repair after routing is
+  off, since it would buffer about 8,500 endpoints at this spread.
+- The post-route rounds do not converge on setup. Each round reaches about
+  0 ps on estimates and loses 52 to 71 ps once routed, partly on held nets
+  that cross a changed cell and are routed again without a timing view
+  (runs/incremental_route.rst). A repair margin that covers the loss is the
+  next step.
+- Routing a change with every other wire held leaves markers at sign-off
+  that the router did not report: 1,780 in the `routing` check on `pr-7`
+  (1,471 corner spacing, 289 end-of-line) and 401 in the DRC deck's windows
+  (M2.S.6, M3.S.6, M4.S.2), where `run-2` had none. The router sees the
+  held wires as special wiring, and their copies leave out the router's
+  patch rectangles, which the Tcl interface does not expose. Checking the
+  result with the router's own checker and routing again the nets of each
+  marker, held ones included, is the next step. The last round also left
+  two M3 spacing markers between two clock nets.
 - Detailed routing of the whole design takes 5 hours on 12 threads, most of
   it on M2 near the pins, so a rebuild does not fit one session.
-- Clock-pin slew reaches 205 ps at TT (limit 60 ps) and data slew 523 ps at
-  SS (limit 320 ps) on `run-2`. `scan_en` reaches seven scan flops with no
-  port buffer there; the placement stage now buffers it by hand (one pin on
-  the port net in CI's placement of ff7a3c9), and the post-route stage gives
-  any input port with more than one pin a buffer.
+- Data slew reaches 468 ps at SS on the pass-through register
+  `pt_out[54]_reg/D` (13 pins over 320 ps on `pr-7`). The post-route repair
+  met the limit on its own extraction and estimates; the nets that a later
+  round routed again were not checked. The post-route clock-pin slew repair
+  took `clk` from 344 pins over 60 ps at TT to none (55.6 ps worst), but one
+  port register, `u_core_reset.stage2_reg`, now arrives 53.8 ps after the
+  mean, over the 44 ps window. `run-2` had it inside, so the repair's leaf
+  buffers are the likely cause; that is not yet confirmed.
 - The clock trees insert about 580 ps at SS, over the plan's budget of
   400 ps (clock distribution review, C1).
 - One-beat SUBSTRINGs run at 930 per 1,000 cycles and long SUBSTRINGs' output
@@ -197,9 +231,10 @@ eco/ssu_eco_rtl.patch, which `make eco-src` applies to a copy (eco/README.rst).
   depth 16, over the requirements' estimate of 50,000 at any queue depth
   (runs/first_synthesis.rst). The plan is corrected to those figures, and the
   design is neither padded nor cut.
-- The ECO revision has no valid layout yet, and no sign-off run. Its change
-  (263 cells, no base cell moved) is placed on `run-2`'s final database and
-  routed with the method above, which leaves the shorts named there. The
-  views of the ECO revision (`make eco-views`) and release 1.0 wait for it.
+- The ECO revision is not signed off. Its layout on `pr-7` routes clean for
+  the router, keeps every frozen item and proves equal to the patched RTL,
+  but it carries the base revision's misses, and 13 of its 68 pins miss
+  setup by up to 36.7 ps, since nothing repairs the change after it is
+  routed. Release 1.0 waits for closure of both revisions.
 - The scan flush proves the chains' structure and shift at zero delay only;
   shift timing rests on the `shift` mode of the sign-off run.
