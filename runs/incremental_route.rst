@@ -364,6 +364,17 @@ can come back longer. A setup margin in repair that covers the routing
 loss, or rerouting only the freed nets that have slack to spare, are the
 next steps; neither was run.
 
+The sign-off run on ``pr-7`` found 1,780 routing markers (1,471 corner
+spacing, 289 end-of-line, 14 metal spacing) and 401 DRC markers in the deck's
+windows, where ``run-2`` had none and the router had reported 2. A probe
+compared the wire encoding of each net of the first 20 routing markers
+between ``run-2``'s route and ``pr-7``: 17 pair a net that the rounds routed
+again with a held net whose wire is unchanged, and the other 3 pair a routed
+net with one whose bracketed name the probe did not look up. So the router
+placed new wires against held ones closer than the rules allow and did not
+report it; it likely applies these rules only between its own routed shapes,
+and the held copies also lack their patch rectangles.
+
 The router left two spacing markers on M3 in round 3, between
 ``clknet_0_u_ingest.p4_clk`` and ``clock_level_net_placement_111417925`` at
 (53.70, 113.78) um, after 2,281, 422, 206 and 7 in its first passes, and stayed at
