@@ -27,6 +27,10 @@ export GRT_REPAIR ?= 0
 # an incremental route can take; hold waits for a balanced tree.
 export POST_ROUTE_HOLD ?= 0
 export POST_ROUTE_ROUNDS ?= 3
+# Margins in ps and percent over the routing loss of pr-7's rounds (runs/incremental_route.rst)
+export POST_ROUTE_SETUP_MARGIN ?= 40
+export POST_ROUTE_SLEW_MARGIN ?= 20
+export POST_ROUTE_MARKER_PASSES ?= 4
 ROUTE_ENV := FLOW_CORNERS="slow fast" FLOW_SCAN_FREE=1
 
 # Constraints by mode
@@ -39,7 +43,7 @@ OPENROAD := openroad -no_init -no_splash -exit
 FLOW_SCRIPTS := flow/setup.tcl flow/parasitics.tcl
 SIGNOFF_CONFIG := signoff/ssu.toml
 
-.PHONY: image image-final views signoff ci ci-rtl ci-layout function fourstate check-fourstate-fault scan check-scan-fault synth floorplan place_global place cts global_route detail_route post_route final gds ci-flow early check-flow check-targets check-bad-targets reports clean
+.PHONY: image image-final views signoff ci ci-rtl ci-layout function fourstate check-fourstate-fault scan check-scan-fault synth floorplan place_global place cts global_route detail_route post_route clean_route final gds ci-flow early check-flow check-targets check-bad-targets reports clean
 
 # Continuous integration: the README's test command
 # The RTL checks and the layout checks share no files, so they run side by side.
@@ -111,6 +115,7 @@ cts: $(BUILD_DIR)/cts.odb
 global_route: $(BUILD_DIR)/global_route.odb
 detail_route: $(BUILD_DIR)/detail_route.odb
 post_route: $(BUILD_DIR)/post_route.odb
+clean_route: $(BUILD_DIR)/clean_route.odb
 final: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds
 
@@ -123,6 +128,20 @@ $(BUILD_DIR)/global_route.odb: $(BUILD_DIR)/cts.odb flow/global_route.tcl flow/r
 $(BUILD_DIR)/detail_route.odb: $(BUILD_DIR)/global_route.odb flow/detail_route.tcl
 	$(ROUTE_ENV) $(OPENROAD) -log $(BUILD_DIR)/detail_route.log flow/detail_route.tcl
 
+# Check a routed database with the router checker and route the nets of its markers again,
+# at most POST_ROUTE_MARKER_PASSES times: $(1) is the database, $(2) the build folder and $(3)
+# the prefix of the logs and reports
+define route_markers
+	@for pass in $$(seq 1 $$(($(POST_ROUTE_MARKER_PASSES) + 1))); do \
+	  MARKER_DB=$(1) MARKER_REPORT=$(2)/reports/$(3)_markers_$$pass.rpt MARKER_NETS=$(2)/$(3)_nets.txt BUILD_DIR=$(2) \
+	    $(OPENROAD) -log $(2)/$(3)_check_$$pass.log flow/check_markers.tcl || exit 1; \
+	  if [ ! -s $(2)/$(3)_nets.txt ]; then break; fi; \
+	  if [ $$pass -gt $(POST_ROUTE_MARKER_PASSES) ]; then echo "$(3): markers left after $(POST_ROUTE_MARKER_PASSES) passes"; break; fi; \
+	  MARKER_DB=$(1) MARKER_NETS=$(2)/$(3)_nets.txt MARKER_DRC=$(2)/reports/$(3)_drc_$$pass.rpt BUILD_DIR=$(2) \
+	    $(ROUTE_ENV) $(OPENROAD) -log $(2)/$(3)_$$pass.log flow/route_markers.tcl || exit 1; \
+	done
+endef
+
 # Repair and route again in rounds until the extracted timing holds, at most POST_ROUTE_ROUNDS
 $(BUILD_DIR)/post_route.odb: $(BUILD_DIR)/detail_route.odb flow/post_route.tcl flow/extract.tcl flow/routing.tcl flow/check_wires.tcl flow/route_changes.tcl
 	EXTRACT_DB=$< EXTRACT_SPEF=$(BUILD_DIR)/post_route_before.spef $(OPENROAD) -log $(BUILD_DIR)/post_route_extract.log flow/extract.tcl
@@ -133,7 +152,12 @@ $(BUILD_DIR)/post_route.odb: $(BUILD_DIR)/detail_route.odb flow/post_route.tcl f
 	  if grep -q "timing met on the routed wires" $(BUILD_DIR)/post_route_$$round.log; then break; fi; \
 	done
 
-$(BUILD_DIR)/final.odb: $(BUILD_DIR)/post_route.odb flow/final.tcl
+# Route the nets of the router checker's markers again, at most POST_ROUTE_MARKER_PASSES times
+$(BUILD_DIR)/clean_route.odb: $(BUILD_DIR)/post_route.odb flow/markers.tcl flow/check_markers.tcl flow/route_markers.tcl flow/route_changes.tcl
+	cp $< $@
+	$(call route_markers,$@,$(BUILD_DIR),clean_route)
+
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/clean_route.odb flow/final.tcl
 	$(ROUTE_ENV) $(OPENROAD) -log $(BUILD_DIR)/final.log flow/final.tcl
 
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb flow/gds.sh
@@ -269,8 +293,15 @@ $(ECO_START)/%:
 $(ECO_DIR)/change/change.tcl: $(ECO_START)/final.v eco/derive_change.py
 	python3 eco/derive_change.py $(ECO_START)/final.v $(ECO_DIR)/change
 
-$(ECO_DIR)/final.odb: $(ECO_START)/final.odb $(ECO_START)/final.spef $(ECO_START)/bands.tcl $(ECO_DIR)/change/change.tcl flow/eco.tcl flow/routing.tcl flow/check_wires.tcl flow/route_changes.tcl $(FLOW_SCRIPTS)
+$(ECO_DIR)/eco_routed.odb: $(ECO_START)/final.odb $(ECO_START)/final.spef $(ECO_START)/bands.tcl $(ECO_DIR)/change/change.tcl flow/eco.tcl flow/eco_endpoints.tcl flow/routing.tcl flow/check_wires.tcl flow/route_changes.tcl $(FLOW_SCRIPTS)
 	BUILD_DIR=$(ECO_START) ECO_DIR=$(ECO_DIR) $(ROUTE_ENV) $(OPENROAD) -log $(ECO_DIR)/eco.log flow/eco.tcl
+
+$(ECO_DIR)/eco_clean.odb: $(ECO_DIR)/eco_routed.odb flow/markers.tcl flow/check_markers.tcl flow/route_markers.tcl flow/route_changes.tcl
+	cp $< $@
+	$(call route_markers,$@,$(ECO_DIR),eco_clean)
+
+$(ECO_DIR)/final.odb: $(ECO_DIR)/eco_clean.odb flow/eco_final.tcl flow/eco_endpoints.tcl
+	BUILD_DIR=$(ECO_START) ECO_DIR=$(ECO_DIR) $(ROUTE_ENV) $(OPENROAD) -log $(ECO_DIR)/eco_final.log flow/eco_final.tcl
 
 $(ECO_DIR)/final.v $(ECO_DIR)/final.def $(ECO_DIR)/final.spef $(ECO_DIR)/final.sdc: $(ECO_DIR)/final.odb ;
 

@@ -21,16 +21,7 @@ foreach corner $corners {
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 source $eco_dir/change/endpoints.tcl
-proc endpoint_slack {pin delay} {
-  set paths [find_timing_paths -to $pin -path_delay $delay -group_path_count 1]
-  if {![llength $paths]} {
-    return "none"
-  }
-  return [format %.1f [sta::time_sta_ui [[lindex $paths 0] slack]]]
-}
-proc endpoint_pin {instance pin} {
-  return [get_pins $instance/$pin]
-}
+source $flow_dir/eco_endpoints.tcl
 foreach endpoint $eco_endpoints {
   set pin [endpoint_pin {*}$endpoint]
   set base_slack($endpoint) [list [endpoint_slack $pin max] [endpoint_slack $pin min]]
@@ -182,50 +173,12 @@ route_changes $report_dir/eco_drc.rpt $eco_dir/eco_failed.odb $changed_cells
 check_antennas -report_file $report_dir/eco_antennas.txt
 source $flow_dir/check_wires.tcl
 
-# Fill the rows again
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-check_placement -verbose
+# Keep the routed change and the base slack at its pins for the final step
+# The router checker runs on this database in a run of its own before the fill
+# (flow/check_markers.tcl).
 global_connect
-
-# Write the database, DEF and netlist
-write_db $eco_dir/final.odb
-write_def $eco_dir/final.def
-set physical_only {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[$master getType] in {CORE_SPACER CORE_WELLTAP} || [string match TAPCELL* [$master getName]] || [string match FILLER* [$master getName]]} {
-      lappend physical_only [$master getName]
-    }
-  }
-}
-write_verilog -remove_cells [lsort -unique $physical_only] $eco_dir/final.v
-
-# Extract parasitics and read them back at each corner
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $eco_dir/final.spef
-foreach corner $corners {
-  read_spef {*}[expr {[llength $corners] > 1 ? [list -corner $corner] : {}}] $eco_dir/final.spef
-}
-read_sdc $::env(SDC_FUNC)
-write_sdc $eco_dir/final.sdc
-
-# Report the slack at each pin of the change, before and after
-set handle [open $report_dir/eco_endpoints.txt w]
-puts $handle [format "%-52s %10s %10s %10s %10s" pin "setup base" "setup eco" "hold base" "hold eco"]
-foreach endpoint $eco_endpoints {
-  set pin [endpoint_pin {*}$endpoint]
-  lassign $base_slack($endpoint) setup hold
-  puts $handle [format "%-52s %10s %10s %10s %10s" [join $endpoint /] $setup [endpoint_slack $pin max] $hold [endpoint_slack $pin min]]
-}
+write_db $eco_dir/eco_routed.odb
+set handle [open $report_dir/eco_base_slack.tcl w]
+puts $handle [list array set base_slack [array get base_slack]]
 close $handle
-report_checks -through [get_cells eco_cell_*] -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 > $report_dir/eco_paths.txt
-report_checks -through [get_cells eco_cell_*] -path_delay min -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 > $report_dir/eco_hold.txt
-
-# Report timing, ports and bands as the base does
-file copy -force $build_dir/bands.tcl $eco_dir/bands.tcl
-set build_dir $eco_dir
-set stage eco
-set parasitics extracted
-source $flow_dir/reports.tcl
-source $flow_dir/clock_report.tcl
-puts "eco: done ([elapsed])"
+puts "eco: routed ([elapsed])"

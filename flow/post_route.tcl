@@ -100,7 +100,9 @@ proc slow_clock_pins {} {
     }
     lassign [clock_sinks $net] sinks branches
     foreach iterm $sinks {
-      if {[get_property [sta_iterm $iterm] slew_max] > $::clock_slew_limit} {
+      set name [string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+      set limit [expr {[dict exists $::port_clock_pins $name] ? $::port_clock_slew_limit : $::clock_slew_limit}]
+      if {[get_property [sta_iterm $iterm] slew_max] > $limit} {
         dict lappend slow [$net getName] $iterm
       }
     }
@@ -108,6 +110,25 @@ proc slow_clock_pins {} {
   return $slow
 }
 set clock_group_size [expr {16 * $dbu}]
+
+# Keep port registers on their own leaves unless their pins are far over the limit
+# A leaf buffer delays its registers by about 20 ps, and pr-7 moved the reset synchronizer's
+# u_core_reset.stage2_reg 9 ps past the port-skew window so. Their pins stay on the leaf up to
+# 80 ps at SS, which is under the 60 ps limit at TT.
+set port_clock_slew_limit 80.0
+set port_clock_pins [dict create]
+foreach path_end [find_timing_paths -from [all_inputs -no_clocks] -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  set pin [get_full_name [[$path_end vertex] pin]]
+  dict set port_clock_pins [string map {\\ ""} [regsub {/[^/]+$} $pin /CLK]] 1
+}
+foreach path_end [find_timing_paths -to [all_outputs] -group_path_count 100000 -endpoint_path_count 100 -unique_paths_to_endpoint] {
+  foreach pin [[$path_end path] pins] {
+    if {[string match */CLK [get_full_name $pin]]} {
+      dict set port_clock_pins [string map {\\ ""} [get_full_name $pin]] 1
+    }
+  }
+}
+puts "post-route repair: [dict size $port_clock_pins] port register clock pins"
 set upsized [dict create]
 set leaf_buffers 0
 for {set pass 1} {$pass <= 3} {incr pass} {
@@ -154,14 +175,27 @@ puts "post-route repair: [dict size $upsized] clock drivers upsized, $leaf_buffe
 # Repair slew, capacitance, setup and hold
 # New and changed nets are estimated from their placement, and the rest keep their extracted wires.
 # Buffers are kept, so no load moves to another net without a new cell beside it.
-repair_design
+# Rounds of pr-7 met setup on estimates and lost 52 to 71 ps once the change was routed, and
+# nets routed again came back up to 148 ps over the slew limit, so both repairs keep a margin.
+repair_design -slew_margin $::env(POST_ROUTE_SLEW_MARGIN) -cap_margin $::env(POST_ROUTE_SLEW_MARGIN)
 report_parasitic_annotation
-repair_timing -setup -setup_margin 0 -skip_buffer_removal
+repair_timing -setup -setup_margin $::env(POST_ROUTE_SETUP_MARGIN) -skip_buffer_removal
 report_worst_slack -max -digits 1
 if {$::env(POST_ROUTE_HOLD)} {
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 }
 report_parasitic_annotation
+
+# Compare cells by footprint
+# The L and SL flavours of a cell differ only in their threshold implant, so a swap between
+# them keeps every pin and obstruction and needs no new route. pr-8's first start counted
+# 1,553 such swaps as resized cells and freed 11,334 nets for the router.
+proc footprint {master} {
+  return [regsub {_ASAP7_75t_S?L$} $master ""]
+}
+proc same_footprint {name inst} {
+  return [expr {[info exists ::before($name)] && [footprint [lindex $::before($name) 0]] eq [footprint [[$inst getMaster] getName]]}]
+}
 
 # Legalise the new and resized cells only
 # Every other cell is LOCKED for the placer and set back to PLACED afterwards, so that no
@@ -169,7 +203,7 @@ report_parasitic_annotation
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName]} {
+  if {[$inst getPlacementStatus] eq "PLACED" && [same_footprint $name $inst]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -185,8 +219,7 @@ set touched {}
 set changed_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  if {[info exists before($name)] && $before($name) eq $now} {
+  if {[same_footprint $name $inst] && [lrange $before($name) 1 3] eq [list {*}[$inst getLocation] [$inst getOrient]]} {
     continue
   }
   lappend changed_cells $inst
@@ -217,13 +250,16 @@ puts "post-route repair: [dict size $touched] nets to route again"
 # Count what repair added, resized and moved
 set added 0
 set resized 0
+set swapped 0
 set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![info exists before($name)]} {
     incr added
-  } elseif {[lindex $before($name) 0] ne [[$inst getMaster] getName]} {
+  } elseif {![same_footprint $name $inst]} {
     incr resized
+  } elseif {[lindex $before($name) 0] ne [[$inst getMaster] getName]} {
+    incr swapped
   } elseif {[lrange $before($name) 1 3] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
     incr moved
   }
@@ -231,6 +267,7 @@ foreach inst [$block getInsts] {
 set handle [open $build_dir/reports/post_route_repair_$round.txt w]
 puts $handle "cells added    $added"
 puts $handle "cells resized  $resized"
+puts $handle "cells swapped  $swapped (threshold only)"
 puts $handle "cells moved    $moved"
 puts $handle "nets rerouted  [dict size $touched]"
 close $handle
@@ -246,7 +283,11 @@ source $flow_dir/routing.tcl
 global_route -congestion_iterations 100 -congestion_report_file $build_dir/reports/post_route_congestion_$round.rpt
 write_db $build_dir/post_route_repaired.odb
 source $flow_dir/route_changes.tcl
-route_changes $build_dir/reports/post_route_drc_$round.rpt $build_dir/post_route_failed.odb $changed_cells
+
+# Stop the router after 30 iterations
+# pr-7's third round spent 60 of its 64 iterations on 2 to 9 markers; what is left goes to the
+# marker passes that follow the rounds.
+route_changes $build_dir/reports/post_route_drc_$round.rpt $build_dir/post_route_failed.odb $changed_cells 30
 check_antennas -report_file $build_dir/reports/post_route_antennas_$round.txt
 source $flow_dir/check_wires.tcl
 global_connect

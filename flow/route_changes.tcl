@@ -57,7 +57,7 @@ proc wire_encoding {wire} {
 # A held wire on M1 or M2 over a new, moved or resized cell can cover the only access to one
 # of its pins, and the router then leaves a short on M2 that no pass removes (16 of them in
 # the first ECO). Such nets are routed again with the change, on their own guides.
-proc route_changes {drc_report failed_db changed_cells} {
+proc route_changes {drc_report failed_db changed_cells {end_iter 64}} {
   set block [ord::get_db_block]
   set start [clock seconds]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -157,7 +157,7 @@ proc route_changes {drc_report failed_db changed_cells} {
     error "route_changes: $unguided of the nets to route again have no guide"
   }
 
-  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc $drc_report -droute_end_iter $end_iter -verbose 1
 
   # Give the held nets back and check that every shape is where it was
   set changed {}

@@ -380,3 +380,37 @@ The router left two spacing markers on M3 in round 3, between
 (53.70, 113.78) um, after 2,281, 422, 206 and 7 in its first passes, and stayed at
 2 to 9 markers for the remaining 60 passes. No
 step removes them yet.
+
+Markers against held wires
+--------------------------
+
+The router's own checker (``drt::check_drc``) on ``pr-7``'s post-route
+database, with every wire back on its net, took 198 s and 35 GB and found
+2,807 markers::
+
+  1549 Corner Spacing
+   923 Lef58EolKeepOut
+   161 Metal Spacing
+   145 Lef58SpacingEndOfLine
+    29 Min Width
+
+One of them, a corner spacing on M2 at (177.98, 133.28) um, lies between
+``_000034_``, which the rounds routed again (390 encoding entries in
+``run-2``, 548 in ``pr-7``), and ``_003750_``, whose wire is unchanged since
+``run-2``. The checker reports the pair in every form: with both nets as
+they are, with ``_003750_`` held as special wiring, and with both held. So
+the held copy does carry the shape, and the router's passes did not report
+or mend the pair; why they pass over it was not found. Instead, the stage now
+checks the whole die after the rounds and routes again both nets of every
+marker, with every other wire held, until the checker finds none or
+``POST_ROUTE_MARKER_PASSES`` passes have run (flow/check_markers.tcl,
+flow/route_markers.tcl; the ``clean_route`` step in the Makefile, and the
+same after the ECO). Nets that the router checker names but the database
+lacks, and report lines that it cannot read, stop the step; both were seen
+to fail on bad inputs (a misspelt marker line and a misspelt source).
+
+A probe of one pass on ``pr-7``'s database freed the 2,698 nets of those
+markers. The router's count went 14,859, 4,286, 2,717, 176, 25, 23 and then
+stayed at 12 for the following iterations of about a minute each; the probe
+was stopped after 25 minutes, and a pass now ends after 20 iterations, since
+the next check hands what is left back to the router with both nets free.

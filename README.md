@@ -98,7 +98,7 @@ Debian's `xvfb` and `xauth`.
 | `make ci` | the test command: bench, coverage and mutants, the four-state run and its planted fault, the flow through detailed placement with its checks, and early sign-off |
 | `make function` | `signoff run signoff/ssu.toml --only lock,design,bench,coverage,mutants` |
 | `make fourstate` | four-state reset run in Icarus (tests/fourstate) |
-| `make synth`, `floorplan`, `place_global`, `place`, `cts`, `global_route`, `detail_route`, `post_route`, `final`, `gds` | the flow stages, each with a checkpoint in build/ssu |
+| `make synth`, `floorplan`, `place_global`, `place`, `cts`, `global_route`, `detail_route`, `post_route`, `clean_route`, `final`, `gds` | the flow stages, each with a checkpoint in build/ssu |
 | `make views` | the hand-off views in build/ssu/views (doc/integration.rst) |
 | `make scan`, `make check-scan-fault` | the scan flush through all 16 chains of the final netlist, and the cut chain that must fail it |
 | `make check-flow`, `make check-targets` | constraint, macro and supply checks, and the floorplan, SLVT and scan targets, on the placed database |
@@ -108,8 +108,12 @@ Debian's `xvfb` and `xauth`.
 | `make image`, `make image-final` | the placed and routed layout pictures |
 
 Runs are repeatable at a fixed thread count: `THREADS` (8) for every stage and `ROUTE_THREADS` (12) for detailed routing.
-The post-route stage repairs setup in up to `POST_ROUTE_ROUNDS` (3) rounds, and
-`POST_ROUTE_HOLD=1` adds hold repair to it.
+The post-route stage repairs setup in up to `POST_ROUTE_ROUNDS` (3) rounds,
+with a setup margin of `POST_ROUTE_SETUP_MARGIN` (40 ps) and a slew and
+capacitance margin of `POST_ROUTE_SLEW_MARGIN` (20%), and `POST_ROUTE_HOLD=1`
+adds hold repair to it. The `clean_route` step then checks the whole die with
+the router's checker and routes the nets of its markers again, up to
+`POST_ROUTE_MARKER_PASSES` (4) times; the ECO does the same before its fill.
 
 `build/` may be a link to a folder of your own outside the checkout.
 
