@@ -34,6 +34,7 @@ write_spef $eco_dir/final.spef
 foreach corner $corners {
   read_spef {*}[expr {[llength $corners] > 1 ? [list -corner $corner] : {}}] $eco_dir/final.spef
 }
+set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 write_sdc $eco_dir/final.sdc
 
