@@ -30,6 +30,7 @@ export POST_ROUTE_ROUNDS ?= 3
 # Margins in ps and percent over the routing loss of pr-7's rounds (runs/incremental_route.rst)
 export POST_ROUTE_SETUP_MARGIN ?= 40
 export POST_ROUTE_SLEW_MARGIN ?= 20
+export POST_ROUTE_WIRE_SCALE ?= 1.2
 export POST_ROUTE_MARKER_PASSES ?= 4
 ROUTE_ENV := FLOW_CORNERS="slow fast" FLOW_SCAN_FREE=1
 

@@ -14,6 +14,13 @@ set block [ord::get_db_block]
 # resizer re-estimates only the nets that it changes. Without an estimate it timed those with
 # no wire at all (EST-0027) and could not rebuffer (RSZ-0075, about 1,000 times in the first
 # minutes of setup repair).
+#
+# The estimate is raised by POST_ROUTE_WIRE_SCALE over the kit's signal wire values. In pr-8's
+# first round, nets of over 20 um came back from the router with 9 to 13% more length and 14 to
+# 20% more capacitance than estimated, and each round lost about 90 ps of setup on long nets of
+# many loads (one of 67 loads at the data-bank address logic).
+set wire_scale $::env(POST_ROUTE_WIRE_SCALE)
+set_wire_rc -signal -resistance [expr {$wire_scale * 3.23151e-02}] -capacitance [expr {$wire_scale * 1.73323e-01}]
 estimate_parasitics -placement
 foreach corner $corners {
   read_spef {*}[expr {[llength $corners] > 1 ? [list -corner $corner] : {}}] $build_dir/post_route_before.spef
