@@ -255,7 +255,8 @@ cells.
 Applying the change
 -------------------
 
-``flow/eco.tcl`` works on the copy in one OpenROAD session:
+``flow/eco.tcl`` works on the copy in one OpenROAD session, and
+``flow/eco_final.tcl`` finishes it in another:
 
 1. It reads the base parasitics and records the slack at every moved pin.
 2. It removes the fillers and records the place of every cell.
@@ -275,9 +276,18 @@ Applying the change
    special wiring with its pins disconnected for the run, so the router
    neither routes it again nor drops its wire (runs/incremental_route.rst).
    The stage then stops if any held wire changed or any signal net has no
-   wire (flow/check_wires.tcl).
-9. It fills the rows, writes the database, DEF, netlist, parasitics and SDC,
-   and reports the slack at the moved pins before and after.
+   wire (flow/check_wires.tcl), and writes the routed database.
+9. The router's checker then runs on the whole die in a run of its own, and
+   both nets of each of its markers are routed again with every other wire
+   held, up to four times, as after the base's post-route rounds
+   (flow/check_markers.tcl, flow/route_markers.tcl).
+10. ``flow/eco_final.tcl`` fills the rows, writes the database, DEF, netlist,
+    parasitics and SDC, and reports the slack at the moved pins before and
+    after.
+
+Step 9 and the split into two sessions came after the runs recorded below,
+so no ECO has been run with them yet; ``flow/eco_final.tcl`` alone was tried
+on the ECO database of ``pr-7`` and repeated its figures.
 
 ``make eco`` then streams the GDS with ``flow/gds.sh``, and ``make eco-views``
 writes the ECO revision's hand-off views, one corner a session, as for the

@@ -47,6 +47,10 @@ pr-7       e858769      final            -52.3        -970.4      -144.8  n/a   
 pr-7       e858769      sign-off         -52.3        -970        -144.8  n/a        1,780  SIGNOFF FAIL: routing 1,780 and DRC 401 markers from held-wire routing, data slew 13 pins, one port register at 53.5 ps; LVS and clock-pin slew pass
 eco-4      e858769      ECO route        n/a          n/a         n/a     n/a        0      ECO on pr-7: 263 cells added, 0 moved, 415 + 544 nets routed in 8.6 min, held wires unchanged
 eco-4      e858769      sign-off         -52.3        -1,244      -145.1  n/a        1,816  SIGNOFF FAIL as pr-7; frozen, equiv, rtl, LVS and clock-pin slew pass; 263 cells added or moved
+pr-8       71162d3      post route       n/a          n/a         n/a     n/a        0      three rounds with 40 ps and 20% margins (-146.4, -62.7, -51.7 before each; +30.4, +40.2, +40.1 estimated after); round 3 routed again from its repaired database
+pr-8       71162d3      clean route      n/a          n/a         n/a     n/a        1,962  router checker: 3,077 markers after the rounds, 1,962 after one pass on 3,145 nets; second pass stopped; 6 router violations left, 340 nets routed again by hand, 1 left
+pr-8       71162d3      final            -32.8        -467.6      -130.5  n/a        n/a    after the hand step; 92,005 cells, 12,652.9 um2, 57.0%; SLVT 3.6%; clk spread 265.5 ps SS, ingest port registers up to +44.3 ps
+pr-8       71162d3      sign-off         -32.8        -468        -130.5  n/a        1,597  SIGNOFF FAIL: routing 1,597 and DRC 337 markers from held-wire routing, data slew 1 pin at 362 ps; LVS, port skew and clock-pin slew pass; 114.3 mW
 =========  ===========  ===============  ===========  ==========  ======  =========  =====  ==========================================
 
 ``b99f99f+`` is the RTL of that commit with the query-path changes made before
@@ -66,6 +70,11 @@ utilization of the core less the macros.
 The ``post route`` rows of ``run-2`` ran the stage in the steps that led to
 commit 5137098, the first without guide clearing and with hold repair, the
 second with guide clearing (runs/second_full_run.rst).
+
+The ``pr-8`` rows ran the flow of commit 71162d3, except that round 3 and
+the hand step after the marker pass were run from saved databases
+(runs/incremental_route.rst); the DRC column of its ``clean route`` row
+counts the router checker's markers.
 
 ``5cb15ee-`` is that commit's flow before held wires were detached for the
 router. The ``pr-6`` sign-off row is the command's own extraction; its DRC

@@ -414,3 +414,165 @@ markers. The router's count went 14,859, 4,286, 2,717, 176, 25, 23 and then
 stayed at 12 for the following iterations of about a minute each; the probe
 was stopped after 25 minutes, and a pass now ends after 20 iterations, since
 the next check hands what is left back to the router with both nets free.
+
+Margins, threshold swaps and port registers
+-------------------------------------------
+
+``pr-8`` is the post-route stage of commit 71162d3 on ``run-2``'s route, with
+three changes over ``pr-7``:
+
+- Setup repair keeps a margin of 40 ps (``POST_ROUTE_SETUP_MARGIN``), and
+  slew and capacitance repair one of 20% (``POST_ROUTE_SLEW_MARGIN``).
+- A cell whose master changes only between the L and SL flavours keeps its
+  wires. The two libraries' LEFs differ only in the threshold implant layer
+  of each cell's obstruction (212 of 212 cells compared), so such a swap
+  needs no new route. The first start of ``pr-8`` had counted 1,553 swaps as
+  resized cells and freed 11,334 nets; with the change, round 1 freed
+  5,529.
+- Register clock pins at the far end of a port path (2,084 pins, found with
+  ``find_timing_paths`` from every input and to every output) stay on their
+  leaf up to 80 ps at SS, instead of 60 ps, so that the clock-pin slew
+  repair gives them no leaf buffer of its own unless their slew would be
+  near the TT limit. In ``pr-7`` such a buffer had moved
+  ``u_core_reset.stage2_reg`` 9 ps past the port-skew window.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 16 22 16 22
+
+   * - Round
+     - setup before (extracted)
+     - setup after repair (estimated)
+     - cells added, resized, swapped
+     - nets routed
+     - router iterations, violations left
+   * - 1
+     - -146.4 ps
+     - +30.4 ps
+     - 496, 240, 1,391
+     - 1,525 + 4,004
+     - 25, 3 (36.5 min)
+   * - 2
+     - -62.7 ps
+     - +40.2 ps
+     - 51, 56, 124
+     - 317 + 792
+     - 16, 0 (17.7 min)
+   * - 3
+     - -51.7 ps
+     - +40.1 ps
+     - 21, 51, 240
+     - 316 + 552
+     - 8, 0 (13.9 min)
+
+The margin did not make the rounds converge: each lost about 90 ps once its
+change was routed, where ``pr-7``'s rounds had lost 52 to 71 ps from 0 ps.
+After round 1 the worst path ran from ``u_queue.job_read[0]_reg`` through
+the BUFx24 ``wire23464``, which drives 67 loads over 46 x 18 um at the
+data-bank address logic; the wire to the first gate added 217 ps. Sampling
+every 40th routed net after round 1 (1,984 nets) compared the routed wires
+with the placement estimate that repair uses:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 30 30
+
+   * - estimated wire
+     - nets
+     - routed length over estimate
+     - extracted capacitance over estimate
+   * - under 5 um
+     - 1,385
+     - 1.04
+     - 0.97
+   * - 5 to 20 um
+     - 371
+     - 1.06
+     - 1.00
+   * - 20 to 50 um
+     - 137
+     - 1.09
+     - 1.14
+   * - over 50 um
+     - 91
+     - 1.13
+     - 1.20
+
+So the estimate is close for short nets and low by up to a fifth for long
+ones, and a flat margin does not follow that. Commit 29cd681 raises the
+estimate's wire resistance and capacitance by 20% for the nets that repair
+changes (``POST_ROUTE_WIRE_SCALE``); it has not been run yet.
+
+Round 3's routed result was lost: the stage script was edited while the
+round ran, OpenROAD read the script as it went and stopped on the changed
+text after the router had finished, and make then deleted the stage's
+database. Round 3 was routed again from the repaired database that the
+stage writes before routing, with every cell whose signal nets all lacked a
+wire taken as changed (89 cells, where the round had counted 72, so 658
+crossing nets were freed instead of 552). Scripts of a running stage are no
+longer edited.
+
+Marker passes on ``pr-8``
+-------------------------
+
+After the three rounds, the checker found 3,077 markers on 3,145 signal
+nets (1,806 corner spacing, 935 end-of-line keep-out, 157 end-of-line
+spacing, 151 metal spacing, 28 minimum width). The first pass routed those
+nets again with the other 84,508 held, in 28.3 min (15,846, 4,429, 3,175,
+226, 23, 10 and then 3 to 7 violations), and the next check found 1,962
+markers on 2,118 nets (1,217 corner spacing, 561 and 102 end-of-line, 75
+metal spacing, 6 minimum width, 1 short). A pass thus removes only a third
+of the markers: the nets that it frees meet other held wires, and the router
+misses the same rules against those. At that rate the four passes would
+have ended near 500 markers after two more hours, so the second pass was
+stopped, and ``pr-8`` goes on from the database after the first. The
+passes treat the symptom. The cause lies in how the router sees a held net:
+the next trial keeps held nets as ordinary nets with a copy of their wire
+and no guide, so that the router reads their shapes as routed metal of its
+own and applies every rule to them.
+
+The router itself ended the first pass with 6 violations that it could not
+remove in its last iterations: three shorts on M2 at (218.0, 26.4) um
+between the clock nets ``clknet_0_u_queue.g_beat[2].gated_clk`` and
+``clknet_leaf_51_u_gather.gated_clk_8``, and three metal spacings between
+clock nets. A sign-off run on that database failed LVS on the short, so
+it was stopped. Those seven nets and the 333 other nets with a wire within
+1 um of the six violations were routed again once more with
+flow/route_markers.tcl, a step run by hand on the database after the first
+pass.
+
+The final stage then read setup -32.8 ps (54 endpoints) and hold -130.5 ps
+at SS, -94.5 ps at FF, on 92,005 cells with 3.6% SLVT, and the sign-off run
+on that database (``--record``) gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Sign-off
+     - ``pr-7``
+     - ``pr-8``
+   * - setup at SS
+     - -52.3 ps, 70 endpoints
+     - -32.8 ps, 54 endpoints
+   * - hold at SS and FF
+     - -144.8 and -98.5 ps
+     - -130.5 and -94.5 ps
+   * - data slew over 320 ps
+     - 13 pins, up to 468 ps
+     - 1 pin, 362 ps
+   * - port registers outside 44 ps
+     - 1 (53.8 ps)
+     - none
+   * - routing markers
+     - 1,780
+     - 1,597
+   * - DRC markers in the deck's windows
+     - 401
+     - 337
+   * - LVS
+     - passes
+     - passes
+
+The worst setup path is the one that ``run-1`` named, from
+``u_gather.shift_8[0]_reg`` to ``u_gather.leads_9[28][6]_reg``.

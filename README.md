@@ -11,10 +11,10 @@ control registers sit on APB. The block is hardened flat in ASAP7 at
 
 ![Routed layout](runs/routed.png)
 
-The picture is the routed and filled database of `pr-7`: `run-2`'s route
-(RTL of commit e2f65a5) after three rounds of the post-route stage of commit
-e858769. The data banks stand in one row across the middle, with the index
-columns and directory macros at the west.
+The picture is the routed and filled database of `pr-8`: `run-2`'s route
+(RTL of commit e2f65a5) after three rounds of the post-route stage and one
+pass of the marker step of commit 71162d3. The data banks stand in one row
+across the middle, with the index columns and directory macros at the west.
 
 ## Targets and results
 
@@ -23,51 +23,54 @@ and records). The macro figures rest on the kit's typical-only views and are
 estimates. The design is not signed off. The second full run, `run-2`, took
 the design to GDS with the new clock plan, but its trees spread once their
 trunks were routed (runs/second_full_run.rst). The post-route stage, which
-now routes its changes with every other wire held, then ran three rounds on
-that route (`pr-7`, runs/incremental_route.rst). Setup came from -146.4 to
--52.3 ps and clock-pin slew from 205 ps to 55.6 ps at TT, but hold still misses by
-145 ps, and the held-wire routing left markers that the router had not
-reported. Every miss of the sign-off run stands in signoff/pending.
+routes its changes with every other wire held, then ran three rounds on that
+route, and a marker step routed the nets of the router checker's markers
+again (`pr-8`, runs/incremental_route.rst). Setup came from -146.4 to
+-32.8 ps, data slew from 13 pins over the limit to 1, and LVS and port skew
+pass, but hold still misses by 131 ps, and routing a change against held
+wires still leaves markers that the router does not see. Every miss of the
+sign-off run stands in signoff/pending.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | clock `clk` | 0.8889 ns | 0.8889 ns in the SDC | constraints/ssu_func.sdc |
-| setup, SS, 5% OCV, 25 ps uncertainty | not negative | +0.8 ps at placement (ideal clocks); +4.6 ps after the clock tree; -146.4 ps on the unrepaired route; -52.3 ps at sign-off after three post-route rounds (70 endpoints) | `run-2`, 943f160 and 5137098; `pr-7`, e858769 |
-| hold, SS and FF, 8 ps uncertainty | not negative | -82.9 ps after the clock tree; -144.8 ps at SS and -98.5 ps at FF at sign-off | `run-2`, 943f160; `pr-7`, e858769 |
-| port registers within 5% of the mean clock arrival | 44 ps on `clk` | 1 of 1,428 outside at sign-off: `u_core_reset.stage2_reg` at 53.8 ps (`run-2`: none) | `pr-7` sign-off |
-| clock-pin slew at TT | 60 ps | 55.6 ps, no pin over (`run-2`: 205 ps, 344 pins over) | `pr-7` sign-off |
+| setup, SS, 5% OCV, 25 ps uncertainty | not negative | +0.8 ps at placement (ideal clocks); +4.6 ps after the clock tree; -146.4 ps on the unrepaired route; -32.8 ps at sign-off after three post-route rounds and the marker step (54 endpoints) | `run-2`, 943f160 and 5137098; `pr-8`, 71162d3 |
+| hold, SS and FF, 8 ps uncertainty | not negative | -82.9 ps after the clock tree; -130.5 ps at SS and -94.5 ps at FF at sign-off | `run-2`, 943f160; `pr-8`, 71162d3 |
+| port registers within 5% of the mean clock arrival | 44 ps on `clk` | all inside at sign-off (`pr-7`: `u_core_reset.stage2_reg` at 53.8 ps) | `pr-8` sign-off |
+| clock-pin slew at TT | 60 ps | no pin over (`pr-7`: 55.6 ps; `run-2`: 205 ps, 344 pins over) | `pr-8` sign-off |
 | port budgets (ingest 445, output 355, host 400, pass-through 550/500, APB 4000 ps) | met | all met at placement, smallest margin +0.7 ps on ingest inputs after the tree | `run-1`, 62f3c54 |
 | SUBSTRING latency | at most 13 cycles | 12 (11 when the start's bytes fit one window) | bench `workload`, bab50ea |
 | POSITION latency | at most 7 cycles | 5 | bench `workload`, bab50ea |
 | ingest beats per 1,000 cycles | at least 950 | 1000 | bench `workload`, bab50ea |
 | output beats per 1,000 cycles | at least 950 | 953 | bench `workload`, bab50ea |
 | queries per 1,000 cycles | at least 950 | 1000; one-beat SUBSTRINGs 930 | bench `workload`, `short_substrings`, bab50ea |
-| placed cells | about 50,000 in the requirements, corrected to 70,000 synthesised and 80,000 placed | 72,909 synthesised, 83,408 at placement, 91,644 routed | `run-2`; `pr-7` |
+| placed cells | about 50,000 in the requirements, corrected to 70,000 synthesised and 80,000 placed | 72,909 synthesised, 83,408 at placement, 92,005 routed | `run-2`; `pr-8` |
 | die area | at most 39,000 um2 | 38,820.1 um2 (278.64 x 139.32 um) | floorplan, 1a933cd |
-| SLVT share | at most 35% | 1.8% routed | `pr-7`, e858769 |
+| SLVT share | at most 35% | 3.6% routed | `pr-8`, 71162d3 |
 | starting utilization | 48% | 50.9% after placement (outline fixed at the depth-16 synthesis) | `place-3` |
 | coverage | 90% of lines and branches | 100% and 100% (one unreachable case arm excluded) | `make function`, bab50ea |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | `make function`, bab50ea |
 | global route overflow | none | 0 | `run-2` |
-| static IR drop | at most 3% per rail | 2.17% (15.2 mV) | `pr-7` sign-off |
-| DRC, LVS | no marker beyond a stock block's | LVS passes; DRC 401 markers in the deck's windows (M2.S.6 77, M3.S.6 294, M4.S.2 30); `run-2` passed both | `pr-7` sign-off |
-| routing | no marker | 1,780 markers at sign-off (`run-2`: 0); the router reported 2 | `pr-7` sign-off |
+| static IR drop | at most 3% per rail | 2.17% (15.2 mV, VDD) | `pr-8` sign-off |
+| DRC, LVS | no marker beyond a stock block's | LVS passes; DRC 337 markers in the deck's windows (M2.S.6 63, M3.S.6 250, M4.S.2 24); `run-2` passed both | `pr-8` sign-off |
+| routing | no marker | 1,597 markers at sign-off (`pr-7`: 1,780; `run-2`: 0) | `pr-8` sign-off |
 
-The whole `signoff run` on `pr-7` gave SIGNOFF FAIL. Passed: lock, size,
+The whole `signoff run` on `pr-8` gave SIGNOFF FAIL. Passed: lock, size,
 placement, structure, design, grid, bench, equiv, crossings, coverage, LVS,
-parasitics, corners, gatesim, power, macros, IR drop, mutants, rtl,
-exceptions, constrained, sdc, goals and faults. Open, each in signoff/pending
-with its figure and cause: slack (setup -52.3 ps, hold -144.8 ps at SS),
-electrical (data slew 468 ps at SS on 13 pins), routing (1,780 markers) and
-DRC (401 markers in the deck's windows). Failed: clocks, where one port
-register arrives 53.8 ps after the mean; it is now listed too. Clock-pin slew
-passes at 55.6 ps at TT, and `scan_en` now passes the port-buffer rule. The
-project's own checks on the same database pass: the scan flush of all 16
-chains (and the cut chain fails it), the four-state run (and its planted
-fault fails it), and the floorplan, SLVT and scan targets.
+parasitics, corners, macros, power, gatesim, IR drop, mutants, rtl,
+exceptions, constrained, sdc, goals and faults, and in the clocks check both
+the port skew and the clock-pin slew. Open, each in signoff/pending with its
+figure and cause: slack (setup -32.8 ps, hold -130.5 ps at SS), electrical
+(one pin at 362 ps at SS), routing (1,597 markers) and DRC (337 markers in
+the deck's windows). The clocks check failed only on the port-skew row that
+pending still held, which is now removed. The project's own checks on the
+same database pass: the scan flush of all 16 chains (and the cut chain fails
+it), the four-state run (and its planted fault fails it), and the
+floorplan, SLVT and scan targets.
 
-The ECO revision `ssu_eco` was applied by flow/eco.tcl to `pr-7`'s final
-database (eco/README.rst) and signed off with signoff/ssu_eco.toml:
+The ECO revision `ssu_eco` was last applied by flow/eco.tcl to `pr-7`'s final
+database (eco/README.rst) and signed off with signoff/ssu_eco.toml. It has
+not yet been run on `pr-8`:
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -156,8 +159,10 @@ eco/ssu_eco_rtl.patch, which `make eco-src` applies to a copy (eco/README.rst).
 - Synthesis keeps the RTL's register names, and the `rtl` check pairs every
   register on `run-2`'s layout.
 - The gap between stacked macros: `run-2` routes with no marker at sign-off.
-- Port registers sat within 44 ps of the mean `clk` arrival at `run-2`'s
-  sign-off; on `pr-7` one is out again (see Open).
+- Port registers sit within 44 ps of the mean `clk` arrival at `pr-8`'s
+  sign-off: the clock-pin slew repair after routing no longer gives a port
+  register a leaf buffer of its own unless its slew nears the TT limit.
+- LVS passes on `pr-8`, and clock-pin slew stays under 60 ps at TT.
 - The flow's final timing equals the sign-off command's on the same database
   (runs/correlation.rst).
 - Scan flush simulation of all 16 chains on the final netlist, with a cut
@@ -171,46 +176,48 @@ eco/ssu_eco_rtl.patch, which `make eco-src` applies to a copy (eco/README.rst).
   on `pr-7` routed with 0 router violations in 8.6 minutes, and its
   `frozen`, `equiv`, `rtl` and `lvs` checks pass (eco/README.rst).
 - The post-route stage: port buffers (`scan_en` now passes
-  `port_buffers`), clock-pin slew repair, and setup repair in rounds, each
-  on its own extraction, made in a run of its own so that the router's
-  patch rectangles survive.
+  `port_buffers`), clock-pin slew repair, and setup repair in rounds with
+  setup and slew margins, each on its own extraction, made in a run of its
+  own so that the router's patch rectangles survive. A threshold swap keeps
+  its cell's wires. The `clean_route` step then routes again the nets of the
+  router checker's markers.
 
 ## Open
 
-- Timing is not closed. On `pr-7` (`run-2`'s route after three post-route
-  rounds) sign-off reads setup -52.3 ps at SS and hold -144.8 ps at SS and
-  -98.5 ps at FF. Hold comes from the `clk` tree, which spreads from 184 ps
-  after the tree to 272 ps once routed: the router lays the trunks on M4 to
-  M7 around the macros, and the levelling on global routes does not converge
-  (runs/clock_route_trials.rst). The flow now removes the tree builder's
-  delay buffers, levels with buffers given back, reserves more of M2 and M3
-  and routes afresh after levelling (trial `tE`: 170.6 ps on global routes);
-  that has not been through detailed routing. Hold repair after routing is
-  off, since it would buffer about 8,500 endpoints at this spread.
-- The post-route rounds do not converge on setup. Each round reaches about
-  0 ps on estimates and loses 52 to 71 ps once routed, partly on held nets
-  that cross a changed cell and are routed again without a timing view
-  (runs/incremental_route.rst). A repair margin that covers the loss is the
-  next step.
-- Routing a change with every other wire held leaves markers at sign-off
-  that the router did not report: 1,780 in the `routing` check on `pr-7`
-  (1,471 corner spacing, 289 end-of-line) and 401 in the DRC deck's windows
-  (M2.S.6, M3.S.6, M4.S.2), where `run-2` had none. The router sees the
-  held wires as special wiring, and their copies leave out the router's
-  patch rectangles, which the Tcl interface does not expose. Checking the
-  result with the router's own checker and routing again the nets of each
-  marker, held ones included, is the next step. The last round also left
-  two M3 spacing markers between two clock nets.
+- Timing is not closed. On `pr-8` (`run-2`'s route after three post-route
+  rounds and one marker pass) sign-off reads setup -32.8 ps at SS and hold
+  -130.5 ps at SS and -94.5 ps at FF. Hold comes from the `clk` tree, which
+  spreads from 184 ps after the tree to 266 ps once routed: the router lays
+  the trunks on M4 to M7 around the macros, and the levelling on global
+  routes does not converge (runs/clock_route_trials.rst). The flow now
+  removes the tree builder's delay buffers, levels with buffers given back,
+  reserves more of M2 and M3 and routes afresh after levelling (trial `tE`:
+  170.6 ps on global routes); that has not been through detailed routing.
+  Hold repair after routing is off, since it would buffer about 8,500
+  endpoints at this spread.
+- The post-route rounds do not converge on setup. With a 40 ps margin each
+  round reached about +40 ps on estimates and lost about 90 ps once routed.
+  Long nets of many loads come back from the router with up to a fifth more
+  capacitance than the placement estimate gives (runs/incremental_route.rst).
+  Commit 29cd681 raises the estimate for the nets that repair changes by 20%;
+  it has not been run.
+- Routing a change with every other wire held leaves markers that the router
+  does not see: 1,597 in the `routing` check on `pr-8` (1,254 corner
+  spacing, 343 end-of-line) and 337 in the DRC deck's windows (M2.S.6,
+  M3.S.6, M4.S.2), where `run-2` had none. One pass of the marker step
+  removed only a third of the router checker's markers (3,077 to 1,962),
+  since the nets that it frees meet other held wires, so the other passes
+  were not run. Holding the other nets as ordinary nets with a copy of
+  their wire and no guide, so that the router applies every rule to them,
+  is the next trial. `pr-8` also needed a step by hand: the router left
+  three shorts between two clock nets after the marker pass, and 340 nets
+  around them were routed again.
 - Detailed routing of the whole design takes 5 hours on 12 threads, most of
   it on M2 near the pins, so a rebuild does not fit one session.
-- Data slew reaches 468 ps at SS on the pass-through register
-  `pt_out[54]_reg/D` (13 pins over 320 ps on `pr-7`). The post-route repair
-  met the limit on its own extraction and estimates; the nets that a later
-  round routed again were not checked. The post-route clock-pin slew repair
-  took `clk` from 344 pins over 60 ps at TT to none (55.6 ps worst), but one
-  port register, `u_core_reset.stage2_reg`, now arrives 53.8 ps after the
-  mean, over the 44 ps window. `run-2` had it inside, so the repair's leaf
-  buffers are the likely cause; that is not yet confirmed.
+- Data slew reaches 362 ps at SS on one pin,
+  `u_buffer.g_capture[1].captured[86]_reg/D` (`pr-7`: 13 pins, up to
+  468 ps). Repair keeps a 20% margin on its estimates, and the nets that the
+  marker step routed again were not repaired.
 - The clock trees insert about 580 ps at SS, over the plan's budget of
   400 ps (clock distribution review, C1).
 - One-beat SUBSTRINGs run at 930 per 1,000 cycles and long SUBSTRINGs' output
@@ -239,6 +246,8 @@ eco/ssu_eco_rtl.patch, which `make eco-src` applies to a copy (eco/README.rst).
   the router, keeps every frozen item and proves equal to the patched RTL,
   but it carries the base revision's misses, and 13 of its 68 pins miss
   setup by up to 36.7 ps, since nothing repairs the change after it is
-  routed. Release 1.0 waits for closure of both revisions.
+  routed. It has not been run on `pr-8`, nor with the marker step and the
+  final step in a session of its own that flow/eco.tcl now hands over to.
+  Release 1.0 waits for closure of both revisions.
 - The scan flush proves the chains' structure and shift at zero delay only;
   shift timing rests on the `shift` mode of the sign-off run.
