@@ -113,8 +113,10 @@ Debian's `xvfb` and `xauth`.
 Runs are repeatable at a fixed thread count: `THREADS` (8) for every stage and `ROUTE_THREADS` (12) for detailed routing.
 The post-route stage repairs setup in up to `POST_ROUTE_ROUNDS` (3) rounds,
 with a setup margin of `POST_ROUTE_SETUP_MARGIN` (40 ps) and a slew and
-capacitance margin of `POST_ROUTE_SLEW_MARGIN` (20%), and `POST_ROUTE_HOLD=1`
-adds hold repair to it. The `clean_route` step then checks the whole die with
+capacitance margin of `POST_ROUTE_SLEW_MARGIN` (20%), and with the changed
+nets' estimated wire resistance and capacitance raised by
+`POST_ROUTE_WIRE_SCALE` (1.2, added after `pr-8` and not yet run);
+`POST_ROUTE_HOLD=1` adds hold repair to it. The `clean_route` step then checks the whole die with
 the router's checker and routes the nets of its markers again, up to
 `POST_ROUTE_MARKER_PASSES` (4) times; the ECO does the same before its fill.
 
