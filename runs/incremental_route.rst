@@ -576,3 +576,12 @@ on that database (``--record``) gave:
 
 The worst setup path is the one that ``run-1`` named, from
 ``u_gather.shift_8[0]_reg`` to ``u_gather.leads_9[28][6]_reg``.
+
+A first probe of that trial on ``pr-8``'s routed database freed every 400th
+net (220 nets) and held the other 87,433 as ordinary nets with a copy of
+their wire and no guide. The router stopped at once on the pin without an
+access point that ``eco-2`` had met (``DRT-1231`` on
+``u_queue.g_beat[5].stored[386]_reg/SE``); with that net freed too, it
+reached 20% of its first iteration with 0 violations after about 12 minutes
+and was stopped at the end of the session, so neither its time nor its
+markers are known yet.
