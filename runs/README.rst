@@ -8,50 +8,52 @@ flops and clock gates in. Up to detailed placement the clocks are ideal; from
 the clock tree on they are propagated, with parasitics estimated from
 placement (``cts``), from global routes (``grt``) or extracted (``final``).
 
-=========  ===========  ===============  ===========  ==========  ======  =========  =====  ==========================================
-run        commit       stage reached    WNS clk ps   TNS clk ps  hold    overflow   DRC    area
-=========  ===========  ===============  ===========  ==========  ======  =========  =====  ==========================================
-synth-1    b99f99f      synthesis        n/a          n/a         n/a     n/a        n/a    69,668 cells, 9,446.6 um2 (depth 16)
-place-1    b99f99f+     detailed place   -1.2         -1.2        n/a     n/a        n/a    82,146 cells, 11,472.3 um2, 51.7%
-place-2    0b7b758      detailed place   -6.8         -71.0       n/a     n/a        n/a    78,929 cells, 10,945.9 um2, 49.3%
-cts-1      2e5646c      clock tree       -133.2       -13,672.7   n/a     n/a        n/a    stopped in repair; worst at a queue clock-gate enable
-cts-2      2e5646c+     clock tree       -24.3        -2,593.1    -78.5   n/a        n/a    108,448 cells, 13,976.6 um2, 62.9%; 4,427 hold buffers
-place-3    62f3c54      detailed place   2.1          0.0         29.8    n/a        n/a    80,560 cells, 50.9%
-run-1      62f3c54      clock tree       -33.6        -3,563.4    -21.6   n/a        n/a    96,331 cells, 12,869.0 um2, 58.0%; clk spread 171 ps
-run-1      62f3c54      global route     -222.8       -15,852.3   -184.1  0          n/a    stopped in repair; clk spread 287 ps (clocks on M4 to M7)
-run-1      1a933cd      global route     -393.1       -195,399.7  -197.6  0          n/a    no repair (GRT_REPAIR 0); clk spread 317 ps
-run-1      1a933cd      sign-off         -471.3       -123,300    -240.9  0          7      routed and filled, DRC and LVS pass
-run-1      18bea18      final            -471.3       n/a         -241.0  0          7      the final stage's figures on run-1's database after correlation
-clk-1      18bea18+     clock tree       2.1          0.0         -41.4   n/a        n/a    new tree on run-1's placement, SS levelling; clk spread 146 ps
-run-2      943f160      detailed place   0.8          0.0         7.8     n/a        n/a    72,909 synthesised, 83,408 placed cells, 11,556.6 um2, 52.0%
-run-2      18bea18      clock tree       3.9          0.0         -206.8  n/a        n/a    first tree; clk spread 272 ps, no hold repair at this stage
-run-2      943f160      clock tree       4.6          0.0         -82.9   n/a        n/a    third tree; clk spread 184 ps at SS, 117 at FF; ports within 44 ps
-run-2      b2d40d7      global route     -18.6        -12,451.8   -175.4  0          n/a    setup repaired; hold repair stopped after 2 h (10,212 endpoints)
-grt0       b2d40d7      global route     -97.4        -13,209.3   -175.4  0          n/a    no repair; 91,437 cells, 12,551.8 um2, 56.5%; clk spread 276 ps
-grt0       cd47e32      detailed route   n/a          n/a         n/a     0          0      5 h 05 min on 12 threads (28,981 after the first pass)
-run-2      5137098      post route       -0.0         n/a         -149.6  n/a        n/a    repair on extracted wires; 16,341 cells added, 39,157 nets to reroute; stopped in incremental global route
-run-2      5137098      post route       n/a          n/a         n/a     n/a        n/a    setup repair only, 3,234 nets; detailed router found 1,060,550 violations in its first pass; stopped
-run-2      5137098      final            -146.4       -26,685.1   -171.7  0          0      on the unrepaired route; 91,437 cells, 12,551.8 um2, 56.5%; clk spread 254 ps SS, 170 FF
-run-2      5137098      sign-off         -146.4       -26,650     -171.7  0          0      SIGNOFF FAIL; routing, rtl and port skew pass; 113.999 mW
-eco-1      5137098      ECO route        -67.3        -368.3      -186.1  n/a        0      263 cells added, 0 moved; not valid: 86,933 untouched nets lost their wires (eco/README.rst)
-eco-2      d4c9b92      ECO route        n/a          n/a         n/a     n/a        n/a    every guide kept: first pass at 16,138 violations after 37 min, every guided net routed again; stopped
-tE         eeea009+     global route     -390.1       -10,228.6   -602.7  0          n/a    trial B's tree with the new reserve; clk spread 104.8 ps after the tree, 704.5 after levelling on routes, 170.6 routed again from scratch
-rc-1..5    ff7a3c9      ECO route        n/a          n/a         n/a     n/a        0      217 nets unrouted and routed again with the other nets held (runs/incremental_route.rst)
-eco-3      ff7a3c9      ECO route        n/a          n/a         n/a     n/a        16     263 cells added, 0 moved, other nets held; 16 M2 shorts at new cells' pins after 64 passes; stopped on the wire check
-pr-4       ff7a3c9      post route       -0.0         n/a         -171.7  n/a        23     setup repair only, 2,675 nets; 23 violations after 7 passes, then killed by the memory limit
-rc-6       5cb15ee      ECO route        n/a          n/a         n/a     n/a        0      18 nets unrouted; every held net came back without its wire; fixed by detaching held wires (runs/incremental_route.rst)
-pr-5       5cb15ee-     post route       0.2          n/a         -130.0  n/a        0      clock-pin slew repair (77 drivers upsized, 61 leaf buffers), 1,069 nets plus 2,938 over changed cells; 0 violations after 8 passes; held wires lost
-pr-6       5cb15ee      final            -63.9        -1,397.6    -145.3  n/a        0      held wires kept; 91,614 cells; clk spread 265.5 ps SS, 167.9 FF; wire patches lost to extraction
-pr-6       5cb15ee      sign-off         -63.9        -1,398      -145.3  n/a        n/a    SIGNOFF FAIL: 127,000 patch rectangles lost (DRC 21,882 V1 enclosure markers, 22,719 M2 min-area), clock-pin slew 5 pins at 62.1 ps TT, port skew 53.8 ps on one register
-pr-7       e858769      final            -52.3        -970.4      -144.8  n/a        2      three post-route rounds (-63.9, -71.0 before rounds 2 and 3); 91,644 cells; clk spread 271.7 ps SS, 169.6 FF
-pr-7       e858769      sign-off         -52.3        -970        -144.8  n/a        1,780  SIGNOFF FAIL: routing 1,780 and DRC 401 markers from held-wire routing, data slew 13 pins, one port register at 53.5 ps; LVS and clock-pin slew pass
-eco-4      e858769      ECO route        n/a          n/a         n/a     n/a        0      ECO on pr-7: 263 cells added, 0 moved, 415 + 544 nets routed in 8.6 min, held wires unchanged
-eco-4      e858769      sign-off         -52.3        -1,244      -145.1  n/a        1,816  SIGNOFF FAIL as pr-7; frozen, equiv, rtl, LVS and clock-pin slew pass; 263 cells added or moved
-pr-8       71162d3      post route       n/a          n/a         n/a     n/a        0      three rounds with 40 ps and 20% margins (-146.4, -62.7, -51.7 before each; +30.4, +40.2, +40.1 estimated after); round 3 routed again from its repaired database
-pr-8       71162d3      clean route      n/a          n/a         n/a     n/a        1,962  router checker: 3,077 markers after the rounds, 1,962 after one pass on 3,145 nets; second pass stopped; 6 router violations left, 340 nets routed again by hand, 1 left
-pr-8       71162d3      final            -32.8        -467.6      -130.5  n/a        n/a    after the hand step; 92,005 cells, 12,652.9 um2, 57.0%; SLVT 3.6%; clk spread 265.5 ps SS, ingest port registers up to +44.3 ps
-pr-8       71162d3      sign-off         -32.8        -468        -130.5  n/a        1,597  SIGNOFF FAIL: routing 1,597 and DRC 337 markers from held-wire routing, data slew 1 pin at 362 ps; LVS, port skew and clock-pin slew pass; 114.3 mW
-=========  ===========  ===============  ===========  ==========  ======  =========  =====  ==========================================
+=========  ===========  ===============  ===========  ==========  ======  =========  ======  ==========================================
+run        commit       stage reached    WNS clk ps   TNS clk ps  hold    overflow   DRC     area
+=========  ===========  ===============  ===========  ==========  ======  =========  ======  ==========================================
+synth-1    b99f99f      synthesis        n/a          n/a         n/a     n/a        n/a     69,668 cells, 9,446.6 um2 (depth 16)
+place-1    b99f99f+     detailed place   -1.2         -1.2        n/a     n/a        n/a     82,146 cells, 11,472.3 um2, 51.7%
+place-2    0b7b758      detailed place   -6.8         -71.0       n/a     n/a        n/a     78,929 cells, 10,945.9 um2, 49.3%
+cts-1      2e5646c      clock tree       -133.2       -13,672.7   n/a     n/a        n/a     stopped in repair; worst at a queue clock-gate enable
+cts-2      2e5646c+     clock tree       -24.3        -2,593.1    -78.5   n/a        n/a     108,448 cells, 13,976.6 um2, 62.9%; 4,427 hold buffers
+place-3    62f3c54      detailed place   2.1          0.0         29.8    n/a        n/a     80,560 cells, 50.9%
+run-1      62f3c54      clock tree       -33.6        -3,563.4    -21.6   n/a        n/a     96,331 cells, 12,869.0 um2, 58.0%; clk spread 171 ps
+run-1      62f3c54      global route     -222.8       -15,852.3   -184.1  0          n/a     stopped in repair; clk spread 287 ps (clocks on M4 to M7)
+run-1      1a933cd      global route     -393.1       -195,399.7  -197.6  0          n/a     no repair (GRT_REPAIR 0); clk spread 317 ps
+run-1      1a933cd      sign-off         -471.3       -123,300    -240.9  0          7       routed and filled, DRC and LVS pass
+run-1      18bea18      final            -471.3       n/a         -241.0  0          7       the final stage's figures on run-1's database after correlation
+clk-1      18bea18+     clock tree       2.1          0.0         -41.4   n/a        n/a     new tree on run-1's placement, SS levelling; clk spread 146 ps
+run-2      943f160      detailed place   0.8          0.0         7.8     n/a        n/a     72,909 synthesised, 83,408 placed cells, 11,556.6 um2, 52.0%
+run-2      18bea18      clock tree       3.9          0.0         -206.8  n/a        n/a     first tree; clk spread 272 ps, no hold repair at this stage
+run-2      943f160      clock tree       4.6          0.0         -82.9   n/a        n/a     third tree; clk spread 184 ps at SS, 117 at FF; ports within 44 ps
+run-2      b2d40d7      global route     -18.6        -12,451.8   -175.4  0          n/a     setup repaired; hold repair stopped after 2 h (10,212 endpoints)
+grt0       b2d40d7      global route     -97.4        -13,209.3   -175.4  0          n/a     no repair; 91,437 cells, 12,551.8 um2, 56.5%; clk spread 276 ps
+grt0       cd47e32      detailed route   n/a          n/a         n/a     0          0       5 h 05 min on 12 threads (28,981 after the first pass)
+run-2      5137098      post route       -0.0         n/a         -149.6  n/a        n/a     repair on extracted wires; 16,341 cells added, 39,157 nets to reroute; stopped in incremental global route
+run-2      5137098      post route       n/a          n/a         n/a     n/a        n/a     setup repair only, 3,234 nets; detailed router found 1,060,550 violations in its first pass; stopped
+run-2      5137098      final            -146.4       -26,685.1   -171.7  0          0       on the unrepaired route; 91,437 cells, 12,551.8 um2, 56.5%; clk spread 254 ps SS, 170 FF
+run-2      5137098      sign-off         -146.4       -26,650     -171.7  0          0       SIGNOFF FAIL; routing, rtl and port skew pass; 113.999 mW
+eco-1      5137098      ECO route        -67.3        -368.3      -186.1  n/a        0       263 cells added, 0 moved; not valid: 86,933 untouched nets lost their wires (eco/README.rst)
+eco-2      d4c9b92      ECO route        n/a          n/a         n/a     n/a        n/a     every guide kept: first pass at 16,138 violations after 37 min, every guided net routed again; stopped
+tE         eeea009+     global route     -390.1       -10,228.6   -602.7  0          n/a     trial B's tree with the new reserve; clk spread 104.8 ps after the tree, 704.5 after levelling on routes, 170.6 routed again from scratch
+rc-1..5    ff7a3c9      ECO route        n/a          n/a         n/a     n/a        0       217 nets unrouted and routed again with the other nets held (runs/incremental_route.rst)
+eco-3      ff7a3c9      ECO route        n/a          n/a         n/a     n/a        16      263 cells added, 0 moved, other nets held; 16 M2 shorts at new cells' pins after 64 passes; stopped on the wire check
+pr-4       ff7a3c9      post route       -0.0         n/a         -171.7  n/a        23      setup repair only, 2,675 nets; 23 violations after 7 passes, then killed by the memory limit
+rc-6       5cb15ee      ECO route        n/a          n/a         n/a     n/a        0       18 nets unrouted; every held net came back without its wire; fixed by detaching held wires (runs/incremental_route.rst)
+pr-5       5cb15ee-     post route       0.2          n/a         -130.0  n/a        0       clock-pin slew repair (77 drivers upsized, 61 leaf buffers), 1,069 nets plus 2,938 over changed cells; 0 violations after 8 passes; held wires lost
+pr-6       5cb15ee      final            -63.9        -1,397.6    -145.3  n/a        0       held wires kept; 91,614 cells; clk spread 265.5 ps SS, 167.9 FF; wire patches lost to extraction
+pr-6       5cb15ee      sign-off         -63.9        -1,398      -145.3  n/a        n/a     SIGNOFF FAIL: 127,000 patch rectangles lost (DRC 21,882 V1 enclosure markers, 22,719 M2 min-area), clock-pin slew 5 pins at 62.1 ps TT, port skew 53.8 ps on one register
+pr-7       e858769      final            -52.3        -970.4      -144.8  n/a        2       three post-route rounds (-63.9, -71.0 before rounds 2 and 3); 91,644 cells; clk spread 271.7 ps SS, 169.6 FF
+pr-7       e858769      sign-off         -52.3        -970        -144.8  n/a        1,780   SIGNOFF FAIL: routing 1,780 and DRC 401 markers from held-wire routing, data slew 13 pins, one port register at 53.5 ps; LVS and clock-pin slew pass
+eco-4      e858769      ECO route        n/a          n/a         n/a     n/a        0       ECO on pr-7: 263 cells added, 0 moved, 415 + 544 nets routed in 8.6 min, held wires unchanged
+eco-4      e858769      sign-off         -52.3        -1,244      -145.1  n/a        1,816   SIGNOFF FAIL as pr-7; frozen, equiv, rtl, LVS and clock-pin slew pass; 263 cells added or moved
+pr-8       71162d3      post route       n/a          n/a         n/a     n/a        0       three rounds with 40 ps and 20% margins (-146.4, -62.7, -51.7 before each; +30.4, +40.2, +40.1 estimated after); round 3 routed again from its repaired database
+pr-8       71162d3      clean route      n/a          n/a         n/a     n/a        1,962   router checker: 3,077 markers after the rounds, 1,962 after one pass on 3,145 nets; second pass stopped; 6 router violations left, 340 nets routed again by hand, 1 left
+pr-8       71162d3      final            -32.8        -467.6      -130.5  n/a        n/a     after the hand step; 92,005 cells, 12,652.9 um2, 57.0%; SLVT 3.6%; clk spread 265.5 ps SS, ingest port registers up to +44.3 ps
+pr-8       71162d3      sign-off         -32.8        -468        -130.5  n/a        1,597   SIGNOFF FAIL: routing 1,597 and DRC 337 markers from held-wire routing, data slew 1 pin at 362 ps; LVS, port skew and clock-pin slew pass; 114.3 mW
+rc-7       ccaaf83+     ECO route        n/a          n/a         n/a     n/a        4,859   pr-8's route, 220 nets freed, the others held as ordinary nets with a copied wire and no guide; 30% of the first pass after 11 min; stopped
+rc-8       ccaaf83+     ECO route        n/a          n/a         n/a     n/a        25,124  pr-8's route, 2,119 nets freed, router driven a pass at a time (runs/trials/router_steps.tcl); 31.7 min incremental pass; marker pass stopped
+=========  ===========  ===============  ===========  ==========  ======  =========  ======  ==========================================
 
 ``b99f99f+`` is the RTL of that commit with the query-path changes made before
 the next commit; its figures are kept because they decided the outline and
@@ -75,6 +77,12 @@ The ``pr-8`` rows ran the flow of commit 71162d3, except that round 3 and
 the hand step after the marker pass were run from saved databases
 (runs/incremental_route.rst); the DRC column of its ``clean route`` row
 counts the router checker's markers.
+
+The ``rc-7`` and ``rc-8`` rows are router trials on ``pr-8``'s routed
+database with the flow of commit ccaaf83. ``rc-8``'s script is
+runs/trials/router_steps.tcl, and ``rc-7``'s was not kept. Their DRC column
+is the router's own count when each was stopped or ended
+(runs/incremental_route.rst).
 
 ``5cb15ee-`` is that commit's flow before held wires were detached for the
 router. The ``pr-6`` sign-off row is the command's own extraction; its DRC

@@ -585,3 +585,43 @@ access point that ``eco-2`` had met (``DRT-1231`` on
 reached 20% of its first iteration with 0 violations after about 12 minutes
 and was stopped at the end of the session, so neither its time nor its
 markers are known yet.
+
+Router repair steps on ``pr-8``
+-------------------------------
+
+Read with every net as routed, ``pr-8``'s clean-route database gives the
+router 87,653 signal nets with a wire and a guide. A plain
+``detailed_route`` routes every guided net again in its first pass, so two
+trials drove the router one pass at a time instead (``detailed_route
+-single_step_dr``, then ``drt::step_dr`` with its rip-up mode, then
+``drt::step_end``), 12 threads each. runs/trials/router_steps.tcl is the
+second trial's script.
+
+With nothing freed, three passes in the rip-up mode that works only on
+markers returned at once, and the router wrote back the 827,333 um of wire
+that it had read. It starts without markers and does not look for them in
+that mode.
+
+The second trial freed the 2,118 nets of the last checker report and the
+scan-enable net ``net19792``, whose pin at
+``u_queue.g_beat[5].stored[386]_reg/SE`` stops any pass that reaches it
+without an access point (``DRT-1231``, met first when that net was still
+routed). A first pass in the incremental mode (rip-up mode 3, size 7,
+3 maze iterations) took 31.7 min and 33 GB, and ended with::
+
+  [INFO DRT-0199]   Number of violations = 25124.
+  Metal Spacing     5515   2503      0   1296      0    601  ...
+  Short                0   1887    130   2066     38   1483  ...
+  eolKeepOut           0   1633      0   1284      0   1228  ...
+
+So the passes that go over the whole die find thousands of spacings and
+shorts among the wires read back from the database (5,515 of them on M1,
+where no signal routes), where the router checker had found 1,962 markers
+before the nets were freed. The next pass, in the marker mode, took 8 min
+for each tenth of the die; at that rate it would have taken over an hour a
+pass to route most of the die again, so it was stopped after 15 min. This
+is the third way of routing a change on a stored route that leaves the
+markers in place, after holding the other wires as special wiring
+(``pr-7``) and routing the marked nets again (``pr-8``); the earlier probe,
+holding them as ordinary nets with a copy of their wire and no guide, was
+stopped in its first pass with 4,859 violations at 30% of the die.
