@@ -33,8 +33,60 @@ The three clocks are asynchronous to each other, and the block holds its own
 crossings. Setup uncertainty is 25 ps and hold uncertainty 8 ps on every clock.
 In scan shift every clock runs at 10 ns. Every port register runs from the
 ungated tree and is meant to be clocked within 5% of the period of its clock's
-mean arrival. In the present layout one of them, the reset synchroniser's
-``u_core_reset.stage2_reg``, arrives 53.8 ps after the ``clk`` mean at SS.
+mean arrival. In the layout of run ``pr-8`` every port register lies within
+that window at SS.
+
+The Liberty views time every port against the block's propagated clock
+trees, so their arcs already hold the insertion delays below. Balance the
+clock that you bring to each port against these means. The figures are from
+the final stage of run ``pr-8`` on extracted wires.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 18 18 18 18
+
+   * - Clock
+     - Corner
+     - Earliest (ps)
+     - Mean (ps)
+     - Latest (ps)
+     - Spread (ps)
+   * - ``clk``
+     - SS
+     - 359.3
+     - 549.7
+     - 624.8
+     - 265.5
+   * - ``fab_clk``
+     - SS
+     - 332.6
+     - 348.0
+     - 373.1
+     - 40.4
+   * - ``pclk``
+     - SS
+     - 94.6
+     - 95.5
+     - 96.3
+     - 1.7
+   * - ``clk``
+     - FF
+     - 221.4
+     - 333.5
+     - 382.9
+     - 161.6
+   * - ``fab_clk``
+     - FF
+     - 223.3
+     - 236.5
+     - 248.0
+     - 24.7
+   * - ``pclk``
+     - FF
+     - 55.7
+     - 56.6
+     - 57.5
+     - 1.8
 
 
 Resets
@@ -170,8 +222,9 @@ Power
 =====
 
 The block's static IR drop is held to 3% of 0.63 V per rail at its M9 supply
-pins, with 35.2 mW of SRAM power included. Your grid's drop to those pins adds
-to it, so share the chip's limit out between the two levels.
+pins, with 35.2 mW of SRAM power included. Run ``pr-8`` measured 2.17%
+(15.2 mV on VDD) at 114.3 mW. Your grid's drop to those pins adds to it, so
+share the chip's limit out between the two levels.
 
 
 Hand-off views
