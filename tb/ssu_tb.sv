@@ -33,6 +33,8 @@ module ssu_tb;
   localparam logic [11:0] ADDR_ERRORS = 12'h01C;
   localparam logic [11:0] ADDR_EVENTS = 12'h020;
 
+  localparam int SUBSTRING_LATENCY = 11;
+
   localparam int RESET_CORE = 1;
   localparam int RESET_APB = 2;
   localparam int RESET_FABRIC = 4;
@@ -883,6 +885,71 @@ module ssu_tb;
     probe_accept = -1;
   endtask
 
+  // A SUBSTRING from a lead off the lane edge in the given lane of one beat to the last code point
+  // that ends in that beat. Only leads at least 4 bytes before the end of the beat are taken, since
+  // the rank stage may end the read at a lead plus 4 when the next lead is outside its index pair.
+  function automatic bit one_window_query(ssu_known known, int lane, output int start, output int length,
+                                          output int first_byte);
+    int beat_first;
+    int beat_end;
+    int code;
+    beat_first = (lane + 1) * BEAT_BYTES;
+    beat_end = beat_first + BEAT_BYTES;
+    start = 0;
+    length = 0;
+    first_byte = -1;
+    code = 0;
+    for (int offset = 0; offset < known.byte_count && offset + 4 <= beat_end; offset++) begin
+      if (!is_lead(known.bytes[offset])) begin
+        continue;
+      end
+      code++;
+      if (first_byte < 0 && offset / 16 == beat_first / 16 + lane && offset % 16 != 0) begin
+        first_byte = offset;
+        start = code;
+      end
+      if (first_byte >= 0) begin
+        length++;
+      end
+    end
+    return first_byte >= 0;
+  endfunction
+
+  // One-window SUBSTRINGs, one shifted start in each lane, at the design latency
+  task automatic check_one_window_latency(ssu_known strings [$]);
+    if (strings.size() == 0) begin
+      fail("no stored string for the one-window latency check");
+      return;
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      ssu_known known;
+      int start;
+      int length;
+      int first_byte;
+      longint latency;
+
+      // Find the range
+      known = strings[lane % strings.size()];
+      if (!one_window_query(known, lane, start, length, first_byte)) begin
+        fail($sformatf("no lead off the lane edge in lane %0d of beat %0d of a %0d-byte string",
+                       lane, lane + 1, known.byte_count));
+        continue;
+      end
+
+      // Probe and judge
+      probe_latency(make_substring(known, start, length, 1'b0), latency);
+      progress($sformatf("SUBSTRING latency, one window from byte %0d of lane %0d (%0d code points): %0d cycles",
+                         first_byte % BEAT_BYTES, lane, length, latency));
+      if (probe_output < 0) begin
+        fail($sformatf("SUBSTRING of code points %0d to %0d read in one window sent no output beat",
+                       start, start + length - 1));
+      end else if (latency != SUBSTRING_LATENCY) begin
+        fail($sformatf("SUBSTRING of code points %0d to %0d read in one window (byte %0d of lane %0d): first beat after %0d cycles, expected %0d",
+                       start, start + length - 1, first_byte % BEAT_BYTES, lane, latency, SUBSTRING_LATENCY));
+      end
+    end
+  endtask
+
   task automatic finish_test();
     wait_idle(40000);
     check_swap_counts();
@@ -972,6 +1039,10 @@ module ssu_tb;
     wait_idle(20000);
     $display("FIGURE queries_per_kcycle %0d", per_kcycle(query_count, query_first, query_last));
     progress($sformatf("%0d queries accepted over %0d cycles", query_count, query_last - query_first + 1));
+
+    // One-window SUBSTRINGs at the design latency
+    // These probes come last, so that the traffic above and its figures keep their random stream.
+    check_one_window_latency(strings);
   endtask
 
   // Every start and length of a short string, the edges of a longer one, every byte offset

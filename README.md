@@ -206,14 +206,16 @@ eco/ssu_eco_rtl.patch, which `make eco-src` applies to a copy (eco/README.rst).
 - Routing a change with every other wire held leaves markers that the router
   does not see: 1,597 in the `routing` check on `pr-8` (1,254 corner
   spacing, 343 end-of-line) and 337 in the DRC deck's windows (M2.S.6,
-  M3.S.6, M4.S.2), where `run-2` had none. One pass of the marker step
-  removed only a third of the router checker's markers (3,077 to 1,962),
-  since the nets that it frees meet other held wires, so the other passes
-  were not run. Holding the other nets as ordinary nets with a copy of
-  their wire and no guide, so that the router applies every rule to them,
-  is the next trial. `pr-8` also needed a step by hand: the router left
-  three shorts between two clock nets after the marker pass, and 340 nets
-  around them were routed again.
+  M3.S.6, M4.S.2), where `run-2` had none. Three ways of routing a change on
+  the stored route have been tried and leave them (runs/incremental_route.rst):
+  holding the other wires as special wiring (`pr-7`), routing the nets of
+  the checker's markers again (`pr-8`, a third of the markers a pass), and
+  holding the other nets as ordinary routed nets, either with a copied wire
+  and no guide (`rc-7`) or with the router driven one pass at a time in its
+  incremental and marker modes (`rc-8`, 25,124 violations after its first
+  pass over the die). This stays a listed miss. `pr-8` also needed a step by
+  hand: the router left three shorts between two clock nets after the marker
+  pass, and 340 nets around them were routed again.
 - Detailed routing of the whole design takes 5 hours on 12 threads, most of
   it on M2 near the pins, so a rebuild does not fit one session.
 - Data slew reaches 362 ps at SS on one pin,
@@ -239,7 +241,17 @@ eco/ssu_eco_rtl.patch, which `make eco-src` applies to a copy (eco/README.rst).
   one more is pushed, which the issue stage's 16 credits rule out. A bench
   assertion on the entry itself is not possible, because the bench may not
   reach inside the design and the mutant is simulated on a flattened
-  netlist. Mutants 92 and 100 of the control logic survive.
+  netlist.
+- Mutants 92 and 100 of the control logic survive. Mutant 92 holds bit 31 of
+  the error counter's increment input at 0, which shows only after 2^31
+  error results, about 12 hours of this bench. Mutant 100, as the mutants
+  check builds it, holds the gather's `active_lookup` at 1 only in the cycles
+  after a job's first, when the flag no longer reaches any output. An
+  induction proof on a copy of the gather's job logic, run outside the
+  repository, found no difference there, and found one in two cycles when the
+  flag was instead loaded with 1. The bench now checks that a SUBSTRING read
+  in one window gives its first beat after exactly 11 cycles, which fails on
+  that second fault (four probes at 12 cycles).
 - The design is about 73,000 synthesised and 80,000 placed cells at queue
   depth 16, over the requirements' estimate of 50,000 at any queue depth
   (runs/first_synthesis.rst). The plan is corrected to those figures, and the
