@@ -130,11 +130,11 @@ $(BUILD_DIR)/detail_route.odb: $(BUILD_DIR)/global_route.odb flow/detail_route.t
 	$(ROUTE_ENV) $(OPENROAD) -log $(BUILD_DIR)/detail_route.log flow/detail_route.tcl
 
 # Check a routed database with the router checker and route the nets of its markers again,
-# at most POST_ROUTE_MARKER_PASSES times: $(1) is the database, $(2) the build folder and $(3)
-# the prefix of the logs and reports
+# at most POST_ROUTE_MARKER_PASSES times: $(1) is the database, $(2) the build folder, $(3)
+# the prefix of the logs and reports, and $(4) 1 to keep clock wires as they are
 define route_markers
 	@for pass in $$(seq 1 $$(($(POST_ROUTE_MARKER_PASSES) + 1))); do \
-	  MARKER_DB=$(1) MARKER_REPORT=$(2)/reports/$(3)_markers_$$pass.rpt MARKER_NETS=$(2)/$(3)_nets.txt BUILD_DIR=$(2) \
+	  MARKER_DB=$(1) MARKER_REPORT=$(2)/reports/$(3)_markers_$$pass.rpt MARKER_NETS=$(2)/$(3)_nets.txt MARKER_HOLD_CLOCKS=$(4) BUILD_DIR=$(2) \
 	    $(OPENROAD) -log $(2)/$(3)_check_$$pass.log flow/check_markers.tcl || exit 1; \
 	  if [ ! -s $(2)/$(3)_nets.txt ]; then break; fi; \
 	  if [ $$pass -gt $(POST_ROUTE_MARKER_PASSES) ]; then echo "$(3): markers left after $(POST_ROUTE_MARKER_PASSES) passes"; break; fi; \
@@ -299,7 +299,7 @@ $(ECO_DIR)/eco_routed.odb: $(ECO_START)/final.odb $(ECO_START)/final.spef $(ECO_
 
 $(ECO_DIR)/eco_clean.odb: $(ECO_DIR)/eco_routed.odb flow/markers.tcl flow/check_markers.tcl flow/route_markers.tcl flow/route_changes.tcl
 	cp $< $@
-	$(call route_markers,$@,$(ECO_DIR),eco_clean)
+	$(call route_markers,$@,$(ECO_DIR),eco_clean,1)
 
 $(ECO_DIR)/final.odb: $(ECO_DIR)/eco_clean.odb flow/eco_final.tcl flow/eco_endpoints.tcl
 	BUILD_DIR=$(ECO_START) ECO_DIR=$(ECO_DIR) $(ROUTE_ENV) $(OPENROAD) -log $(ECO_DIR)/eco_final.log flow/eco_final.tcl

@@ -13,6 +13,13 @@ drt::check_drc -output_file $::env(MARKER_REPORT)
 lassign [marker_nets $::env(MARKER_REPORT)] markers rules nets
 set block [ord::get_db_block]
 set free {}
+
+# Keep clock wires where they are when the tree is frozen
+# In the ECO's first marker pass, 151 clock nets were routed again and 56 output port registers
+# moved 2 ps past the 44 ps window. A marker between a clock net and a signal net is then left to
+# the signal net.
+set hold_clocks [expr {[info exists ::env(MARKER_HOLD_CLOCKS)] && $::env(MARKER_HOLD_CLOCKS) eq "1"}]
+set held_clocks 0
 foreach name $nets {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
@@ -21,7 +28,14 @@ foreach name $nets {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
     continue
   }
+  if {$hold_clocks && [$net getSigType] eq "CLOCK"} {
+    incr held_clocks
+    continue
+  }
   lappend free $name
+}
+if {$hold_clocks} {
+  puts "check_markers: $held_clocks clock nets of markers kept as routed"
 }
 set handle [open $::env(MARKER_NETS) w]
 puts $handle [join $free \n]

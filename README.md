@@ -68,23 +68,27 @@ same database pass: the scan flush of all 16 chains (and the cut chain fails
 it), the four-state run (and its planted fault fails it), and the
 floorplan, SLVT and scan targets.
 
-The ECO revision `ssu_eco` was last applied by flow/eco.tcl to `pr-7`'s final
-database (eco/README.rst) and signed off with signoff/ssu_eco.toml. It has
-not yet been run on `pr-8`:
+The ECO revision `ssu_eco` is applied by flow/eco.tcl to `pr-8`'s final
+database, followed by one marker pass that keeps the clock wires (`eco-6`,
+eco/README.rst), and signed off with signoff/ssu_eco.toml:
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| cells added or moved | at most 300 | 263 added, 0 moved, 0 removed | ECO on `pr-7`, e858769 |
-| frozen: ports, clock tree, pins, pin order, outline, placement, V7 to M9 | unchanged | all 10 items pass | ECO sign-off |
-| equivalence with the patched RTL | proved | `equiv` and `rtl` pass | ECO sign-off |
-| setup at the change's 68 pins, SS | not negative | 13 miss, worst -36.7 ps at a directory address pin | eco/README.rst |
-| router violations of the change | none | 0 after 7 passes (8.6 min) | ECO on `pr-7` |
-| static IR drop | at most 3% per rail | 2.17% (15.2 mV) | `pr-7` sign-off |
+| cells added or moved | at most 300 | 263 added, 0 moved, 0 removed | `eco-6`, fab5dad and the marker change |
+| frozen: ports, clock tree, pins, pin order, outline, placement, V7 to M9 | unchanged | all 10 items pass | `eco-6` sign-off |
+| equivalence with the patched RTL | proved | `equiv` and `rtl` pass | `eco-6` sign-off |
+| setup at the change's 68 pins, SS | not negative | 1 misses, `u_issue.empty_1_reg/D` at -14.2 ps (`pr-7`: 13, down to -36.7 ps) | `eco-6` final stage |
+| router violations of the change | none | 0 after 4 passes (7.8 min) | `eco-6` |
+| setup and hold, SS and FF | not negative | setup -41.7 ps, hold -132.6 ps at SS and -92.5 ps at FF, the base revision's paths | `eco-6` sign-off |
+| port registers, clock-pin slew, LVS | as the base | pass | `eco-6` sign-off |
+| routing, DRC | no marker | 1,330 markers; 332 in the deck's windows | `eco-6` sign-off |
+| static IR drop | at most 3% per rail | 2.17% (15.2 mV) | `eco-6` sign-off |
 
-Its sign-off run gave SIGNOFF FAIL on the base revision's misses (slack,
-electrical, routing, DRC and the one port register), with 36 more routing
-markers (1,816) from its own held-wire route. Everything else passes,
-clock-pin slew included (55.6 ps at TT).
+Its sign-off run gave SIGNOFF FAIL on the base revision's classes only:
+slack, data slew (the same pin), routing and DRC. A first run of the marker
+pass (`eco-5`) also routed 151 clock nets again, which left one short at a
+clock net and put 11 port registers 1 ps outside the window, so the ECO's
+marker step now keeps clock nets as routed.
 
 ## Tools
 
@@ -118,7 +122,8 @@ nets' estimated wire resistance and capacitance raised by
 `POST_ROUTE_WIRE_SCALE` (1.2, added after `pr-8` and not yet run);
 `POST_ROUTE_HOLD=1` adds hold repair to it. The `clean_route` step then checks the whole die with
 the router's checker and routes the nets of its markers again, up to
-`POST_ROUTE_MARKER_PASSES` (4) times; the ECO does the same before its fill.
+`POST_ROUTE_MARKER_PASSES` (4) times. The ECO does the same before its fill,
+with its clock nets kept as routed.
 
 `build/` may be a link to a folder of your own outside the checkout.
 
@@ -196,7 +201,11 @@ eco/ssu_eco_rtl.patch, which `make eco-src` applies to a copy (eco/README.rst).
   reserves more of M2 and M3 and routes afresh after levelling (trial `tE`:
   170.6 ps on global routes); that has not been through detailed routing.
   Hold repair after routing is off, since it would buffer about 8,500
-  endpoints at this spread.
+  endpoints at this spread. Of the 3,162 endpoints that miss hold in
+  `func` at SS on `pr-8`, 1,547 are register D pins, 1,346 are SRAM
+  write-data pins (`wd_in`, 50 ps of hold in the macros' view, derated by
+  10%) and 268 are scan inputs, so the misses are functional and not only
+  a matter of shift mode (sign-off's timing tables of `pr-8`).
 - The post-route rounds do not converge on setup. With a 40 ps margin each
   round reached about +40 ps on estimates and lost about 90 ps once routed.
   Long nets of many loads come back from the router with up to a fifth more
@@ -256,12 +265,16 @@ eco/ssu_eco_rtl.patch, which `make eco-src` applies to a copy (eco/README.rst).
   depth 16, over the requirements' estimate of 50,000 at any queue depth
   (runs/first_synthesis.rst). The plan is corrected to those figures, and the
   design is neither padded nor cut.
-- The ECO revision is not signed off. Its layout on `pr-7` routes clean for
-  the router, keeps every frozen item and proves equal to the patched RTL,
-  but it carries the base revision's misses, and 13 of its 68 pins miss
-  setup by up to 36.7 ps, since nothing repairs the change after it is
-  routed. It has not been run on `pr-8`, nor with the marker step and the
-  final step in a session of its own that flow/eco.tcl now hands over to.
-  Release 1.0 waits for closure of both revisions.
+- The ECO revision is not signed off. Its layout on `pr-8` (`eco-6`) keeps
+  every frozen item, proves equal to the patched RTL and passes LVS and the
+  clocks check, but it carries the base revision's misses, and
+  `u_issue.empty_1_reg/D` misses setup by 14.2 ps, since nothing repairs the
+  change after it is routed. Its marker pass routes about 2,100 nets of the
+  whole die again, so its setup figure differs from the base's by about
+  10 ps either way. Release 1.0 waits for closure of both revisions.
+- `make signoff` has not been run from a clean checkout in one go. Detailed
+  routing alone takes 5 hours, and `pr-8`, the base revision's record, also
+  needed the step by hand named above, so its database is not exactly what
+  make rebuilds.
 - The scan flush proves the chains' structure and shift at zero delay only;
   shift timing rests on the `shift` mode of the sign-off run.
