@@ -55,9 +55,9 @@ rc-7       ccaaf83+     ECO route        n/a          n/a         n/a     n/a   
 rc-8       ccaaf83+     ECO route        n/a          n/a         n/a     n/a        25,124  pr-8's route, 2,119 nets freed, router driven a pass at a time (runs/trials/router_steps.tcl); 31.7 min incremental pass; marker pass stopped
 eco-5      ccaaf83      ECO route        n/a          n/a         n/a     n/a        0       ECO on pr-8: 263 cells added, 0 moved; 415 + 553 nets routed in 7.8 min; one marker pass: checker 2,133 to 1,855
 eco-5      ccaaf83      sign-off         -23.5        -421        -132.5  n/a        1,381   SIGNOFF FAIL: LVS (1 short at a clock net from the marker pass), 11 port registers up to 45.4 ps, routing 1,381, DRC 326, slew 1 pin; frozen, equiv, rtl pass; change's pins: 1 of 68 misses setup (-12.7 ps)
-eco-6      fab5dad+     clean route      n/a          n/a         n/a     n/a        1,807   eco-5's routed change, marker pass again with 204 clock nets kept as routed: 2,126 nets routed again, 0 router violations; checker 2,133 to 1,807
-eco-6      fab5dad+     final            -41.7        -1,141.8    -132.6  n/a        n/a     92,268 cells, 57.1%; 0 port registers outside 44.4 ps; change's pins: 1 of 68 misses setup (-14.2 ps)
-eco-6      fab5dad+     sign-off         -41.7        -1,142      -132.6  n/a        1,330   SIGNOFF FAIL on the base's classes: routing 1,330, DRC 332, slew 1 pin, slack; LVS, port skew, frozen, equiv, rtl pass (clocks failed only on the stale port-skew row, now removed)
+eco-6      b8ac450      clean route      n/a          n/a         n/a     n/a        1,807   eco-5's routed change, marker pass again with 204 clock nets kept as routed: 2,126 nets routed again, 0 router violations; checker 2,133 to 1,807
+eco-6      b8ac450      final            -41.7        -1,141.8    -132.6  n/a        n/a     92,268 cells, 57.1%; 0 port registers outside 44.4 ps; change's pins: 1 of 68 misses setup (-14.2 ps)
+eco-6      b8ac450      sign-off         -41.7        -1,142      -132.6  n/a        1,330   SIGNOFF FAIL on the base's classes: routing 1,330, DRC 332, slew 1 pin, slack; LVS, port skew, frozen, equiv, rtl pass (clocks failed only on the stale port-skew row, now removed)
 =========  ===========  ===============  ===========  ==========  ======  =========  ======  ==========================================
 
 ``b99f99f+`` is the RTL of that commit with the query-path changes made before
@@ -83,8 +83,9 @@ the hand step after the marker pass were run from saved databases
 (runs/incremental_route.rst); the DRC column of its ``clean route`` row
 counts the router checker's markers.
 
-``fab5dad+`` is that commit's flow with the ECO's marker step keeping clock
-nets as routed, which the next commit holds.
+``eco-6`` ran the layout flow of commit b8ac450, and its sign-off's bench ran
+on the patched copy made before commit 50d81c6 added the one-window latency
+probes.
 
 The ``rc-7`` and ``rc-8`` rows are router trials on ``pr-8``'s routed
 database with the flow of commit ccaaf83. ``rc-8``'s script is

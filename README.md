@@ -74,7 +74,7 @@ eco/README.rst), and signed off with signoff/ssu_eco.toml:
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| cells added or moved | at most 300 | 263 added, 0 moved, 0 removed | `eco-6`, fab5dad and the marker change |
+| cells added or moved | at most 300 | 263 added, 0 moved, 0 removed | `eco-6`, b8ac450 |
 | frozen: ports, clock tree, pins, pin order, outline, placement, V7 to M9 | unchanged | all 10 items pass | `eco-6` sign-off |
 | equivalence with the patched RTL | proved | `equiv` and `rtl` pass | `eco-6` sign-off |
 | setup at the change's 68 pins, SS | not negative | 1 misses, `u_issue.empty_1_reg/D` at -14.2 ps (`pr-7`: 13, down to -36.7 ps) | `eco-6` final stage |
