@@ -427,6 +427,19 @@ whole die again, and setup moved by about 10 ps from the base's -32.8 ps in
 either direction between the two runs. ``eco-6`` is the ECO revision's
 record.
 
+A trial on ``eco-6`` (``eco-7``) then swapped the change's cells on the
+failing path to the SL flavour at the end of flow/eco_final.tcl, since the
+L and SL cells share footprint and pins and no wire has to change. Ten cells
+were swapped in one pass, and ``u_issue.empty_1_reg/D`` went from -14.2 to
++56.5 ps, with every pin of the change meeting setup and hold. The trial
+moved the database write after the extraction, though, and the extraction
+rewrites the wires without the router's patch rectangles, as in ``pr-6``.
+Its sign-off run found 24,287 V1 enclosure markers and 10 wires of the
+database missing from the GDS, and was stopped. The script was put back, and
+the swap is left for a session of its own after the final database is
+written. The trial's change to the script is
+runs/trials/eco_swap_after_extraction.patch.
+
 
 Sign-off configuration
 ======================

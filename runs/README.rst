@@ -58,6 +58,7 @@ eco-5      ccaaf83      sign-off         -23.5        -421        -132.5  n/a   
 eco-6      b8ac450      clean route      n/a          n/a         n/a     n/a        1,807   eco-5's routed change, marker pass again with 204 clock nets kept as routed: 2,126 nets routed again, 0 router violations; checker 2,133 to 1,807
 eco-6      b8ac450      final            -41.7        -1,141.8    -132.6  n/a        n/a     92,268 cells, 57.1%; 0 port registers outside 44.4 ps; change's pins: 1 of 68 misses setup (-14.2 ps)
 eco-6      b8ac450      sign-off         -41.7        -1,142      -132.6  n/a        1,330   SIGNOFF FAIL on the base's classes: routing 1,330, DRC 332, slew 1 pin, slack; LVS, port skew, frozen, equiv, rtl pass (clocks failed only on the stale port-skew row, now removed)
+eco-7      289e71e+     final            -41.7        n/a         -132.6  n/a        24,287  eco-6 with 10 change cells swapped to SL: change's pins all meet setup; database written after extraction lost the patch rectangles (V1.M2.EN.2 markers); sign-off stopped, script put back
 =========  ===========  ===============  ===========  ==========  ======  =========  ======  ==========================================
 
 ``b99f99f+`` is the RTL of that commit with the query-path changes made before
@@ -83,6 +84,7 @@ the hand step after the marker pass were run from saved databases
 (runs/incremental_route.rst); the DRC column of its ``clean route`` row
 counts the router checker's markers.
 
+``eco-7`` is commit 289e71e's flow with runs/trials/eco_swap_after_extraction.patch.
 ``eco-6`` ran the layout flow of commit b8ac450, and its sign-off's bench ran
 on the patched copy made before commit 50d81c6 added the one-window latency
 probes.
