@@ -301,8 +301,9 @@ $(ECO_DIR)/eco_clean.odb: $(ECO_DIR)/eco_routed.odb flow/markers.tcl flow/check_
 	cp $< $@
 	$(call route_markers,$@,$(ECO_DIR),eco_clean,1)
 
-$(ECO_DIR)/final.odb: $(ECO_DIR)/eco_clean.odb flow/eco_final.tcl flow/eco_endpoints.tcl
+$(ECO_DIR)/final.odb: $(ECO_DIR)/eco_clean.odb flow/eco_final.tcl flow/eco_swap.tcl flow/eco_endpoints.tcl
 	BUILD_DIR=$(ECO_START) ECO_DIR=$(ECO_DIR) $(ROUTE_ENV) $(OPENROAD) -log $(ECO_DIR)/eco_final.log flow/eco_final.tcl
+	BUILD_DIR=$(ECO_START) ECO_DIR=$(ECO_DIR) $(ROUTE_ENV) $(OPENROAD) -log $(ECO_DIR)/eco_swap.log flow/eco_swap.tcl
 
 $(ECO_DIR)/final.v $(ECO_DIR)/final.def $(ECO_DIR)/final.spef $(ECO_DIR)/final.sdc: $(ECO_DIR)/final.odb ;
 

@@ -284,6 +284,11 @@ Applying the change
 10. ``flow/eco_final.tcl`` fills the rows, writes the database, DEF, netlist,
     parasitics and SDC, and reports the slack at the moved pins before and
     after.
+11. ``flow/eco_swap.tcl`` reads the final database with its parasitics in a
+    session of its own and swaps the change's cells on any path that still
+    misses setup at a moved pin to the SL flavour. The L and SL cells share
+    footprint and pins, so no wire changes and the parasitics stay valid. It
+    writes the database, DEF and netlist again and renews the reports.
 
 Clock nets are kept as routed in step 9, since the clock tree is frozen
 (see ECO on ``pr-8`` below).
@@ -424,8 +429,7 @@ the change pass. ``signoff run signoff/ssu_eco.toml --record`` then gave:
 So the ECO passes every check that the change itself decides, and carries
 the base revision's misses. The marker pass routes about 2,100 nets of the
 whole die again, and setup moved by about 10 ps from the base's -32.8 ps in
-either direction between the two runs. ``eco-6`` is the ECO revision's
-record.
+either direction between the two runs.
 
 A trial on ``eco-6`` (``eco-7``) then swapped the change's cells on the
 failing path to the SL flavour at the end of flow/eco_final.tcl, since the
@@ -439,6 +443,17 @@ database missing from the GDS, and was stopped. The script was put back, and
 the swap is left for a session of its own after the final database is
 written. The trial's change to the script is
 runs/trials/eco_swap_after_extraction.patch.
+
+That session is now step 11, flow/eco_swap.tcl, which reads the final
+database and its parasitics and never extracts. On ``eco-6``'s routed change
+(``eco-8``) it swapped the same 10 cells in one pass, and every one of the 68
+pins meets setup and hold at SS (``u_issue.empty_1_reg/D`` +56.5 ps, the
+worst pin +14.6 ps), with 3,329 SL cells in all. Its sign-off run
+(``--record``) gave SIGNOFF OPEN: 25 checks pass, LVS, ``clocks``,
+``frozen``, ``equiv`` and ``rtl`` among them, and the open ones are the base
+revision's listed misses (routing 1,330 and DRC 332 markers, setup -41.7 ps
+and hold -132.6 ps on the base's paths, one data-slew pin). ``eco-8`` is the
+ECO revision's record.
 
 
 Sign-off configuration

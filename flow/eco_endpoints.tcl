@@ -11,3 +11,15 @@ proc endpoint_slack {pin delay} {
 proc endpoint_pin {instance pin} {
   return [get_pins $instance/$pin]
 }
+
+proc write_endpoint_report {path} {
+  global eco_endpoints base_slack
+  set handle [open $path w]
+  puts $handle [format "%-52s %10s %10s %10s %10s" pin "setup base" "setup eco" "hold base" "hold eco"]
+  foreach endpoint $eco_endpoints {
+    set pin [endpoint_pin {*}$endpoint]
+    lassign $base_slack($endpoint) setup hold
+    puts $handle [format "%-52s %10s %10s %10s %10s" [join $endpoint /] $setup [endpoint_slack $pin max] $hold [endpoint_slack $pin min]]
+  }
+  close $handle
+}

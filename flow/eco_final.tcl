@@ -39,14 +39,7 @@ read_sdc $::env(SDC_FUNC)
 write_sdc $eco_dir/final.sdc
 
 # Report the slack at each pin of the change, before and after
-set handle [open $report_dir/eco_endpoints.txt w]
-puts $handle [format "%-52s %10s %10s %10s %10s" pin "setup base" "setup eco" "hold base" "hold eco"]
-foreach endpoint $eco_endpoints {
-  set pin [endpoint_pin {*}$endpoint]
-  lassign $base_slack($endpoint) setup hold
-  puts $handle [format "%-52s %10s %10s %10s %10s" [join $endpoint /] $setup [endpoint_slack $pin max] $hold [endpoint_slack $pin min]]
-}
-close $handle
+write_endpoint_report $report_dir/eco_endpoints.txt
 report_checks -through [get_cells eco_cell_*] -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 > $report_dir/eco_paths.txt
 report_checks -through [get_cells eco_cell_*] -path_delay min -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 > $report_dir/eco_hold.txt
 

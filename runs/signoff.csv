@@ -37,7 +37,7 @@ ssu_eco,exceptions,16
 ssu_eco,hold_slack_ns,-0.13264
 ssu_eco,max_delays_ns,10.8889
 ssu_eco,period_ns,0.8889
-ssu_eco,power_mw,114.358
+ssu_eco,power_mw,114.359
 ssu_eco,setup_slack_ns,-0.041725
 ssu_eco,synth_cells,72670
 ssu_eco,timed_endpoints,86552

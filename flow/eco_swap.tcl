@@ -1,0 +1,79 @@
+# ECO threshold swaps on the change
+source [file join [file dirname [info script]] setup.tcl]
+
+set eco_dir $::env(ECO_DIR)
+set report_dir $eco_dir/reports
+read_db $eco_dir/final.odb
+source $flow_dir/parasitics.tcl
+set block [ord::get_db_block]
+source $flow_dir/eco_endpoints.tcl
+source $eco_dir/change/endpoints.tcl
+source $report_dir/eco_base_slack.tcl
+
+# Time the final wires from the final stage's parasitics
+# Extraction rewrites the wires without the router's patch rectangles, so this session never
+# extracts. The L and SL cells share their footprint and pins, so a swap between them leaves
+# every wire and its parasitics as they are.
+foreach corner $corners {
+  read_spef {*}[expr {[llength $corners] > 1 ? [list -corner $corner] : {}}] $eco_dir/final.spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+
+# Swap the change's cells on failing paths to the SL flavour
+# Only cells of the change are swapped, since the base cells are frozen. In eco-6 one pin of
+# the change, u_issue.empty_1_reg/D, missed setup by 14.2 ps once routed.
+set swapped 0
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set swaps [dict create]
+  foreach endpoint $eco_endpoints {
+    set pin [endpoint_pin {*}$endpoint]
+    set slack [endpoint_slack $pin max]
+    if {$slack eq "none" || $slack >= 0.0} {
+      continue
+    }
+    foreach path_pin [[[lindex [find_timing_paths -to $pin -path_delay max -group_path_count 1] 0] path] pins] {
+      set name [get_full_name [get_cells -of_objects $path_pin]]
+      if {![string match eco_cell_* $name]} {
+        continue
+      }
+      set master [[[$block findInst $name] getMaster] getName]
+      if {[string match *_ASAP7_75t_L $master]} {
+        dict set swaps $name [regsub {_L$} $master _SL]
+      }
+    }
+  }
+  if {![dict size $swaps]} {
+    break
+  }
+  dict for {name master} $swaps {
+    [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+  }
+  incr swapped [dict size $swaps]
+  puts "eco: pass $pass, [dict size $swaps] cells of the change swapped to SL"
+}
+puts "eco: $swapped cells of the change swapped to SL"
+
+# Write the database, DEF and netlist again
+write_db $eco_dir/final.odb
+write_def $eco_dir/final.def
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP} || [string match TAPCELL* [$master getName]] || [string match FILLER* [$master getName]]} {
+      lappend physical_only [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells [lsort -unique $physical_only] $eco_dir/final.v
+
+# Report the change's pins and the timing after the swaps
+write_endpoint_report $report_dir/eco_endpoints.txt
+report_checks -through [get_cells eco_cell_*] -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 > $report_dir/eco_paths.txt
+report_checks -through [get_cells eco_cell_*] -path_delay min -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 > $report_dir/eco_hold.txt
+set build_dir $eco_dir
+set stage eco
+set parasitics extracted
+source $flow_dir/reports.tcl
+source $flow_dir/clock_report.tcl
+puts "eco: swaps written and reports renewed"

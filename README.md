@@ -69,26 +69,30 @@ it), the four-state run (and its planted fault fails it), and the
 floorplan, SLVT and scan targets.
 
 The ECO revision `ssu_eco` is applied by flow/eco.tcl to `pr-8`'s final
-database, followed by one marker pass that keeps the clock wires (`eco-6`,
-eco/README.rst), and signed off with signoff/ssu_eco.toml:
+database, followed by one marker pass that keeps the clock wires and a
+threshold swap of 10 of its cells (`eco-8`, eco/README.rst), and signed off
+with signoff/ssu_eco.toml:
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| cells added or moved | at most 300 | 263 added, 0 moved, 0 removed | `eco-6`, b8ac450 |
-| frozen: ports, clock tree, pins, pin order, outline, placement, V7 to M9 | unchanged | all 10 items pass | `eco-6` sign-off |
-| equivalence with the patched RTL | proved | `equiv` and `rtl` pass | `eco-6` sign-off |
-| setup at the change's 68 pins, SS | not negative | 1 misses, `u_issue.empty_1_reg/D` at -14.2 ps (`pr-7`: 13, down to -36.7 ps) | `eco-6` final stage |
-| router violations of the change | none | 0 after 4 passes (7.8 min) | `eco-6` |
-| setup and hold, SS and FF | not negative | setup -41.7 ps, hold -132.6 ps at SS and -92.5 ps at FF, the base revision's paths | `eco-6` sign-off |
-| port registers, clock-pin slew, LVS | as the base | pass | `eco-6` sign-off |
-| routing, DRC | no marker | 1,330 markers; 332 in the deck's windows | `eco-6` sign-off |
-| static IR drop | at most 3% per rail | 2.17% (15.2 mV) | `eco-6` sign-off |
+| cells added or moved | at most 300 | 263 added, 0 moved, 0 removed | `eco-8`, the commit after 3d4a734 |
+| frozen: ports, clock tree, pins, pin order, outline, placement, V7 to M9 | unchanged | all 10 items pass | `eco-8` sign-off |
+| equivalence with the patched RTL | proved | `equiv` and `rtl` pass | `eco-8` sign-off |
+| setup at the change's 68 pins, SS | not negative | all met, the worst +14.6 ps (setup) and +4.5 ps (hold) at address pins of the half-0 directory macro, after 10 SL swaps (`eco-6` before the swaps: `u_issue.empty_1_reg/D` at -14.2 ps; `pr-7`: 13 pins, down to -36.7 ps) | `eco-8` swap step |
+| router violations of the change | none | 0 after 4 passes (7.8 min) | `eco-5`, whose routed change `eco-8` keeps |
+| setup and hold, SS and FF | not negative | setup -41.7 ps (88 endpoints), hold -132.6 ps at SS and -92.5 ps at FF, the base revision's paths | `eco-8` sign-off |
+| port registers, clock-pin slew, LVS | as the base | pass | `eco-8` sign-off |
+| routing, DRC | no marker | 1,330 markers; 332 in the deck's windows | `eco-8` sign-off |
+| static IR drop | at most 3% per rail | 2.17% (15.2 mV) | `eco-8` sign-off |
 
-Its sign-off run gave SIGNOFF FAIL on the base revision's classes only:
-slack, data slew (the same pin), routing and DRC. A first run of the marker
+Its sign-off run gave SIGNOFF OPEN, with only the base revision's listed
+classes open: slack, data slew (the same pin), routing and DRC. A first run of the marker
 pass (`eco-5`) also routed 151 clock nets again, which left one short at a
 clock net and put 11 port registers 1 ps outside the window, so the ECO's
-marker step now keeps clock nets as routed.
+marker step now keeps clock nets as routed. A session of its own after the
+final database (flow/eco_swap.tcl) then swaps the change's cells on failing
+paths to SL, which keeps every wire; done before the database was written,
+the swap lost the router's patch rectangles to extraction (`eco-7`).
 
 ## Tools
 
@@ -182,6 +186,10 @@ eco/ssu_eco_rtl.patch, which `make eco-src` applies to a copy (eco/README.rst).
   again, and each held wire must come back with the same encoding. The ECO
   on `pr-7` routed with 0 router violations in 8.6 minutes, and its
   `frozen`, `equiv`, `rtl` and `lvs` checks pass (eco/README.rst).
+- The ECO on `pr-8` (`eco-8`): 263 cells added and none moved, every frozen
+  item kept, `equiv`, `rtl`, LVS and the clocks check pass, and every pin of
+  the change meets setup and hold once 10 of its cells are swapped to SL in
+  a session after the final database.
 - The post-route stage: port buffers (`scan_en` now passes
   `port_buffers`), clock-pin slew repair, and setup repair in rounds with
   setup and slew margins, each on its own extraction, made in a run of its
@@ -265,11 +273,10 @@ eco/ssu_eco_rtl.patch, which `make eco-src` applies to a copy (eco/README.rst).
   depth 16, over the requirements' estimate of 50,000 at any queue depth
   (runs/first_synthesis.rst). The plan is corrected to those figures, and the
   design is neither padded nor cut.
-- The ECO revision is not signed off. Its layout on `pr-8` (`eco-6`) keeps
-  every frozen item, proves equal to the patched RTL and passes LVS and the
-  clocks check, but it carries the base revision's misses, and
-  `u_issue.empty_1_reg/D` misses setup by 14.2 ps, since nothing repairs the
-  change after it is routed. Its marker pass routes about 2,100 nets of the
+- The ECO revision is not signed off. Its layout on `pr-8` (`eco-8`) keeps
+  every frozen item, proves equal to the patched RTL, passes LVS and the
+  clocks check, and every pin of the change meets setup and hold, but it
+  carries the base revision's misses. Its marker pass routes about 2,100 nets of the
   whole die again, so its setup figure differs from the base's by about
   10 ps either way. Release 1.0 waits for closure of both revisions.
 - `make signoff` has not been run from a clean checkout in one go. Detailed
