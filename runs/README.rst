@@ -59,8 +59,8 @@ eco-6      b8ac450      clean route      n/a          n/a         n/a     n/a   
 eco-6      b8ac450      final            -41.7        -1,141.8    -132.6  n/a        n/a     92,268 cells, 57.1%; 0 port registers outside 44.4 ps; change's pins: 1 of 68 misses setup (-14.2 ps)
 eco-6      b8ac450      sign-off         -41.7        -1,142      -132.6  n/a        1,330   SIGNOFF FAIL on the base's classes: routing 1,330, DRC 332, slew 1 pin, slack; LVS, port skew, frozen, equiv, rtl pass (clocks failed only on the stale port-skew row, now removed)
 eco-7      289e71e+     final            -41.7        n/a         -132.6  n/a        24,287  eco-6 with 10 change cells swapped to SL: change's pins all meet setup; database written after extraction lost the patch rectangles (V1.M2.EN.2 markers); sign-off stopped, script put back
-eco-8      3d4a734+     final            -41.7        -1,127.6    -132.6  n/a        n/a     eco-6's route, eco_final then eco_swap in a session of its own: 10 change cells to SL, all 68 change pins meet setup (worst +14.6 ps) and hold
-eco-8      3d4a734+     sign-off         -41.7        -1,128      -132.6  n/a        1,330   SIGNOFF OPEN, 25 checks pass; open only routing 1,330, DRC 332, slack and slew 1 pin as the base revision; LVS, clocks, frozen, equiv, rtl pass
+eco-8      270dfce      final            -41.7        -1,127.6    -132.6  n/a        n/a     eco-6's route, eco_final then eco_swap in a session of its own: 10 change cells to SL, all 68 change pins meet setup (worst +14.6 ps) and hold
+eco-8      270dfce      sign-off         -41.7        -1,128      -132.6  n/a        1,330   SIGNOFF OPEN, 25 checks pass; open only routing 1,330, DRC 332, slack and slew 1 pin as the base revision; LVS, clocks, frozen, equiv, rtl pass
 =========  ===========  ===============  ===========  ==========  ======  =========  ======  ==========================================
 
 ``b99f99f+`` is the RTL of that commit with the query-path changes made before
@@ -87,7 +87,7 @@ the hand step after the marker pass were run from saved databases
 counts the router checker's markers.
 
 ``eco-7`` is commit 289e71e's flow with runs/trials/eco_swap_after_extraction.patch.
-``eco-8`` is the next commit's flow (flow/eco_swap.tcl) run by make on
+``eco-8`` is commit 270dfce's flow (flow/eco_swap.tcl) run by make on
 ``eco-6``'s routed change, with the routed stages taken as up to date
 (``make -o``), since only the final stage's scripts had changed.
 ``eco-6`` ran the layout flow of commit b8ac450, and its sign-off's bench ran

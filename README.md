@@ -75,7 +75,7 @@ with signoff/ssu_eco.toml:
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| cells added or moved | at most 300 | 263 added, 0 moved, 0 removed | `eco-8`, the commit after 3d4a734 |
+| cells added or moved | at most 300 | 263 added, 0 moved, 0 removed | `eco-8`, 270dfce |
 | frozen: ports, clock tree, pins, pin order, outline, placement, V7 to M9 | unchanged | all 10 items pass | `eco-8` sign-off |
 | equivalence with the patched RTL | proved | `equiv` and `rtl` pass | `eco-8` sign-off |
 | setup at the change's 68 pins, SS | not negative | all met, the worst +14.6 ps (setup) and +4.5 ps (hold) at address pins of the half-0 directory macro, after 10 SL swaps (`eco-6` before the swaps: `u_issue.empty_1_reg/D` at -14.2 ps; `pr-7`: 13 pins, down to -36.7 ps) | `eco-8` swap step |
