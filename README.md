@@ -109,7 +109,7 @@ Debian's `xvfb` and `xauth`.
 | `make ci` | the test command: bench, coverage and mutants, the four-state run and its planted fault, the flow through detailed placement with its checks, and early sign-off |
 | `make function` | `signoff run signoff/ssu.toml --only lock,design,bench,coverage,mutants` |
 | `make fourstate` | four-state reset run in Icarus (tests/fourstate) |
-| `make synth`, `floorplan`, `place_global`, `place`, `cts`, `global_route`, `detail_route`, `post_route`, `clean_route`, `final`, `gds` | the flow stages, each with a checkpoint in build/ssu |
+| `make synth`, `floorplan`, `place_global`, `place`, `cts`, `global_route`, `detail_route`, `post_route`, `clean_route`, `hold_route`, `final`, `gds` | the flow stages, each with a checkpoint in build/ssu |
 | `make views` | the hand-off views in build/ssu/views (doc/integration.rst) |
 | `make scan`, `make check-scan-fault` | the scan flush through all 16 chains of the final netlist, and the cut chain that must fail it |
 | `make check-flow`, `make check-targets` | constraint, macro and supply checks, and the floorplan, SLVT and scan targets, on the placed database |
@@ -123,11 +123,13 @@ The post-route stage repairs setup in up to `POST_ROUTE_ROUNDS` (3) rounds,
 with a setup margin of `POST_ROUTE_SETUP_MARGIN` (40 ps) and a slew and
 capacitance margin of `POST_ROUTE_SLEW_MARGIN` (20%), and with the changed
 nets' estimated wire resistance and capacitance raised by
-`POST_ROUTE_WIRE_SCALE` (1.2, added after `pr-8` and not yet run);
-`POST_ROUTE_HOLD=1` adds hold repair to it. The `clean_route` step then checks the whole die with
+`POST_ROUTE_WIRE_SCALE` (1.2). The `clean_route` step then checks the whole die with
 the router's checker and routes the nets of its markers again, up to
-`POST_ROUTE_MARKER_PASSES` (4) times. The ECO does the same before its fill,
-with its clock nets kept as routed.
+`POST_ROUTE_MARKER_PASSES` (4) times. The `hold_route` step is one more
+round that first delays clock leaves far ahead of the others and then also
+repairs hold at SS and FF with the kit's hold buffers allowed
+(runs/hold_repair.rst). The ECO runs the marker step before its fill, with
+its clock nets kept as routed.
 
 `build/` may be a link to a folder of your own outside the checkout.
 
