@@ -24,7 +24,7 @@ export HOLD_MARGIN ?= 10
 # buffer and ran for over two hours in run-2 (runs/second_full_run.rst).
 export GRT_REPAIR ?= 0
 # Hold repair after routing touched 39,157 nets of run-2 (runs/second_full_run.rst), more than
-# an incremental route can take, so the setup rounds leave hold to the hold round after them.
+# an incremental route can take; hold waits for a balanced tree.
 export POST_ROUTE_HOLD ?= 0
 export POST_ROUTE_ROUNDS ?= 3
 # Margins in ps and percent over the routing loss of pr-7's rounds (runs/incremental_route.rst)
@@ -44,7 +44,7 @@ OPENROAD := openroad -no_init -no_splash -exit
 FLOW_SCRIPTS := flow/setup.tcl flow/parasitics.tcl
 SIGNOFF_CONFIG := signoff/ssu.toml
 
-.PHONY: image image-final views signoff ci ci-rtl ci-layout function fourstate check-fourstate-fault scan check-scan-fault synth floorplan place_global place cts global_route detail_route post_route clean_route hold_route final gds ci-flow early check-flow check-targets check-bad-targets reports clean
+.PHONY: image image-final views signoff ci ci-rtl ci-layout function fourstate check-fourstate-fault scan check-scan-fault synth floorplan place_global place cts global_route detail_route post_route clean_route final gds ci-flow early check-flow check-targets check-bad-targets reports clean
 
 # Continuous integration: the README's test command
 # The RTL checks and the layout checks share no files, so they run side by side.
@@ -117,7 +117,6 @@ global_route: $(BUILD_DIR)/global_route.odb
 detail_route: $(BUILD_DIR)/detail_route.odb
 post_route: $(BUILD_DIR)/post_route.odb
 clean_route: $(BUILD_DIR)/clean_route.odb
-hold_route: $(BUILD_DIR)/hold_route.odb
 final: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds
 
@@ -147,12 +146,10 @@ endef
 # Repair and route again in rounds until the extracted timing holds, at most POST_ROUTE_ROUNDS
 $(BUILD_DIR)/post_route.odb: $(BUILD_DIR)/detail_route.odb flow/post_route.tcl flow/extract.tcl flow/routing.tcl flow/check_wires.tcl flow/route_changes.tcl
 	EXTRACT_DB=$< EXTRACT_SPEF=$(BUILD_DIR)/post_route_before.spef $(OPENROAD) -log $(BUILD_DIR)/post_route_extract.log flow/extract.tcl
-	$(ROUTE_ENV) POST_ROUTE_INPUT=$< POST_ROUTE_OUTPUT=$@ POST_ROUTE_SPEF=$(BUILD_DIR)/post_route_before.spef POST_ROUTE_ROUND=1 \
-	  $(OPENROAD) -log $(BUILD_DIR)/post_route.log flow/post_route.tcl
+	$(ROUTE_ENV) POST_ROUTE_INPUT=$< POST_ROUTE_ROUND=1 $(OPENROAD) -log $(BUILD_DIR)/post_route.log flow/post_route.tcl
 	@for round in $$(seq 2 $(POST_ROUTE_ROUNDS)); do \
 	  EXTRACT_DB=$@ EXTRACT_SPEF=$(BUILD_DIR)/post_route_before.spef $(OPENROAD) -log $(BUILD_DIR)/post_route_extract_$$round.log flow/extract.tcl || exit 1; \
-	  $(ROUTE_ENV) POST_ROUTE_INPUT=$@ POST_ROUTE_OUTPUT=$@ POST_ROUTE_SPEF=$(BUILD_DIR)/post_route_before.spef POST_ROUTE_ROUND=$$round \
-	    $(OPENROAD) -log $(BUILD_DIR)/post_route_$$round.log flow/post_route.tcl || exit 1; \
+	  $(ROUTE_ENV) POST_ROUTE_INPUT=$@ POST_ROUTE_ROUND=$$round $(OPENROAD) -log $(BUILD_DIR)/post_route_$$round.log flow/post_route.tcl || exit 1; \
 	  if grep -q "timing met on the routed wires" $(BUILD_DIR)/post_route_$$round.log; then break; fi; \
 	done
 
@@ -161,16 +158,7 @@ $(BUILD_DIR)/clean_route.odb: $(BUILD_DIR)/post_route.odb flow/markers.tcl flow/
 	cp $< $@
 	$(call route_markers,$@,$(BUILD_DIR),clean_route)
 
-# Repair hold once, as a fourth round on the cleaned route
-# The early clock leaves are delayed first, and hold buffers may then be the kit's HB cells.
-# Setup rounds and marker passes run before it, so that the router never routes its buffers
-# again and the marker passes, which route about 2,100 nets, cannot undo it.
-$(BUILD_DIR)/hold_route.odb: $(BUILD_DIR)/clean_route.odb flow/post_route.tcl flow/clock_arrival.tcl flow/extract.tcl flow/routing.tcl flow/check_wires.tcl flow/route_changes.tcl
-	EXTRACT_DB=$< EXTRACT_SPEF=$(BUILD_DIR)/hold_route_before.spef $(OPENROAD) -log $(BUILD_DIR)/hold_route_extract.log flow/extract.tcl
-	$(ROUTE_ENV) POST_ROUTE_INPUT=$< POST_ROUTE_OUTPUT=$@ POST_ROUTE_SPEF=$(BUILD_DIR)/hold_route_before.spef POST_ROUTE_ROUND=4 POST_ROUTE_HOLD=1 \
-	  $(OPENROAD) -log $(BUILD_DIR)/hold_route.log flow/post_route.tcl
-
-$(BUILD_DIR)/final.odb: $(BUILD_DIR)/hold_route.odb flow/final.tcl
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/clean_route.odb flow/final.tcl
 	$(ROUTE_ENV) $(OPENROAD) -log $(BUILD_DIR)/final.log flow/final.tcl
 
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb flow/gds.sh

@@ -405,16 +405,16 @@ grid for every buffer it adds. Repair times the nets that it changes on
 placement estimates, and the router then lays them around every other wire,
 which stays as it is, so the stage runs in rounds. Each round extracts the
 wires that the last one left and stops once setup holds, up to three rounds.
+Hold repair after routing is off by default (``POST_ROUTE_HOLD``).
 
-Hold is repaired once, in a hold round after the last setup round and the
-marker passes, so that no later pass routes its buffers again. Most hold
-misses are not skew. The macros need 55 ps of hold at their inputs (50 ps
-derated by 10%) and their clock pins arrive up to 75 ps after the mean, and
-every input port has a minimum delay of 0 from the mean arrival while its
-register's clock pays the late derate on its whole insertion. The round first
-delays each clock leaf that arrives more than 60 ps before its clock's median
-leaf with BUFx2 delay buffers, and then repairs hold at SS and FF with a
-10 ps margin, using the kit's hold buffers (HB1xp67 to HB4xp67).
+Most hold misses are not skew. The macros need 55 ps of hold at their inputs
+(50 ps derated by 10%) and their clock pins arrive up to 75 ps after the mean,
+and every input port has a minimum delay of 0 from the mean arrival while its
+register's clock pays the late derate on its whole insertion. Repaired after
+routing, with every other wire held, the hold buffers crowd the channels
+beside the data banks, where the router detours their nets, and a delay
+buffer ahead of an early leaf makes the router lay the branch net above it
+again (runs/hold_repair.rst).
 
 Insertion delay is budgeted from on-chip variation. The 5% derate slows the
 launch branch and speeds the capture branch below their common point, so a

@@ -23,7 +23,7 @@ set wire_scale $::env(POST_ROUTE_WIRE_SCALE)
 set_wire_rc -signal -resistance [expr {$wire_scale * 3.23151e-02}] -capacitance [expr {$wire_scale * 1.73323e-01}]
 estimate_parasitics -placement
 foreach corner $corners {
-  read_spef {*}[expr {[llength $corners] > 1 ? [list -corner $corner] : {}}] $::env(POST_ROUTE_SPEF)
+  read_spef {*}[expr {[llength $corners] > 1 ? [list -corner $corner] : {}}] $build_dir/post_route_before.spef
 }
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
@@ -39,9 +39,6 @@ set hold_met [expr {!$::env(POST_ROUTE_HOLD) || [sta::worst_slack_cmd min] >= 0.
 puts "post-route repair: round $round, setup [expr {$setup_met ? "met" : "not met"}], hold [expr {$hold_met ? "met or not repaired" : "not met"}]"
 if {$round > 1 && $setup_met && $hold_met} {
   puts "post-route repair: timing met on the routed wires"
-  if {$::env(POST_ROUTE_OUTPUT) ne $::env(POST_ROUTE_INPUT)} {
-    write_db $::env(POST_ROUTE_OUTPUT)
-  }
   exit
 }
 
@@ -182,81 +179,6 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 set slow [slow_clock_pins]
 puts "post-route repair: [dict size $upsized] clock drivers upsized, $leaf_buffers leaf buffers added, [llength [concat {*}[dict values $slow]]] clock pins still over $clock_slew_limit ps"
 
-# Delay the clock leaves that arrive far ahead of the others
-# The slew step hangs its leaf buffers on branch nets, and a few registers stay on branch nets,
-# so in pr-8 nine leaves arrived 65 to 190 ps before the median leaf at SS and their registers
-# held the worst hold misses. Each gets BUFx2 delay buffers ahead of its driver, 20.5 ps
-# apiece at SS, up to the median. Registers on a branch net first get a BUFx8 driver of their own.
-if {$::env(POST_ROUTE_HOLD)} {
-  source $flow_dir/clock_arrival.tcl
-  collect_arrivals
-  set leaf_means [dict create]
-  set leaves {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    set sinks {}
-    set times {}
-    foreach iterm [$net getITerms] {
-      set name [string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
-      if {[$iterm isInputSignal] && [info exists arrival($name)]} {
-        lappend sinks $iterm
-        lappend times $arrival($name)
-        set clock $arrival_clock($name)
-      }
-    }
-    if {[llength $sinks] == 0} {
-      continue
-    }
-    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    dict lappend leaf_means $clock $mean
-    lappend leaves [list $net $clock $mean $sinks]
-  }
-  set early_leaves 0
-  set early_buffers 0
-  foreach leaf $leaves {
-    lassign $leaf net clock mean sinks
-    set values [lsort -real [dict get $leaf_means $clock]]
-    set median [lindex $values [expr {[llength $values] / 2}]]
-    set count [expr {int(round(($median - $mean) / 20.5))}]
-    if {$median - $mean < 60.0 || $count < 1} {
-      continue
-    }
-    incr early_leaves
-    lassign [clock_sinks $net] all_sinks branches
-    set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
-    if {$branches > 0 || $driver eq ""} {
-      set x 0.0
-      set y 0.0
-      foreach iterm $sinks {
-        lassign [[$iterm getInst] getLocation] sink_x sink_y
-        set x [expr {$x + $sink_x / double($dbu) / [llength $sinks]}]
-        set y [expr {$y + $sink_y / double($dbu) / [llength $sinks]}]
-      }
-      set driver_name clock_early_leaf_$early_leaves
-      insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -net [get_nets -of_objects [sta_iterm [lindex $sinks 0]]] \
-        -load_pins [lmap iterm $sinks {sta_iterm $iterm}] -location [list $x $y] \
-        -buffer_name $driver_name -net_name ${driver_name}_net
-      set leaf_net [[lindex $sinks 0] getNet]
-      set driver [lindex [lmap iterm [$leaf_net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
-      $leaf_net setSigType CLOCK
-    }
-    lassign [$driver getLocation] x y
-    set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
-    for {set i 0} {$i < $count} {incr i} {
-      set pin [$driver findITerm $input]
-      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets -of_objects [sta_iterm $pin]] \
-        -load_pins [sta_iterm $pin] -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-        -buffer_name clock_early_delay -net_name clock_early_delay_net
-      [[$driver findITerm $input] getNet] setSigType CLOCK
-      incr early_buffers
-    }
-    puts [format "post-route repair: leaf %s of %d pins at %.1f ps, median %.1f ps, %d delay buffers" [$net getName] [llength $sinks] $mean $median $count]
-  }
-  puts "post-route repair: $early_leaves early clock leaves delayed by $early_buffers buffers"
-}
-
 # Repair slew, capacitance, setup and hold
 # New and changed nets are estimated from their placement, and the rest keep their extracted wires.
 # Buffers are kept, so no load moves to another net without a new cell beside it.
@@ -266,14 +188,8 @@ repair_design -slew_margin $::env(POST_ROUTE_SLEW_MARGIN) -cap_margin $::env(POS
 report_parasitic_annotation
 repair_timing -setup -setup_margin $::env(POST_ROUTE_SETUP_MARGIN) -skip_buffer_removal
 report_worst_slack -max -digits 1
-# Hold repair may use the kit's hold buffers (HB1xp67 to HB4xp67), which the flow otherwise
-# keeps out for their weak drive. HB4xp67 adds about 55 ps at SS for the area of 1.4 BUFx2,
-# and pr-8 had 3,162 hold misses at SS (median 39 ps at register pins and 54 ps at SRAM write
-# data) and 4,977 at FF.
 if {$::env(POST_ROUTE_HOLD)} {
-  unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-  set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
 }
 report_parasitic_annotation
 
@@ -340,7 +256,6 @@ puts "post-route repair: [dict size $touched] nets to route again"
 
 # Count what repair added, resized and moved
 set added 0
-set added_masters [dict create]
 set resized 0
 set swapped 0
 set moved 0
@@ -348,7 +263,6 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![info exists before($name)]} {
     incr added
-    dict incr added_masters [[$inst getMaster] getName]
   } elseif {![same_footprint $name $inst]} {
     incr resized
   } elseif {[lindex $before($name) 0] ne [[$inst getMaster] getName]} {
@@ -363,9 +277,6 @@ puts $handle "cells resized  $resized"
 puts $handle "cells swapped  $swapped (threshold only)"
 puts $handle "cells moved    $moved"
 puts $handle "nets rerouted  [dict size $touched]"
-dict for {master count} $added_masters {
-  puts $handle [format "  added %-24s %d" $master $count]
-}
 close $handle
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -374,15 +285,10 @@ report_worst_slack -min -digits 1
 # A fresh global route gives every net a guide in a few minutes, where the incremental one ran
 # for over 85 minutes on the 39,157 nets that hold repair touched. The detailed router uses
 # only the guides of the nets without wires.
-#
-# The hold round's buffers crowd the channels beside the data banks' write-data pins. On
-# pr-8 its global route ended with 41 gcells over by one track, all in those channels, so
-# that round lets the detailed router take the overflow.
-write_db $build_dir/post_route_repaired.odb
 set_thread_count $::env(ROUTE_THREADS)
 source $flow_dir/routing.tcl
-global_route -congestion_iterations 100 -congestion_report_file $build_dir/reports/post_route_congestion_$round.rpt \
-  {*}[expr {$::env(POST_ROUTE_HOLD) ? "-allow_congestion" : ""}]
+global_route -congestion_iterations 100 -congestion_report_file $build_dir/reports/post_route_congestion_$round.rpt
+write_db $build_dir/post_route_repaired.odb
 source $flow_dir/route_changes.tcl
 
 # Stop the router after 30 iterations
@@ -392,4 +298,4 @@ route_changes $build_dir/reports/post_route_drc_$round.rpt $build_dir/post_route
 check_antennas -report_file $build_dir/reports/post_route_antennas_$round.txt
 source $flow_dir/check_wires.tcl
 global_connect
-write_db $::env(POST_ROUTE_OUTPUT)
+write_db $build_dir/post_route.odb

@@ -61,7 +61,17 @@ eco-6      b8ac450      sign-off         -41.7        -1,142      -132.6  n/a   
 eco-7      289e71e+     final            -41.7        n/a         -132.6  n/a        24,287  eco-6 with 10 change cells swapped to SL: change's pins all meet setup; database written after extraction lost the patch rectangles (V1.M2.EN.2 markers); sign-off stopped, script put back
 eco-8      270dfce      final            -41.7        -1,127.6    -132.6  n/a        n/a     eco-6's route, eco_final then eco_swap in a session of its own: 10 change cells to SL, all 68 change pins meet setup (worst +14.6 ps) and hold
 eco-8      270dfce      sign-off         -41.7        -1,128      -132.6  n/a        1,330   SIGNOFF OPEN, 25 checks pass; open only routing 1,330, DRC 332, slack and slew 1 pin as the base revision; LVS, clocks, frozen, equiv, rtl pass
+pr-9       8b0a668      hold round       -13.9        n/a         10.0    41 gcells  2       pr-8's cleaned route, 9 early leaves delayed, setup and hold repair with HB cells: 9,309 cells added (8,875 HB4xp67), 18,611 nets routed in 60 min
+pr-9       8b0a668      final            -1,315.8     -396,811.6  -255.9  n/a        n/a     101,314 cells, 61.3%; clk 506.9 to 907.6 ps at SS, 178 ingest port registers outside 44.4 ps; sign-off not run, round taken back out (runs/hold_repair.rst)
 =========  ===========  ===============  ===========  ==========  ======  =========  ======  ==========================================
+
+The ``pr-9`` rows ran the hold round of commit 8b0a668 on ``pr-8``'s
+cleaned route, with the routed stages before it taken as up to date
+(``make -o``), since the setup rounds run the same with the round's changes.
+Its ``hold round`` row gives the estimates after the new cells were legalised
+and the router's own count when it ended; the overflow column counts the
+gcells over capacity that the router was let take. The round is kept as
+runs/trials/hold_round.patch.
 
 ``b99f99f+`` is the RTL of that commit with the query-path changes made before
 the next commit; its figures are kept because they decided the outline and
@@ -118,7 +128,8 @@ clock_levelling.rst (the clock trees levelled on routes),
 second_full_run.rst (the rebuild with the new clock plan, routing and repair
 after routing), clock_route_trials.rst (global-route trials of the tree),
 incremental_route.rst (routing the post-route repair and the ECO on a stored
-route).
+route), hold_repair.rst (where the hold misses are, and the hold round after
+routing).
 
 runs/signoff.csv holds the main figures of the last whole sign-off run. It is
 written by ``signoff run signoff/ssu.toml --record`` and not edited by hand;

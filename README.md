@@ -28,14 +28,16 @@ route, and a marker step routed the nets of the router checker's markers
 again (`pr-8`, runs/incremental_route.rst). Setup came from -146.4 to
 -32.8 ps, data slew from 13 pins over the limit to 1, and LVS and port skew
 pass, but hold still misses by 131 ps, and routing a change against held
-wires still leaves markers that the router does not see. Every miss of the
-sign-off run stands in signoff/pending.
+wires still leaves markers that the router does not see. A round of hold
+repair on that route (`pr-9`, runs/hold_repair.rst) made timing far worse
+and was taken back out. Every miss of the sign-off run stands in
+signoff/pending.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | clock `clk` | 0.8889 ns | 0.8889 ns in the SDC | constraints/ssu_func.sdc |
 | setup, SS, 5% OCV, 25 ps uncertainty | not negative | +0.8 ps at placement (ideal clocks); +4.6 ps after the clock tree; -146.4 ps on the unrepaired route; -32.8 ps at sign-off after three post-route rounds and the marker step (54 endpoints) | `run-2`, 943f160 and 5137098; `pr-8`, 71162d3 |
-| hold, SS and FF, 8 ps uncertainty | not negative | -82.9 ps after the clock tree; -130.5 ps at SS and -94.5 ps at FF at sign-off | `run-2`, 943f160; `pr-8`, 71162d3 |
+| hold, SS and FF, 8 ps uncertainty | not negative | -82.9 ps after the clock tree; -130.5 ps at SS and -94.5 ps at FF at sign-off (`pr-9`'s hold round: -255.9 ps) | `run-2`, 943f160; `pr-8`, 71162d3; `pr-9`, 8b0a668 |
 | port registers within 5% of the mean clock arrival | 44 ps on `clk` | all inside at sign-off (`pr-7`: `u_core_reset.stage2_reg` at 53.8 ps) | `pr-8` sign-off |
 | clock-pin slew at TT | 60 ps | no pin over (`pr-7`: 55.6 ps; `run-2`: 205 ps, 344 pins over) | `pr-8` sign-off |
 | port budgets (ingest 445, output 355, host 400, pass-through 550/500, APB 4000 ps) | met | all met at placement, smallest margin +0.7 ps on ingest inputs after the tree | `run-1`, 62f3c54 |
@@ -94,6 +96,19 @@ final database (flow/eco_swap.tcl) then swaps the change's cells on failing
 paths to SL, which keeps every wire; done before the database was written,
 the swap lost the router's patch rectangles to extraction (`eco-7`).
 
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`. It is not signed off: both
+revisions carry the misses in signoff/pending, and `signoff run --release`
+was not run, since it needs every check closed. The release hands over the
+best routed databases that this repository rebuilds, `pr-8` for `ssu` and
+`eco-8` for `ssu_eco`, with the figures in the tables above. Each miss left
+open has at least three recorded attempts (the list under "Open"), and the
+next one for hold needs a full rebuild. `make views` and `make eco-views`
+build the hand-off views of both (doc/integration.rst), and the pin order is
+flow/pins/. `pr-8` also needed one step by hand after its marker pass, named
+under "Open", so make does not rebuild its database exactly.
+
 ## Tools
 
 The flow needs the machine's EDA tools: the `signoff` command (the project's
@@ -109,7 +124,7 @@ Debian's `xvfb` and `xauth`.
 | `make ci` | the test command: bench, coverage and mutants, the four-state run and its planted fault, the flow through detailed placement with its checks, and early sign-off |
 | `make function` | `signoff run signoff/ssu.toml --only lock,design,bench,coverage,mutants` |
 | `make fourstate` | four-state reset run in Icarus (tests/fourstate) |
-| `make synth`, `floorplan`, `place_global`, `place`, `cts`, `global_route`, `detail_route`, `post_route`, `clean_route`, `hold_route`, `final`, `gds` | the flow stages, each with a checkpoint in build/ssu |
+| `make synth`, `floorplan`, `place_global`, `place`, `cts`, `global_route`, `detail_route`, `post_route`, `clean_route`, `final`, `gds` | the flow stages, each with a checkpoint in build/ssu |
 | `make views` | the hand-off views in build/ssu/views (doc/integration.rst) |
 | `make scan`, `make check-scan-fault` | the scan flush through all 16 chains of the final netlist, and the cut chain that must fail it |
 | `make check-flow`, `make check-targets` | constraint, macro and supply checks, and the floorplan, SLVT and scan targets, on the placed database |
@@ -123,13 +138,11 @@ The post-route stage repairs setup in up to `POST_ROUTE_ROUNDS` (3) rounds,
 with a setup margin of `POST_ROUTE_SETUP_MARGIN` (40 ps) and a slew and
 capacitance margin of `POST_ROUTE_SLEW_MARGIN` (20%), and with the changed
 nets' estimated wire resistance and capacitance raised by
-`POST_ROUTE_WIRE_SCALE` (1.2). The `clean_route` step then checks the whole die with
+`POST_ROUTE_WIRE_SCALE` (1.2, added after `pr-8` and not yet run);
+`POST_ROUTE_HOLD=1` adds hold repair to it. The `clean_route` step then checks the whole die with
 the router's checker and routes the nets of its markers again, up to
-`POST_ROUTE_MARKER_PASSES` (4) times. The `hold_route` step is one more
-round that first delays clock leaves far ahead of the others and then also
-repairs hold at SS and FF with the kit's hold buffers allowed
-(runs/hold_repair.rst). The ECO runs the marker step before its fill, with
-its clock nets kept as routed.
+`POST_ROUTE_MARKER_PASSES` (4) times. The ECO does the same before its fill,
+with its clock nets kept as routed.
 
 `build/` may be a link to a folder of your own outside the checkout.
 
@@ -203,25 +216,31 @@ eco/ssu_eco_rtl.patch, which `make eco-src` applies to a copy (eco/README.rst).
 
 - Timing is not closed. On `pr-8` (`run-2`'s route after three post-route
   rounds and one marker pass) sign-off reads setup -32.8 ps at SS and hold
-  -130.5 ps at SS and -94.5 ps at FF. Hold comes from the `clk` tree, which
-  spreads from 184 ps after the tree to 266 ps once routed: the router lays
-  the trunks on M4 to M7 around the macros, and the levelling on global
-  routes does not converge (runs/clock_route_trials.rst). The flow now
-  removes the tree builder's delay buffers, levels with buffers given back,
-  reserves more of M2 and M3 and routes afresh after levelling (trial `tE`:
-  170.6 ps on global routes); that has not been through detailed routing.
-  Hold repair after routing is off, since it would buffer about 8,500
-  endpoints at this spread. Of the 3,162 endpoints that miss hold in
-  `func` at SS on `pr-8`, 1,547 are register D pins, 1,346 are SRAM
-  write-data pins (`wd_in`, 50 ps of hold in the macros' view, derated by
-  10%) and 268 are scan inputs, so the misses are functional and not only
-  a matter of shift mode (sign-off's timing tables of `pr-8`).
+  -130.5 ps at SS and -94.5 ps at FF. Hold stays a listed miss after three
+  recorded attempts (runs/hold_repair.rst): repair on global routes and
+  repair after routing in `run-2`, both stopped after hours, and a hold
+  round after the marker passes (`pr-9`), which added 9,309 cells and left
+  setup at -1,315.8 ps, because the router laid a clock branch net again
+  with 2.5 times its capacitance and detoured the hold buffers' nets in the
+  channels beside the data banks. Of the 3,162 endpoints that miss hold in
+  `func` at SS on `pr-8`, 1,346 are SRAM write-data pins (`wd_in`, 50 ps of
+  hold in the macros' view, derated by 10%, with the macros' clock pins up
+  to 75 ps after the mean), 1,015 are paths from input ports (minimum delay
+  0 at the mean arrival), 548 are register to register and 252 scan inputs.
+  The `clk` tree spreads from 184 ps after the tree to 266 ps once routed
+  (runs/clock_route_trials.rst). The next step is hold repair on global
+  routes with the kit's hold buffers, ahead of detailed routing, in a full
+  rebuild.
 - The post-route rounds do not converge on setup. With a 40 ps margin each
   round reached about +40 ps on estimates and lost about 90 ps once routed.
   Long nets of many loads come back from the router with up to a fifth more
   capacitance than the placement estimate gives (runs/incremental_route.rst).
-  Commit 29cd681 raises the estimate for the nets that repair changes by 20%;
-  it has not been run.
+  Commit 29cd681 raises the estimate for the nets that repair changes by 20%.
+  It has run only inside `pr-9`'s hold round, whose setup repair reached
+  +26.6 ps on estimates and -13.9 ps after its cells were legalised, before
+  that round's routing broke timing, so its effect on a routed setup round is
+  not known. The setup miss stays listed after the rounds of `pr-6`, `pr-7`
+  and `pr-8`.
 - Routing a change with every other wire held leaves markers that the router
   does not see: 1,597 in the `routing` check on `pr-8` (1,254 corner
   spacing, 343 end-of-line) and 337 in the DRC deck's windows (M2.S.6,
@@ -280,7 +299,7 @@ eco/ssu_eco_rtl.patch, which `make eco-src` applies to a copy (eco/README.rst).
   clocks check, and every pin of the change meets setup and hold, but it
   carries the base revision's misses. Its marker pass routes about 2,100 nets of the
   whole die again, so its setup figure differs from the base's by about
-  10 ps either way. Release 1.0 waits for closure of both revisions.
+  10 ps either way.
 - `make signoff` has not been run from a clean checkout in one go. Detailed
   routing alone takes 5 hours, and `pr-8`, the base revision's record, also
   needed the step by hand named above, so its database is not exactly what
