@@ -74,6 +74,15 @@ the data banks' write-data pins and at the input-port registers:
   whole insertion (about 28 ps at SS), so a port path needs 60 to 95 ps of
   delay at SS.
 
+On the worst write-data path of ``pr-8`` at SS,
+``u_ingest.buf_wr_data[244]_reg`` launches at 452 ps (early derate) from an
+ingest leaf, and the clock of ``u_buffer.g_half[1].g_lane[1].u_bank.u_macro``
+arrives at 625 ps (late derate) through a leaf of the ungated tree and a slew
+buffer that drives 25 fF to the macro's pin. The macro's clock cannot simply
+come earlier: the data banks' address pins, fed from
+``u_queue.job_read[0]_reg``, have only +7 to +20 ps of setup slack at SS.
+The write-data paths need the delay themselves.
+
 The worst misses, at scan inputs and in the ingest pipeline, came from nine
 clock leaves 65 to 190 ps ahead of the median leaf: six leaf buffers that
 the post-route slew repair had hung on branch nets, a long-wire buffer on a

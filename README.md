@@ -102,9 +102,10 @@ Release 1.0 is the commit tagged `v1.0`. It is not signed off: both
 revisions carry the misses in signoff/pending, and `signoff run --release`
 was not run, since it needs every check closed. The release hands over the
 best routed databases that this repository rebuilds, `pr-8` for `ssu` and
-`eco-8` for `ssu_eco`, with the figures in the tables above. Each miss left
-open has at least three recorded attempts (the list under "Open"), and the
-next one for hold needs a full rebuild. `make views` and `make eco-views`
+`eco-8` for `ssu_eco`, with the figures in the tables above. Every miss left
+open is listed under "Open" with its cause and the attempts made on it.
+Setup, hold and the routing markers have each had three recorded attempts,
+and the next one for hold needs a full rebuild. `make views` and `make eco-views`
 build the hand-off views of both (doc/integration.rst), and the pin order is
 flow/pins/. `pr-8` also needed one step by hand after its marker pass, named
 under "Open", so make does not rebuild its database exactly.
