@@ -206,3 +206,41 @@ This is the third recorded attempt at hold after ``run-2``'s repair on
 global routes (stopped after 2 hours, runs/second_full_run.rst) and its
 repair after routing (16,341 cells, 39,157 nets to route again, stopped in
 incremental global routing).
+
+Hold repair on global routes, a trial
+-------------------------------------
+
+Trial ``grt-h`` took the same route forward to the stage before detailed
+routing: ``run-2``'s clock tree database, the global-route stage of commit
+5a55aac with hold repair added after the levelling and the fresh route
+(runs/trials/grt_hold.patch), in a build folder of its own. The levelling
+ran its five rounds as usual (610 leaves delayed by 1,228 buffers in the
+first). Hold repair on global-route parasitics then found 7,784 endpoints
+and stopped at its first buffer::
+
+  [INFO RSZ-0046] Found 7784 endpoints with hold violations.
+  [ERROR DRT-0297] inst hold22672 not found in db
+  [WARNING EST-0165] Exception during parasitic update: DRT-0297.
+
+The parasitics of a new buffer's nets come from the detailed router's pin
+access, which has no entry for a cell made after it ran; ``run-2`` avoided
+this only by an incremental global route around every buffer, which took
+over two hours. The patch then repaired on placement estimates instead,
+and so did a second script on the levelled database with every guide
+cleared (runs/trials/grt_hold_trial.tcl). Setup read -59.5 ps and hold
+-144.7 ps on those estimates, 8,797 endpoints missed hold, and both runs
+stopped after ten iterations at the same net::
+
+  10 | 3 | 0 | 0 | +0.0% | -121.809 | -157679.844 | u_index.g_half[0].g_bank[1].g_part[1].u_macro.u_macro/wd_in[7]
+  [ERROR RSZ-3006] Failed to insert buffer before loads for net _016508_
+
+``_016508_`` is an ordinary net, from ``u_ingest.idx_wr_data[73]_reg/QN``
+to the next flop's scan input and one inverter. The script then left that
+net out and started the repair again, and the tool ended without a message
+during that second repair. Hold repair ran through on this netlist after
+routing in ``pr-9``, and on an earlier netlist in the clock-tree stage of
+``cts-2`` (4,427 hold buffers), so the failure seems to belong to the resizer
+on a database that has been globally routed; it was not traced further. No global route with hold repaired was
+reached, so the trial gives no congestion or timing figure. A next attempt
+repairs hold in the clock-tree stage, before any global route, and levels
+the leaves afterwards.

@@ -229,9 +229,11 @@ eco/ssu_eco_rtl.patch, which `make eco-src` applies to a copy (eco/README.rst).
   to 75 ps after the mean), 1,015 are paths from input ports (minimum delay
   0 at the mean arrival), 548 are register to register and 252 scan inputs.
   The `clk` tree spreads from 184 ps after the tree to 266 ps once routed
-  (runs/clock_route_trials.rst). The next step is hold repair on global
-  routes with the kit's hold buffers, ahead of detailed routing, in a full
-  rebuild.
+  (runs/clock_route_trials.rst). Hold repair on global routes, ahead of
+  detailed routing, stopped inside the resizer in trial `grt-h` (DRT-0297
+  with global-route parasitics, RSZ-3006 on placement estimates), so the
+  next attempt repairs hold with the kit's hold buffers in the clock-tree
+  stage, before any global route, in a full rebuild.
 - The post-route rounds do not converge on setup. With a 40 ps margin each
   round reached about +40 ps on estimates and lost about 90 ps once routed.
   Long nets of many loads come back from the router with up to a fifth more
