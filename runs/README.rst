@@ -64,8 +64,10 @@ eco-8      270dfce      sign-off         -41.7        -1,128      -132.6  n/a   
 pr-9       8b0a668      hold round       -13.9        n/a         10.0    41 gcells  2       pr-8's cleaned route, 9 early leaves delayed, setup and hold repair with HB cells: 9,309 cells added (8,875 HB4xp67), 18,611 nets routed in 60 min
 pr-9       8b0a668      final            -1,315.8     -396,811.6  -255.9  n/a        n/a     101,314 cells, 61.3%; clk 506.9 to 907.6 ps at SS, 178 ingest port registers outside 44.4 ps; sign-off not run, round taken back out (runs/hold_repair.rst)
 grt-h      5a55aac+     global route     -59.5        n/a         -144.7  n/a        n/a     run-2's tree, levelled; hold repair on global routes stopped (DRT-0297), on placement estimates stopped at RSZ-3006 after 10 iterations
+cts-h      5a55aac+     clock tree       -23.2        -26.3       -1.9    n/a        n/a     run-2's placement, hold repair at the end of the stage: 8,105 HB4xp67 added, 98,926 cells, 60.0%; clk spread 110.8 ps
 =========  ===========  ===============  ===========  ==========  ======  =========  ======  ==========================================
 
+``5a55aac+`` (``cts-h``) is that commit's flow with runs/trials/cts_hold.patch.
 ``5a55aac+`` (``grt-h``) is that commit's flow with runs/trials/grt_hold.patch
 and runs/trials/grt_hold_trial.tcl; its figures are the placement estimates
 on the levelled global route before hold repair (runs/hold_repair.rst).

@@ -244,3 +244,50 @@ on a database that has been globally routed; it was not traced further. No globa
 reached, so the trial gives no congestion or timing figure. A next attempt
 repairs hold in the clock-tree stage, before any global route, and levels
 the leaves afterwards.
+
+Hold repair in the clock-tree stage, a trial
+--------------------------------------------
+
+Trial ``cts-h`` ran the clock-tree stage of commit 5a55aac on ``run-2``'s
+placement with hold repair added at its end, after the levelling on
+placement parasitics and setup repair, with the kit's hold buffers allowed
+(runs/trials/cts_hold.patch). Repair ran through on placement estimates::
+
+  [INFO RSZ-0046] Found 8521 endpoints with hold violations.
+  worst slack max 3.1
+  worst slack min 10.0
+
+It added 8,105 HB4xp67 and 39 BUFx2. The stage's reports after
+legalisation, against ``run-2``'s clock-tree stage (commit 943f160, whose
+tree scripts have changed since, so the trees differ too):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``run-2`` tree
+     - ``cts-h``
+   * - Setup WNS on ``clk`` at SS
+     - +4.6 ps
+     - -23.2 ps (2 endpoints)
+   * - Hold WNS on ``clk``
+     - -82.9 ps (4,434 endpoints)
+     - -1.9 ps (3 endpoints)
+   * - ``clk`` spread at SS
+     - 184 ps
+     - 110.8 ps
+   * - Cells, utilization of the free core
+     - 88,517, 55.6%
+     - 98,926, 60.0%
+   * - North band, macro row, south band
+     - 64.0%, 64.5%, 63.5%
+     - 71.9%, 69.1%, 66.9%
+
+So hold can be repaired before any route, with about 8,100 hold buffers
+that the router then lays with every other net, at the cost of four to
+eight points of density in the bands around the data banks. The levelling
+on global routes, routing and post-route repair still move the clock
+arrivals after it, which only a full rebuild from this stage will show. It
+was not taken into the flow in this session, since a rebuild from the clock
+tree takes longer than one session (detailed routing alone 5 hours).

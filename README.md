@@ -231,9 +231,11 @@ eco/ssu_eco_rtl.patch, which `make eco-src` applies to a copy (eco/README.rst).
   The `clk` tree spreads from 184 ps after the tree to 266 ps once routed
   (runs/clock_route_trials.rst). Hold repair on global routes, ahead of
   detailed routing, stopped inside the resizer in trial `grt-h` (DRT-0297
-  with global-route parasitics, RSZ-3006 on placement estimates), so the
-  next attempt repairs hold with the kit's hold buffers in the clock-tree
-  stage, before any global route, in a full rebuild.
+  with global-route parasitics, RSZ-3006 on placement estimates). Repaired
+  at the end of the clock-tree stage instead, with the kit's hold buffers,
+  hold came to -1.9 ps and setup to -23.2 ps on placement estimates with
+  8,105 HB4xp67 (trial `cts-h`, runs/trials/cts_hold.patch); that is the
+  start of the next full rebuild, which takes longer than one session.
 - The post-route rounds do not converge on setup. With a 40 ps margin each
   round reached about +40 ps on estimates and lost about 90 ps once routed.
   Long nets of many loads come back from the router with up to a fifth more
