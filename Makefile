@@ -4,6 +4,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 export BUILD_DIR ?= build/ssu
 export THREADS ?= 8
 export ROUTE_THREADS ?= 12
+export ROUTE_END_ITER ?= 5
 export TMPDIR := /tmp
 
 # Synthesis settings

@@ -151,6 +151,13 @@ unset_dont_use [get_lib_cells {*_ASAP7_75t_SL}]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 repair_timing -setup -setup_margin 5
 
+# Repair hold with the kit's hold buffers, before any global route
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
 # Legalise the new buffers
 detailed_placement
 check_placement -verbose
