@@ -159,7 +159,7 @@ $(BUILD_DIR)/clean_route.odb: $(BUILD_DIR)/post_route.odb flow/markers.tcl flow/
 	cp $< $@
 	$(call route_markers,$@,$(BUILD_DIR),clean_route)
 
-$(BUILD_DIR)/final.odb: $(BUILD_DIR)/clean_route.odb flow/final.tcl
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/clean_route.odb flow/final.tcl flow/netlist.tcl
 	$(ROUTE_ENV) $(OPENROAD) -log $(BUILD_DIR)/final.log flow/final.tcl
 
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb flow/gds.sh
@@ -302,7 +302,7 @@ $(ECO_DIR)/eco_clean.odb: $(ECO_DIR)/eco_routed.odb flow/markers.tcl flow/check_
 	cp $< $@
 	$(call route_markers,$@,$(ECO_DIR),eco_clean,1)
 
-$(ECO_DIR)/final.odb: $(ECO_DIR)/eco_clean.odb flow/eco_final.tcl flow/eco_swap.tcl flow/eco_endpoints.tcl
+$(ECO_DIR)/final.odb: $(ECO_DIR)/eco_clean.odb flow/eco_final.tcl flow/eco_swap.tcl flow/eco_endpoints.tcl flow/netlist.tcl
 	BUILD_DIR=$(ECO_START) ECO_DIR=$(ECO_DIR) $(ROUTE_ENV) $(OPENROAD) -log $(ECO_DIR)/eco_final.log flow/eco_final.tcl
 	BUILD_DIR=$(ECO_START) ECO_DIR=$(ECO_DIR) $(ROUTE_ENV) $(OPENROAD) -log $(ECO_DIR)/eco_swap.log flow/eco_swap.tcl
 

@@ -57,15 +57,8 @@ puts "eco: $swapped cells of the change swapped to SL"
 # Write the database, DEF and netlist again
 write_db $eco_dir/final.odb
 write_def $eco_dir/final.def
-set physical_only {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[$master getType] in {CORE_SPACER CORE_WELLTAP} || [string match TAPCELL* [$master getName]] || [string match FILLER* [$master getName]]} {
-      lappend physical_only [$master getName]
-    }
-  }
-}
-write_verilog -remove_cells [lsort -unique $physical_only] $eco_dir/final.v
+source $flow_dir/netlist.tcl
+write_logic_netlist $eco_dir/final.v
 
 # Report the change's pins and the timing after the swaps
 write_endpoint_report $report_dir/eco_endpoints.txt

@@ -13,15 +13,8 @@ global_connect
 # Write the database, DEF and netlist
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
-set physical_only {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[$master getType] in {CORE_SPACER CORE_WELLTAP} || [string match TAPCELL* [$master getName]] || [string match FILLER* [$master getName]]} {
-      lappend physical_only [$master getName]
-    }
-  }
-}
-write_verilog -remove_cells [lsort -unique $physical_only] $build_dir/final.v
+source $flow_dir/netlist.tcl
+write_logic_netlist $build_dir/final.v
 
 # Extract parasitics and read them back at each corner
 # extract_parasitics leaves the timer without wires, so the SPEF is read back. Read once,

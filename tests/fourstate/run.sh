@@ -22,7 +22,7 @@ done
 
 # Build with the memory models and the clock-gate model
 echo "fourstate: building with iverilog"
-iverilog -g2012 -o "$out/fourstate.vvp" -s ssu_fourstate_tb \
+iverilog -g2012 -o "$out/fourstate.vvp" -s ssu_fourstate_tb -I "$root/tests/common" \
   "$root/tests/fourstate/ssu_fourstate_tb.v" \
   "$root/tests/fourstate/ICGx1_ASAP7_75t_L.v" \
   "$root/model/fakeram7_128x64.sv" \

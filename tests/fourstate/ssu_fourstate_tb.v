@@ -3,62 +3,12 @@
 
 module ssu_fourstate_tb;
 
-  reg clk = 1'b0;
-  reg fab_clk = 1'b0;
-  reg pclk = 1'b0;
-  reg rst_n = 1'b0;
-  reg fab_rst_n = 1'b0;
-  reg presetn = 1'b0;
+  `include "ssu_harness.vh"
 
-  reg [511:0] s_axis_tdata = 512'd0;
-  reg [63:0] s_axis_tkeep = 64'd0;
-  reg s_axis_tlast = 1'b0;
-  reg s_axis_tvalid = 1'b0;
-  wire s_axis_tready;
-  wire [511:0] m_axis_tdata;
-  wire [63:0] m_axis_tkeep;
-  wire m_axis_tlast;
-  wire m_axis_tvalid;
-  reg m_axis_tready = 1'b1;
-  reg [63:0] qry_data = 64'd0;
-  reg qry_valid = 1'b0;
-  wire qry_ready;
-  wire [63:0] res_data;
-  wire res_valid;
-  reg res_ready = 1'b1;
-  wire [63:0] dsc_data;
-  wire dsc_valid;
-  reg dsc_ready = 1'b1;
-  reg apb_psel = 1'b0;
-  reg apb_penable = 1'b0;
-  reg apb_pwrite = 1'b0;
-  reg [11:0] apb_paddr = 12'd0;
-  reg [31:0] apb_pwdata = 32'd0;
-  wire [31:0] apb_prdata;
-  wire apb_pready;
-  wire apb_pslverr;
-  reg [287:0] pt_in = 288'd0;
-  wire [287:0] pt_out;
-  reg scan_en = 1'b0;
-  reg [15:0] scan_in = 16'd0;
-  wire [15:0] scan_out;
-
-  ssu dut (
-    .clk(clk), .fab_clk(fab_clk), .pclk(pclk),
-    .rst_n(rst_n), .fab_rst_n(fab_rst_n), .presetn(presetn),
-    .s_axis_tdata(s_axis_tdata), .s_axis_tkeep(s_axis_tkeep), .s_axis_tlast(s_axis_tlast),
-    .s_axis_tvalid(s_axis_tvalid), .s_axis_tready(s_axis_tready),
-    .m_axis_tdata(m_axis_tdata), .m_axis_tkeep(m_axis_tkeep), .m_axis_tlast(m_axis_tlast),
-    .m_axis_tvalid(m_axis_tvalid), .m_axis_tready(m_axis_tready),
-    .qry_data(qry_data), .qry_valid(qry_valid), .qry_ready(qry_ready),
-    .res_data(res_data), .res_valid(res_valid), .res_ready(res_ready),
-    .dsc_data(dsc_data), .dsc_valid(dsc_valid), .dsc_ready(dsc_ready),
-    .apb_psel(apb_psel), .apb_penable(apb_penable), .apb_pwrite(apb_pwrite),
-    .apb_paddr(apb_paddr), .apb_pwdata(apb_pwdata), .apb_prdata(apb_prdata),
-    .apb_pready(apb_pready), .apb_pslverr(apb_pslverr),
-    .pt_in(pt_in), .pt_out(pt_out),
-    .scan_en(scan_en), .scan_in(scan_in), .scan_out(scan_out)
-  );
+  initial begin
+    $timeformat(-9, 1, " ns", 0);
+    start_inputs(1'b0, 1'b1, 1'b0);
+  end
 
   always #0.44445 clk = ~clk;
   always #0.5 fab_clk = ~fab_clk;
@@ -72,7 +22,7 @@ module ssu_fourstate_tb;
     input value;
     begin
       if (value !== 1'b0 && value !== 1'b1) begin
-        $display("FOURSTATE FAIL %0s is %b at %0t ns", name, value, $time);
+        $display("FOURSTATE FAIL %0s is %b at %0t", name, value, $time);
         errors = errors + 1;
       end
     end
@@ -101,7 +51,7 @@ module ssu_fourstate_tb;
     rst_n = 1'b1;
     fab_rst_n = 1'b1;
     presetn = 1'b1;
-    $display("fourstate: resets released at %0t ns", $time);
+    $display("fourstate: resets released at %0t", $time);
 
     // Let the synchronisers and pipelines settle
     #50;

@@ -55,7 +55,7 @@ traced=$?
 
 # Build
 echo "scan: building with iverilog"
-iverilog -g2012 -o "$out/scan.vvp" -s ssu_scan_tb -I "$out" \
+iverilog -g2012 -o "$out/scan.vvp" -s ssu_scan_tb -I "$out" -I "$here/../common" \
   "$here/ssu_scan_tb.sv" \
   "$here/ssu_scan_macros.v" \
   "${models[@]}" \
