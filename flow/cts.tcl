@@ -143,7 +143,6 @@ source $flow_dir/clock_level.tcl
 read_sdc $::env(SDC_FUNC)
 
 # Repair the clock nets' slew and length, then setup
-# Hold is repaired once, at global route, after the leaves are levelled on routes.
 repair_clock_nets
 set_dont_use [get_lib_cells {*_ASAP7_75t_SL}]
 repair_design
@@ -152,6 +151,8 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 repair_timing -setup -setup_margin 5
 
 # Repair hold with the kit's hold buffers, before any global route
+# Hold repair on global routes stopped inside the resizer (runs/hold_repair.rst), so hold is
+# repaired here on placement estimates, and the rounds after routing repair what the routes move.
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]

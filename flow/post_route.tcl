@@ -189,7 +189,9 @@ report_parasitic_annotation
 repair_timing -setup -setup_margin $::env(POST_ROUTE_SETUP_MARGIN) -skip_buffer_removal
 report_worst_slack -max -digits 1
 if {$::env(POST_ROUTE_HOLD)} {
+  unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
 }
 report_parasitic_annotation
 
