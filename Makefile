@@ -24,11 +24,10 @@ export HOLD_MARGIN ?= 10
 # Repair waits for the routed database: hold repair on global routes reroutes the grid for every
 # buffer and ran for over two hours in run-2 (runs/second_full_run.rst).
 export GRT_REPAIR ?= 0
-# Hold is repaired at the clock tree on placement estimates. Global-route parasitics then moved
-# 777 endpoints of run-3 back under (-79.3 ps), so the rounds after routing repair hold as
-# well. In run-2, with hold unrepaired until then, that repair touched 39,157 nets
-# (runs/second_full_run.rst).
-export POST_ROUTE_HOLD ?= 1
+# Hold is repaired at the clock tree on placement estimates. Hold repair on run-3's routed and
+# extracted database stopped inside the resizer (RSZ-3006, with and without the kit's hold
+# buffers), so it stays off after routing (runs/third_full_run.rst).
+export POST_ROUTE_HOLD ?= 0
 export POST_ROUTE_ROUNDS ?= 3
 # Margins in ps and percent over the routing loss of pr-7's rounds (runs/incremental_route.rst)
 export POST_ROUTE_SETUP_MARGIN ?= 40

@@ -182,9 +182,10 @@ placement. The reader reported eight faults.
      - high
      - Leaves are levelled at SS and FF together, with the buffer count that
        leaves the smaller worst error. Hold is repaired at the end of the
-       clock-tree stage and again in the post-route rounds.
-     - ``run-2`` clock report (FF rows); ``run-3`` clock-tree and post-route
-       hold
+       clock-tree stage. Repair after routing stopped in the resizer on
+       ``run-3`` (open).
+     - ``run-2`` clock report (FF rows); ``run-3`` hold after the tree and
+       after routing
    * - C3
      - Trunks are estimated as M3 but routed on M4 to M7, and leaves mostly on
        M2, so the placement estimate is off in both directions, and a target

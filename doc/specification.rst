@@ -404,8 +404,8 @@ database (the post-route stage), because repair on global routes reroutes the
 grid for every buffer it adds. Repair times the nets that it changes on
 placement estimates, and the router then lays them around every other wire,
 which stays as it is, so the stage runs in rounds. Each round extracts the
-wires that the last one left and stops once setup and hold are met, up to three
-rounds.
+wires that the last one left and stops once setup is met (and hold, where
+it is repaired), up to three rounds.
 
 Most hold misses are not skew. The macros need 55 ps of hold at their inputs
 (50 ps derated by 10%) and their clock pins arrive up to 75 ps after the mean,
@@ -416,8 +416,10 @@ and before any wire is laid, with the kit's hold buffers (HB1xp67 to HB4xp67)
 allowed for that repair only. HB4xp67 adds about 55 ps at SS for the area of
 1.4 BUFx2. Repaired only after routing, with every other wire held, the hold
 buffers crowd the channels beside the data banks, where the router detours
-their nets (runs/hold_repair.rst). What the routes move after the tree is
-repaired in the post-route rounds (``POST_ROUTE_HOLD``), with the same cells.
+their nets (runs/hold_repair.rst). The post-route rounds can repair hold
+with the same cells (``POST_ROUTE_HOLD``), but that repair is off by
+default, because on the route of ``run-3`` the resizer stopped in it
+(runs/third_full_run.rst).
 
 Insertion delay is budgeted from on-chip variation. The 5% derate slows the
 launch branch and speeds the capture branch below their common point, so a

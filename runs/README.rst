@@ -65,9 +65,22 @@ pr-9       8b0a668      hold round       -13.9        n/a         10.0    41 gce
 pr-9       8b0a668      final            -1,315.8     -396,811.6  -255.9  n/a        n/a     101,314 cells, 61.3%; clk 506.9 to 907.6 ps at SS, 178 ingest port registers outside 44.4 ps; sign-off not run, round taken back out (runs/hold_repair.rst)
 grt-h      5a55aac+     global route     -59.5        n/a         -144.7  n/a        n/a     run-2's tree, levelled; hold repair on global routes stopped (DRT-0297), on placement estimates stopped at RSZ-3006 after 10 iterations
 cts-h      5a55aac+     clock tree       -23.2        -26.3       -1.9    n/a        n/a     run-2's placement, hold repair at the end of the stage: 8,105 HB4xp67 added, 98,926 cells, 60.0%; clk spread 110.8 ps
+run-3      e090f13      clock tree       -23.2        -26.3       -1.9    n/a        n/a     cts-h's database (same script and placement); 98,926 cells, 13,328.3 um2, 60.0%; clk spread 110.8 ps
+run-3      e090f13      global route     -106.9       -18,813.4   -79.3   0          n/a     16 min; 98,683 cells, 59.9%; clk spread 249.4 ps, whole gated trees 135 ps early to 110 ps late after the fresh route
+grt-l2     e090f13+     global route     n/a          n/a         n/a     n/a        n/a     second levelling after the fresh route; OpenROAD hung naming its 64th buffer (makeNewName), stopped twice
+run-3      e090f13      detailed route   n/a          n/a         n/a     0          115     5 passes, 3 h 53 min on 12 threads (26,757 after the first pass)
+run-3      1ef57a3      post route       -130.0       n/a         -73.0   n/a        n/a     routed and extracted, before repair; the round stopped at RSZ-3006 in hold repair, after repair_design had taken setup to -1,761.5
+run-3      1ef57a3+     post route       -1,067.1     n/a         n/a     n/a        n/a     second start, hold repair off, wire scale 1.0: repair_design took setup to -1,393.4, setup repair swapped 1,849 thresholds only; global route of 795 nets crashed (signal 11 in the timer)
 =========  ===========  ===============  ===========  ==========  ======  =========  ======  ==========================================
 
 ``5a55aac+`` (``cts-h``) is that commit's flow with runs/trials/cts_hold.patch.
+``run-3`` took ``cts-h``'s database as its clock-tree stage, since commit
+e090f13 put that patch into the flow unchanged (runs/third_full_run.rst).
+``e090f13+`` (``grt-l2``) is that commit's global-route script with a second
+levelling after the fresh route; its DRC column for the detailed route is
+the router's own count after its last pass. ``1ef57a3+`` is that commit's
+flow with ``POST_ROUTE_HOLD=0 POST_ROUTE_WIRE_SCALE=1.0``; its WNS is the
+estimate after setup repair.
 ``5a55aac+`` (``grt-h``) is that commit's flow with runs/trials/grt_hold.patch
 and runs/trials/grt_hold_trial.tcl; its figures are the placement estimates
 on the levelled global route before hold repair (runs/hold_repair.rst).
@@ -136,7 +149,8 @@ second_full_run.rst (the rebuild with the new clock plan, routing and repair
 after routing), clock_route_trials.rst (global-route trials of the tree),
 incremental_route.rst (routing the post-route repair and the ECO on a stored
 route), hold_repair.rst (where the hold misses are, and the hold round after
-routing).
+routing), third_full_run.rst (the rebuild with hold repaired at the clock
+tree).
 
 runs/signoff.csv holds the main figures of the last whole sign-off run. It is
 written by ``signoff run signoff/ssu.toml --record`` and not edited by hand;

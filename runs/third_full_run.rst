@@ -1,0 +1,206 @@
+Third full run
+==============
+
+``run-3`` rebuilds the base revision from ``run-2``'s placement with hold
+repaired at the end of the clock-tree stage (commit e090f13). That repair is
+trial ``cts-h`` of runs/hold_repair.rst taken into the flow, and its database
+is the run's clock-tree stage, since the stage's script and inputs are the
+same. Detailed routing stops after five passes (``ROUTE_END_ITER``), and
+the post-route rounds repair hold as well as setup (commit 1ef57a3).
+
+Clock tree
+----------
+
+The stage adds 8,105 HB4xp67 in its hold repair and ends with 98,926 cells
+at 60.0% of the free core (north band 71.9%, macro row 69.1%):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, placement estimates
+     - ``run-2``, third tree
+     - ``run-3``
+   * - Setup WNS, SS
+     - +4.6 ps
+     - -23.2 ps (2 endpoints)
+   * - Hold WNS
+     - -82.9 ps
+     - -1.9 ps (3 endpoints)
+   * - ``clk`` spread, SS
+     - 184 ps
+     - 110.8 ps
+
+Global route
+------------
+
+The global-route stage took 16 minutes. Levelling on global routes moved
+few leaves (75 delayed by 126 BUFx2 and 238 advanced by 340 in its first
+round, none after the fifth), and no register group hung on a branch net.
+The stage's own report after the fresh route that ends it::
+
+  clock     check  WNS (ps)  TNS (ps)  failing endpoints
+  clk       setup    -106.9  -18813.4  769
+  clk       hold      -79.3   -9536.5  777
+  corner     setup WNS (ps)  hold WNS (ps)
+  slow  SS          -106.9          -79.3
+  fast  FF           159.9          -68.9
+  clock     sinks  min (ps)  mean (ps)  max (ps)  spread (ps)
+  clk       15538     393.9      543.7     643.3        249.4
+
+Hold is better than ``grt0``'s -175.4 ps, but the ``clk`` tree spreads from
+110.8 ps to 249.4 ps once routed. The leaf arrivals on the same global
+routes (a separate session on the stage's database) show where: of 860
+``clk`` leaves, 743 arrive between 500 and 560 ps, and the outliers are
+whole gated trees. The query queue's lookup gates (``u_queue.g_lookup[*]``)
+arrive at 391 to 395 ps, the capture gate of lane 3
+(``u_buffer.g_capture[3]``) at 468 to 493 ps, and the gather's stage-7 gate
+(``u_gather.gated_clk_7``) at 616 to 653 ps. The worst hold path runs
+between two of them::
+
+  Startpoint: u_buffer.g_capture[3].captured[120]_reg
+  Endpoint: u_gather.window_7[248]_reg
+                        434.8  434.8   clock network delay (propagated)
+                        643.2  643.2   clock network delay (propagated)
+                             -79.3   slack (VIOLATED)
+
+The levelling runs before the fresh global route that ends the stage, and
+that route lays the gated trees again.
+
+A second levelling after the fresh route was tried on the same clock-tree
+database (trial ``grt-l2``, the stage's script with flow/clock_level.tcl
+sourced once more after the fresh route). It did not finish. Twice, with
+two name prefixes for the new buffers, OpenROAD stopped inside its buffer
+insertion on the 64th buffer of the second levelling's first round and ran
+on one thread for over 30 minutes until it was stopped. A debugger's
+backtrace of the main thread, taken three times, stood each time in the
+name search of the new instance::
+
+  odb::dbHashTable<odb::_dbInst, 128u>::find(char const*)
+  odb::_dbBlock::makeNewName(...)
+  odb::dbBlock::makeNewInstName(...)
+  odb::dbInsertBuffer::checkAndCreateBuffer()
+  rsz::Resizer::insertBufferBeforeLoad(...)
+
+The cause inside the tool was not traced, so the trees of ``run-3`` are
+the stage's own, with the gated trees out of line, and the post-route
+rounds repair what that costs.
+
+Detailed route
+--------------
+
+Detailed routing ran its five passes in 3 h 53 min on 12 threads (the
+first slowed by the ``grt-l2`` trial beside it). The router's count after
+each pass, against ``grt0`` on ``run-2``'s tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - ``grt0``
+     - ``run-3``
+   * - 0
+     - 28,981
+     - 26,757
+   * - 1
+     - 3,893
+     - 3,709
+   * - 2
+     - 2,804
+     - 2,454
+   * - 3
+     - 265
+     - 363
+   * - 4
+     - 86
+     - 115
+
+The 115 left are 63 metal spacing, 24 end-of-line keep-out, 18 shorts,
+7 end-of-line and 3 cut spacing, on M2 to M6. They are left to the marker
+passes after the post-route rounds. The eighth of the first pass's
+violations that sat on M2 (5,460 end-of-line keep-out, 4,861 to recheck,
+1,095 shorts) is where ``grt0`` also had most of its own.
+
+Post-route repair
+-----------------
+
+On the routed and extracted database, before any repair, the stage read
+setup -130.0 ps and hold -73.0 ps (``run-2``'s route before its rounds:
+-146.4 ps and -171.7 ps). The first start of the first round, with hold
+repair on and the wire estimate of changed nets raised by 1.2, stopped::
+
+  post-route repair: pass 1, 1007 clock pins on 69 nets over 60.0 ps
+  post-route repair: 56 clock drivers upsized, 64 leaf buffers added, 19 clock pins still over 60.0 ps
+  [INFO RSZ-0038] Inserted 362 buffers in 262 nets.
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -1761.469 | ...
+    final |       0 |    1379 |        0 |      0 |     0 |    +0.0% | -1495.436 | ...
+  [INFO RSZ-0046] Found 3558 endpoints with hold violations.
+  [ERROR RSZ-3006] Failed to insert buffer before loads for net _014117_
+
+Two sessions on the same database, each stopped part way through the
+stage's script, show the two faults apart. The clock-pin slew repair took
+setup from -130.0 to -252.4 ps, and the slew and capacitance repair then
+to -1,761.5 ps: it put ``wire31436``, a BUFx2_ASAP7_75t_SL, ahead of 64
+loads and 113.3 fF on the address logic of the data banks (593.6 ps in the
+buffer, 1,273.1 ps into the next gate, on the raised estimate). Hold repair
+on the unrepaired database, without the kit's hold buffers, took hold from
+-73.0 to -41.1 ps and then stopped the same way::
+
+  [ERROR RSZ-3006] Failed to insert buffer before loads for net _013589_
+
+Net ``_014117_`` is a scan flop's QN that drives the next flop's SI and one
+NOR2, so the resizer fails to put a hold buffer ahead of part of a net's
+loads. It met the same error in trial ``grt-h`` on placement estimates.
+Hold repair after routing is therefore off again.
+
+A second start of the round, with hold repair off and the wire estimate at
+the kit's values (``POST_ROUTE_WIRE_SCALE`` 1.0), showed that the raised
+estimate is not the cause. The slew and capacitance repair still took setup
+to -1,393.4 ps at the same address pin, and setup repair then only swapped
+thresholds (1,849 cells, no buffer inserted) and ended at -1,067.1 ps. The
+fresh global route of the 795 touched nets then crashed inside the timer::
+
+  Signal 11 received
+   2# sta::Search::arrivalsChanged(sta::Vertex*, sta::TagGroupBldr*)
+   9# sta::Sta::slack(sta::Net const*, sta::MinMax const*)
+  10# grt::FastRouteCore::CalculatePartialSlack()
+
+The first round of ``pr-8``, on ``run-2``'s route, had inserted 243
+buffers in 206 nets in the same repair with no such loss, and its setup
+repair reached +8.8 ps on estimates (its stage log). Why the slew and
+capacitance repair buffers the bank address logic this way on ``run-3``'s
+route was not traced in this run. The routed database
+(build/run3/detail_route.odb, 115 router violations) is kept for the next
+round.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``run-2`` (``grt0``)
+     - ``run-3``
+   * - Hold after the clock tree, estimates
+     - -82.9 ps
+     - -1.9 ps
+   * - Hold on global routes
+     - -175.4 ps
+     - -79.3 ps
+   * - Setup on global routes
+     - -97.4 ps
+     - -106.9 ps
+   * - Routed and extracted, before repair: setup, hold
+     - -146.4 ps, -171.7 ps
+     - -130.0 ps, -73.0 ps
+   * - Router violations after five passes
+     - 86
+     - 115
+   * - Cells after global route
+     - 91,437
+     - 98,683
+
+Hold repair at the tree more than halves the routed hold miss, and the
+routes still cost 70 ps of it, mostly where whole gated trees leave the
+band of the other leaves. Not run: the post-route rounds, the marker step,
+the final stage, sign-off and the ECO on this route.

@@ -30,14 +30,18 @@ again (`pr-8`, runs/incremental_route.rst). Setup came from -146.4 to
 pass, but hold still misses by 131 ps, and routing a change against held
 wires still leaves markers that the router does not see. A round of hold
 repair on that route (`pr-9`, runs/hold_repair.rst) made timing far worse
-and was taken back out. Every miss of the sign-off run stands in
-signoff/pending.
+and was taken back out. The third full run, `run-3`, repairs hold at the end
+of the clock-tree stage instead and has been routed: before any repair
+after routing it reads hold -73.0 ps and setup -130.0 ps, but its first
+post-route round stopped inside the tool, so its figures are not yet
+sign-off figures (runs/third_full_run.rst). Every miss of the sign-off run
+stands in signoff/pending.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | clock `clk` | 0.8889 ns | 0.8889 ns in the SDC | constraints/ssu_func.sdc |
 | setup, SS, 5% OCV, 25 ps uncertainty | not negative | +0.8 ps at placement (ideal clocks); +4.6 ps after the clock tree; -146.4 ps on the unrepaired route; -32.8 ps at sign-off after three post-route rounds and the marker step (54 endpoints) | `run-2`, 943f160 and 5137098; `pr-8`, 71162d3 |
-| hold, SS and FF, 8 ps uncertainty | not negative | -82.9 ps after the clock tree; -130.5 ps at SS and -94.5 ps at FF at sign-off (`pr-9`'s hold round: -255.9 ps) | `run-2`, 943f160; `pr-8`, 71162d3; `pr-9`, 8b0a668 |
+| hold, SS and FF, 8 ps uncertainty | not negative | -82.9 ps after the clock tree; -130.5 ps at SS and -94.5 ps at FF at sign-off (`pr-9`'s hold round: -255.9 ps); `run-3` with hold repaired at the tree: -1.9 ps after the tree, -79.3 ps on global routes, -73.0 ps routed and extracted before any repair after routing | `run-2`, 943f160; `pr-8`, 71162d3; `pr-9`, 8b0a668; `run-3`, e090f13 |
 | port registers within 5% of the mean clock arrival | 44 ps on `clk` | all inside at sign-off (`pr-7`: `u_core_reset.stage2_reg` at 53.8 ps) | `pr-8` sign-off |
 | clock-pin slew at TT | 60 ps | no pin over (`pr-7`: 55.6 ps; `run-2`: 205 ps, 344 pins over) | `pr-8` sign-off |
 | port budgets (ingest 445, output 355, host 400, pass-through 550/500, APB 4000 ps) | met | all met at placement, smallest margin +0.7 ps on ingest inputs after the tree | `run-1`, 62f3c54 |
@@ -135,12 +139,14 @@ Debian's `xvfb` and `xauth`.
 | `make image`, `make image-final` | the placed and routed layout pictures |
 
 Runs are repeatable at a fixed thread count: `THREADS` (8) for every stage and `ROUTE_THREADS` (12) for detailed routing.
-The post-route stage repairs setup in up to `POST_ROUTE_ROUNDS` (3) rounds,
+The clock-tree stage repairs setup and then hold, with the kit's hold buffers
+allowed for the hold repair. Detailed routing stops after `ROUTE_END_ITER`
+(5) passes. The post-route stage repairs setup, and hold as well with
+`POST_ROUTE_HOLD=1`, in up to `POST_ROUTE_ROUNDS` (3) rounds,
 with a setup margin of `POST_ROUTE_SETUP_MARGIN` (40 ps) and a slew and
 capacitance margin of `POST_ROUTE_SLEW_MARGIN` (20%), and with the changed
 nets' estimated wire resistance and capacitance raised by
-`POST_ROUTE_WIRE_SCALE` (1.2, added after `pr-8` and not yet run);
-`POST_ROUTE_HOLD=1` adds hold repair to it. The `clean_route` step then checks the whole die with
+`POST_ROUTE_WIRE_SCALE` (1.2). The `clean_route` step then checks the whole die with
 the router's checker and routes the nets of its markers again, up to
 `POST_ROUTE_MARKER_PASSES` (4) times. The ECO does the same before its fill,
 with its clock nets kept as routed.
@@ -234,8 +240,20 @@ eco/ssu_eco_rtl.patch, which `make eco-src` applies to a copy (eco/README.rst).
   with global-route parasitics, RSZ-3006 on placement estimates). Repaired
   at the end of the clock-tree stage instead, with the kit's hold buffers,
   hold came to -1.9 ps and setup to -23.2 ps on placement estimates with
-  8,105 HB4xp67 (trial `cts-h`, runs/trials/cts_hold.patch); that is the
-  start of the next full rebuild, which takes longer than one session.
+  8,105 HB4xp67 (trial `cts-h`). Commit e090f13 put that repair into the
+  flow, and `run-3` rebuilt from it through detailed routing
+  (runs/third_full_run.rst). The `clk` tree there spreads from 110.8 ps to
+  249.4 ps on global routes, because the fresh global route after the
+  levelling lays whole gated trees again (the query queue's lookup gates
+  135 ps early, the gather's stage-7 gate 110 ps late), and a second
+  levelling after that route hung inside OpenROAD's buffer naming (trial
+  `grt-l2`). Routed, `run-3` reads hold -73.0 ps before any repair, against
+  `run-2`'s -171.7 ps. Its first post-route round stopped twice in the tool:
+  hold repair fails with RSZ-3006 on a net whose loads it splits (with and
+  without the kit's hold buffers), so hold repair after routing is off, and
+  the slew and capacitance repair takes setup to -1,393 ps by buffering the
+  data banks' address logic, after which the global route of the touched
+  nets crashed in the timer. Neither cause has been traced.
 - The post-route rounds do not converge on setup. With a 40 ps margin each
   round reached about +40 ps on estimates and lost about 90 ps once routed.
   Long nets of many loads come back from the router with up to a fifth more
@@ -259,8 +277,10 @@ eco/ssu_eco_rtl.patch, which `make eco-src` applies to a copy (eco/README.rst).
   pass over the die). This stays a listed miss. `pr-8` also needed a step by
   hand: the router left three shorts between two clock nets after the marker
   pass, and 340 nets around them were routed again.
-- Detailed routing of the whole design takes 5 hours on 12 threads, most of
-  it on M2 near the pins, so a rebuild does not fit one session.
+- Detailed routing of the whole design took 5 hours on 12 threads, most of
+  it on M2 near the pins. It now stops after five passes (3 h 53 min on
+  `run-3`, 115 violations left for the marker step), but a rebuild from the
+  clock tree to sign-off still does not fit one session.
 - Data slew reaches 362 ps at SS on one pin,
   `u_buffer.g_capture[1].captured[86]_reg/D` (`pr-7`: 13 pins, up to
   468 ps). Repair keeps a 20% margin on its estimates, and the nets that the
