@@ -166,9 +166,14 @@ fresh global route of the 795 touched nets then crashed inside the timer::
 
 The first round of ``pr-8``, on ``run-2``'s route, had inserted 243
 buffers in 206 nets in the same repair with no such loss, and its setup
-repair reached +8.8 ps on estimates (its stage log). Why the slew and
-capacitance repair buffers the bank address logic this way on ``run-3``'s
-route was not traced in this run. The routed database
+repair reached +8.8 ps on estimates (its stage log). On the routed wires the net that ``wire31436`` split is ``net14116``,
+driven by ``place14117`` (BUFx10) from ``u_queue.job_read[0]_reg``: 66
+loads in a box of 41.4 x 13.5 um, 52.2 fF extracted, and 215.3 ps from the
+driver into one OA211x2, so that path already misses setup by 85.4 ps
+routed. The repair's own estimate of the split net was 113.3 fF, over
+twice the extracted figure. Why the slew and capacitance repair buffers
+that net with a BUFx2 on ``run-3``'s route, and why setup repair then
+inserts nothing, was not traced further. The routed database
 (build/run3/detail_route.odb, 115 router violations) is kept for the next
 round.
 
