@@ -29,12 +29,16 @@ export GRT_REPAIR ?= 0
 # buffers), so it stays off after routing (runs/third_full_run.rst).
 export POST_ROUTE_HOLD ?= 0
 export POST_ROUTE_ROUNDS ?= 3
-# Margins in ps and percent over the routing loss of pr-7's rounds (runs/incremental_route.rst)
-export POST_ROUTE_SETUP_MARGIN ?= 40
+# Setup repair after routing swaps thresholds only, so that no wire moves (runs/third_full_run.rst)
+export POST_ROUTE_SETUP_SEQUENCE ?= vt_swap
+export POST_ROUTE_SETUP_MARGIN ?= 20
+# Slew margin in percent over the routing loss of pr-7's rounds (runs/incremental_route.rst)
 export POST_ROUTE_SLEW_MARGIN ?= 20
 export POST_ROUTE_WIRE_SCALE ?= 1.2
 export POST_ROUTE_MARKER_PASSES ?= 4
 ROUTE_ENV := FLOW_CORNERS="slow fast" FLOW_SCAN_FREE=1
+# Post-route repair also loads TT, where the clock-pin slew limit applies
+POST_ROUTE_ENV := $(ROUTE_ENV) FLOW_CORNERS="slow fast typical"
 
 # Constraints by mode
 export SDC_FUNC ?= constraints/ssu_func.sdc
@@ -146,12 +150,14 @@ define route_markers
 endef
 
 # Repair and route again in rounds until the extracted timing holds, at most POST_ROUTE_ROUNDS
-$(BUILD_DIR)/post_route.odb: $(BUILD_DIR)/detail_route.odb flow/post_route.tcl flow/extract.tcl flow/routing.tcl flow/check_wires.tcl flow/route_changes.tcl
-	EXTRACT_DB=$< EXTRACT_SPEF=$(BUILD_DIR)/post_route_before.spef $(OPENROAD) -log $(BUILD_DIR)/post_route_extract.log flow/extract.tcl
-	$(ROUTE_ENV) POST_ROUTE_INPUT=$< POST_ROUTE_ROUND=1 $(OPENROAD) -log $(BUILD_DIR)/post_route.log flow/post_route.tcl
+$(BUILD_DIR)/post_route.odb: $(BUILD_DIR)/detail_route.odb flow/post_route.tcl flow/rebuild_db.tcl flow/extract.tcl flow/routing.tcl flow/check_wires.tcl flow/route_changes.tcl
+	REBUILD_STEP=write REBUILD_INPUT=$< REBUILD_DEF=$(BUILD_DIR)/post_route_input.def $(OPENROAD) -log $(BUILD_DIR)/post_route_rebuild.log flow/rebuild_db.tcl
+	REBUILD_STEP=read REBUILD_DEF=$(BUILD_DIR)/post_route_input.def REBUILD_OUTPUT=$(BUILD_DIR)/post_route_input.odb $(OPENROAD) -log $(BUILD_DIR)/post_route_rebuild_read.log flow/rebuild_db.tcl
+	EXTRACT_DB=$(BUILD_DIR)/post_route_input.odb EXTRACT_SPEF=$(BUILD_DIR)/post_route_before.spef $(OPENROAD) -log $(BUILD_DIR)/post_route_extract.log flow/extract.tcl
+	$(POST_ROUTE_ENV) POST_ROUTE_INPUT=$(BUILD_DIR)/post_route_input.odb POST_ROUTE_ROUND=1 $(OPENROAD) -log $(BUILD_DIR)/post_route.log flow/post_route.tcl
 	@for round in $$(seq 2 $(POST_ROUTE_ROUNDS)); do \
 	  EXTRACT_DB=$@ EXTRACT_SPEF=$(BUILD_DIR)/post_route_before.spef $(OPENROAD) -log $(BUILD_DIR)/post_route_extract_$$round.log flow/extract.tcl || exit 1; \
-	  $(ROUTE_ENV) POST_ROUTE_INPUT=$@ POST_ROUTE_ROUND=$$round $(OPENROAD) -log $(BUILD_DIR)/post_route_$$round.log flow/post_route.tcl || exit 1; \
+	  $(POST_ROUTE_ENV) POST_ROUTE_INPUT=$@ POST_ROUTE_ROUND=$$round $(OPENROAD) -log $(BUILD_DIR)/post_route_$$round.log flow/post_route.tcl || exit 1; \
 	  if grep -q "timing met on the routed wires" $(BUILD_DIR)/post_route_$$round.log; then break; fi; \
 	done
 
@@ -182,7 +188,7 @@ signoff: views
 	$(MAKE) fourstate check-fourstate-fault scan check-scan-fault || status=1; \
 	CHECK_DB=$(BUILD_DIR)/final.odb $(OPENROAD) -log $(BUILD_DIR)/check_targets_final.log flow/check_targets.tcl > /dev/null; \
 	grep -q "check_targets: every target met" $(BUILD_DIR)/check_targets_final.log || { grep FAIL $(BUILD_DIR)/check_targets_final.log; status=1; }; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D build_dir=$(BUILD_DIR) || status=1; \
 	$(MAKE) eco-signoff || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: at least one check failed, see above"; fi; \
 	exit $$status
@@ -218,7 +224,7 @@ ci-flow: place
 # Early sign-off on the placed database
 EARLY_DB ?= $(BUILD_DIR)/placed.odb
 early: $(EARLY_DB)
-	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DB) --out $(BUILD_DIR)/early
+	signoff run $(SIGNOFF_CONFIG) -D build_dir=$(BUILD_DIR) --early $(EARLY_DB) --out $(BUILD_DIR)/early
 
 # Pictures of the placed and routed layout
 image: $(BUILD_DIR)/placed.png

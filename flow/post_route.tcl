@@ -53,6 +53,24 @@ foreach net [$block getNets] {
   set pins_before([$net getName]) [net_pins $net]
 }
 
+# Keep port registers on their own leaves unless their pins are over the limit itself
+# A leaf buffer delays its registers by about 20 ps, and pr-7 moved the reset synchronizer's
+# u_core_reset.stage2_reg 9 ps past the port-skew window so.
+set port_clock_slew_limit 60.0
+set port_clock_pins [dict create]
+foreach path_end [find_timing_paths -from [all_inputs -no_clocks] -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  set pin [get_full_name [[$path_end vertex] pin]]
+  dict set port_clock_pins [string map {\\ ""} [regsub {/[^/]+$} $pin /CLK]] 1
+}
+foreach path_end [find_timing_paths -to [all_outputs] -group_path_count 100000 -endpoint_path_count 100 -unique_paths_to_endpoint] {
+  foreach pin [[$path_end path] pins] {
+    if {[string match */CLK [get_full_name $pin]]} {
+      dict set port_clock_pins [string map {\\ ""} [get_full_name $pin]] 1
+    }
+  }
+}
+puts "post-route repair: [dict size $port_clock_pins] port register clock pins"
+
 # Give each data input port a buffer of its own
 # An input port that meets more than one pin fails the port-buffer rule. Clock ports have
 # their root buffers from the tree step.
@@ -74,12 +92,43 @@ foreach bterm [$block getBTerms] {
   puts "post-route repair: [$bterm getName] gets a port buffer ahead of $loads pins"
 }
 
+# Repair setup with the moves of POST_ROUTE_SETUP_SEQUENCE
+# Threshold swaps (vt_swap) keep every pin and wire, so nothing routes again and the router's
+# markers on held wires do not grow. pr-8's rounds, which also sized and buffered, left 1,597
+# markers. The margin covers the nets that route again for slew and the clock-pin repair below.
+#
+# Setup is repaired before the clock and slew repairs, and nothing after them asks for arrival
+# times. The next round times them on their extracted wires. On run-3's broken database (see
+# flow/rebuild_db.tcl) the timer crashed on the first timing update after the slew repair, and
+# threshold swaps ahead of any buffer insertion crashed in the global router's netlist callback.
+repair_timing -setup -setup_margin $::env(POST_ROUTE_SETUP_MARGIN) -skip_buffer_removal \
+  -sequence $::env(POST_ROUTE_SETUP_SEQUENCE)
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+if {$::env(POST_ROUTE_HOLD)} {
+  unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
+}
+
 # Drive the clock nets whose register pins are slow
 # Run-2 had 344 register clock pins over the 60 ps limit at TT, on BUFx8 leaves of up to 32
-# registers and on lone registers left on branch nets. The slew at SS is the larger, so it is
-# held to 60 ps here. A leaf net gets a stronger driver, and the slow pins of a branch net
-# get leaf buffers of their own, one for each 16 um square.
-set clock_slew_limit 60.0
+# registers and on lone registers left on branch nets. A leaf net gets a stronger driver, and
+# the slow pins of a branch net get leaf buffers of their own, one for each 16 um square.
+# The limit is judged at TT, where it applies, with 5 ps kept for the nets that route again.
+# Judged at SS against 60 ps, run-3's route had 1,007 pins over it and the repair cost 122 ps
+# of setup; at TT it had 345.
+set clock_slew_limit 55.0
+set typical_scene [get_scenes typical]
+proc typical_slew {pin} {
+  set slew 0.0
+  foreach vertex [$pin vertices] {
+    foreach edge {rise fall} {
+      set slew [expr {max($slew, [$vertex slew_scenes_string $edge $::typical_scene max 0 3])}]
+    }
+  }
+  return $slew
+}
 set upsize {BUFx8_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 proc clock_sinks {net} {
   set sinks {}
@@ -109,7 +158,7 @@ proc slow_clock_pins {} {
     foreach iterm $sinks {
       set name [string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
       set limit [expr {[dict exists $::port_clock_pins $name] ? $::port_clock_slew_limit : $::clock_slew_limit}]
-      if {[get_property [sta_iterm $iterm] slew_max] > $limit} {
+      if {[typical_slew [sta_iterm $iterm]] > $limit} {
         dict lappend slow [$net getName] $iterm
       }
     }
@@ -118,29 +167,11 @@ proc slow_clock_pins {} {
 }
 set clock_group_size [expr {16 * $dbu}]
 
-# Keep port registers on their own leaves unless their pins are far over the limit
-# A leaf buffer delays its registers by about 20 ps, and pr-7 moved the reset synchronizer's
-# u_core_reset.stage2_reg 9 ps past the port-skew window so. Their pins stay on the leaf up to
-# 80 ps at SS, which is under the 60 ps limit at TT.
-set port_clock_slew_limit 80.0
-set port_clock_pins [dict create]
-foreach path_end [find_timing_paths -from [all_inputs -no_clocks] -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-  set pin [get_full_name [[$path_end vertex] pin]]
-  dict set port_clock_pins [string map {\\ ""} [regsub {/[^/]+$} $pin /CLK]] 1
-}
-foreach path_end [find_timing_paths -to [all_outputs] -group_path_count 100000 -endpoint_path_count 100 -unique_paths_to_endpoint] {
-  foreach pin [[$path_end path] pins] {
-    if {[string match */CLK [get_full_name $pin]]} {
-      dict set port_clock_pins [string map {\\ ""} [get_full_name $pin]] 1
-    }
-  }
-}
-puts "post-route repair: [dict size $port_clock_pins] port register clock pins"
 set upsized [dict create]
 set leaf_buffers 0
 for {set pass 1} {$pass <= 3} {incr pass} {
   set slow [slow_clock_pins]
-  puts "post-route repair: pass $pass, [llength [concat {*}[dict values $slow]]] clock pins on [dict size $slow] nets over $clock_slew_limit ps"
+  puts "post-route repair: pass $pass, [llength [concat {*}[dict values $slow]]] clock pins on [dict size $slow] nets over $clock_slew_limit ps at TT"
 
   # Upsize each leaf driver once, and give slow pins leaf buffers where that is not enough
   set leaf_drivers {}
@@ -177,22 +208,49 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   }
 }
 set slow [slow_clock_pins]
-puts "post-route repair: [dict size $upsized] clock drivers upsized, $leaf_buffers leaf buffers added, [llength [concat {*}[dict values $slow]]] clock pins still over $clock_slew_limit ps"
+puts "post-route repair: [dict size $upsized] clock drivers upsized, $leaf_buffers leaf buffers added, [llength [concat {*}[dict values $slow]]] clock pins still over $clock_slew_limit ps at TT"
 
-# Repair slew, capacitance, setup and hold
-# New and changed nets are estimated from their placement, and the rest keep their extracted wires.
-# Buffers are kept, so no load moves to another net without a new cell beside it.
-# Rounds of pr-7 met setup on estimates and lost 52 to 71 ps once the change was routed, and
-# nets routed again came back up to 148 ps over the slew limit, so both repairs keep a margin.
-repair_design -slew_margin $::env(POST_ROUTE_SLEW_MARGIN) -cap_margin $::env(POST_ROUTE_SLEW_MARGIN)
-report_parasitic_annotation
-repair_timing -setup -setup_margin $::env(POST_ROUTE_SETUP_MARGIN) -skip_buffer_removal
-report_worst_slack -max -digits 1
-if {$::env(POST_ROUTE_HOLD)} {
-  unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-  set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
+# List the nets over a slew or capacitance limit on their extracted wires
+set check_file $build_dir/reports/post_route_limits_$round.txt
+report_check_types -max_slew -max_capacitance -violators > $check_file
+set handle [open $check_file]
+set over_lines 0
+set over_nets [dict create]
+foreach line [split [read $handle] \n] {
+  if {![string match {*(VIOLATED)*} $line]} {
+    continue
+  }
+  incr over_lines
+  set name [lindex $line 0]
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set pin [get_ports -quiet $name]
+  }
+  if {$pin eq ""} {
+    error "post-route repair: no pin or port $name in $check_file"
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net ne ""} {
+    dict set over_nets [get_full_name $net] $net
+  }
 }
+close $handle
+puts "post-route repair: $over_lines pins over a slew or capacitance limit, on [dict size $over_nets] nets"
+
+# Repair slew and capacitance on those nets only
+# The other nets keep their routes. On run-3's route the repair of every net put a BUFx2 ahead
+# of 64 loads of a net that met its limits (the data-bank address logic) and took setup to
+# -1,761 ps. New nets are estimated from their placement, and the rest keep their extracted
+# wires. Nets routed again in pr-7's rounds came back up to 148 ps over the slew limit, so the
+# repair keeps a margin.
+set held_nets [get_nets -quiet -hierarchical *]
+set_dont_touch $held_nets
+if {[dict size $over_nets] > 0} {
+  unset_dont_touch [dict values $over_nets]
+}
+repair_design -slew_margin $::env(POST_ROUTE_SLEW_MARGIN) -cap_margin $::env(POST_ROUTE_SLEW_MARGIN)
+unset_dont_touch $held_nets
+report_parasitic_annotation
 report_parasitic_annotation
 
 # Compare cells by footprint
@@ -280,8 +338,6 @@ puts $handle "cells swapped  $swapped (threshold only)"
 puts $handle "cells moved    $moved"
 puts $handle "nets rerouted  [dict size $touched]"
 close $handle
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
 
 # Route the touched nets again
 # A fresh global route gives every net a guide in a few minutes, where the incremental one ran
@@ -289,7 +345,9 @@ report_worst_slack -min -digits 1
 # only the guides of the nets without wires.
 set_thread_count $::env(ROUTE_THREADS)
 source $flow_dir/routing.tcl
-global_route -congestion_iterations 100 -congestion_report_file $build_dir/reports/post_route_congestion_$round.rpt
+# The route is not timing driven, since no arrival time is asked for after the repairs.
+global_route -congestion_iterations 100 -critical_nets_percentage 0 \
+  -congestion_report_file $build_dir/reports/post_route_congestion_$round.rpt
 write_db $build_dir/post_route_repaired.odb
 source $flow_dir/route_changes.tcl
 

@@ -177,6 +177,64 @@ inserts nothing, was not traced further. The routed database
 (build/run3/detail_route.odb, 115 router violations) is kept for the next
 round.
 
+Broken database and second round
+--------------------------------
+
+Both stops above, and the timer crash in the first start of the next round,
+came from the database. A short session that creates 200 instances in a
+database and counts them gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - In the block's list
+     - Found by name
+   * - ``run-3`` clock tree (cts.odb)
+     - 200
+     - 200
+   * - ``run-3`` global route, detailed route
+     - 195
+     - 199
+   * - ``pr-8`` detailed route
+     - 200
+     - 200
+   * - ``run-3``'s route written as DEF and read again
+     - 200
+     - 200
+
+So the instance table of ``run-3`` breaks in the global-route stage (its
+levelling removes and inserts buffers on global routes) and stays broken in
+the routed database. In a post-route start on it, the 173 buffers that the
+round inserted left only 5 new instances, the repaired database could not be
+read back (abort in the reader of ``_dbBlock``), and the global route of the
+changes failed on 55 congested gcells in a 4 x 8 um box where the lost
+buffers' nets ended. The trial ``grt-l2`` hang in the name search of a new
+instance has the same likely cause. The post-route stage now starts from the
+routed database written as DEF and read into a new database
+(flow/rebuild_db.tcl). The DEF reader refuses ``+ SOFT + PARTIAL`` on the ECO
+region's blockage, which OpenROAD's own writer gives, so the script drops
+``SOFT`` in the file and sets it again after reading. The rebuilt database
+times the same as the original (setup -130.0 ps, hold -73.0 ps on its own
+extraction). The fault in the global-route stage was not traced.
+
+The round was also changed (commit of this record):
+
+- Clock-pin slew is judged at TT, where the limit applies, against 55 ps,
+  and port registers against 60 ps. On the routed database 345 register
+  and macro clock pins were over 60 ps at TT (worst 180 ps at the ICG of
+  ``u_buffer.g_capture[3]``, the leaf buffers' own inputs up to 251 ps), and
+  1,007 were over 60 ps at SS.
+- Slew and capacitance repair runs only on nets that are over a limit on
+  their extracted wires (82 nets, 237 pins); every other net is held with
+  ``set_dont_touch``.
+- Setup repair swaps thresholds only (``-sequence vt_swap``), which keeps
+  every pin and wire, so the swapped cells need no new route. The margin is
+  20 ps.
+- Setup repair runs before the clock and slew repairs, and nothing after
+  them asks for arrival times. The global route of the changes is not
+  timing driven.
+
 Results
 -------
 

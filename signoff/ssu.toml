@@ -3,10 +3,14 @@ include = "signoff/ssu.limits.toml"
 design = "design.json"
 patience = 4
 
+# build folder of the signed-off run
+[vars]
+build_dir = "build/ssu"
+
 [files]
-synth = "build/ssu/synth.v"
-odb = "build/ssu/final.odb"
-gds = "build/ssu/final.gds"
+synth = "$build_dir/synth.v"
+odb = "$build_dir/final.odb"
+gds = "$build_dir/final.gds"
 
 # modes, each with its own constraints
 [[mode]]
