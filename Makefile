@@ -24,10 +24,10 @@ export HOLD_MARGIN ?= 10
 # Repair waits for the routed database: hold repair on global routes reroutes the grid for every
 # buffer and ran for over two hours in run-2 (runs/second_full_run.rst).
 export GRT_REPAIR ?= 0
-# Hold is repaired at the clock tree on placement estimates. Hold repair on run-3's routed and
-# extracted database stopped inside the resizer (RSZ-3006, with and without the kit's hold
-# buffers), so it stays off after routing (runs/third_full_run.rst).
-export POST_ROUTE_HOLD ?= 0
+# Hold is repaired at the clock tree on placement estimates, and again after routing. The
+# resizer's RSZ-3006 on run-3's route came from its broken database; on the rebuilt one hold
+# repair took pr-10 from -73.0 to +10.0 ps on estimates (runs/third_full_run.rst).
+export POST_ROUTE_HOLD ?= 1
 export POST_ROUTE_ROUNDS ?= 3
 # Setup repair after routing swaps thresholds only, so that no wire moves (runs/third_full_run.rst)
 export POST_ROUTE_SETUP_SEQUENCE ?= vt_swap

@@ -182,8 +182,8 @@ placement. The reader reported eight faults.
      - high
      - Leaves are levelled at SS and FF together, with the buffer count that
        leaves the smaller worst error. Hold is repaired at the end of the
-       clock-tree stage. Repair after routing stopped in the resizer on
-       ``run-3`` (open).
+       clock-tree stage, and again after routing (``pr-10``, on ``run-3``'s
+       route).
      - ``run-2`` clock report (FF rows); ``run-3`` hold after the tree and
        after routing
    * - C3

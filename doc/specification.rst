@@ -401,11 +401,17 @@ mean arrival that sign-off allows (5% of the period, 44 ps on ``clk``). The
 constraints are read again after each levelling, so that the port delays
 count from the levelled trees. Setup is repaired on the routed and extracted
 database (the post-route stage), because repair on global routes reroutes the
-grid for every buffer it adds. Repair times the nets that it changes on
+grid for every buffer it adds. Setup repair there only swaps thresholds
+(LVT to SLVT), which keeps every pin and wire, so the swapped cells need no
+new route. Slew and capacitance are repaired only on the nets that are over
+a limit on their extracted wires. Repair times the nets that it changes on
 placement estimates, and the router then lays them around every other wire,
 which stays as it is, so the stage runs in rounds. Each round extracts the
 wires that the last one left and stops once setup is met (and hold, where
-it is repaired), up to three rounds.
+it is repaired), up to three rounds. The stage starts from the routed
+database written as DEF and read into a new database, because the
+global-route stage can leave the database's instance table broken
+(runs/third_full_run.rst).
 
 Most hold misses are not skew. The macros need 55 ps of hold at their inputs
 (50 ps derated by 10%) and their clock pins arrive up to 75 ps after the mean,
@@ -416,10 +422,10 @@ and before any wire is laid, with the kit's hold buffers (HB1xp67 to HB4xp67)
 allowed for that repair only. HB4xp67 adds about 55 ps at SS for the area of
 1.4 BUFx2. Repaired only after routing, with every other wire held, the hold
 buffers crowd the channels beside the data banks, where the router detours
-their nets (runs/hold_repair.rst). The post-route rounds can repair hold
-with the same cells (``POST_ROUTE_HOLD``), but that repair is off by
-default, because on the route of ``run-3`` the resizer stopped in it
-(runs/third_full_run.rst).
+their nets (runs/hold_repair.rst). The post-route rounds repair hold
+again with the same cells (``POST_ROUTE_HOLD``, on by default). On the
+route of ``run-3`` that repair added 1,793 HB4xp67 to the 8,105 of the
+clock-tree stage (runs/third_full_run.rst).
 
 Insertion delay is budgeted from on-chip variation. The 5% derate slows the
 launch branch and speeds the capture branch below their common point, so a
@@ -431,7 +437,7 @@ should stay under 400 ps at SS. The present trees do not meet this budget (see
 "SSU design review", item C1). The clock slew at every register and memory
 clock pin must stay within 60 ps at TT. Routed leaves are longer than their
 estimates, so the post-route stage measures every clock pin on the extracted
-wires and holds it to 60 ps at SS, where slews are larger than at TT. A leaf
+wires at TT and holds it to 55 ps, and a port register's pin to 60 ps. A leaf
 driver with a slow pin is upsized once (BUFx8 to BUFx16f), and slow pins that
 are still over, or that hang on a branch net, get a BUFx8 leaf buffer for
 each 16 um square that they occupy.

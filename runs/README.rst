@@ -71,6 +71,8 @@ grt-l2     e090f13+     global route     n/a          n/a         n/a     n/a   
 run-3      e090f13      detailed route   n/a          n/a         n/a     0          115     5 passes, 3 h 53 min on 12 threads (26,757 after the first pass)
 run-3      1ef57a3      post route       -130.0       n/a         -73.0   n/a        n/a     routed and extracted, before repair; the round stopped at RSZ-3006 in hold repair, after repair_design had taken setup to -1,761.5
 run-3      1ef57a3+     post route       -1,067.1     n/a         n/a     n/a        n/a     second start, hold repair off, wire scale 1.0: repair_design took setup to -1,393.4, setup repair swapped 1,849 thresholds only; global route of 795 nets crashed (signal 11 in the timer)
+run-3      1ef57a3+     post route       n/a          n/a         n/a     n/a        n/a     broken instance table: 173 buffers inserted, 5 kept; repaired database unreadable; global route of the changes on 55 congested gcells; stopped
+run-3      352d1fe      post route       -59.2        -1,002.9    -74.8   0          0       rebuilt from DEF; round 1: 5,310 SL swaps, 27 clock drivers up, 48 leaf and 124 slew buffers; 1,431 nets routed again, 0 violations after 7 passes
 =========  ===========  ===============  ===========  ==========  ======  =========  ======  ==========================================
 
 ``5a55aac+`` (``cts-h``) is that commit's flow with runs/trials/cts_hold.patch.
@@ -81,6 +83,10 @@ levelling after the fresh route; its DRC column for the detailed route is
 the router's own count after its last pass. ``1ef57a3+`` is that commit's
 flow with ``POST_ROUTE_HOLD=0 POST_ROUTE_WIRE_SCALE=1.0``; its WNS is the
 estimate after setup repair.
+The ``run-3`` row at ``1ef57a3+`` is the post-route stage with the changes of
+commit 352d1fe, run on the routed database before it was rebuilt. The
+``run-3`` row at 352d1fe gives the figures of round 1 extracted again; the
+make run was stopped before round 2.
 ``5a55aac+`` (``grt-h``) is that commit's flow with runs/trials/grt_hold.patch
 and runs/trials/grt_hold_trial.tcl; its figures are the placement estimates
 on the levelled global route before hold repair (runs/hold_repair.rst).

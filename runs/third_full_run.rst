@@ -218,7 +218,7 @@ region's blockage, which OpenROAD's own writer gives, so the script drops
 times the same as the original (setup -130.0 ps, hold -73.0 ps on its own
 extraction). The fault in the global-route stage was not traced.
 
-The round was also changed (commit of this record):
+The round was also changed (commit 352d1fe):
 
 - Clock-pin slew is judged at TT, where the limit applies, against 55 ps,
   and port registers against 60 ps. On the routed database 345 register
@@ -234,6 +234,66 @@ The round was also changed (commit of this record):
 - Setup repair runs before the clock and slew repairs, and nothing after
   them asks for arrival times. The global route of the changes is not
   timing driven.
+- The rebuilt database also carries the routing guides (``write_guides``
+  and ``read_guides``), since the held nets that cross a changed cell route
+  again on their own guides, and the supply connections, which DEF does not
+  carry. The first round of ``run-3`` ran before the supply connections
+  were added to the script, so its 173 new cells got theirs in a short
+  session on its database afterwards (346 pins, the same
+  ``global_connect``).
+
+The first round on the rebuilt database (``make post_route``, stopped after
+round 1) swapped 5,310 cells to SL and upsized 35, took 27 clock drivers up
+a size and added 48 leaf buffers, 124 slew buffers on 82 nets and one port
+buffer (``scan_en``), and routed 1,431 nets again, to 0 router violations
+after 7 passes::
+
+  [INFO RSZ-0051] Resized 5345 instances: 35 up, 0 up match, 0 down, 5310 VT
+       final |  0 |  5345 |  0 | 0 | 4 | +0.0% |  -51.408 | ... | 825 | u_gather.leads_9[14][6]_reg/D
+  post-route repair: pass 1, 403 clock pins on 32 nets over 55.0 ps at TT
+  post-route repair: 27 clock drivers upsized, 48 leaf buffers added, 0 clock pins still over 55.0 ps at TT
+  post-route repair: 237 pins over a slew or capacitance limit, on 82 nets
+
+Extracted again, its database reads setup -59.2 ps (75 endpoints, TNS
+-1,002.9 ps) and hold -74.8 ps. The worst setup paths are now the 16 from
+``u_queue.job_read`` to the data-bank address pins (the 66-load net named
+above), then the gather's shift-select paths at -36.8 ps. The clock-pin
+repair moved the hold misses: ``u_buffer.g_capture`` to
+``u_gather.window_7`` improved from -73.0 to -37.8 ps, and the ingest
+``p1_data`` registers now miss by up to -74.8 ps among themselves.
+
+Hold repair after routing (``pr-10``)
+-------------------------------------
+
+On the rebuilt database the resizer's hold repair runs: a session on it,
+with the kit's hold buffers allowed, took hold from -73.0 to +8.0 ps on
+its estimates with 1,811 cells added and setup unchanged at -130.0 ps, where
+on the broken database it had stopped at RSZ-3006. ``pr-10`` is the stage
+of commit 352d1fe with ``POST_ROUTE_HOLD=1`` (the stage's script run with
+the make variables, beside ``run-3``'s round 1, from the same rebuilt
+database). Its threshold swaps were the same as ``run-3``'s round 1 (setup
+-51.4 ps on estimates), and hold repair then found 2,518 endpoints under
+the 10 ps margin::
+
+  [INFO RSZ-0046] Found 2518 endpoints with hold violations.
+          0 |       0 |       0 |     0 |    +0.0% | -72.954 | -9192.797 | u_gather.window_7[248]_reg/D
+      final |       2 |      13 |     0 |    +0.7% |  10.019 |     0.000 | u_queue.g_beat[0].stored[180]_reg/SI
+  [INFO RSZ-0032] Inserted 13 hold buffers.
+
+The tool's count of 13 is wrong: the database holds 1,793 more HB4xp67 than
+before (9,898 against 8,105). With the clock and slew repairs the round
+added 1,973 cells, resized 69, swapped 5,281 thresholds and routed 3,998
+nets again, plus 8,486 held nets that crossed the 2,042 changed cells. The
+router needed 19 passes and 43 minutes on 8 threads to reach 0 violations
+(18,403, 4,373, 2,837, 169, 13, then 9 to 0). The cells that the round
+added got their supply connections in a short session afterwards (3,946
+pins), as in ``run-3``'s round. The router checker then found 3,728 markers
+on 3,749 nets (2,091 corner spacing, 1,203 end-of-line keep-out, 215
+end-of-line spacing, 183 metal spacing, 26 minimum width, 9 shorts, 1 cut
+spacing). The marker pass that followed had reached 14,299 violations in
+its first iteration after 10 minutes on 3,749 nets and was stopped, to
+leave the session time for sign-off, so ``pr-10``'s final stage ran on the
+round's own route.
 
 Results
 -------
