@@ -304,7 +304,8 @@ for {set chain 0} {$chain < 16} {incr chain} {
   set wrong_clock 0
   while {1} {
     # Search the buffer tree on the net for the next scan input, since timing repair
-    # buffers a flop's output and the next flop may hang on any branch
+    # buffers a flop's output and the next flop may hang on any branch, and hold repair puts
+    # hold buffers (HB) ahead of scan inputs
     set next ""
     set front [list $net]
     for {set depth 0} {$depth < 12 && $next eq "" && [llength $front] > 0} {incr depth} {
@@ -318,7 +319,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
           set pin [[$iterm getMTerm] getName]
           if {[string match SDFH* [[$inst getMaster] getName]] && $pin eq "SI"} {
             set next $inst
-          } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+          } elseif {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
             lappend deeper [[$inst findITerm Y] getNet]
           }
         }
@@ -352,7 +353,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
         set reaches 1
       }
       foreach iterm [buffered_load $probe A] {
-        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        if {[regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
           lappend deeper [[[$iterm getInst] findITerm Y] getNet]
         }
       }
