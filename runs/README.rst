@@ -73,6 +73,9 @@ run-3      1ef57a3      post route       -130.0       n/a         -73.0   n/a   
 run-3      1ef57a3+     post route       -1,067.1     n/a         n/a     n/a        n/a     second start, hold repair off, wire scale 1.0: repair_design took setup to -1,393.4, setup repair swapped 1,849 thresholds only; global route of 795 nets crashed (signal 11 in the timer)
 run-3      1ef57a3+     post route       n/a          n/a         n/a     n/a        n/a     broken instance table: 173 buffers inserted, 5 kept; repaired database unreadable; global route of the changes on 55 congested gcells; stopped
 run-3      352d1fe      post route       -59.2        -1,002.9    -74.8   0          0       rebuilt from DEF; round 1: 5,310 SL swaps, 27 clock drivers up, 48 leaf and 124 slew buffers; 1,431 nets routed again, 0 violations after 7 passes
+pr-10      352d1fe+     post route       -51.4        n/a         10.0    0          0       run-3's rebuilt route with hold repair: 1,793 HB4xp67, 5,281 SL swaps; 3,998 + 8,486 nets routed again, 0 violations after 19 passes (43 min); checker 3,728 markers
+pr-10      352d1fe+     final            -63.0        -1,647.1    -43.5   n/a        n/a     marker pass stopped; 100,656 cells, 13,526.7 um2, 60.9%; SLVT 6.3%; clk spread 237.7 ps SS, 158.8 FF
+pr-10      352d1fe+     sign-off         -63.0        -1,647      -43.5   n/a        2,662   SIGNOFF FAIL, 23 pass: routing and LVS (8 and 5 shorts in one spot), clocks (50 port registers to 50.0 ps, 14 pins to 79.9 ps TT); open slack, slew 47 pins, DRC 570
 =========  ===========  ===============  ===========  ==========  ======  =========  ======  ==========================================
 
 ``5a55aac+`` (``cts-h``) is that commit's flow with runs/trials/cts_hold.patch.
@@ -83,6 +86,13 @@ levelling after the fresh route; its DRC column for the detailed route is
 the router's own count after its last pass. ``1ef57a3+`` is that commit's
 flow with ``POST_ROUTE_HOLD=0 POST_ROUTE_WIRE_SCALE=1.0``; its WNS is the
 estimate after setup repair.
+``352d1fe+`` (``pr-10``) is that commit's post-route stage with
+``POST_ROUTE_HOLD=1``, run from ``run-3``'s rebuilt route beside the
+``run-3`` round; its new cells got their supply connections in a session
+afterwards (the rebuild script does this since commit a7b8487), its marker
+pass was stopped after 10 minutes, and the final stage and sign-off ran on
+the round's own route (``make -o``). Its post-route WNS and hold are the
+estimates after repair.
 The ``run-3`` row at ``1ef57a3+`` is the post-route stage with the changes of
 commit 352d1fe, run on the routed database before it was rebuilt. The
 ``run-3`` row at 352d1fe gives the figures of round 1 extracted again; the

@@ -295,6 +295,45 @@ its first iteration after 10 minutes on 3,749 nets and was stopped, to
 leave the session time for sign-off, so ``pr-10``'s final stage ran on the
 round's own route.
 
+Final stage and sign-off of ``pr-10``
+------------------------------------
+
+The final stage's report on ``pr-10``::
+
+  clock     check  WNS (ps)  TNS (ps)  failing endpoints
+  clk       setup     -63.0   -1647.1  96
+  clk       hold      -43.5    -339.9  57
+  corner     setup WNS (ps)  hold WNS (ps)
+  slow  SS           -63.0          -25.9
+  fast  FF           162.7          -43.5
+  clk       15538     380.6      509.1     618.4        237.7
+
+The sign-off run gave the same setup and hold and ``SIGNOFF FAIL`` with 23
+checks passed::
+
+  FAIL  lvs          6 of 7 items passed
+  FAIL  routing      4 of 24 items passed
+  FAIL  clocks       19 of 22 items passed
+          fail port_skew/func/SS/clk: 0.049979 ns (at most 0.044445), u_ingest.p0_data[128]_reg/CLK ...; 50 of 1428 port registers over
+          fail slew/func/TT: 79.894 ps (at most 60), u_ingest.p3_bytes[2]_reg/CLK; 14 of 16191 pins over
+  OPEN  slack, electrical (47 pins over the slew limit at SS), drc (570 markers)
+
+The 8 routing shorts and 5 LVS shorts lie in one spot of about 2 x 3 um
+near (56, 4) um, among clock-levelling nets, a leaf of
+``u_queue.g_result[14]``'s gated clock and three signal nets. The worst
+setup path runs from ``u_queue.job_read[0]_reg`` through ``place14117``
+(BUFx10, 66 loads, 52.8 fF) into an OA211x2 in 194.5 ps, to
+``addr_in[7]`` of a data bank. The remaining hold misses are mostly SRAM
+write-data pins fed from ``u_ingest.buf_wr_data`` (-43.5 ps at FF) and, in
+``shift``, ``scan_en`` to the SE pins of ``u_issue.entry`` (-35.8 ps). The
+project's own checks pass on the database: the scan flush of all 16 chains
+(the cut chain fails it), the four-state run (its fault fails it) and every
+floorplan, SLVT and scan target, once the target script followed chains
+through hold buffers (commit of this record).
+
+Not run: a second post-route round, the marker passes, the views and the
+ECO on this route.
+
 Results
 -------
 
@@ -322,8 +361,16 @@ Results
    * - Cells after global route
      - 91,437
      - 98,683
+   * - Sign-off setup, hold (``pr-8`` on ``run-2``'s route, ``pr-10`` on ``run-3``'s)
+     - -32.8 ps, -130.5 ps (3,162 endpoints)
+     - -63.0 ps, -43.5 ps (57 endpoints)
+   * - Sign-off routing markers, LVS
+     - 1,597 after one marker pass, LVS passes
+     - 2,662 with no marker pass, 5 shorts
 
-Hold repair at the tree more than halves the routed hold miss, and the
-routes still cost 70 ps of it, mostly where whole gated trees leave the
-band of the other leaves. Not run: the post-route rounds, the marker step,
-the final stage, sign-off and the ECO on this route.
+Hold repair at the tree more than halves the routed hold miss, and hold
+repair after routing, once the database was rebuilt, takes most of the
+rest. Setup after routing is now repaired by threshold swaps alone, which
+left the wire-bound paths to the data-bank address pins 63 ps short. The
+round's routing against held wires left more markers than ``pr-8``'s,
+which had one marker pass.

@@ -31,35 +31,50 @@ pass, but hold still misses by 131 ps, and routing a change against held
 wires still leaves markers that the router does not see. A round of hold
 repair on that route (`pr-9`, runs/hold_repair.rst) made timing far worse
 and was taken back out. The third full run, `run-3`, repairs hold at the end
-of the clock-tree stage instead and has been routed: before any repair
-after routing it reads hold -73.0 ps and setup -130.0 ps, but its first
-post-route round stopped inside the tool, so its figures are not yet
-sign-off figures (runs/third_full_run.rst). Every miss of the sign-off run
-stands in signoff/pending.
+of the clock-tree stage instead, and reads hold -73.0 ps and setup
+-130.0 ps once routed. Its global-route stage left the database's instance
+table broken, which had stopped the first post-route rounds inside the tool;
+the post-route stage now starts from the route written as DEF and read into
+a new database. One round on it with hold repair (`pr-10`, commit 352d1fe
+with `POST_ROUTE_HOLD=1`, now the default) took sign-off hold to -43.5 ps on
+57 endpoints and setup to -63.0 ps, but its router left 5 shorts and 2,662
+markers, since its marker pass was stopped for time
+(runs/third_full_run.rst). Every miss of the latest sign-off run (`pr-10`)
+stands in signoff/pending; release 1.0 keeps `pr-8`.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | clock `clk` | 0.8889 ns | 0.8889 ns in the SDC | constraints/ssu_func.sdc |
-| setup, SS, 5% OCV, 25 ps uncertainty | not negative | +0.8 ps at placement (ideal clocks); +4.6 ps after the clock tree; -146.4 ps on the unrepaired route; -32.8 ps at sign-off after three post-route rounds and the marker step (54 endpoints) | `run-2`, 943f160 and 5137098; `pr-8`, 71162d3 |
-| hold, SS and FF, 8 ps uncertainty | not negative | -82.9 ps after the clock tree; -130.5 ps at SS and -94.5 ps at FF at sign-off (`pr-9`'s hold round: -255.9 ps); `run-3` with hold repaired at the tree: -1.9 ps after the tree, -79.3 ps on global routes, -73.0 ps routed and extracted before any repair after routing | `run-2`, 943f160; `pr-8`, 71162d3; `pr-9`, 8b0a668; `run-3`, e090f13 |
-| port registers within 5% of the mean clock arrival | 44 ps on `clk` | all inside at sign-off (`pr-7`: `u_core_reset.stage2_reg` at 53.8 ps) | `pr-8` sign-off |
-| clock-pin slew at TT | 60 ps | no pin over (`pr-7`: 55.6 ps; `run-2`: 205 ps, 344 pins over) | `pr-8` sign-off |
+| setup, SS, 5% OCV, 25 ps uncertainty | not negative | +0.8 ps at placement (ideal clocks); +4.6 ps after the clock tree; -146.4 ps on the unrepaired route; -32.8 ps at sign-off after three post-route rounds and the marker step (54 endpoints); `run-3`: -130.0 ps routed, -63.0 ps at sign-off after one round of threshold swaps (96 endpoints) | `run-2`, 943f160 and 5137098; `pr-8`, 71162d3; `pr-10`, 352d1fe |
+| hold, SS and FF, 8 ps uncertainty | not negative | -82.9 ps after the clock tree; -130.5 ps at SS and -94.5 ps at FF at sign-off (`pr-9`'s hold round: -255.9 ps); `run-3` with hold repaired at the tree: -1.9 ps after the tree, -79.3 ps on global routes, -73.0 ps routed; -43.5 ps at FF and -25.9 ps at SS at sign-off after hold repair on the route (57 endpoints at FF, against 3,162 at SS on `pr-8`) | `run-2`, 943f160; `pr-8`, 71162d3; `pr-9`, 8b0a668; `run-3`, e090f13; `pr-10`, 352d1fe |
+| port registers within 5% of the mean clock arrival | 44 ps on `clk` | all inside at `pr-8`'s sign-off (`pr-7`: `u_core_reset.stage2_reg` at 53.8 ps); 50 ingest registers up to 50.0 ps on `pr-10` | `pr-8`, `pr-10` sign-off |
+| clock-pin slew at TT | 60 ps | no pin over on `pr-8` (`pr-7`: 55.6 ps; `run-2`: 205 ps, 344 pins over); 14 pins up to 79.9 ps on `pr-10` | `pr-8`, `pr-10` sign-off |
 | port budgets (ingest 445, output 355, host 400, pass-through 550/500, APB 4000 ps) | met | all met at placement, smallest margin +0.7 ps on ingest inputs after the tree | `run-1`, 62f3c54 |
 | SUBSTRING latency | at most 13 cycles | 12 (11 when the start's bytes fit one window) | bench `workload`, bab50ea |
 | POSITION latency | at most 7 cycles | 5 | bench `workload`, bab50ea |
 | ingest beats per 1,000 cycles | at least 950 | 1000 | bench `workload`, bab50ea |
 | output beats per 1,000 cycles | at least 950 | 953 | bench `workload`, bab50ea |
 | queries per 1,000 cycles | at least 950 | 1000; one-beat SUBSTRINGs 930 | bench `workload`, `short_substrings`, bab50ea |
-| placed cells | about 50,000 in the requirements, corrected to 70,000 synthesised and 80,000 placed | 72,909 synthesised, 83,408 at placement, 92,005 routed | `run-2`; `pr-8` |
+| placed cells | about 50,000 in the requirements, corrected to 70,000 synthesised and 80,000 placed | 72,909 synthesised, 83,408 at placement, 92,005 routed (`pr-8`), 100,656 with the hold buffers of `pr-10` | `run-2`; `pr-8`; `pr-10` |
 | die area | at most 39,000 um2 | 38,820.1 um2 (278.64 x 139.32 um) | floorplan, 1a933cd |
-| SLVT share | at most 35% | 3.6% routed | `pr-8`, 71162d3 |
+| SLVT share | at most 35% | 3.6% routed on `pr-8`; 6.3% on `pr-10` | `pr-8`, 71162d3; `pr-10`, 352d1fe |
 | starting utilization | 48% | 50.9% after placement (outline fixed at the depth-16 synthesis) | `place-3` |
 | coverage | 90% of lines and branches | 100% and 100% (one unreachable case arm excluded) | `make function`, bab50ea |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | `make function`, bab50ea |
 | global route overflow | none | 0 | `run-2` |
 | static IR drop | at most 3% per rail | 2.17% (15.2 mV, VDD) | `pr-8` sign-off |
-| DRC, LVS | no marker beyond a stock block's | LVS passes; DRC 337 markers in the deck's windows (M2.S.6 63, M3.S.6 250, M4.S.2 24); `run-2` passed both | `pr-8` sign-off |
-| routing | no marker | 1,597 markers at sign-off (`pr-7`: 1,780; `run-2`: 0) | `pr-8` sign-off |
+| DRC, LVS | no marker beyond a stock block's | LVS passes; DRC 337 markers in the deck's windows (M2.S.6 63, M3.S.6 250, M4.S.2 24); `run-2` passed both; `pr-10`: 5 LVS shorts in one spot, DRC 570 markers | `pr-8`, `pr-10` sign-off |
+| routing | no marker | 1,597 markers at sign-off (`pr-7`: 1,780; `run-2`: 0); `pr-10` without a marker pass: 2,662 | `pr-8`, `pr-10` sign-off |
+
+The whole `signoff run` on `pr-10` (`signoff run signoff/ssu.toml -D
+build_dir=build/run3h --record`) gave SIGNOFF FAIL with 23 checks passed.
+Failed: routing (2,662 markers, 8 of them shorts), LVS (the same shorts) and
+clocks (50 ingest port registers up to 50.0 ps from the mean, 14 clock pins
+up to 79.9 ps at TT). Open: slack, electrical (47 pins over the slew limit
+at SS) and DRC (570 markers in the deck's windows). On its database the
+scan flush of all 16 chains passes (the cut chain fails it), the four-state
+run passes (its planted fault fails it), and every floorplan, SLVT and scan
+target is met.
 
 The whole `signoff run` on `pr-8` gave SIGNOFF FAIL. Passed: lock, size,
 placement, structure, design, grid, bench, equiv, crossings, coverage, LVS,
@@ -141,9 +156,12 @@ Debian's `xvfb` and `xauth`.
 Runs are repeatable at a fixed thread count: `THREADS` (8) for every stage and `ROUTE_THREADS` (12) for detailed routing.
 The clock-tree stage repairs setup and then hold, with the kit's hold buffers
 allowed for the hold repair. Detailed routing stops after `ROUTE_END_ITER`
-(5) passes. The post-route stage repairs setup, and hold as well with
-`POST_ROUTE_HOLD=1`, in up to `POST_ROUTE_ROUNDS` (3) rounds,
-with a setup margin of `POST_ROUTE_SETUP_MARGIN` (40 ps) and a slew and
+(5) passes. The post-route stage starts from the routed database written
+as DEF and read again (flow/rebuild_db.tcl), and repairs setup with the
+moves of `POST_ROUTE_SETUP_SEQUENCE` (`vt_swap`), hold (`POST_ROUTE_HOLD`,
+1), clock-pin slew at TT, and slew and capacitance on the nets over a limit,
+in up to `POST_ROUTE_ROUNDS` (3) rounds,
+with a setup margin of `POST_ROUTE_SETUP_MARGIN` (20 ps) and a slew and
 capacitance margin of `POST_ROUTE_SLEW_MARGIN` (20%), and with the changed
 nets' estimated wire resistance and capacitance raised by
 `POST_ROUTE_WIRE_SCALE` (1.2). The `clean_route` step then checks the whole die with
@@ -213,47 +231,43 @@ eco/ssu_eco_rtl.patch, which `make eco-src` applies to a copy (eco/README.rst).
   the change meets setup and hold once 10 of its cells are swapped to SL in
   a session after the final database.
 - The post-route stage: port buffers (`scan_en` now passes
-  `port_buffers`), clock-pin slew repair, and setup repair in rounds with
-  setup and slew margins, each on its own extraction, made in a run of its
-  own so that the router's patch rectangles survive. A threshold swap keeps
-  its cell's wires. The `clean_route` step then routes again the nets of the
-  router checker's markers.
+  `port_buffers`), clock-pin slew repair judged at TT, slew repair on the
+  nets over a limit, setup repair by threshold swaps and hold repair with
+  the kit's hold buffers, in rounds, each on its own extraction, made in a
+  run of its own so that the router's patch rectangles survive. It starts
+  from the route written as DEF and read into a new database, with its
+  guides and supply connections, which let hold repair after routing run
+  (it had stopped at RSZ-3006 on the broken database). A threshold swap
+  keeps its cell's wires. The `clean_route` step then routes again the nets
+  of the router checker's markers.
 
 ## Open
 
-- Timing is not closed. On `pr-8` (`run-2`'s route after three post-route
-  rounds and one marker pass) sign-off reads setup -32.8 ps at SS and hold
-  -130.5 ps at SS and -94.5 ps at FF. Hold stays a listed miss after three
-  recorded attempts (runs/hold_repair.rst): repair on global routes and
-  repair after routing in `run-2`, both stopped after hours, and a hold
-  round after the marker passes (`pr-9`), which added 9,309 cells and left
-  setup at -1,315.8 ps, because the router laid a clock branch net again
-  with 2.5 times its capacitance and detoured the hold buffers' nets in the
-  channels beside the data banks. Of the 3,162 endpoints that miss hold in
-  `func` at SS on `pr-8`, 1,346 are SRAM write-data pins (`wd_in`, 50 ps of
-  hold in the macros' view, derated by 10%, with the macros' clock pins up
-  to 75 ps after the mean), 1,015 are paths from input ports (minimum delay
-  0 at the mean arrival), 548 are register to register and 252 scan inputs.
-  The `clk` tree spreads from 184 ps after the tree to 266 ps once routed
-  (runs/clock_route_trials.rst). Hold repair on global routes, ahead of
-  detailed routing, stopped inside the resizer in trial `grt-h` (DRT-0297
-  with global-route parasitics, RSZ-3006 on placement estimates). Repaired
-  at the end of the clock-tree stage instead, with the kit's hold buffers,
-  hold came to -1.9 ps and setup to -23.2 ps on placement estimates with
-  8,105 HB4xp67 (trial `cts-h`). Commit e090f13 put that repair into the
-  flow, and `run-3` rebuilt from it through detailed routing
-  (runs/third_full_run.rst). The `clk` tree there spreads from 110.8 ps to
-  249.4 ps on global routes, because the fresh global route after the
-  levelling lays whole gated trees again (the query queue's lookup gates
-  135 ps early, the gather's stage-7 gate 110 ps late), and a second
-  levelling after that route hung inside OpenROAD's buffer naming (trial
-  `grt-l2`). Routed, `run-3` reads hold -73.0 ps before any repair, against
-  `run-2`'s -171.7 ps. Its first post-route round stopped twice in the tool:
-  hold repair fails with RSZ-3006 on a net whose loads it splits (with and
-  without the kit's hold buffers), so hold repair after routing is off, and
-  the slew and capacitance repair takes setup to -1,393 ps by buffering the
-  data banks' address logic, after which the global route of the touched
-  nets crashed in the timer. Neither cause has been traced.
+- Timing is not closed. The latest sign-off, `pr-10` (`run-3`'s route
+  after one post-route round with hold repair, runs/third_full_run.rst),
+  reads setup -63.0 ps at SS on 96 endpoints and hold -43.5 ps at FF and
+  -25.9 ps at SS on 57 endpoints, and -35.8 ps in `shift` from `scan_en`.
+  `pr-8`, the release's database, reads setup -32.8 ps and hold -130.5 ps
+  at SS on 3,162 endpoints. Hold was repaired at the end of the clock-tree
+  stage (8,105 HB4xp67, commit e090f13) and again after routing (1,793
+  more). Earlier attempts are recorded in runs/hold_repair.rst: repair on
+  global routes and after routing in `run-2`, stopped after hours, and a
+  hold round after the marker passes (`pr-9`), which left setup at
+  -1,315.8 ps. The remaining hold misses are mostly SRAM write-data pins
+  fed from `u_ingest.buf_wr_data`. The worst setup paths of `pr-10` run from
+  `u_queue.job_read[0]` through one 66-load net (52.8 fF, 194.5 ps into
+  the first gate) to the data-bank address pins; threshold swaps, the only
+  setup repair after routing now, cannot shorten that wire. The `clk` tree
+  spreads from 110.8 ps after the tree to 237.7 ps routed, because the
+  fresh global route after the levelling lays whole gated trees again, and
+  a second levelling after that route hung in the tool (trial `grt-l2`,
+  likely the broken instance table named below).
+- `run-3`'s global-route stage leaves the database's instance table broken:
+  of 200 instances created in it, 195 appear in the block and 199 are
+  found by name. The post-route stage works around it by rebuilding the
+  database from DEF; the cause in the stage (its levelling removes and
+  inserts buffers on global routes) is not traced, and the routed stages
+  between still carry the broken table.
 - The post-route rounds do not converge on setup. With a 40 ps margin each
   round reached about +40 ps on estimates and lost about 90 ps once routed.
   Long nets of many loads come back from the router with up to a fifth more
@@ -264,6 +278,13 @@ eco/ssu_eco_rtl.patch, which `make eco-src` applies to a copy (eco/README.rst).
   that round's routing broke timing, so its effect on a routed setup round is
   not known. The setup miss stays listed after the rounds of `pr-6`, `pr-7`
   and `pr-8`.
+- `pr-10`'s round routed 12,484 nets against held wires and left 2,662
+  markers (8 shorts, in one spot near (56, 4) um among clock-levelling and
+  signal nets, which LVS also finds), 570 DRC markers, 47 pins over the
+  slew limit, 14 clock pins over 60 ps at TT and 50 ingest port registers
+  outside the 44 ps window. Its marker pass was stopped after 10 minutes to
+  leave the session time for sign-off, and no second round measured the
+  nets that it routed again.
 - Routing a change with every other wire held leaves markers that the router
   does not see: 1,597 in the `routing` check on `pr-8` (1,254 corner
   spacing, 343 end-of-line) and 337 in the DRC deck's windows (M2.S.6,
@@ -281,10 +302,11 @@ eco/ssu_eco_rtl.patch, which `make eco-src` applies to a copy (eco/README.rst).
   it on M2 near the pins. It now stops after five passes (3 h 53 min on
   `run-3`, 115 violations left for the marker step), but a rebuild from the
   clock tree to sign-off still does not fit one session.
-- Data slew reaches 362 ps at SS on one pin,
+- Data slew reaches 362 ps at SS on one pin of `pr-8`,
   `u_buffer.g_capture[1].captured[86]_reg/D` (`pr-7`: 13 pins, up to
-  468 ps). Repair keeps a 20% margin on its estimates, and the nets that the
-  marker step routed again were not repaired.
+  468 ps), and 392 ps on 47 pins of `pr-10`. Repair keeps a 20% margin on
+  its estimates, and the nets that the marker step or the last round routed
+  again were not repaired.
 - The clock trees insert about 580 ps at SS, over the plan's budget of
   400 ps (clock distribution review, C1).
 - One-beat SUBSTRINGs run at 930 per 1,000 cycles and long SUBSTRINGs' output
