@@ -292,7 +292,7 @@ on 3,749 nets (2,091 corner spacing, 1,203 end-of-line keep-out, 215
 end-of-line spacing, 183 metal spacing, 26 minimum width, 9 shorts, 1 cut
 spacing). The marker pass that followed had reached 14,299 violations in
 its first iteration after 10 minutes on 3,749 nets and was stopped, to
-leave the session time for sign-off, so ``pr-10``'s final stage ran on the
+let sign-off start, so ``pr-10``'s final stage ran on the
 round's own route.
 
 Final stage and sign-off of ``pr-10``

@@ -38,7 +38,8 @@ the post-route stage now starts from the route written as DEF and read into
 a new database. One round on it with hold repair (`pr-10`, commit 352d1fe
 with `POST_ROUTE_HOLD=1`, now the default) took sign-off hold to -43.5 ps on
 57 endpoints and setup to -63.0 ps, but its router left 5 shorts and 2,662
-markers, since its marker pass was stopped for time
+markers, since its marker pass was stopped so that
+sign-off could start
 (runs/third_full_run.rst). Every miss of the latest sign-off run (`pr-10`)
 stands in signoff/pending; release 1.0 keeps `pr-8`.
 
@@ -123,8 +124,9 @@ was not run, since it needs every check closed. The release hands over the
 best routed databases that this repository rebuilds, `pr-8` for `ssu` and
 `eco-8` for `ssu_eco`, with the figures in the tables above. Every miss left
 open is listed under "Open" with its cause and the attempts made on it.
-Setup, hold and the routing markers have each had three recorded attempts,
-and the next one for hold needs a full rebuild. `make views` and `make eco-views`
+Setup, hold and the routing markers have each had three recorded attempts.
+After the release, `pr-10` on `run-3`'s route closed most of the hold miss
+but not yet the other classes, so the release stays on `pr-8`. `make views` and `make eco-views`
 build the hand-off views of both (doc/integration.rst), and the pin order is
 flow/pins/. `pr-8` also needed one step by hand after its marker pass, named
 under "Open", so make does not rebuild its database exactly.
@@ -283,7 +285,7 @@ eco/ssu_eco_rtl.patch, which `make eco-src` applies to a copy (eco/README.rst).
   signal nets, which LVS also finds), 570 DRC markers, 47 pins over the
   slew limit, 14 clock pins over 60 ps at TT and 50 ingest port registers
   outside the 44 ps window. Its marker pass was stopped after 10 minutes to
-  leave the session time for sign-off, and no second round measured the
+  let sign-off start, and no second round measured the
   nets that it routed again.
 - Routing a change with every other wire held leaves markers that the router
   does not see: 1,597 in the `routing` check on `pr-8` (1,254 corner
