@@ -76,6 +76,8 @@ run-3      352d1fe      post route       -59.2        -1,002.9    -74.8   0     
 pr-10      352d1fe+     post route       -51.4        n/a         10.0    0          0       run-3's rebuilt route with hold repair: 1,793 HB4xp67, 5,281 SL swaps; 3,998 + 8,486 nets routed again, 0 violations after 19 passes (43 min); checker 3,728 markers
 pr-10      352d1fe+     final            -63.0        -1,647.1    -43.5   n/a        n/a     marker pass stopped; 100,656 cells, 13,526.7 um2, 60.9%; SLVT 6.3%; clk spread 237.7 ps SS, 158.8 FF
 pr-10      352d1fe+     sign-off         -63.0        -1,647      -43.5   n/a        2,662   SIGNOFF FAIL, 23 pass: routing and LVS (8 and 5 shorts in one spot), clocks (50 port registers to 50.0 ps, 14 pins to 79.9 ps TT); open slack, slew 47 pins, DRC 570
+pr-10m     e5804fe      clean route      n/a          n/a         n/a     n/a        2,289   pr-10's round, one marker pass on 3,749 nets (18 passes, 13 router violations left); checker 3,728 to 2,289, shorts 9 to 3
+pr-10m     e5804fe      final            -64.0        -1,910.7    -46.5   n/a        n/a     after the marker pass; sign-off not run
 =========  ===========  ===============  ===========  ==========  ======  =========  ======  ==========================================
 
 ``5a55aac+`` (``cts-h``) is that commit's flow with runs/trials/cts_hold.patch.
@@ -86,6 +88,9 @@ levelling after the fresh route; its DRC column for the detailed route is
 the router's own count after its last pass. ``1ef57a3+`` is that commit's
 flow with ``POST_ROUTE_HOLD=0 POST_ROUTE_WIRE_SCALE=1.0``; its WNS is the
 estimate after setup repair.
+``pr-10m`` ran the ``clean_route`` and final stages of commit e5804fe on
+``pr-10``'s round in a folder of its own (``make -o``), so that ``pr-10``'s
+signed-off database stays as it was.
 ``352d1fe+`` (``pr-10``) is that commit's post-route stage with
 ``POST_ROUTE_HOLD=1``, run from ``run-3``'s rebuilt route beside the
 ``run-3`` round; its new cells got their supply connections in a session

@@ -331,8 +331,18 @@ project's own checks pass on the database: the scan flush of all 16 chains
 floorplan, SLVT and scan target, once the target script followed chains
 through hold buffers (commit of this record).
 
-Not run: a second post-route round, the marker passes, the views and the
-ECO on this route.
+One marker pass was then run on ``pr-10``'s round in a folder of its own
+(``pr-10m``, ``make clean_route`` with ``POST_ROUTE_MARKER_PASSES=1``). It
+routed the 3,749 nets of the checker's markers again in 18 passes
+(14,299 violations after the first, 13 left), and the checker's count
+came down from 3,728 to 2,289 (1,353 corner spacing, 705 end-of-line
+keep-out, 118 end-of-line spacing, 98 metal spacing, 11 minimum width,
+3 shorts, 1 cut spacing). Its final stage reads setup -64.0 ps (108
+endpoints) and hold -46.5 ps at FF (59 endpoints), within 3 ps of
+``pr-10``'s.
+
+Not run: sign-off of ``pr-10m``, a second post-route round, more marker
+passes, the views and the ECO on this route.
 
 Results
 -------

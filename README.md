@@ -286,7 +286,10 @@ eco/ssu_eco_rtl.patch, which `make eco-src` applies to a copy (eco/README.rst).
   slew limit, 14 clock pins over 60 ps at TT and 50 ingest port registers
   outside the 44 ps window. Its marker pass was stopped after 10 minutes to
   let sign-off start, and no second round measured the
-  nets that it routed again.
+  nets that it routed again. One marker pass run afterwards on the same
+  round (`pr-10m`) took the router checker from 3,728 markers to 2,289 and
+  its shorts from 9 to 3, with setup -64.0 ps and hold -46.5 ps in the
+  final stage; it has not been signed off.
 - Routing a change with every other wire held leaves markers that the router
   does not see: 1,597 in the `routing` check on `pr-8` (1,254 corner
   spacing, 343 end-of-line) and 337 in the DRC deck's windows (M2.S.6,
