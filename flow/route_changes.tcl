@@ -28,6 +28,41 @@ proc wire_items {wire} {
   return $items
 }
 
+# List a wire's patch rectangles
+# The path iterator leaves out the rectangles that the router adds for minimum area and
+# end-of-line rules. Each one is written as a path of its own, a layer, a point and the
+# rectangle's corners relative to it, and a held copy without them let the router put new
+# wires within spacing of them (three quarters of the checker's markers in pr-10m).
+proc wire_patches {wire} {
+  if {![info exists ::wire_layers]} {
+    set ::wire_layers [dict create]
+    foreach layer [[ord::get_db_tech] getLayers] {
+      dict set ::wire_layers [$layer getId] $layer
+    }
+  }
+  set patches {}
+  set length [$wire length]
+  for {set index 0} {$index < $length} {incr index} {
+    if {([$wire getOpcode $index] & 31) != 14} {
+      continue
+    }
+    set head {}
+    foreach offset {3 2 1} {
+      lappend head [expr {$index < $offset ? -1 : [$wire getOpcode [expr {$index - $offset}]] & 31}]
+    }
+    if {$head ne {0 4 5}} {
+      error "wire_patches: rectangle at entry $index of [[$wire getNet] getName] does not follow a path start and a point"
+    }
+    set layer [dict get $::wire_layers [$wire getData [expr {$index - 3}]]]
+    set x [$wire getData [expr {$index - 2}]]
+    set y [$wire getData [expr {$index - 1}]]
+    lappend patches [list $layer \
+      [expr {$x + [$wire getData $index]}] [expr {$y + [$wire getData [expr {$index + 1}]]}] \
+      [expr {$x + [$wire getData [expr {$index + 2}]]}] [expr {$y + [$wire getData [expr {$index + 3}]]}]]
+  }
+  return $patches
+}
+
 # List a wire's encoding, patch rectangles included
 # The shapes of a path leave out the router's patch rectangles, so the check after the run
 # compares the encoding itself.
@@ -134,7 +169,12 @@ proc route_changes {drc_report failed_db changed_cells {end_iter 64}} {
         odb::dbSBox_create $special $object $x0 $y0 $x1 $y1 NONE
       }
     }
-    incr shapes [llength $items]
+    set patches [wire_patches $wire]
+    foreach patch $patches {
+      lassign $patch layer x0 y0 x1 y1
+      odb::dbSBox_create $special $layer $x0 $y0 $x1 $y1 NONE
+    }
+    incr shapes [expr {[llength $items] + [llength $patches]}]
     set pins [$net getITerms]
     foreach iterm $pins {
       $iterm disconnect
