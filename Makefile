@@ -32,6 +32,8 @@ export POST_ROUTE_ROUNDS ?= 3
 # Setup repair after routing swaps thresholds only, so that no wire moves (runs/third_full_run.rst)
 export POST_ROUTE_SETUP_SEQUENCE ?= vt_swap
 export POST_ROUTE_SETUP_MARGIN ?= 20
+# Wire delay in ps on a failing path above which a net's far loads get buffers of their own
+export POST_ROUTE_SPLIT_DELAY ?= 50
 # Slew margin in percent over the routing loss of pr-7's rounds (runs/incremental_route.rst)
 export POST_ROUTE_SLEW_MARGIN ?= 20
 export POST_ROUTE_WIRE_SCALE ?= 1.2

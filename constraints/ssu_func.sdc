@@ -95,8 +95,10 @@ set_output_delay {*}$apb -min 0 [get_ports {scan_out[15]}]
 if {![info exists ::env(FLOW_SCAN_FREE)]} {
   set_case_analysis 0 [get_ports scan_en]
 } else {
-  # Scan enable is static in both modes, so the flow times only the shift paths between flops.
-  set_false_path -from [get_ports scan_en]
+  # Scan enable is static in both modes, so the flow checks only its hold. Its setup budget is
+  # the shift mode's 4 ns, which the functional clock cannot time, while its hold budget is the
+  # same in both modes (pr-10's shift mode missed hold at scan enable pins by 35.8 ps).
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # Resets, asynchronous to every clock

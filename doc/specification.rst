@@ -401,10 +401,15 @@ mean arrival that sign-off allows (5% of the period, 44 ps on ``clk``). The
 constraints are read again after each levelling, so that the port delays
 count from the levelled trees. Setup is repaired on the routed and extracted
 database (the post-route stage), because repair on global routes reroutes the
-grid for every buffer it adds. Setup repair there only swaps thresholds
+grid for every buffer it adds. Setup repair there mostly swaps thresholds
 (LVT to SLVT), which keeps every pin and wire, so the swapped cells need no
-new route. Slew and capacitance are repaired only on the nets that are over
-a limit on their extracted wires. Repair times the nets that it changes on
+new route. A net of more than eight loads whose wire delays a failing path
+by over 50 ps (``POST_ROUTE_SPLIT_DELAY``) first gets a buffer for each
+16 um square of its far loads, since no threshold swap mends a slow edge at
+the end of a long wire. Slew and capacitance are repaired only on the nets
+that are over a limit on their extracted wires. The clock-pin repair below
+runs first, and setup and hold are repaired after it, because its leaf
+buffers and stronger drivers move clock arrivals. Repair times the nets that it changes on
 placement estimates, and the router then lays them around every other wire,
 which stays as it is, so the stage runs in rounds. Each round extracts the
 wires that the last one left and stops once setup is met (and hold, where
@@ -440,7 +445,9 @@ estimates, so the post-route stage measures every clock pin on the extracted
 wires at TT and holds it to 55 ps, and a port register's pin to 60 ps. A leaf
 driver with a slow pin is upsized once (BUFx8 to BUFx16f), and slow pins that
 are still over, or that hang on a branch net, get a BUFx8 leaf buffer for
-each 16 um square that they occupy.
+each 16 um square that they occupy. A leaf that holds a port register more
+than 35 ps after the mean arrival at SS is upsized once as well, which
+takes a few ps off its registers and keeps them inside the 44 ps window.
 
 ``fab_clk`` has one tree that spans both pass-through stages, west and east.
 
@@ -516,7 +523,10 @@ Each chain stays on one clock, so no lockup latch is needed. ``scan_en`` opens
 every clock gate. No chain ends on a synchroniser's first stage, because that
 flop can go metastable in functional use and would then drive ``scan_out``
 directly. In shift mode the clocks run at 10 ns, the scan ports are timed to
-40% of the period and the other ports to 4 ns.
+40% of the period and the other ports to 4 ns. ``scan_en`` has the same hold
+budget in both modes (a minimum delay of 0 from the mean clock arrival), so
+the flow times its hold, but not its setup, in the functional constraints
+from the clock tree on, and hold repair covers its pins.
 
 
 Floorplan

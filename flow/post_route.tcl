@@ -92,25 +92,6 @@ foreach bterm [$block getBTerms] {
   puts "post-route repair: [$bterm getName] gets a port buffer ahead of $loads pins"
 }
 
-# Repair setup with the moves of POST_ROUTE_SETUP_SEQUENCE
-# Threshold swaps (vt_swap) keep every pin and wire, so nothing routes again and the router's
-# markers on held wires do not grow. pr-8's rounds, which also sized and buffered, left 1,597
-# markers. The margin covers the nets that route again for slew and the clock-pin repair below.
-#
-# Setup is repaired before the clock and slew repairs, and nothing after them asks for arrival
-# times. The next round times them on their extracted wires. On run-3's broken database (see
-# flow/rebuild_db.tcl) the timer crashed on the first timing update after the slew repair, and
-# threshold swaps ahead of any buffer insertion crashed in the global router's netlist callback.
-repair_timing -setup -setup_margin $::env(POST_ROUTE_SETUP_MARGIN) -skip_buffer_removal \
-  -sequence $::env(POST_ROUTE_SETUP_SEQUENCE)
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-if {$::env(POST_ROUTE_HOLD)} {
-  unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-  set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
-}
-
 # Drive the clock nets whose register pins are slow
 # Run-2 had 344 register clock pins over the 60 ps limit at TT, on BUFx8 leaves of up to 32
 # registers and on lone registers left on branch nets. A leaf net gets a stronger driver, and
@@ -209,6 +190,137 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 }
 set slow [slow_clock_pins]
 puts "post-route repair: [dict size $upsized] clock drivers upsized, $leaf_buffers leaf buffers added, [llength [concat {*}[dict values $slow]]] clock pins still over $clock_slew_limit ps at TT"
+
+# Give late port registers a stronger leaf driver
+# Port registers must stay within 5% of the period (44.4 ps) of the mean clock arrival at SS.
+# In pr-10m one BUFx8 leaf held 28 ingest registers at +44.6 to +48.4 ps and another 30 at
+# +41.9 to +43.9 ps. A leaf with a port register later than 35 ps is upsized once.
+source $flow_dir/clock_arrival.tcl
+collect_arrivals
+foreach clock [array names arrivals] {
+  set mean_arrival($clock) [expr {[tcl::mathop::+ {*}$arrivals($clock)] / [llength $arrivals($clock)]}]
+}
+set late_leaves [dict create]
+foreach name [dict keys $port_clock_pins] {
+  if {![info exists arrival($name)] || $arrival($name) - $mean_arrival($arrival_clock($name)) <= 35.0} {
+    continue
+  }
+  set net [[sta::sta_to_db_pin [get_pins [string map {[ \\[ ] \\]} $name]]] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      dict set late_leaves [[$iterm getInst] getName] [$iterm getInst]
+    }
+  }
+}
+set late_upsized 0
+dict for {name inst} $late_leaves {
+  if {![dict exists $upsized $name] && [dict exists $upsize [[$inst getMaster] getName]]} {
+    replace_cell [string map {\\ ""} $name] [dict get $upsize [[$inst getMaster] getName]]
+    dict set upsized $name 1
+    incr late_upsized
+  }
+}
+puts "post-route repair: [dict size $late_leaves] leaves with a port register over 35 ps late, $late_upsized upsized"
+
+# Split the far loads of long nets on failing paths
+# In pr-10m one BUFx10 from u_queue.job_read drove 74 loads of the data-bank address logic
+# over 44 um, and its far loads saw 96 ps of wire and a slow edge (setup -64.0 ps). Threshold
+# swaps cannot mend that. Where a failing path meets more than POST_ROUTE_SPLIT_DELAY ps of
+# wire on a net of eight loads or more, the loads that see over half of the net's worst wire
+# delay get a buffer for each 16 um square that they stand in, sized by its loads.
+set split_delay $::env(POST_ROUTE_SPLIT_DELAY)
+proc pin_arrival {pin} {
+  return [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+}
+
+# Repeat once, since a split can leave the next path to the same endpoint the worst
+set split_buffers 0
+set split_done [dict create]
+for {set pass 1} {$pass <= 2} {incr pass} {
+  # Name the stages of the paths first, since a timing query frees the path ends
+  set stages [dict create]
+  foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 2000 -endpoint_path_count 4] {
+    set previous ""
+    foreach pin [lreverse [[$path_end path] pins]] {
+      set name [get_full_name $pin]
+      set direction [get_property $pin direction]
+      if {[string first / $name] < 0} {
+        set previous ""
+        continue
+      }
+      if {$previous ne "" && $direction eq "input"} {
+        dict set stages $previous,$name [list $previous $name]
+      }
+      set previous [expr {$direction eq "output" ? $name : ""}]
+    }
+  }
+  set split_nets [dict create]
+  foreach stage [dict values $stages] {
+    lassign $stage driver load
+    set net [get_nets -of_objects [get_pins $load]]
+    set db_net [sta::sta_to_db_net $net]
+    set wire_delay [expr {[pin_arrival [get_pins $load]] - [pin_arrival [get_pins $driver]]}]
+    if {[$db_net getSigType] ne "CLOCK" && $wire_delay > $split_delay && [llength [$db_net getITerms]] > 8
+        && ![dict exists $split_done [get_full_name $net]]} {
+      dict set split_nets [get_full_name $net] [list $net [get_pins $driver]]
+      dict set split_done [get_full_name $net] 1
+    }
+  }
+
+  # Buffer the far loads, one buffer for each 16 um square
+  dict for {name entry} $split_nets {
+    lassign $entry net driver
+    set start [pin_arrival $driver]
+    set worst 0.0
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      set worst [expr {max($worst, [pin_arrival $pin] - $start)}]
+    }
+    set squares [dict create]
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      if {[pin_arrival $pin] - $start <= $worst / 2.0} {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      set box [$iterm getBBox]
+      dict lappend squares [expr {[$box xMin] / $clock_group_size}],[expr {[$box yMin] / $clock_group_size}] $pin
+    }
+    dict for {key group} $squares {
+      set x 0.0
+      set y 0.0
+      foreach pin $group {
+        set box [[sta::sta_to_db_pin $pin] getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu / [llength $group]}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu / [llength $group]}]
+      }
+      set loads [llength $group]
+      set cell [expr {$loads <= 12 ? "BUFx4f_ASAP7_75t_L" : $loads <= 24 ? "BUFx6f_ASAP7_75t_L" : "BUFx10_ASAP7_75t_L"}]
+      insert_buffer -buffer_cell $cell -net $net -load_pins $group -location [list $x $y] \
+        -buffer_name split_buffer -net_name split_net
+      incr split_buffers
+    }
+    puts [format "post-route repair: %s, %.1f ps of wire, far loads split into %d squares" $name $worst [dict size $squares]]
+  }
+}
+puts "post-route repair: $split_buffers buffers on [dict size $split_done] long nets"
+
+# Repair setup with the moves of POST_ROUTE_SETUP_SEQUENCE, then hold
+# Threshold swaps (vt_swap) keep every pin and wire, so nothing routes again and the router's
+# markers on held wires do not grow. pr-8's rounds, which also sized and buffered, left 1,597
+# markers. The margin covers the nets that route again for slew.
+#
+# Both repairs follow the clock-pin repair, whose leaf buffers and stronger drivers move the
+# clock arrivals. In pr-10 the clock repair came after hold repair and undid part of it (hold
+# +10.0 ps on estimates after repair, -43.5 ps at sign-off, at data-bank write-data pins whose
+# clock had moved). The slew repair below asks for no arrival time.
+repair_timing -setup -setup_margin $::env(POST_ROUTE_SETUP_MARGIN) -skip_buffer_removal \
+  -sequence $::env(POST_ROUTE_SETUP_SEQUENCE)
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+if {$::env(POST_ROUTE_HOLD)} {
+  unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
+}
 
 # List the nets over a slew or capacitance limit on their extracted wires
 set check_file $build_dir/reports/post_route_limits_$round.txt

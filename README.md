@@ -159,10 +159,12 @@ Runs are repeatable at a fixed thread count: `THREADS` (8) for every stage and `
 The clock-tree stage repairs setup and then hold, with the kit's hold buffers
 allowed for the hold repair. Detailed routing stops after `ROUTE_END_ITER`
 (5) passes. The post-route stage starts from the routed database written
-as DEF and read again (flow/rebuild_db.tcl), and repairs setup with the
-moves of `POST_ROUTE_SETUP_SEQUENCE` (`vt_swap`), hold (`POST_ROUTE_HOLD`,
-1), clock-pin slew at TT, and slew and capacitance on the nets over a limit,
-in up to `POST_ROUTE_ROUNDS` (3) rounds,
+as DEF and read again (flow/rebuild_db.tcl), and repairs clock-pin slew at
+TT and late port-register leaves first, then buffers the far loads of long
+nets on failing paths (`POST_ROUTE_SPLIT_DELAY`, 50 ps of wire), repairs
+setup with the moves of `POST_ROUTE_SETUP_SEQUENCE` (`vt_swap`), hold
+(`POST_ROUTE_HOLD`, 1, scan enable included), and slew and capacitance on
+the nets over a limit, in up to `POST_ROUTE_ROUNDS` (3) rounds,
 with a setup margin of `POST_ROUTE_SETUP_MARGIN` (20 ps) and a slew and
 capacitance margin of `POST_ROUTE_SLEW_MARGIN` (20%), and with the changed
 nets' estimated wire resistance and capacitance raised by
