@@ -78,6 +78,11 @@ pr-10      352d1fe+     final            -63.0        -1,647.1    -43.5   n/a   
 pr-10      352d1fe+     sign-off         -63.0        -1,647      -43.5   n/a        2,662   SIGNOFF FAIL, 23 pass: routing and LVS (8 and 5 shorts in one spot), clocks (50 port registers to 50.0 ps, 14 pins to 79.9 ps TT); open slack, slew 47 pins, DRC 570
 pr-10m     e5804fe      clean route      n/a          n/a         n/a     n/a        2,289   pr-10's round, one marker pass on 3,749 nets (18 passes, 13 router violations left); checker 3,728 to 2,289, shorts 9 to 3
 pr-10m     e5804fe      final            -64.0        -1,910.7    -46.5   n/a        n/a     after the marker pass; sign-off not run
+pr-10p     5d95e85      clean route      n/a          n/a         n/a     n/a        1,525   pr-10m's database, one marker pass with held patches on 2,399 nets (20 passes, 48 router violations left, 55.2 min); checker 2,289 to 1,525
+pr-11      d5521d8      post route       +2.9         n/a         10.0    n/a        27      pr-10p's route: 44 split buffers on 13 nets, 474 HB4xp67, 561 resized (466 thresholds); 1,410 + 3,756 nets routed again in 45.5 min; checker 2,310
+pr-11      d5521d8      clean route      n/a          n/a         n/a     n/a        1,587   one marker pass on 2,884 nets (53.2 min, 45 router violations left); checker 2,310 to 1,587
+pr-11      d5521d8      final            -42.9        -698.6      -9.7    n/a        n/a     101,206 cells, 13,591.1 um2, 61.2%; SLVT 6.7%; clk spread 229.1 ps SS; port registers all inside
+pr-11      d5521d8      sign-off         -42.9        -699        -9.7    n/a        1,093   SIGNOFF FAIL, 23 pass: clocks (27 clock pins to 123.7 ps TT; port skew passes); open slack, routing (3 shorts), LVS 3 shorts, slew 8 pins, DRC 375
 =========  ===========  ===============  ===========  ==========  ======  =========  ======  ==========================================
 
 ``5a55aac+`` (``cts-h``) is that commit's flow with runs/trials/cts_hold.patch.
@@ -91,6 +96,13 @@ estimate after setup repair.
 ``pr-10m`` ran the ``clean_route`` and final stages of commit e5804fe on
 ``pr-10``'s round in a folder of its own (``make -o``), so that ``pr-10``'s
 signed-off database stays as it was.
+``pr-10p`` ran the ``clean_route`` step of commit 5d95e85 on ``pr-10m``'s
+database in a folder of its own and was stopped after its second check.
+``pr-11`` took ``pr-10p``'s database as its detailed route and ran the
+post-route stage (``POST_ROUTE_ROUNDS=1``), the ``clean_route`` step
+(``POST_ROUTE_MARKER_PASSES=1``), the final stage and the GDS of commit
+d5521d8 (``make -o``); its post-route WNS and hold are the estimates after
+repair, and its DRC column there is the router's own count.
 ``352d1fe+`` (``pr-10``) is that commit's post-route stage with
 ``POST_ROUTE_HOLD=1``, run from ``run-3``'s rebuilt route beside the
 ``run-3`` round; its new cells got their supply connections in a session

@@ -625,3 +625,57 @@ markers in place, after holding the other wires as special wiring
 (``pr-7``) and routing the marked nets again (``pr-8``); the earlier probe,
 holding them as ordinary nets with a copy of their wire and no guide, was
 stopped in its first pass with 4,859 violations at 30% of the die.
+
+Patch rectangles of held wires
+------------------------------
+
+The router's minimum-area and end-of-line patches are stored in a wire's
+encoding as paths of their own (a path start with its layer, a point, and a
+rectangle relative to it), which the path iterator that builds the held
+copies skips. They can be decoded from the raw encoding, so
+flow/route_changes.tcl now copies them into the held special wiring too, and
+stops on a rectangle in any other form. On ``pr-10m``'s database
+(``run3m``, 65,592 nets with 164,176 patches), 1,690 of the checker's 2,289
+markers lay within 50 nm of a patch of one of their two nets.
+
+One marker pass on ``pr-10m`` with the change (``run3p``, the
+``clean_route`` step of commit 5d95e85, 2,399 nets freed and 93,905 held with
+1,696,965 shapes) took 55.2 min on 12 threads and ended with 48 router
+violations after 20 iterations (12,513, 2,987, 1,948, 277, 107, 70, then 62
+to 48). The checker's count went from 2,289 to 1,525. Each marker was
+sorted by whether its nets had been freed in the pass (F) or held (H), and
+whether a patch of that net lies within 30 nm of it (p):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Markers
+     - pass without held patches (``pr-10m``)
+     - pass with them (``run3p``)
+   * - new wire against a held patch (F, Hp)
+     - 568
+     - 14
+   * - new patch against a held wire or via (Fp, H)
+     - 966
+     - 818
+   * - new wire against a held wire, no patch (F, H)
+     - 162
+     - 133
+   * - one freed net alone (end-of-line keep-out and spacing)
+     - 517
+     - 462
+   * - other (two freed nets, or patches on both)
+     - 76
+     - 98
+
+So the held patches are now seen. What is left is mostly the router's own
+new patches placed 3 nm from a held via's enclosure, where corner spacing
+asks for more. At (6.46, 7.39) um on M3, for example, the freed net
+``clknet_3_0__leaf_u_ingest.g_fifo[7].entry_clk`` got the patch
+(6.480, 7.373)-(6.498, 7.390) beside the held net ``_061106_``, whose VIA23
+encloses M3 down to y 7.393 at x 6.462. The router does not count these,
+so it seems not to check corner spacing between its patches and held
+special wiring; the single-net markers are end-of-line rules on the freed
+nets' own wires. Neither was traced inside the tool. The pass was stopped
+after the next check, and the database after it went on to ``pr-11``.

@@ -344,6 +344,132 @@ endpoints) and hold -46.5 ps at FF (59 endpoints), within 3 ps of
 Not run: sign-off of ``pr-10m``, a second post-route round, more marker
 passes, the views and the ECO on this route.
 
+Second round on the cleaned route (``pr-11``)
+---------------------------------------------
+
+``pr-10m``'s database got one more marker pass with the held patches
+(``pr-10p``, runs/incremental_route.rst, checker 2,289 to 1,525), and
+``pr-11`` then ran the post-route stage of commit d5521d8 on it, as a new
+detailed route in a folder of its own (``make post_route`` with ``POST_ROUTE_ROUNDS=1``, ``make -o`` for the
+route), followed by one marker pass, the final stage and the GDS. Three
+faults of ``pr-10`` set the changes:
+
+- The clock-pin repair ran after hold repair, and its leaf buffers and
+  stronger drivers moved the clocks of the data-bank write-data paths that
+  hold repair had just met (+10.0 ps on estimates, -43.5 ps at sign-off).
+  The clock-pin repair now runs first, then setup, then hold.
+- The wire-bound address paths cannot be mended by threshold swaps. A net
+  of more than eight loads whose wire delays a failing path by over 50 ps
+  now gets a buffer for each 16 um square of the loads that see over half
+  of its worst wire delay (BUFx4f, BUFx6f or BUFx10 by the loads).
+- ``scan_en`` was a false path in the flow, so its hold at the SE pins,
+  which sign-off checks in shift mode, was never repaired. The flow now
+  times its hold and not its setup. Leaves that hold a port register more
+  than 35 ps after the mean arrival are also upsized once.
+
+On ``pr-10p`` extracted, the round read setup -72.8 ps and hold -242.3 ps,
+the latter at ``u_issue.entry[1][24]_reg/SE`` from ``scan_en``::
+
+  post-route repair: pass 1, 48 clock pins on 8 nets over 55.0 ps at TT
+  post-route repair: 6 clock drivers upsized, 7 leaf buffers added, 0 clock pins still over 55.0 ps at TT
+  post-route repair: 3 leaves with a port register over 35 ps late, 3 upsized
+  post-route repair: net13926, 98.8 ps of wire, far loads split into 5 squares
+  post-route repair: net14116, 95.2 ps of wire, far loads split into 5 squares
+  post-route repair: 44 buffers on 13 long nets
+  [INFO RSZ-0051] Resized 561 instances: 95 up, 0 up match, 0 down, 466 VT
+      final |   0 |  561 |  0 |  0 |  79 | +0.0% |  2.915 | ... | u_gather.data_9\[42\]_reg/D
+  [INFO RSZ-0046] Found 1515 endpoints with hold violations.
+      final |   1 |   77 |   0 | +0.2% | 10.007 | 0.000 | u_ingest.flush_pending_reg/D
+
+``net13926`` and ``net14116`` are the two BUFx10 nets from
+``u_queue.job_read`` to the data-bank address logic. Hold repair added 474
+HB4xp67 (10,372 against 9,898). The round added 550 cells, resized 104,
+swapped 435 thresholds and routed 1,410 nets again, plus 3,756 held nets
+that crossed its 654 changed cells, in 45.5 min to 27 router violations
+after 30 iterations (12,487, 2,864, 1,849, 216, 71, then 65 to 23). The
+checker then found 2,310 markers on 2,884 nets, and the marker pass took
+them to 1,587 in 53.2 min (45 router violations left). The final stage
+reads::
+
+  clock     check  WNS (ps)  TNS (ps)  failing endpoints
+  clk       setup     -42.9    -698.6  62
+  clk       hold       -9.7     -78.2  27
+  corner     setup WNS (ps)  hold WNS (ps)
+  slow  SS           -42.9           16.7
+  fast  FF           128.3           -9.7
+  clk       15538     396.3      523.5     625.4        229.1
+  ingest      clk       in    585        +44.4          -34.1        +37.8  0
+
+The address paths from ``u_queue.job_read`` no longer lead. The worst setup
+path is again the gather's start select, from ``u_gather.start_8_reg``
+through ``place13429`` (BUFx12f, 14 loads, 112.4 ps) to
+``u_gather.leads_9[25][6]_reg``; that net did not fail when the round
+looked. The worst hold paths are scan shifts between ingest registers on
+different leaves at FF (-9.7 ps, ``u_ingest.p0_data[300]_reg`` to
+``p0_data[303]_reg``). Every port register is inside the window, the latest
+at +37.8 ps, and 6,781 cells (6.7%) are SLVT. The scan flush of all 16
+chains passes on the final netlist and the cut chain fails it.
+
+The sign-off run on ``pr-11`` (``signoff run signoff/ssu.toml -D
+build_dir=build/run4 --record``) gave ``SIGNOFF FAIL`` with 23 checks
+passed::
+
+  FAIL  clocks       20 of 23 items passed
+          fail slew/func/TT: 123.7 ps (at most 60), u_ingest.p0_data[311]_reg/CLK; 27 of 16191 pins over
+  OPEN  slack: setup -0.04287 ns, hold -0.009689 ns at FF in func and shift
+  OPEN  routing (1,093 markers, 3 shorts), lvs (the same 3 shorts), electrical (8 pins), drc (375)
+
+The port-skew item passes (the clocks check failed it only on its stale
+pending row, now removed), and the ``shift`` hold at the scan-enable pins
+is closed: shift's worst hold is now the same scan path as in ``func``.
+Twenty of the 27 slow clock pins hang on ``clknet_leaf_53_clk_regs``,
+whose driver the round upsized from BUFx16f to BUFx24 for a late port
+register. The driver's own output slew is 14.7 ps at TT, so the wire is the
+cause: the marker pass freed the leaf net, and the clean-route step routes
+a freed clock net like a signal net. The ECO's marker step already keeps
+clock nets as routed, and the base revision's should too. The routing
+check's 1,093 markers are 1,086 corner spacings on M2 to M4, 3 end-of-line
+keep-outs, 1 metal spacing and 3 shorts (two on M2 between signal nets,
+one on M3 between clock-levelling nets), which LVS finds as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off
+     - ``pr-10``
+     - ``pr-11``
+   * - setup at SS
+     - -63.0 ps, 96 endpoints
+     - -42.9 ps, 62 endpoints
+   * - hold at FF, and in ``shift``
+     - -43.5 ps (57 endpoints), -35.8 ps at ``scan_en``
+     - -9.7 ps (27 endpoints), the same path
+   * - port registers outside 44.4 ps
+     - 50
+     - none
+   * - clock pins over 60 ps at TT
+     - 14, up to 79.9 ps
+     - 27, up to 123.7 ps
+   * - data slew over 320 ps at SS
+     - 47 pins
+     - 8 pins
+   * - routing markers, shorts
+     - 2,662, 8
+     - 1,093, 3
+   * - DRC markers in the deck's windows
+     - 570
+     - 375
+   * - SLVT share (target script)
+     - 6.3%
+     - 6.7%
+
+The project's own checks on ``pr-11`` pass: the scan flush of all 16 chains
+(the cut chain fails it), every floorplan, SLVT and scan target, and the
+four-state run on the RTL (its planted fault fails it).
+
+Not run: a second round on ``pr-11``, more marker passes, the views and the
+ECO on this route.
+
 Results
 -------
 

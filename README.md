@@ -40,32 +40,48 @@ with `POST_ROUTE_HOLD=1`, now the default) took sign-off hold to -43.5 ps on
 57 endpoints and setup to -63.0 ps, but its router left 5 shorts and 2,662
 markers, since its marker pass was stopped so that
 sign-off could start
-(runs/third_full_run.rst). Every miss of the latest sign-off run (`pr-10`)
-stands in signoff/pending; release 1.0 keeps `pr-8`.
+(runs/third_full_run.rst). A second round on that route after two marker
+passes (`pr-11`, commit d5521d8) repairs the clock pins first, buffers the
+far loads of long nets and times scan-enable hold, and took sign-off setup
+to -42.9 ps, hold to -9.7 ps on 27 endpoints, every port register back
+inside its window and the routing markers to 1,093, with 3 shorts left.
+Every miss of the latest sign-off run (`pr-11`) stands in signoff/pending;
+release 1.0 keeps `pr-8`.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | clock `clk` | 0.8889 ns | 0.8889 ns in the SDC | constraints/ssu_func.sdc |
-| setup, SS, 5% OCV, 25 ps uncertainty | not negative | +0.8 ps at placement (ideal clocks); +4.6 ps after the clock tree; -146.4 ps on the unrepaired route; -32.8 ps at sign-off after three post-route rounds and the marker step (54 endpoints); `run-3`: -130.0 ps routed, -63.0 ps at sign-off after one round of threshold swaps (96 endpoints) | `run-2`, 943f160 and 5137098; `pr-8`, 71162d3; `pr-10`, 352d1fe |
-| hold, SS and FF, 8 ps uncertainty | not negative | -82.9 ps after the clock tree; -130.5 ps at SS and -94.5 ps at FF at sign-off (`pr-9`'s hold round: -255.9 ps); `run-3` with hold repaired at the tree: -1.9 ps after the tree, -79.3 ps on global routes, -73.0 ps routed; -43.5 ps at FF and -25.9 ps at SS at sign-off after hold repair on the route (57 endpoints at FF, against 3,162 at SS on `pr-8`) | `run-2`, 943f160; `pr-8`, 71162d3; `pr-9`, 8b0a668; `run-3`, e090f13; `pr-10`, 352d1fe |
-| port registers within 5% of the mean clock arrival | 44 ps on `clk` | all inside at `pr-8`'s sign-off (`pr-7`: `u_core_reset.stage2_reg` at 53.8 ps); 50 ingest registers up to 50.0 ps on `pr-10` | `pr-8`, `pr-10` sign-off |
-| clock-pin slew at TT | 60 ps | no pin over on `pr-8` (`pr-7`: 55.6 ps; `run-2`: 205 ps, 344 pins over); 14 pins up to 79.9 ps on `pr-10` | `pr-8`, `pr-10` sign-off |
+| setup, SS, 5% OCV, 25 ps uncertainty | not negative | +0.8 ps at placement (ideal clocks); +4.6 ps after the clock tree; -146.4 ps on the unrepaired route; -32.8 ps at sign-off after three post-route rounds and the marker step (54 endpoints); `run-3`: -130.0 ps routed, -63.0 ps at sign-off after one round of threshold swaps (96 endpoints), -42.9 ps after a second round that also buffers the far loads of long nets (62 endpoints) | `run-2`, 943f160 and 5137098; `pr-8`, 71162d3; `pr-10`, 352d1fe; `pr-11`, d5521d8 |
+| hold, SS and FF, 8 ps uncertainty | not negative | -82.9 ps after the clock tree; -130.5 ps at SS and -94.5 ps at FF at sign-off (`pr-9`'s hold round: -255.9 ps); `run-3` with hold repaired at the tree: -1.9 ps after the tree, -79.3 ps on global routes, -73.0 ps routed; -43.5 ps at FF and -25.9 ps at SS at sign-off after hold repair on the route (57 endpoints at FF, against 3,162 at SS on `pr-8`); -9.7 ps at FF, +16.7 ps at SS and the same in `shift` after the second round (27 endpoints) | `run-2`, 943f160; `pr-8`, 71162d3; `pr-9`, 8b0a668; `run-3`, e090f13; `pr-10`, 352d1fe; `pr-11`, d5521d8 |
+| port registers within 5% of the mean clock arrival | 44 ps on `clk` | all inside at `pr-8`'s sign-off (`pr-7`: `u_core_reset.stage2_reg` at 53.8 ps); 50 ingest registers up to 50.0 ps on `pr-10`; all inside on `pr-11` (latest +37.8 ps) | `pr-8`, `pr-10`, `pr-11` sign-off |
+| clock-pin slew at TT | 60 ps | no pin over on `pr-8` (`pr-7`: 55.6 ps; `run-2`: 205 ps, 344 pins over); 14 pins up to 79.9 ps on `pr-10`; 27 pins up to 123.7 ps on `pr-11`, 20 of them on one leaf net routed again by the marker pass | `pr-8`, `pr-10`, `pr-11` sign-off |
 | port budgets (ingest 445, output 355, host 400, pass-through 550/500, APB 4000 ps) | met | all met at placement, smallest margin +0.7 ps on ingest inputs after the tree | `run-1`, 62f3c54 |
 | SUBSTRING latency | at most 13 cycles | 12 (11 when the start's bytes fit one window) | bench `workload`, bab50ea |
 | POSITION latency | at most 7 cycles | 5 | bench `workload`, bab50ea |
 | ingest beats per 1,000 cycles | at least 950 | 1000 | bench `workload`, bab50ea |
 | output beats per 1,000 cycles | at least 950 | 953 | bench `workload`, bab50ea |
 | queries per 1,000 cycles | at least 950 | 1000; one-beat SUBSTRINGs 930 | bench `workload`, `short_substrings`, bab50ea |
-| placed cells | about 50,000 in the requirements, corrected to 70,000 synthesised and 80,000 placed | 72,909 synthesised, 83,408 at placement, 92,005 routed (`pr-8`), 100,656 with the hold buffers of `pr-10` | `run-2`; `pr-8`; `pr-10` |
+| placed cells | about 50,000 in the requirements, corrected to 70,000 synthesised and 80,000 placed | 72,909 synthesised, 83,408 at placement, 92,005 routed (`pr-8`), 100,656 with the hold buffers of `pr-10`, 101,206 on `pr-11` | `run-2`; `pr-8`; `pr-10`; `pr-11` |
 | die area | at most 39,000 um2 | 38,820.1 um2 (278.64 x 139.32 um) | floorplan, 1a933cd |
-| SLVT share | at most 35% | 3.6% routed on `pr-8`; 6.3% on `pr-10` | `pr-8`, 71162d3; `pr-10`, 352d1fe |
+| SLVT share | at most 35% | 3.6% routed on `pr-8`; 6.3% on `pr-10`; 6.7% on `pr-11` | `pr-8`, 71162d3; `pr-10`, 352d1fe; `pr-11`, d5521d8 |
 | starting utilization | 48% | 50.9% after placement (outline fixed at the depth-16 synthesis) | `place-3` |
 | coverage | 90% of lines and branches | 100% and 100% (one unreachable case arm excluded) | `make function`, bab50ea |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | `make function`, bab50ea |
 | global route overflow | none | 0 | `run-2` |
 | static IR drop | at most 3% per rail | 2.17% (15.2 mV, VDD) | `pr-8` sign-off |
-| DRC, LVS | no marker beyond a stock block's | LVS passes; DRC 337 markers in the deck's windows (M2.S.6 63, M3.S.6 250, M4.S.2 24); `run-2` passed both; `pr-10`: 5 LVS shorts in one spot, DRC 570 markers | `pr-8`, `pr-10` sign-off |
-| routing | no marker | 1,597 markers at sign-off (`pr-7`: 1,780; `run-2`: 0); `pr-10` without a marker pass: 2,662 | `pr-8`, `pr-10` sign-off |
+| DRC, LVS | no marker beyond a stock block's | LVS passes; DRC 337 markers in the deck's windows (M2.S.6 63, M3.S.6 250, M4.S.2 24); `run-2` passed both; `pr-10`: 5 LVS shorts in one spot, DRC 570 markers; `pr-11`: 3 LVS shorts, DRC 375 markers (M2.S.6 76, M3.S.6 299) | `pr-8`, `pr-10`, `pr-11` sign-off |
+| routing | no marker | 1,597 markers at sign-off (`pr-7`: 1,780; `run-2`: 0); `pr-10` without a marker pass: 2,662; `pr-11` after one: 1,093 (3 shorts) | `pr-8`, `pr-10`, `pr-11` sign-off |
+
+The whole `signoff run` on `pr-11` (`signoff run signoff/ssu.toml -D
+build_dir=build/run4 --record`) gave SIGNOFF FAIL with 23 checks passed.
+Failed: clocks (27 register clock pins over 60 ps at TT, up to 123.7 ps;
+the port-skew item passes and failed only on its stale pending row, now
+removed). Open: slack (setup -42.9 ps, hold -9.7 ps at FF in `func` and
+`shift`), routing (1,093 markers, 3 shorts), LVS (the same 3 shorts),
+electrical (8 pins over the slew limit at SS) and DRC (375 markers). On its
+database the scan flush of all 16 chains passes (the cut chain fails it)
+and every floorplan, SLVT and scan target is met; the four-state run on the
+RTL passes (its planted fault fails it).
 
 The whole `signoff run` on `pr-10` (`signoff run signoff/ssu.toml -D
 build_dir=build/run3h --record`) gave SIGNOFF FAIL with 23 checks passed.
@@ -218,6 +234,12 @@ eco/ssu_eco_rtl.patch, which `make eco-src` applies to a copy (eco/README.rst).
   sign-off: the clock-pin slew repair after routing no longer gives a port
   register a leaf buffer of its own unless its slew nears the TT limit.
 - LVS passes on `pr-8`, and clock-pin slew stays under 60 ps at TT.
+- Port registers are back inside the window on `pr-11` (latest +37.8 ps),
+  where `pr-10` had 50 outside: the round upsizes a leaf that holds a port
+  register more than 35 ps late.
+- Hold at the scan-enable pins in `shift` (-35.8 ps on `pr-10`): the flow
+  now times scan-enable hold from the clock tree on, and hold repair
+  covers it.
 - The flow's final timing equals the sign-off command's on the same database
   (runs/correlation.rst).
 - Scan flush simulation of all 16 chains on the final netlist, with a cut
@@ -247,22 +269,20 @@ eco/ssu_eco_rtl.patch, which `make eco-src` applies to a copy (eco/README.rst).
 
 ## Open
 
-- Timing is not closed. The latest sign-off, `pr-10` (`run-3`'s route
-  after one post-route round with hold repair, runs/third_full_run.rst),
-  reads setup -63.0 ps at SS on 96 endpoints and hold -43.5 ps at FF and
-  -25.9 ps at SS on 57 endpoints, and -35.8 ps in `shift` from `scan_en`.
-  `pr-8`, the release's database, reads setup -32.8 ps and hold -130.5 ps
-  at SS on 3,162 endpoints. Hold was repaired at the end of the clock-tree
-  stage (8,105 HB4xp67, commit e090f13) and again after routing (1,793
-  more). Earlier attempts are recorded in runs/hold_repair.rst: repair on
-  global routes and after routing in `run-2`, stopped after hours, and a
-  hold round after the marker passes (`pr-9`), which left setup at
-  -1,315.8 ps. The remaining hold misses are mostly SRAM write-data pins
-  fed from `u_ingest.buf_wr_data`. The worst setup paths of `pr-10` run from
-  `u_queue.job_read[0]` through one 66-load net (52.8 fF, 194.5 ps into
-  the first gate) to the data-bank address pins; threshold swaps, the only
-  setup repair after routing now, cannot shorten that wire. The `clk` tree
-  spreads from 110.8 ps after the tree to 237.7 ps routed, because the
+- Timing is not closed. The latest sign-off, `pr-11` (`run-3`'s route after
+  two post-route rounds and two marker passes, runs/third_full_run.rst),
+  reads setup -42.9 ps at SS on 62 endpoints and hold -9.7 ps at FF on 27,
+  the same in `shift`. `pr-8`, the release's database, reads setup
+  -32.8 ps and hold -130.5 ps at SS on 3,162 endpoints. Hold was repaired
+  at the end of the clock-tree stage (8,105 HB4xp67, commit e090f13) and in
+  each post-route round (2,267 more). Earlier attempts are recorded in
+  runs/hold_repair.rst. The worst setup paths now run from
+  `u_gather.start_8_reg` through a 14-load BUFx12f net to
+  `u_gather.leads_9`, a net that met its timing when the second round
+  looked; the address paths from `u_queue.job_read` that led `pr-10` were
+  mended by buffering their far loads. The remaining hold misses are scan
+  shifts between ingest registers on different leaves. The `clk` tree
+  spreads from 110.8 ps after the tree to 229.1 ps routed, because the
   fresh global route after the levelling lays whole gated trees again, and
   a second levelling after that route hung in the tool (trial `grt-l2`,
   likely the broken instance table named below).
@@ -282,20 +302,21 @@ eco/ssu_eco_rtl.patch, which `make eco-src` applies to a copy (eco/README.rst).
   that round's routing broke timing, so its effect on a routed setup round is
   not known. The setup miss stays listed after the rounds of `pr-6`, `pr-7`
   and `pr-8`.
-- `pr-10`'s round routed 12,484 nets against held wires and left 2,662
-  markers (8 shorts, in one spot near (56, 4) um among clock-levelling and
-  signal nets, which LVS also finds), 570 DRC markers, 47 pins over the
-  slew limit, 14 clock pins over 60 ps at TT and 50 ingest port registers
-  outside the 44 ps window. Its marker pass was stopped after 10 minutes to
-  let sign-off start, and no second round measured the
-  nets that it routed again. One marker pass run afterwards on the same
-  round (`pr-10m`) took the router checker from 3,728 markers to 2,289 and
-  its shorts from 9 to 3, with setup -64.0 ps and hold -46.5 ps in the
-  final stage; it has not been signed off.
+- `pr-11` left 27 register clock pins over 60 ps at TT (up to 123.7 ps),
+  20 of them on one leaf net whose driver the round upsized for a late port
+  register and which the marker pass then routed again as a signal net,
+  and 8 data pins over the slew limit at SS (up to 362 ps). The base
+  revision's marker step frees clock nets like any other; the ECO's keeps
+  them as routed, and the base's should too. It has not been changed or
+  run so.
 - Routing a change with every other wire held leaves markers that the router
-  does not see: 1,597 in the `routing` check on `pr-8` (1,254 corner
-  spacing, 343 end-of-line) and 337 in the DRC deck's windows (M2.S.6,
-  M3.S.6, M4.S.2), where `run-2` had none. Three ways of routing a change on
+  does not see: 1,093 in the `routing` check on `pr-11` (1,086 corner
+  spacing, 3 shorts, which LVS also finds) and 375 in the DRC deck's
+  windows (M2.S.6, M3.S.6), where `run-2` had none; `pr-8` had 1,597 and
+  337. The held copies now carry the router's patch rectangles, which
+  removed the markers between new wires and held patches (568 to 14 in a
+  pass), but the router still places its own new patches closer to held
+  vias than corner spacing allows. Three ways of routing a change on
   the stored route have been tried and leave them (runs/incremental_route.rst):
   holding the other wires as special wiring (`pr-7`), routing the nets of
   the checker's markers again (`pr-8`, a third of the markers a pass), and
@@ -311,7 +332,7 @@ eco/ssu_eco_rtl.patch, which `make eco-src` applies to a copy (eco/README.rst).
   clock tree to sign-off still does not fit one session.
 - Data slew reaches 362 ps at SS on one pin of `pr-8`,
   `u_buffer.g_capture[1].captured[86]_reg/D` (`pr-7`: 13 pins, up to
-  468 ps), and 392 ps on 47 pins of `pr-10`. Repair keeps a 20% margin on
+  468 ps), 392 ps on 47 pins of `pr-10` and 362 ps on 8 pins of `pr-11`. Repair keeps a 20% margin on
   its estimates, and the nets that the marker step or the last round routed
   again were not repaired.
 - The clock trees insert about 580 ps at SS, over the plan's budget of
