@@ -83,6 +83,8 @@ pr-11      d5521d8      post route       +2.9         n/a         10.0    n/a   
 pr-11      d5521d8      clean route      n/a          n/a         n/a     n/a        1,587   one marker pass on 2,884 nets (53.2 min, 45 router violations left); checker 2,310 to 1,587
 pr-11      d5521d8      final            -42.9        -698.6      -9.7    n/a        n/a     101,206 cells, 13,591.1 um2, 61.2%; SLVT 6.7%; clk spread 229.1 ps SS; port registers all inside
 pr-11      d5521d8      sign-off         -42.9        -699        -9.7    n/a        1,093   SIGNOFF FAIL, 23 pass: clocks (27 clock pins to 123.7 ps TT; port skew passes); open slack, routing (3 shorts), LVS 3 shorts, slew 8 pins, DRC 375
+pr-12      621c0ee      post route       +6.4         n/a         1.9     n/a        3       pr-11's final route: 8 split buffers on 2 nets, 9 leaf buffers, 325 resized (299 thresholds); 561 + 1,428 nets routed again in 28.7 min, 3 router violations left
+pr-12      621c0ee      final            -31.8        -187.8      -18.2   n/a        n/a     no marker pass; 101,402 cells, 61.3%; clk spread 232.0 ps SS; port registers all inside; sign-off not run
 =========  ===========  ===============  ===========  ==========  ======  =========  ======  ==========================================
 
 ``5a55aac+`` (``cts-h``) is that commit's flow with runs/trials/cts_hold.patch.
@@ -103,6 +105,9 @@ post-route stage (``POST_ROUTE_ROUNDS=1``), the ``clean_route`` step
 (``POST_ROUTE_MARKER_PASSES=1``), the final stage and the GDS of commit
 d5521d8 (``make -o``); its post-route WNS and hold are the estimates after
 repair, and its DRC column there is the router's own count.
+``pr-12`` ran one more post-route round of commit 621c0ee (the same flow as
+d5521d8) on ``pr-11``'s final route in a folder of its own, and the final
+stage on the round's own route without a marker pass (``make -o``).
 ``352d1fe+`` (``pr-10``) is that commit's post-route stage with
 ``POST_ROUTE_HOLD=1``, run from ``run-3``'s rebuilt route beside the
 ``run-3`` round; its new cells got their supply connections in a session

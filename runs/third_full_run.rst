@@ -467,7 +467,20 @@ The project's own checks on ``pr-11`` pass: the scan flush of all 16 chains
 (the cut chain fails it), every floorplan, SLVT and scan target, and the
 four-state run on the RTL (its planted fault fails it).
 
-Not run: a second round on ``pr-11``, more marker passes, the views and the
+One more round on ``pr-11``'s final route (``pr-12``, no marker pass, not
+signed off) repaired 42 clock pins on 5 nets (2 drivers upsized, 9 leaf
+buffers), upsized one late port leaf, buffered the far loads of 2 nets (8
+buffers), swapped 299 thresholds, and routed 561 nets plus 1,428 crossing
+ones in 28.7 min to 3 router violations. Its final stage reads setup
+-31.8 ps on 16 endpoints (the same ``u_gather.start_8_reg`` to
+``u_gather.leads_9`` paths) and hold -18.2 ps at FF on one endpoint
+(``u_ingest.p0_data[209]_reg`` to ``p1_data[209]_reg``), with every port
+register inside the window (latest +40.4 ps). So a round on a cleaned route
+now gains about 11 ps of setup and loses little, where ``pr-7``'s and
+``pr-8``'s rounds lost 50 to 90 ps once routed; the markers that its
+routing adds were not counted.
+
+Not run: sign-off of ``pr-12``, marker passes after it, the views and the
 ECO on this route.
 
 Results

@@ -272,7 +272,9 @@ eco/ssu_eco_rtl.patch, which `make eco-src` applies to a copy (eco/README.rst).
 - Timing is not closed. The latest sign-off, `pr-11` (`run-3`'s route after
   two post-route rounds and two marker passes, runs/third_full_run.rst),
   reads setup -42.9 ps at SS on 62 endpoints and hold -9.7 ps at FF on 27,
-  the same in `shift`. `pr-8`, the release's database, reads setup
+  the same in `shift`. One more round on it (`pr-12`, not signed off, no
+  marker pass) reads setup -31.8 ps on 16 endpoints and hold -18.2 ps on
+  one in its final stage. `pr-8`, the release's database, reads setup
   -32.8 ps and hold -130.5 ps at SS on 3,162 endpoints. Hold was repaired
   at the end of the clock-tree stage (8,105 HB4xp67, commit e090f13) and in
   each post-route round (2,267 more). Earlier attempts are recorded in
