@@ -38,6 +38,10 @@ export POST_ROUTE_SPLIT_DELAY ?= 50
 export POST_ROUTE_SLEW_MARGIN ?= 20
 export POST_ROUTE_WIRE_SCALE ?= 1.2
 export POST_ROUTE_MARKER_PASSES ?= 4
+# Threshold swaps on the final route keep this much slack of the other check (ps)
+export FINAL_SWAP_HOLD_GUARD ?= 15
+export FINAL_SWAP_SETUP_GUARD ?= 30
+export FINAL_SWAP_PASSES ?= 6
 ROUTE_ENV := FLOW_CORNERS="slow fast" FLOW_SCAN_FREE=1
 # Post-route repair also loads TT, where the clock-pin slew limit applies
 POST_ROUTE_ENV := $(ROUTE_ENV) FLOW_CORNERS="slow fast typical"
@@ -163,13 +167,16 @@ $(BUILD_DIR)/post_route.odb: $(BUILD_DIR)/detail_route.odb flow/post_route.tcl f
 	  if grep -q "timing met on the routed wires" $(BUILD_DIR)/post_route_$$round.log; then break; fi; \
 	done
 
-# Route the nets of the router checker's markers again, at most POST_ROUTE_MARKER_PASSES times
+# Route the nets of the router checker's markers again, at most POST_ROUTE_MARKER_PASSES times.
+# Clock nets keep their wires: pr-11's marker pass routed a leaf net again as a signal net, and
+# 20 clock pins on it rose to 123.7 ps of slew at TT (runs/third_full_run.rst).
 $(BUILD_DIR)/clean_route.odb: $(BUILD_DIR)/post_route.odb flow/markers.tcl flow/check_markers.tcl flow/route_markers.tcl flow/route_changes.tcl
 	cp $< $@
-	$(call route_markers,$@,$(BUILD_DIR),clean_route)
+	$(call route_markers,$@,$(BUILD_DIR),clean_route,1)
 
-$(BUILD_DIR)/final.odb: $(BUILD_DIR)/clean_route.odb flow/final.tcl flow/netlist.tcl
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/clean_route.odb flow/final.tcl flow/final_swap.tcl flow/netlist.tcl
 	$(ROUTE_ENV) $(OPENROAD) -log $(BUILD_DIR)/final.log flow/final.tcl
+	$(ROUTE_ENV) $(OPENROAD) -log $(BUILD_DIR)/final_swap.log flow/final_swap.tcl
 
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb flow/gds.sh
 	flow/gds.sh
