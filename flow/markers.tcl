@@ -7,6 +7,7 @@ proc marker_nets {report} {
   set nets [dict create]
   set rules [dict create]
   set markers 0
+  set groups {}
   set state type
   while {[gets $handle line] >= 0} {
     set line [string trim $line]
@@ -18,7 +19,8 @@ proc marker_nets {report} {
         if {$state ne "type"} {
           error "marker_nets: $report has a marker without sources or box before \"$line\""
         }
-        dict incr rules [lindex $match 1]
+        set rule [lindex $match 1]
+        dict incr rules $rule
         incr markers
         set state sources
       }
@@ -26,13 +28,16 @@ proc marker_nets {report} {
         if {$state ne "sources"} {
           error "marker_nets: $report has sources out of place: \"$line\""
         }
+        set marker_nets {}
         foreach source [regexp -all -inline {\S+} [lindex $match 1]] {
           if {[regexp {^net:(.+)$} $source -> name]} {
             dict set nets $name 1
+            lappend marker_nets $name
           } elseif {![regexp {^(iterm|bterm|inst|obs|blockage|instance|PIN|bpin):} $source]} {
             error "marker_nets: $report names an unknown source \"$source\""
           }
         }
+        lappend groups [list $rule $marker_nets]
         set state box
       }
       {^bbox = \(.+\) - \(.+\) on Layer \S+$} {
@@ -50,5 +55,5 @@ proc marker_nets {report} {
   if {$state ne "type"} {
     error "marker_nets: $report ends inside a marker"
   }
-  return [list $markers $rules [dict keys $nets]]
+  return [list $markers $rules [dict keys $nets] $groups]
 }
