@@ -416,7 +416,13 @@ wires that the last one left and stops once setup is met (and hold, where
 it is repaired), up to three rounds. The stage starts from the routed
 database written as DEF and read into a new database, because the
 global-route stage can leave the database's instance table broken
-(runs/third_full_run.rst).
+(runs/third_full_run.rst). The marker step that follows routes again the
+nets of the router checker's markers and keeps clock nets as routed, so
+that the levelled trees keep their arrivals. Once the final database is
+written, its setup misses get one more threshold swap on the extracted
+wires, which moves no wire. A cell keeps its threshold where a swap would
+leave less than 15 ps of hold slack at its output, so most launching flops,
+whose outputs also feed a scan input, keep LVT.
 
 Most hold misses are not skew. The macros need 55 ps of hold at their inputs
 (50 ps derated by 10%) and their clock pins arrive up to 75 ps after the mean,

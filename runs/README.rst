@@ -85,6 +85,9 @@ pr-11      d5521d8      final            -42.9        -698.6      -9.7    n/a   
 pr-11      d5521d8      sign-off         -42.9        -699        -9.7    n/a        1,093   SIGNOFF FAIL, 23 pass: clocks (27 clock pins to 123.7 ps TT; port skew passes); open slack, routing (3 shorts), LVS 3 shorts, slew 8 pins, DRC 375
 pr-12      621c0ee      post route       +6.4         n/a         1.9     n/a        3       pr-11's final route: 8 split buffers on 2 nets, 9 leaf buffers, 325 resized (299 thresholds); 561 + 1,428 nets routed again in 28.7 min, 3 router violations left
 pr-12      621c0ee      final            -31.8        -187.8      -18.2   n/a        n/a     no marker pass; 101,402 cells, 61.3%; clk spread 232.0 ps SS; port registers all inside; sign-off not run
+pr-12m     7f6f17a      clean route      n/a          n/a         n/a     n/a        1,333   pr-12's round, two marker passes with clock wires kept (197 and 191 clock nets held): checker 1,957 to 1,533 to 1,333; 25 and 31 router violations left
+pr-12m     7f6f17a      final            -17.7        -45.4       -19.4   n/a        n/a     threshold swaps on the final route: 45 cells to SL, setup -30.1 to -17.7 ps, hold unchanged; 101,402 cells, 61.3%; SLVT 7.0%
+pr-12m     7f6f17a      sign-off         -17.7        -45         -19.4   n/a        906     SIGNOFF FAIL, 23 pass: clocks only on its stale clock-slew row (removed); open slack (4 and 1 endpoints), routing 906 (1 short), LVS 1 short, slew 8 pins, DRC 332
 =========  ===========  ===============  ===========  ==========  ======  =========  ======  ==========================================
 
 ``5a55aac+`` (``cts-h``) is that commit's flow with runs/trials/cts_hold.patch.
@@ -105,6 +108,11 @@ post-route stage (``POST_ROUTE_ROUNDS=1``), the ``clean_route`` step
 (``POST_ROUTE_MARKER_PASSES=1``), the final stage and the GDS of commit
 d5521d8 (``make -o``); its post-route WNS and hold are the estimates after
 repair, and its DRC column there is the router's own count.
+``pr-12m`` ran the ``clean_route`` step (``POST_ROUTE_MARKER_PASSES=2``),
+the final stage and the GDS of commit 7f6f17a on ``pr-12``'s round in a
+folder of its own (``make -o``); its final row gives the figures after the
+threshold swaps, and its sign-off ran ``signoff run signoff/ssu.toml -D
+build_dir=build/run6 --record``.
 ``pr-12`` ran one more post-route round of commit 621c0ee (the same flow as
 d5521d8) on ``pr-11``'s final route in a folder of its own, and the final
 stage on the round's own route without a marker pass (``make -o``).

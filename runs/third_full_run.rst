@@ -480,8 +480,99 @@ now gains about 11 ps of setup and loses little, where ``pr-7``'s and
 ``pr-8``'s rounds lost 50 to 90 ps once routed; the markers that its
 routing adds were not counted.
 
-Not run: sign-off of ``pr-12``, marker passes after it, the views and the
-ECO on this route.
+Marker passes with the clock wires kept, and swaps on the final route
+---------------------------------------------------------------------
+
+``pr-11``'s clock-slew miss came from its marker pass, which routed the leaf
+net ``clknet_leaf_53_clk_regs`` again as a signal net. The base revision's
+marker step now keeps clock nets as routed, as the ECO's did already, and
+leaves each marker between a clock net and a signal net to the signal net.
+Two passes on ``pr-12``'s round (``pr-12m``) held 197 and 191 clock nets and
+took the checker from 1,957 markers to 1,533 and then 1,333, in 40.2 and
+32.9 min with 25 and 31 router violations left. The second pass gained
+less than the first (13% against 22%), since the markers at held clock nets
+stay::
+
+  check_markers:   910 Corner Spacing
+  check_markers:    75 Metal Spacing
+  check_markers:   312 Lef58EolKeepOut
+  check_markers: 1333 markers on 1276 signal nets
+
+The setup misses left after the rounds sit on paths whose cells the rounds
+had not swapped, because the round's estimate of a changed net differs from
+the route that it gets. The final stage therefore ends with a session of
+its own (flow/final_swap.tcl) that reads the final database and its
+extracted parasitics, swaps the L cells of every failing setup path to SL
+unless a clock net or less than 15 ps of hold slack is at the cell's output,
+swaps back any cell on a path whose hold got worse, and swaps SL cells on
+hold-missing paths to L where 30 ps of setup slack allows. No wire moves,
+so the timing that it reads is the timing that it writes. On ``pr-12``'s
+final route it took setup from -31.8 to -15.6 ps with 10 swaps. On
+``pr-12m``::
+
+  final_swap: before, setup -30.1 ps, hold -19.4 ps on 1 endpoints
+  final_swap: pass 1, 18 failing endpoints, 44 cells swapped to SL, setup now -17.7 ps
+  final_swap: pass 2, 4 failing endpoints, 1 cells swapped to SL, setup now -17.7 ps
+  final_swap: after, 45 cells swapped, setup -17.7 ps, hold -19.4 ps on 1 endpoints
+
+The four endpoints left start at ``u_gather.shift_8[0]_reg`` and
+``u_gather.start_8_reg`` and end at ``u_gather.leads_9``, where every cell
+but the launching flop is SL already. The flop keeps L because its output
+also drives a scan input with little hold slack. The launching leaf is
+45 ps later than the capturing one at SS (504.8 against 460.0 ps, and
+553.7 ps for ``start_8_reg``), so what is left is clock skew between two
+gated branches of the gather. The one hold miss
+(``u_ingest.p0_data[209]_reg`` to ``p1_data[209]_reg``, -19.4 ps at FF)
+already goes through an HB4xp67, the slowest hold buffer, and its capturing
+leaf is 95 ps later than the launching one (389.4 against 294.3 ps), so no
+swap can mend it.
+
+Sign-off of ``pr-12m`` (``signoff run signoff/ssu.toml -D
+build_dir=build/run6 --record``) gave SIGNOFF FAIL with 23 checks passed.
+The flow's final stage and sign-off agree to 0.1 ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Check
+     - ``pr-11``
+     - ``pr-12m``
+   * - Setup at SS
+     - -42.9 ps, 62 endpoints
+     - -17.7 ps, 4 endpoints
+   * - Hold at FF, ``func`` and ``shift``
+     - -9.7 ps, 27 endpoints
+     - -19.4 ps, 1 endpoint
+   * - Clock-pin slew at TT
+     - 27 pins, up to 123.7 ps
+     - none over (fails only on its stale pending row, now removed)
+   * - Port registers outside 44 ps
+     - 0
+     - 0 (the final stage's report: latest +40.8 ps)
+   * - Data slew at SS
+     - 8 pins, up to 362 ps
+     - 8 pins, up to 338.8 ps
+   * - Routing markers
+     - 1,093, 3 shorts
+     - 906, 1 short
+   * - LVS shorts
+     - 3
+     - 1
+   * - DRC in the deck's windows
+     - 375
+     - 332
+
+The short that is left, between the levelling nets
+``clock_level_net_placement_146118279`` and
+``clock_level_net_placement_423921057`` on M3 at (44.43, 124.28) um, dates
+from ``pr-11``'s marker pass. Both are clock nets, so both were held and
+nothing could mend it. The marker step now frees the clock nets of any
+short that names no signal net; this was written after ``pr-12m`` and has
+not run yet. The scan flush of all 16 chains passes on ``pr-12m``'s netlist
+(the cut chain fails it), and every floorplan, SLVT and scan target is met.
+
+Not run: the views and the ECO on this route.
 
 Results
 -------

@@ -45,32 +45,46 @@ passes (`pr-11`, commit d5521d8) repairs the clock pins first, buffers the
 far loads of long nets and times scan-enable hold, and took sign-off setup
 to -42.9 ps, hold to -9.7 ps on 27 endpoints, every port register back
 inside its window and the routing markers to 1,093, with 3 shorts left.
-Every miss of the latest sign-off run (`pr-11`) stands in signoff/pending;
+A third round, two marker passes that keep the clock wires, and threshold
+swaps on the final route (`pr-12m`, commit 7f6f17a) took sign-off setup to
+-17.7 ps on 4 endpoints, hold to -19.4 ps on one, the routing markers to
+906 with 1 short, and closed the clock-pin slew.
+Every miss of the latest sign-off run (`pr-12m`) stands in signoff/pending;
 release 1.0 keeps `pr-8`.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | clock `clk` | 0.8889 ns | 0.8889 ns in the SDC | constraints/ssu_func.sdc |
-| setup, SS, 5% OCV, 25 ps uncertainty | not negative | +0.8 ps at placement (ideal clocks); +4.6 ps after the clock tree; -146.4 ps on the unrepaired route; -32.8 ps at sign-off after three post-route rounds and the marker step (54 endpoints); `run-3`: -130.0 ps routed, -63.0 ps at sign-off after one round of threshold swaps (96 endpoints), -42.9 ps after a second round that also buffers the far loads of long nets (62 endpoints) | `run-2`, 943f160 and 5137098; `pr-8`, 71162d3; `pr-10`, 352d1fe; `pr-11`, d5521d8 |
-| hold, SS and FF, 8 ps uncertainty | not negative | -82.9 ps after the clock tree; -130.5 ps at SS and -94.5 ps at FF at sign-off (`pr-9`'s hold round: -255.9 ps); `run-3` with hold repaired at the tree: -1.9 ps after the tree, -79.3 ps on global routes, -73.0 ps routed; -43.5 ps at FF and -25.9 ps at SS at sign-off after hold repair on the route (57 endpoints at FF, against 3,162 at SS on `pr-8`); -9.7 ps at FF, +16.7 ps at SS and the same in `shift` after the second round (27 endpoints) | `run-2`, 943f160; `pr-8`, 71162d3; `pr-9`, 8b0a668; `run-3`, e090f13; `pr-10`, 352d1fe; `pr-11`, d5521d8 |
-| port registers within 5% of the mean clock arrival | 44 ps on `clk` | all inside at `pr-8`'s sign-off (`pr-7`: `u_core_reset.stage2_reg` at 53.8 ps); 50 ingest registers up to 50.0 ps on `pr-10`; all inside on `pr-11` (latest +37.8 ps) | `pr-8`, `pr-10`, `pr-11` sign-off |
-| clock-pin slew at TT | 60 ps | no pin over on `pr-8` (`pr-7`: 55.6 ps; `run-2`: 205 ps, 344 pins over); 14 pins up to 79.9 ps on `pr-10`; 27 pins up to 123.7 ps on `pr-11`, 20 of them on one leaf net routed again by the marker pass | `pr-8`, `pr-10`, `pr-11` sign-off |
+| setup, SS, 5% OCV, 25 ps uncertainty | not negative | +0.8 ps at placement (ideal clocks); +4.6 ps after the clock tree; -146.4 ps on the unrepaired route; -32.8 ps at sign-off after three post-route rounds and the marker step (54 endpoints); `run-3`: -130.0 ps routed, -63.0 ps at sign-off after one round of threshold swaps (96 endpoints), -42.9 ps after a second round that also buffers the far loads of long nets (62 endpoints); -17.7 ps after a third round, two marker passes and threshold swaps on the final route (4 endpoints) | `run-2`, 943f160 and 5137098; `pr-8`, 71162d3; `pr-10`, 352d1fe; `pr-11`, d5521d8; `pr-12m`, 7f6f17a |
+| hold, SS and FF, 8 ps uncertainty | not negative | -82.9 ps after the clock tree; -130.5 ps at SS and -94.5 ps at FF at sign-off (`pr-9`'s hold round: -255.9 ps); `run-3` with hold repaired at the tree: -1.9 ps after the tree, -79.3 ps on global routes, -73.0 ps routed; -43.5 ps at FF and -25.9 ps at SS at sign-off after hold repair on the route (57 endpoints at FF, against 3,162 at SS on `pr-8`); -9.7 ps at FF, +16.7 ps at SS and the same in `shift` after the second round (27 endpoints); -19.4 ps at FF on one endpoint after the third (`u_ingest.p0_data[209]_reg` to `p1_data[209]_reg`) | `run-2`, 943f160; `pr-8`, 71162d3; `pr-9`, 8b0a668; `run-3`, e090f13; `pr-10`, 352d1fe; `pr-11`, d5521d8; `pr-12m`, 7f6f17a |
+| port registers within 5% of the mean clock arrival | 44 ps on `clk` | all inside at `pr-8`'s sign-off (`pr-7`: `u_core_reset.stage2_reg` at 53.8 ps); 50 ingest registers up to 50.0 ps on `pr-10`; all inside on `pr-11` (latest +37.8 ps) and on `pr-12m` | `pr-8`, `pr-10`, `pr-11`, `pr-12m` sign-off |
+| clock-pin slew at TT | 60 ps | no pin over on `pr-8` (`pr-7`: 55.6 ps; `run-2`: 205 ps, 344 pins over); 14 pins up to 79.9 ps on `pr-10`; 27 pins up to 123.7 ps on `pr-11`, 20 of them on one leaf net routed again by the marker pass; no pin over on `pr-12m`, whose marker passes keep the clock wires | `pr-8`, `pr-10`, `pr-11`, `pr-12m` sign-off |
 | port budgets (ingest 445, output 355, host 400, pass-through 550/500, APB 4000 ps) | met | all met at placement, smallest margin +0.7 ps on ingest inputs after the tree | `run-1`, 62f3c54 |
 | SUBSTRING latency | at most 13 cycles | 12 (11 when the start's bytes fit one window) | bench `workload`, bab50ea |
 | POSITION latency | at most 7 cycles | 5 | bench `workload`, bab50ea |
 | ingest beats per 1,000 cycles | at least 950 | 1000 | bench `workload`, bab50ea |
 | output beats per 1,000 cycles | at least 950 | 953 | bench `workload`, bab50ea |
 | queries per 1,000 cycles | at least 950 | 1000; one-beat SUBSTRINGs 930 | bench `workload`, `short_substrings`, bab50ea |
-| placed cells | about 50,000 in the requirements, corrected to 70,000 synthesised and 80,000 placed | 72,909 synthesised, 83,408 at placement, 92,005 routed (`pr-8`), 100,656 with the hold buffers of `pr-10`, 101,206 on `pr-11` | `run-2`; `pr-8`; `pr-10`; `pr-11` |
+| placed cells | about 50,000 in the requirements, corrected to 70,000 synthesised and 80,000 placed | 72,909 synthesised, 83,408 at placement, 92,005 routed (`pr-8`), 100,656 with the hold buffers of `pr-10`, 101,206 on `pr-11`, 101,402 on `pr-12m` | `run-2`; `pr-8`; `pr-10`; `pr-11`; `pr-12m` |
 | die area | at most 39,000 um2 | 38,820.1 um2 (278.64 x 139.32 um) | floorplan, 1a933cd |
-| SLVT share | at most 35% | 3.6% routed on `pr-8`; 6.3% on `pr-10`; 6.7% on `pr-11` | `pr-8`, 71162d3; `pr-10`, 352d1fe; `pr-11`, d5521d8 |
+| SLVT share | at most 35% | 3.6% routed on `pr-8`; 6.3% on `pr-10`; 6.7% on `pr-11`; 7.0% on `pr-12m` | `pr-8`, 71162d3; `pr-10`, 352d1fe; `pr-11`, d5521d8; `pr-12m`, 7f6f17a |
 | starting utilization | 48% | 50.9% after placement (outline fixed at the depth-16 synthesis) | `place-3` |
 | coverage | 90% of lines and branches | 100% and 100% (one unreachable case arm excluded) | `make function`, bab50ea |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | `make function`, bab50ea |
 | global route overflow | none | 0 | `run-2` |
 | static IR drop | at most 3% per rail | 2.17% (15.2 mV, VDD) | `pr-8` sign-off |
-| DRC, LVS | no marker beyond a stock block's | LVS passes; DRC 337 markers in the deck's windows (M2.S.6 63, M3.S.6 250, M4.S.2 24); `run-2` passed both; `pr-10`: 5 LVS shorts in one spot, DRC 570 markers; `pr-11`: 3 LVS shorts, DRC 375 markers (M2.S.6 76, M3.S.6 299) | `pr-8`, `pr-10`, `pr-11` sign-off |
-| routing | no marker | 1,597 markers at sign-off (`pr-7`: 1,780; `run-2`: 0); `pr-10` without a marker pass: 2,662; `pr-11` after one: 1,093 (3 shorts) | `pr-8`, `pr-10`, `pr-11` sign-off |
+| DRC, LVS | no marker beyond a stock block's | LVS passes; DRC 337 markers in the deck's windows (M2.S.6 63, M3.S.6 250, M4.S.2 24); `run-2` passed both; `pr-10`: 5 LVS shorts in one spot, DRC 570 markers; `pr-11`: 3 LVS shorts, DRC 375 markers (M2.S.6 76, M3.S.6 299); `pr-12m`: 1 LVS short, DRC 332 (M2.S.6 49, M3.S.6 283) | `pr-8`, `pr-10`, `pr-11`, `pr-12m` sign-off |
+| routing | no marker | 1,597 markers at sign-off (`pr-7`: 1,780; `run-2`: 0); `pr-10` without a marker pass: 2,662; `pr-11` after one: 1,093 (3 shorts); `pr-12m` after two more: 906 (1 short) | `pr-8`, `pr-10`, `pr-11`, `pr-12m` sign-off |
+
+The whole `signoff run` on `pr-12m` (`signoff run signoff/ssu.toml -D
+build_dir=build/run6 --record`) gave SIGNOFF FAIL with 23 checks passed.
+The clocks check failed only on its stale clock-slew row, now removed: no
+clock pin is over 60 ps at TT and every port register is inside its window.
+Open: slack (setup -17.7 ps on 4 endpoints, hold -19.4 ps at FF on one, in
+`func` and `shift`), routing (906 markers, 1 short), LVS (the same short),
+electrical (8 pins over the slew limit at SS, up to 338.8 ps) and DRC (332
+markers). The scan flush of all 16 chains passes on its netlist (the cut
+chain fails it), and every floorplan, SLVT and scan target is met.
 
 The whole `signoff run` on `pr-11` (`signoff run signoff/ssu.toml -D
 build_dir=build/run4 --record`) gave SIGNOFF FAIL with 23 checks passed.
@@ -186,8 +200,13 @@ capacitance margin of `POST_ROUTE_SLEW_MARGIN` (20%), and with the changed
 nets' estimated wire resistance and capacitance raised by
 `POST_ROUTE_WIRE_SCALE` (1.2). The `clean_route` step then checks the whole die with
 the router's checker and routes the nets of its markers again, up to
-`POST_ROUTE_MARKER_PASSES` (4) times. The ECO does the same before its fill,
-with its clock nets kept as routed.
+`POST_ROUTE_MARKER_PASSES` (4) times, with clock nets kept as routed
+unless a short names no signal net. The ECO does the same before its fill.
+The final stage ends with a session of its own (flow/final_swap.tcl) that
+swaps the L cells of failing setup paths on the final route to SL, keeping
+`FINAL_SWAP_HOLD_GUARD` (15 ps) of hold slack, and SL cells on hold misses
+to L where `FINAL_SWAP_SETUP_GUARD` (30 ps) of setup slack allows. No wire
+moves, so the database keeps the router's patch rectangles.
 
 `build/` may be a link to a folder of your own outside the checkout.
 
@@ -241,7 +260,12 @@ eco/ssu_eco_rtl.patch, which `make eco-src` applies to a copy (eco/README.rst).
   now times scan-enable hold from the clock tree on, and hold repair
   covers it.
 - The flow's final timing equals the sign-off command's on the same database
-  (runs/correlation.rst).
+  (runs/correlation.rst), to 0.1 ps on `pr-12m`.
+- Clock-pin slew at TT passes again on `pr-12m`: the base revision's marker
+  step now keeps clock wires as routed, as the ECO's does.
+- Threshold swaps on the final route (flow/final_swap.tcl) take the setup
+  paths that the rounds left: -30.1 to -17.7 ps on `pr-12m`, with no wire
+  moved.
 - Scan flush simulation of all 16 chains on the final netlist, with a cut
   chain that fails it.
 - ECO revision: specification, model switch, bench test (`eco_starts`), RTL
@@ -269,12 +293,16 @@ eco/ssu_eco_rtl.patch, which `make eco-src` applies to a copy (eco/README.rst).
 
 ## Open
 
-- Timing is not closed. The latest sign-off, `pr-11` (`run-3`'s route after
-  two post-route rounds and two marker passes, runs/third_full_run.rst),
-  reads setup -42.9 ps at SS on 62 endpoints and hold -9.7 ps at FF on 27,
-  the same in `shift`. One more round on it (`pr-12`, not signed off, no
-  marker pass) reads setup -31.8 ps on 16 endpoints and hold -18.2 ps on
-  one in its final stage. `pr-8`, the release's database, reads setup
+- Timing is not closed. The latest sign-off, `pr-12m` (`run-3`'s route
+  after three post-route rounds, four marker passes and the final swaps,
+  runs/third_full_run.rst), reads setup -17.7 ps at SS on 4 endpoints and
+  hold -19.4 ps at FF on one, the same in `shift`. The setup paths run from
+  `u_gather.shift_8[0]_reg` and `start_8_reg` to `u_gather.leads_9`, with
+  every cell but the launching flop SL and the launching leaf 45 ps later
+  than the capturing one. The hold path, `u_ingest.p0_data[209]_reg` to
+  `p1_data[209]_reg`, already has an HB4xp67 and a capturing leaf 95 ps
+  late. `pr-11` read setup -42.9 ps on 62 endpoints and hold -9.7 ps on 27.
+  `pr-8`, the release's database, reads setup
   -32.8 ps and hold -130.5 ps at SS on 3,162 endpoints. Hold was repaired
   at the end of the clock-tree stage (8,105 HB4xp67, commit e090f13) and in
   each post-route round (2,267 more). Earlier attempts are recorded in
@@ -304,18 +332,17 @@ eco/ssu_eco_rtl.patch, which `make eco-src` applies to a copy (eco/README.rst).
   that round's routing broke timing, so its effect on a routed setup round is
   not known. The setup miss stays listed after the rounds of `pr-6`, `pr-7`
   and `pr-8`.
-- `pr-11` left 27 register clock pins over 60 ps at TT (up to 123.7 ps),
-  20 of them on one leaf net whose driver the round upsized for a late port
-  register and which the marker pass then routed again as a signal net,
-  and 8 data pins over the slew limit at SS (up to 362 ps). The base
-  revision's marker step frees clock nets like any other; the ECO's keeps
-  them as routed, and the base's should too. It has not been changed or
-  run so.
+- `pr-12m` leaves 8 data pins over the slew limit at SS (up to 338.8 ps),
+  on nets that the marker passes routed again after the round's repair.
+- `pr-12m`'s one LVS short is between two clock-levelling nets that
+  `pr-11`'s marker pass left and that the marker step then held, since
+  both are clock nets. The step now frees the clock nets of a short that
+  names no signal net; it has not run yet.
 - Routing a change with every other wire held leaves markers that the router
-  does not see: 1,093 in the `routing` check on `pr-11` (1,086 corner
-  spacing, 3 shorts, which LVS also finds) and 375 in the DRC deck's
-  windows (M2.S.6, M3.S.6), where `run-2` had none; `pr-8` had 1,597 and
-  337. The held copies now carry the router's patch rectangles, which
+  does not see: 906 in the `routing` check on `pr-12m` (900 corner
+  spacing, 1 short, which LVS also finds) and 332 in the DRC deck's
+  windows (M2.S.6, M3.S.6), where `run-2` had none; `pr-11` had 1,093 and
+  375, `pr-8` 1,597 and 337. The held copies now carry the router's patch rectangles, which
   removed the markers between new wires and held patches (568 to 14 in a
   pass), but the router still places its own new patches closer to held
   vias than corner spacing allows. Three ways of routing a change on
@@ -334,7 +361,8 @@ eco/ssu_eco_rtl.patch, which `make eco-src` applies to a copy (eco/README.rst).
   clock tree to sign-off still does not fit one session.
 - Data slew reaches 362 ps at SS on one pin of `pr-8`,
   `u_buffer.g_capture[1].captured[86]_reg/D` (`pr-7`: 13 pins, up to
-  468 ps), 392 ps on 47 pins of `pr-10` and 362 ps on 8 pins of `pr-11`. Repair keeps a 20% margin on
+  468 ps), 392 ps on 47 pins of `pr-10`, 362 ps on 8 pins of `pr-11` and
+  338.8 ps on 8 pins of `pr-12m`. Repair keeps a 20% margin on
   its estimates, and the nets that the marker step or the last round routed
   again were not repaired.
 - The clock trees insert about 580 ps at SS, over the plan's budget of
