@@ -166,6 +166,125 @@ for {set pass 1} {$pass <= 4} {incr pass} {
   puts [format "final_swap: pass %d, %d SL cells on hold misses swapped to L, hold now %.1f ps, setup %.1f ps" \
     $pass [llength $slows] [worst_slack min] [worst_slack max]]
 }
+# Sum the setup and hold misses
+proc timing_misses {} {
+  set result {}
+  foreach delay {max min} {
+    set worst 0.0
+    set total 0.0
+    foreach path_end [find_timing_paths -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+      set slack [sta::time_sta_ui [$path_end slack]]
+      set worst [expr {min($worst, $slack)}]
+      set total [expr {$total + $slack}]
+    }
+    lappend result $worst $total
+  }
+  return $result
+}
+
+# Name the clock pins of the registers that face a port
+set port_clock_pins [dict create]
+foreach path_end [find_timing_paths -from [all_inputs -no_clocks] -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  dict set port_clock_pins [string map {\\ ""} [regsub {/[^/]+$} [get_full_name [[$path_end vertex] pin]] /CLK]] 1
+}
+foreach path_end [find_timing_paths -to [all_outputs] -group_path_count 100000 -endpoint_path_count 100 -unique_paths_to_endpoint] {
+  foreach pin [[$path_end path] pins] {
+    if {[string match */CLK [get_full_name $pin]]} {
+      dict set port_clock_pins [string map {\\ ""} [get_full_name $pin]] 1
+    }
+  }
+}
+
+# List the L buffers that drive a register's clock pin alone
+# These are its leaf buffer and the chain of single-load buffers above it, up to the first clock
+# gate or branch. A leaf that also clocks a port register is left out, so that every port
+# register stays inside its window around the mean arrival.
+proc leaf_buffers {clock_pin} {
+  global block port_clock_pins
+  set net [[sta::sta_to_db_pin [get_pins $clock_pin]] getNet]
+  foreach iterm [$net getITerms] {
+    set load [string map {\\ ""} [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {[$iterm isInputSignal] && [dict exists $port_clock_pins $load]} {
+      return {}
+    }
+  }
+  set buffers {}
+  while {1} {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    if {[string match *_ASAP7_75t_L [[$driver getMaster] getName]]} {
+      lappend buffers [$driver getName]
+    }
+    set input {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input [$iterm getNet]
+      }
+    }
+    if {$input eq "" || $input eq "NULL" || [llength [$input getITerms]] != 2} {
+      break
+    }
+    set net $input
+  }
+  return $buffers
+}
+
+# Move clock edges with leaf buffer swaps
+# An SL leaf buffer clocks its registers a few ps earlier, with no wire moved. A launching leaf of a
+# setup miss or a capturing leaf of a hold miss is swapped when that lowers the sum of misses
+# and makes neither worst slack worse, and swapped back otherwise.
+lassign [timing_misses] setup_worst setup_total hold_worst hold_total
+set leaf_swaps 0
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set clock_pins {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    set start [get_full_name [lindex [[$path_end path] pins] 0]]
+    if {[string match */CLK $start]} {
+      lappend clock_pins $start
+    }
+  }
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    set end [get_full_name [[$path_end path] pin]]
+    if {[string match */D $end] || [string match */SI $end]} {
+      lappend clock_pins [regsub {/[^/]+$} $end /CLK]
+    }
+  }
+  set tried {}
+  set kept 0
+  foreach clock_pin [lsort -unique $clock_pins] {
+    foreach name [leaf_buffers $clock_pin] {
+      if {$name in $tried} {
+        continue
+      }
+      lappend tried $name
+      set inst [$block findInst $name]
+      set master [[$inst getMaster] getName]
+      $inst swapMaster [[ord::get_db] findMaster [regsub {_L$} $master _SL]]
+      lassign [timing_misses] new_setup_worst new_setup_total new_hold_worst new_hold_total
+      if {$new_setup_total + $new_hold_total > $setup_total + $hold_total + 0.05 \
+          && $new_setup_worst >= $setup_worst - 0.05 && $new_hold_worst >= $hold_worst - 0.05} {
+        lassign [list $new_setup_worst $new_setup_total $new_hold_worst $new_hold_total] setup_worst setup_total hold_worst hold_total
+        incr kept
+        puts [format "final_swap: leaf buffer %s to SL, setup %.1f ps (%.1f in all), hold %.1f ps (%.1f in all)" \
+          $name $setup_worst $setup_total $hold_worst $hold_total]
+      } else {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+      }
+    }
+  }
+  incr leaf_swaps $kept
+  if {!$kept} {
+    break
+  }
+}
+puts "final_swap: $leaf_swaps leaf buffers swapped to SL"
 set hold_after [hold_misses]
 puts [format "final_swap: after, %d cells swapped, setup %.1f ps, hold %.1f ps on %d endpoints" \
   [dict size $swapped] [worst_slack max] [worst_slack min] [dict size $hold_after]]
