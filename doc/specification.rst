@@ -422,7 +422,11 @@ that the levelled trees keep their arrivals. Once the final database is
 written, its setup misses get one more threshold swap on the extracted
 wires, which moves no wire. A cell keeps its threshold where a swap would
 leave less than 15 ps of hold slack at its output, so most launching flops,
-whose outputs also feed a scan input, keep LVT.
+whose outputs also feed a scan input, keep LVT. The same step swaps the leaf
+buffers above a failing register, where that lowers the sum of setup and
+hold misses, so that the launching register of a setup miss or the
+capturing register of a hold miss is clocked a few ps earlier. Leaves that
+clock a port register keep their buffers.
 
 Most hold misses are not skew. The macros need 55 ps of hold at their inputs
 (50 ps derated by 10%) and their clock pins arrive up to 75 ps after the mean,

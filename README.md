@@ -205,7 +205,10 @@ unless a short names no signal net. The ECO does the same before its fill.
 The final stage ends with a session of its own (flow/final_swap.tcl) that
 swaps the L cells of failing setup paths on the final route to SL, keeping
 `FINAL_SWAP_HOLD_GUARD` (15 ps) of hold slack, and SL cells on hold misses
-to L where `FINAL_SWAP_SETUP_GUARD` (30 ps) of setup slack allows. No wire
+to L where `FINAL_SWAP_SETUP_GUARD` (30 ps) of setup slack allows. It then
+swaps to SL the leaf buffers of a setup miss's launching register or a hold
+miss's capturing register where that lowers the misses, which clocks them
+a few ps earlier, and leaves the leaves of port registers alone. No wire
 moves, so the database keeps the router's patch rectangles.
 
 `build/` may be a link to a folder of your own outside the checkout.
