@@ -679,3 +679,34 @@ so it seems not to check corner spacing between its patches and held
 special wiring; the single-net markers are end-of-line rules on the freed
 nets' own wires. Neither was traced inside the tool. The pass was stopped
 after the next check, and the database after it went on to ``pr-11``.
+
+Held vias as plain rectangles
+-----------------------------
+
+The patches that the router leaves too close to held vias are the
+end-of-line enclosure patches of the vias that it adds: 2 to 14 nm of M2
+or M3 at the end of a via's landing, on the track next to a held via whose
+landing ends 0 to 3 nm away along the track (18 nm across it). Corner
+spacing asks for 20 nm. On ``pr-11``'s final database, in a window of
+20 x 19 um cut out of it (runs/trials/window_crop.py, 75 of the sign-off's
+markers), the router
+checker still reported all 76 of its corner-spacing markers when one net
+of each was turned into held special wiring, whether its vias stayed vias
+or became plain rectangles on their metal and cut layers
+(runs/trials/held_check.tcl). So the checker
+counts held shapes, and the router seems not to weigh them when it places
+these patches.
+
+A marker pass was then run with the held vias written as plain rectangles
+(runs/trials/held_via_rects.patch) on ``pr-12m``'s database after its second
+pass, 1,276 nets freed. The router needed more memory with three boxes for
+each held via and was killed by the memory limit twice, both times in its
+17th iteration at 42.1 GB. Its violations had stopped at 93 from the 14th
+iteration on (9,540, 2,443, 1,745, 549, 368, then 279 to 93), where the
+passes with held vias ended at 25 and 31. The change was not taken, and
+``pr-12s`` had the ordinary third pass instead.
+
+Cutting the window out for router trials was also tried: with the cells
+and nets outside it removed, the checker took 21 s and 2.9 GB, but a
+marker pass in the window found 29,338 violations in its first iteration,
+from nets that the cut left with one pin, and was dropped.
