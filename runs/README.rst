@@ -88,6 +88,9 @@ pr-12      621c0ee      final            -31.8        -187.8      -18.2   n/a   
 pr-12m     7f6f17a      clean route      n/a          n/a         n/a     n/a        1,333   pr-12's round, two marker passes with clock wires kept (197 and 191 clock nets held): checker 1,957 to 1,533 to 1,333; 25 and 31 router violations left
 pr-12m     7f6f17a      final            -17.7        -45.4       -19.4   n/a        n/a     threshold swaps on the final route: 45 cells to SL, setup -30.1 to -17.7 ps, hold unchanged; 101,402 cells, 61.3%; SLVT 7.0%
 pr-12m     7f6f17a      sign-off         -17.7        -45         -19.4   n/a        906     SIGNOFF FAIL, 23 pass: clocks only on its stale clock-slew row (removed); open slack (4 and 1 endpoints), routing 906 (1 short), LVS 1 short, slew 8 pins, DRC 332
+pr-12s     163bec7      clean route      n/a          n/a         n/a     n/a        1,219   pr-12m's route, a third marker pass on 1,278 nets (the two clock nets of its short freed): checker 1,333 to 1,219, 3 shorts; 27 router violations left after 33.5 min
+pr-12s     163bec7      final            +0.3         0.0         -11.7   n/a        n/a     final swaps: 9 leaf buffers and 18 cells to SL, setup -23.3 to +0.3 ps, hold -19.1 to -11.7 ps; 101,402 cells, 61.3%; SLVT 7.0%
+pr-12s     163bec7      sign-off         +0.3         0           -11.7   n/a        818     SIGNOFF OPEN, 24 pass: setup met; open hold (1 endpoint), routing 818 (3 shorts), LVS 3 shorts, slew 8 pins, DRC 302
 =========  ===========  ===============  ===========  ==========  ======  =========  ======  ==========================================
 
 ``5a55aac+`` (``cts-h``) is that commit's flow with runs/trials/cts_hold.patch.
@@ -108,6 +111,10 @@ post-route stage (``POST_ROUTE_ROUNDS=1``), the ``clean_route`` step
 (``POST_ROUTE_MARKER_PASSES=1``), the final stage and the GDS of commit
 d5521d8 (``make -o``); its post-route WNS and hold are the estimates after
 repair, and its DRC column there is the router's own count.
+``pr-12s`` took ``pr-12m``'s cleaned route and ran one more pass of the
+marker step's scripts (flow/check_markers.tcl and flow/route_markers.tcl)
+outside make, then the final stage and the GDS of commit 163bec7 (``make -o``), and
+``signoff run signoff/ssu.toml -D build_dir=build/run7 --record``.
 ``pr-12m`` ran the ``clean_route`` step (``POST_ROUTE_MARKER_PASSES=2``),
 the final stage and the GDS of commit 7f6f17a on ``pr-12``'s round in a
 folder of its own (``make -o``); its final row gives the figures after the

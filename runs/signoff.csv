@@ -12,14 +12,14 @@ ssu,core_area_um2,37033.2
 ssu,die_area_um2,38820.1
 ssu,excepted_endpoints,64476
 ssu,exceptions,16
-ssu,hold_slack_ns,-0.019356
+ssu,hold_slack_ns,-0.011738
 ssu,max_delays_ns,10.8889
 ssu,period_ns,0.8889
-ssu,power_mw,114.432
-ssu,setup_slack_ns,-0.017718
+ssu,power_mw,114.434
+ssu,setup_slack_ns,0.000174
 ssu,synth_cells,72909
 ssu,timed_endpoints,86552
-ssu,wire_length_um,863116
+ssu,wire_length_um,863345
 ssu_eco,bench_aligned_20_substrings_per_kcycle,1000
 ssu_eco,bench_aligned_64_substrings_per_kcycle,1000
 ssu_eco,bench_ingest_beats_per_kcycle,1000

@@ -572,6 +572,73 @@ short that names no signal net; this was written after ``pr-12m`` and has
 not run yet. The scan flush of all 16 chains passes on ``pr-12m``'s netlist
 (the cut chain fails it), and every floorplan, SLVT and scan target is met.
 
+Clock edges moved by leaf swaps (pr-12s)
+----------------------------------------
+
+The setup paths left on ``pr-12m`` start on leaves that are later than the
+leaves that capture them, so the final swaps now begin by swapping leaf
+buffers. For each setup miss the step takes the leaf buffer of the
+launching register and the chain of single-load buffers above it, for each
+hold miss those of the capturing register, leaves out any leaf that clocks
+a port register, and tries each buffer at SL alone. A swap is kept only if
+it lowers the sum of setup and hold misses and makes neither worst slack
+worse. Then the data cells of the failing paths are swapped as before, and
+the cells that the hold guard kept are tried one at a time in the same way.
+On ``pr-12m``'s final database the leaf swaps alone took setup from -17.7 to
+-4.9 ps and hold from -19.4 to -12.0 ps.
+
+``pr-12s`` ran a third marker pass on ``pr-12m``'s cleaned route, which also
+freed the two clock-levelling nets of its short (1,278 nets, 33.5 min, 27
+router violations left; checker 1,333 to 1,219), and then the final stage
+of commit 163bec7::
+
+  final_swap: before, setup -23.3 ps, hold -19.1 ps on 1 endpoints
+  final_swap: clkbuf_leaf_2_u_gather.gated_clk_8 to BUFx8_ASAP7_75t_SL, setup -16.6 ps (-91.0 in all), hold -19.1 ps (-19.1 in all)
+  final_swap: clock_level_placement_286019680 to BUFx2_ASAP7_75t_SL, setup -12.6 ps (-67.1 in all), hold -11.7 ps (-11.7 in all)
+  final_swap: 9 leaf buffers swapped to SL
+  final_swap: pass 1, 15 failing endpoints, 17 cells swapped to SL, setup now -0.1 ps
+  final_swap: pass 2, 1 failing endpoints, 1 cells swapped to SL, setup now 0.3 ps
+  final_swap: after, 18 cells swapped, setup 0.3 ps, hold -11.7 ps on 1 endpoints
+
+Every port register stays inside its window (latest +41.2 ps), and the SLVT
+share is 7.0%. Sign-off (``signoff run signoff/ssu.toml -D
+build_dir=build/run7 --record``) agrees, and gave SIGNOFF OPEN with 24
+checks passed and every miss listed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Check
+     - ``pr-12m``
+     - ``pr-12s``
+   * - Setup at SS
+     - -17.7 ps, 4 endpoints
+     - +0.3 ps, met
+   * - Hold at FF, ``func`` and ``shift``
+     - -19.4 ps, 1 endpoint
+     - -11.7 ps, the same endpoint
+   * - Data slew at SS
+     - 8 pins, up to 338.8 ps
+     - 8 pins, up to 339.7 ps
+   * - Routing markers
+     - 906, 1 short
+     - 818, 3 shorts
+   * - LVS shorts
+     - 1
+     - 3
+   * - DRC in the deck's windows
+     - 332
+     - 302
+
+The one hold miss, ``u_ingest.p0_data[209]_reg`` to ``p1_data[209]_reg``,
+runs through a NOR2x1 and an HB4xp67. The launching register is an ingest
+port register behind seven levelling buffers, so its leaf may not move, and
+the capturing leaf is SL already; only a further delay cell, which needs
+routing, would mend it. The third pass mended the clock short but its
+router left three new shorts on M2 among its 27 violations, so LVS still
+fails.
+
 Not run: the views and the ECO on this route.
 
 Results

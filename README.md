@@ -48,16 +48,19 @@ inside its window and the routing markers to 1,093, with 3 shorts left.
 A third round, two marker passes that keep the clock wires, and threshold
 swaps on the final route (`pr-12m`, commit 7f6f17a) took sign-off setup to
 -17.7 ps on 4 endpoints, hold to -19.4 ps on one, the routing markers to
-906 with 1 short, and closed the clock-pin slew.
-Every miss of the latest sign-off run (`pr-12m`) stands in signoff/pending;
+906 with 1 short, and closed the clock-pin slew. One more marker pass and
+final swaps that also move clock edges with leaf buffers (`pr-12s`, commit
+163bec7) met setup at sign-off (+0.3 ps) and took hold to -11.7 ps on one
+endpoint, with 818 routing markers and 3 shorts left.
+Every miss of the latest sign-off run (`pr-12s`) stands in signoff/pending;
 release 1.0 keeps `pr-8`.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | clock `clk` | 0.8889 ns | 0.8889 ns in the SDC | constraints/ssu_func.sdc |
-| setup, SS, 5% OCV, 25 ps uncertainty | not negative | +0.8 ps at placement (ideal clocks); +4.6 ps after the clock tree; -146.4 ps on the unrepaired route; -32.8 ps at sign-off after three post-route rounds and the marker step (54 endpoints); `run-3`: -130.0 ps routed, -63.0 ps at sign-off after one round of threshold swaps (96 endpoints), -42.9 ps after a second round that also buffers the far loads of long nets (62 endpoints); -17.7 ps after a third round, two marker passes and threshold swaps on the final route (4 endpoints) | `run-2`, 943f160 and 5137098; `pr-8`, 71162d3; `pr-10`, 352d1fe; `pr-11`, d5521d8; `pr-12m`, 7f6f17a |
-| hold, SS and FF, 8 ps uncertainty | not negative | -82.9 ps after the clock tree; -130.5 ps at SS and -94.5 ps at FF at sign-off (`pr-9`'s hold round: -255.9 ps); `run-3` with hold repaired at the tree: -1.9 ps after the tree, -79.3 ps on global routes, -73.0 ps routed; -43.5 ps at FF and -25.9 ps at SS at sign-off after hold repair on the route (57 endpoints at FF, against 3,162 at SS on `pr-8`); -9.7 ps at FF, +16.7 ps at SS and the same in `shift` after the second round (27 endpoints); -19.4 ps at FF on one endpoint after the third (`u_ingest.p0_data[209]_reg` to `p1_data[209]_reg`) | `run-2`, 943f160; `pr-8`, 71162d3; `pr-9`, 8b0a668; `run-3`, e090f13; `pr-10`, 352d1fe; `pr-11`, d5521d8; `pr-12m`, 7f6f17a |
-| port registers within 5% of the mean clock arrival | 44 ps on `clk` | all inside at `pr-8`'s sign-off (`pr-7`: `u_core_reset.stage2_reg` at 53.8 ps); 50 ingest registers up to 50.0 ps on `pr-10`; all inside on `pr-11` (latest +37.8 ps) and on `pr-12m` | `pr-8`, `pr-10`, `pr-11`, `pr-12m` sign-off |
+| setup, SS, 5% OCV, 25 ps uncertainty | not negative | +0.8 ps at placement (ideal clocks); +4.6 ps after the clock tree; -146.4 ps on the unrepaired route; -32.8 ps at sign-off after three post-route rounds and the marker step (54 endpoints); `run-3`: -130.0 ps routed, -63.0 ps at sign-off after one round of threshold swaps (96 endpoints), -42.9 ps after a second round that also buffers the far loads of long nets (62 endpoints); -17.7 ps after a third round, two marker passes and threshold swaps on the final route (4 endpoints); +0.3 ps, met, once the final swaps also move clock edges | `run-2`, 943f160 and 5137098; `pr-8`, 71162d3; `pr-10`, 352d1fe; `pr-11`, d5521d8; `pr-12m`, 7f6f17a; `pr-12s`, 163bec7 |
+| hold, SS and FF, 8 ps uncertainty | not negative | -82.9 ps after the clock tree; -130.5 ps at SS and -94.5 ps at FF at sign-off (`pr-9`'s hold round: -255.9 ps); `run-3` with hold repaired at the tree: -1.9 ps after the tree, -79.3 ps on global routes, -73.0 ps routed; -43.5 ps at FF and -25.9 ps at SS at sign-off after hold repair on the route (57 endpoints at FF, against 3,162 at SS on `pr-8`); -9.7 ps at FF, +16.7 ps at SS and the same in `shift` after the second round (27 endpoints); -19.4 ps at FF on one endpoint after the third (`u_ingest.p0_data[209]_reg` to `p1_data[209]_reg`); -11.7 ps on the same endpoint after leaf swaps | `run-2`, 943f160; `pr-8`, 71162d3; `pr-9`, 8b0a668; `run-3`, e090f13; `pr-10`, 352d1fe; `pr-11`, d5521d8; `pr-12m`, 7f6f17a; `pr-12s`, 163bec7 |
+| port registers within 5% of the mean clock arrival | 44 ps on `clk` | all inside at `pr-8`'s sign-off (`pr-7`: `u_core_reset.stage2_reg` at 53.8 ps); 50 ingest registers up to 50.0 ps on `pr-10`; all inside on `pr-11` (latest +37.8 ps), `pr-12m` and `pr-12s` | `pr-8`, `pr-10`, `pr-11`, `pr-12m`, `pr-12s` sign-off |
 | clock-pin slew at TT | 60 ps | no pin over on `pr-8` (`pr-7`: 55.6 ps; `run-2`: 205 ps, 344 pins over); 14 pins up to 79.9 ps on `pr-10`; 27 pins up to 123.7 ps on `pr-11`, 20 of them on one leaf net routed again by the marker pass; no pin over on `pr-12m`, whose marker passes keep the clock wires | `pr-8`, `pr-10`, `pr-11`, `pr-12m` sign-off |
 | port budgets (ingest 445, output 355, host 400, pass-through 550/500, APB 4000 ps) | met | all met at placement, smallest margin +0.7 ps on ingest inputs after the tree | `run-1`, 62f3c54 |
 | SUBSTRING latency | at most 13 cycles | 12 (11 when the start's bytes fit one window) | bench `workload`, bab50ea |
@@ -73,8 +76,16 @@ release 1.0 keeps `pr-8`.
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | `make function`, bab50ea |
 | global route overflow | none | 0 | `run-2` |
 | static IR drop | at most 3% per rail | 2.17% (15.2 mV, VDD) | `pr-8` sign-off |
-| DRC, LVS | no marker beyond a stock block's | LVS passes; DRC 337 markers in the deck's windows (M2.S.6 63, M3.S.6 250, M4.S.2 24); `run-2` passed both; `pr-10`: 5 LVS shorts in one spot, DRC 570 markers; `pr-11`: 3 LVS shorts, DRC 375 markers (M2.S.6 76, M3.S.6 299); `pr-12m`: 1 LVS short, DRC 332 (M2.S.6 49, M3.S.6 283) | `pr-8`, `pr-10`, `pr-11`, `pr-12m` sign-off |
-| routing | no marker | 1,597 markers at sign-off (`pr-7`: 1,780; `run-2`: 0); `pr-10` without a marker pass: 2,662; `pr-11` after one: 1,093 (3 shorts); `pr-12m` after two more: 906 (1 short) | `pr-8`, `pr-10`, `pr-11`, `pr-12m` sign-off |
+| DRC, LVS | no marker beyond a stock block's | LVS passes; DRC 337 markers in the deck's windows (M2.S.6 63, M3.S.6 250, M4.S.2 24); `run-2` passed both; `pr-10`: 5 LVS shorts in one spot, DRC 570 markers; `pr-11`: 3 LVS shorts, DRC 375 markers (M2.S.6 76, M3.S.6 299); `pr-12m`: 1 LVS short, DRC 332 (M2.S.6 49, M3.S.6 283); `pr-12s`: 3 LVS shorts, DRC 302 (M2.S.6 38, M3.S.6 264) | `pr-8`, `pr-10`, `pr-11`, `pr-12m`, `pr-12s` sign-off |
+| routing | no marker | 1,597 markers at sign-off (`pr-7`: 1,780; `run-2`: 0); `pr-10` without a marker pass: 2,662; `pr-11` after one: 1,093 (3 shorts); `pr-12m` after two more: 906 (1 short); `pr-12s` after a third: 818 (3 shorts) | `pr-8`, `pr-10`, `pr-11`, `pr-12m`, `pr-12s` sign-off |
+
+The whole `signoff run` on `pr-12s` (`signoff run signoff/ssu.toml -D
+build_dir=build/run7 --record`) gave SIGNOFF OPEN with 24 checks passed,
+the clocks check among them, and every miss listed in signoff/pending.
+Open: slack (hold -11.7 ps at FF on one endpoint in `func` and `shift`;
+setup is met at +0.3 ps), routing (818 markers, 3 shorts), LVS (the same 3
+shorts), electrical (8 pins over the slew limit at SS, up to 339.7 ps) and
+DRC (302 markers).
 
 The whole `signoff run` on `pr-12m` (`signoff run signoff/ssu.toml -D
 build_dir=build/run6 --record`) gave SIGNOFF FAIL with 23 checks passed.
@@ -266,9 +277,10 @@ eco/ssu_eco_rtl.patch, which `make eco-src` applies to a copy (eco/README.rst).
   (runs/correlation.rst), to 0.1 ps on `pr-12m`.
 - Clock-pin slew at TT passes again on `pr-12m`: the base revision's marker
   step now keeps clock wires as routed, as the ECO's does.
-- Threshold swaps on the final route (flow/final_swap.tcl) take the setup
-  paths that the rounds left: -30.1 to -17.7 ps on `pr-12m`, with no wire
-  moved.
+- Setup at sign-off: the final swaps (flow/final_swap.tcl) move clock
+  edges with leaf buffers and swap the cells of the paths that the rounds
+  left, with no wire moved: -23.3 to +0.3 ps on `pr-12s` (`pr-12m`, data
+  swaps only: -30.1 to -17.7 ps).
 - Scan flush simulation of all 16 chains on the final netlist, with a cut
   chain that fails it.
 - ECO revision: specification, model switch, bench test (`eco_starts`), RTL
@@ -296,15 +308,16 @@ eco/ssu_eco_rtl.patch, which `make eco-src` applies to a copy (eco/README.rst).
 
 ## Open
 
-- Timing is not closed. The latest sign-off, `pr-12m` (`run-3`'s route
-  after three post-route rounds, four marker passes and the final swaps,
-  runs/third_full_run.rst), reads setup -17.7 ps at SS on 4 endpoints and
-  hold -19.4 ps at FF on one, the same in `shift`. The setup paths run from
-  `u_gather.shift_8[0]_reg` and `start_8_reg` to `u_gather.leads_9`, with
-  every cell but the launching flop SL and the launching leaf 45 ps later
-  than the capturing one. The hold path, `u_ingest.p0_data[209]_reg` to
-  `p1_data[209]_reg`, already has an HB4xp67 and a capturing leaf 95 ps
-  late. `pr-11` read setup -42.9 ps on 62 endpoints and hold -9.7 ps on 27.
+- Hold is not closed. The latest sign-off, `pr-12s` (`run-3`'s route after
+  three post-route rounds, five marker passes and the final swaps,
+  runs/third_full_run.rst), meets setup (+0.3 ps at SS) and misses hold by
+  11.7 ps at FF on one endpoint, the same in `shift`:
+  `u_ingest.p0_data[209]_reg` to `p1_data[209]_reg`, through a NOR2x1 and an
+  HB4xp67. The launching register is an ingest port register, so its leaf
+  may not move, and the capturing leaf is SL already, so only one more
+  delay cell, routed against the held wires, would mend it. `pr-12m` read
+  setup -17.7 ps and hold -19.4 ps, `pr-11` setup -42.9 ps on 62 endpoints
+  and hold -9.7 ps on 27.
   `pr-8`, the release's database, reads setup
   -32.8 ps and hold -130.5 ps at SS on 3,162 endpoints. Hold was repaired
   at the end of the clock-tree stage (8,105 HB4xp67, commit e090f13) and in
@@ -335,17 +348,18 @@ eco/ssu_eco_rtl.patch, which `make eco-src` applies to a copy (eco/README.rst).
   that round's routing broke timing, so its effect on a routed setup round is
   not known. The setup miss stays listed after the rounds of `pr-6`, `pr-7`
   and `pr-8`.
-- `pr-12m` leaves 8 data pins over the slew limit at SS (up to 338.8 ps),
+- `pr-12s` leaves 8 data pins over the slew limit at SS (up to 339.7 ps),
   on nets that the marker passes routed again after the round's repair.
-- `pr-12m`'s one LVS short is between two clock-levelling nets that
-  `pr-11`'s marker pass left and that the marker step then held, since
-  both are clock nets. The step now frees the clock nets of a short that
-  names no signal net; it has not run yet.
+- LVS fails on `pr-12s` with 3 shorts on M2 that its last marker pass's
+  router left among its 27 violations. The short between two clock-levelling
+  nets that `pr-11` and `pr-12m` carried is gone, since the marker step now
+  frees the clock nets of such a short.
 - Routing a change with every other wire held leaves markers that the router
-  does not see: 906 in the `routing` check on `pr-12m` (900 corner
-  spacing, 1 short, which LVS also finds) and 332 in the DRC deck's
-  windows (M2.S.6, M3.S.6), where `run-2` had none; `pr-11` had 1,093 and
-  375, `pr-8` 1,597 and 337. The held copies now carry the router's patch rectangles, which
+  does not see: 818 in the `routing` check on `pr-12s` (807 corner
+  spacing, 3 shorts, which LVS also finds) and 302 in the DRC deck's
+  windows (M2.S.6, M3.S.6), where `run-2` had none; `pr-12m` had 906 and
+  332, `pr-11` 1,093 and 375, `pr-8` 1,597 and 337. Holding the vias as
+  plain rectangles did not help (runs/incremental_route.rst). The held copies now carry the router's patch rectangles, which
   removed the markers between new wires and held patches (568 to 14 in a
   pass), but the router still places its own new patches closer to held
   vias than corner spacing allows. Three ways of routing a change on
@@ -365,7 +379,7 @@ eco/ssu_eco_rtl.patch, which `make eco-src` applies to a copy (eco/README.rst).
 - Data slew reaches 362 ps at SS on one pin of `pr-8`,
   `u_buffer.g_capture[1].captured[86]_reg/D` (`pr-7`: 13 pins, up to
   468 ps), 392 ps on 47 pins of `pr-10`, 362 ps on 8 pins of `pr-11` and
-  338.8 ps on 8 pins of `pr-12m`. Repair keeps a 20% margin on
+  339.7 ps on 8 pins of `pr-12s`. Repair keeps a 20% margin on
   its estimates, and the nets that the marker step or the last round routed
   again were not repaired.
 - The clock trees insert about 580 ps at SS, over the plan's budget of
