@@ -637,7 +637,8 @@ port register behind seven levelling buffers, so its leaf may not move, and
 the capturing leaf is SL already; only a further delay cell, which needs
 routing, would mend it. The third pass mended the clock short but its
 router left three new shorts on M2 among its 27 violations, so LVS still
-fails.
+fails. The scan flush of all 16 chains passes on ``pr-12s``'s netlist (the
+cut chain fails it), and every floorplan, SLVT and scan target is met.
 
 Not run: the views and the ECO on this route.
 

@@ -85,7 +85,8 @@ the clocks check among them, and every miss listed in signoff/pending.
 Open: slack (hold -11.7 ps at FF on one endpoint in `func` and `shift`;
 setup is met at +0.3 ps), routing (818 markers, 3 shorts), LVS (the same 3
 shorts), electrical (8 pins over the slew limit at SS, up to 339.7 ps) and
-DRC (302 markers).
+DRC (302 markers). The scan flush of all 16 chains passes on its netlist
+(the cut chain fails it), and every floorplan, SLVT and scan target is met.
 
 The whole `signoff run` on `pr-12m` (`signoff run signoff/ssu.toml -D
 build_dir=build/run6 --record`) gave SIGNOFF FAIL with 23 checks passed.
