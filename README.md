@@ -11,9 +11,10 @@ control registers sit on APB. The block is hardened flat in ASAP7 at
 
 ![Routed layout](runs/routed.png)
 
-The picture is the routed and filled database of `pr-8`: `run-2`'s route
-(RTL of commit e2f65a5) after three rounds of the post-route stage and one
-pass of the marker step of commit 71162d3. The data banks stand in one row
+The picture is the routed and filled database of `pr-12s`: `run-3`'s route
+(RTL of commit e2f65a5) after three rounds of the post-route stage, five
+marker passes and the final swaps of commit 163bec7, drawn by `make
+image-final` and scaled to 1,500 pixels. The data banks stand in one row
 across the middle, with the index columns and directory macros at the west.
 
 ## Targets and results
@@ -167,8 +168,10 @@ best routed databases that this repository rebuilds, `pr-8` for `ssu` and
 `eco-8` for `ssu_eco`, with the figures in the tables above. Every miss left
 open is listed under "Open" with its cause and the attempts made on it.
 Setup, hold and the routing markers have each had three recorded attempts.
-After the release, `pr-10` on `run-3`'s route closed most of the hold miss
-but not yet the other classes, so the release stays on `pr-8`. `make views` and `make eco-views`
+After the release, `pr-12s` on `run-3`'s route met setup, passed the
+clocks check and took hold to -11.7 ps on one endpoint, but it carries 3
+LVS shorts where `pr-8` passes LVS, and its ECO and views were not run, so
+the release stays on `pr-8`. `make views` and `make eco-views`
 build the hand-off views of both (doc/integration.rst), and the pin order is
 flow/pins/. `pr-8` also needed one step by hand after its marker pass, named
 under "Open", so make does not rebuild its database exactly.
