@@ -143,7 +143,9 @@ $(BUILD_DIR)/detail_route.odb: $(BUILD_DIR)/global_route.odb flow/detail_route.t
 
 # Check a routed database with the router checker and route the nets of its markers again,
 # at most POST_ROUTE_MARKER_PASSES times: $(1) is the database, $(2) the build folder, $(3)
-# the prefix of the logs and reports, and $(4) 1 to keep clock wires as they are
+# the prefix of the logs and reports, and $(4) 1 to keep clock wires as they are. Each pass
+# ends with some router violations, shorts among them, so a last pass routes the nets of the
+# shorts alone, which took pr-12s from 3 shorts to none (runs/third_full_run.rst).
 define route_markers
 	@for pass in $$(seq 1 $$(($(POST_ROUTE_MARKER_PASSES) + 1))); do \
 	  MARKER_DB=$(1) MARKER_REPORT=$(2)/reports/$(3)_markers_$$pass.rpt MARKER_NETS=$(2)/$(3)_nets.txt MARKER_HOLD_CLOCKS=$(4) BUILD_DIR=$(2) \
@@ -152,7 +154,15 @@ define route_markers
 	  if [ $$pass -gt $(POST_ROUTE_MARKER_PASSES) ]; then echo "$(3): markers left after $(POST_ROUTE_MARKER_PASSES) passes"; break; fi; \
 	  MARKER_DB=$(1) MARKER_NETS=$(2)/$(3)_nets.txt MARKER_DRC=$(2)/reports/$(3)_drc_$$pass.rpt BUILD_DIR=$(2) \
 	    $(ROUTE_ENV) $(OPENROAD) -log $(2)/$(3)_$$pass.log flow/route_markers.tcl || exit 1; \
-	done
+	done; \
+	MARKER_REPORT=$(2)/reports/$(3)_markers_$$pass.rpt MARKER_NETS=$(2)/$(3)_short_nets.txt \
+	  $(OPENROAD) -log $(2)/$(3)_shorts.log flow/short_nets.tcl || exit 1; \
+	if [ -s $(2)/$(3)_short_nets.txt ]; then \
+	  MARKER_DB=$(1) MARKER_NETS=$(2)/$(3)_short_nets.txt MARKER_DRC=$(2)/reports/$(3)_drc_shorts.rpt BUILD_DIR=$(2) \
+	    $(ROUTE_ENV) $(OPENROAD) -log $(2)/$(3)_shorts_route.log flow/route_markers.tcl || exit 1; \
+	  MARKER_DB=$(1) MARKER_REPORT=$(2)/reports/$(3)_markers_shorts.rpt MARKER_NETS=$(2)/$(3)_nets.txt MARKER_HOLD_CLOCKS=$(4) BUILD_DIR=$(2) \
+	    $(OPENROAD) -log $(2)/$(3)_check_shorts.log flow/check_markers.tcl || exit 1; \
+	fi
 endef
 
 # Repair and route again in rounds until the extracted timing holds, at most POST_ROUTE_ROUNDS
@@ -170,7 +180,7 @@ $(BUILD_DIR)/post_route.odb: $(BUILD_DIR)/detail_route.odb flow/post_route.tcl f
 # Route the nets of the router checker's markers again, at most POST_ROUTE_MARKER_PASSES times.
 # Clock nets keep their wires: pr-11's marker pass routed a leaf net again as a signal net, and
 # 20 clock pins on it rose to 123.7 ps of slew at TT (runs/third_full_run.rst).
-$(BUILD_DIR)/clean_route.odb: $(BUILD_DIR)/post_route.odb flow/markers.tcl flow/check_markers.tcl flow/route_markers.tcl flow/route_changes.tcl
+$(BUILD_DIR)/clean_route.odb: $(BUILD_DIR)/post_route.odb flow/markers.tcl flow/check_markers.tcl flow/route_markers.tcl flow/short_nets.tcl flow/route_changes.tcl
 	cp $< $@
 	$(call route_markers,$@,$(BUILD_DIR),clean_route,1)
 
@@ -314,7 +324,7 @@ $(ECO_DIR)/change/change.tcl: $(ECO_START)/final.v eco/derive_change.py
 $(ECO_DIR)/eco_routed.odb: $(ECO_START)/final.odb $(ECO_START)/final.spef $(ECO_START)/bands.tcl $(ECO_DIR)/change/change.tcl flow/eco.tcl flow/eco_endpoints.tcl flow/routing.tcl flow/check_wires.tcl flow/route_changes.tcl $(FLOW_SCRIPTS)
 	BUILD_DIR=$(ECO_START) ECO_DIR=$(ECO_DIR) $(ROUTE_ENV) $(OPENROAD) -log $(ECO_DIR)/eco.log flow/eco.tcl
 
-$(ECO_DIR)/eco_clean.odb: $(ECO_DIR)/eco_routed.odb flow/markers.tcl flow/check_markers.tcl flow/route_markers.tcl flow/route_changes.tcl
+$(ECO_DIR)/eco_clean.odb: $(ECO_DIR)/eco_routed.odb flow/markers.tcl flow/check_markers.tcl flow/route_markers.tcl flow/short_nets.tcl flow/route_changes.tcl
 	cp $< $@
 	$(call route_markers,$@,$(ECO_DIR),eco_clean,1)
 
