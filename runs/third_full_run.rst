@@ -640,6 +640,25 @@ router left three new shorts on M2 among its 27 violations, so LVS still
 fails. The scan flush of all 16 chains passes on ``pr-12s``'s netlist (the
 cut chain fails it), and every floorplan, SLVT and scan target is met.
 
+A pass on the shorts alone
+--------------------------
+
+Each marker pass ends with 19 to 31 router violations, and in
+``pr-12s`` three of them were the shorts that LVS found. One more pass on
+``pr-12s``'s cleaned route that freed only the six nets of those shorts
+(``pr-12t``) routed them in 4.0 min to one router violation, a metal
+spacing marker, and the checker went from 1,219 markers with 3 shorts to
+1,213 with none::
+
+  check_markers:   817 Corner Spacing
+  check_markers:    71 Metal Spacing
+  check_markers:   292 Lef58EolKeepOut
+  check_markers: 1213 markers on 1145 signal nets
+
+The marker step now ends with such a pass whenever its last check finds a
+short (flow/short_nets.tcl). ``pr-12t``'s final stage and a sign-off run
+were started at the end of the session and are not recorded.
+
 Not run: the views and the ECO on this route.
 
 Results

@@ -216,7 +216,8 @@ nets' estimated wire resistance and capacitance raised by
 `POST_ROUTE_WIRE_SCALE` (1.2). The `clean_route` step then checks the whole die with
 the router's checker and routes the nets of its markers again, up to
 `POST_ROUTE_MARKER_PASSES` (4) times, with clock nets kept as routed
-unless a short names no signal net. The ECO does the same before its fill.
+unless a short names no signal net, and ends with one pass on the nets of
+any short that is left. The ECO does the same before its fill.
 The final stage ends with a session of its own (flow/final_swap.tcl) that
 swaps the L cells of failing setup paths on the final route to SL, keeping
 `FINAL_SWAP_HOLD_GUARD` (15 ps) of hold slack, and SL cells on hold misses
@@ -355,7 +356,9 @@ eco/ssu_eco_rtl.patch, which `make eco-src` applies to a copy (eco/README.rst).
 - `pr-12s` leaves 8 data pins over the slew limit at SS (up to 339.7 ps),
   on nets that the marker passes routed again after the round's repair.
 - LVS fails on `pr-12s` with 3 shorts on M2 that its last marker pass's
-  router left among its 27 violations. The short between two clock-levelling
+  router left among its 27 violations. One more pass on the six nets of
+  those shorts left none in the router checker (`pr-12t`, not signed off),
+  and the marker step now ends with such a pass. The short between two clock-levelling
   nets that `pr-11` and `pr-12m` carried is gone, since the marker step now
   frees the clock nets of such a short.
 - Routing a change with every other wire held leaves markers that the router
