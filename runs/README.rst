@@ -113,7 +113,7 @@ post-route stage (``POST_ROUTE_ROUNDS=1``), the ``clean_route`` step
 d5521d8 (``make -o``); its post-route WNS and hold are the estimates after
 repair, and its DRC column there is the router's own count.
 ``163bec7+`` (``pr-12t``) is that commit's flow/route_markers.tcl run outside
-make on the nets of ``pr-12s``'s shorts, which the next commit made the
+make on the nets of ``pr-12s``'s shorts, which commit 29a7560 made the
 marker step's last pass.
 ``pr-12s`` took ``pr-12m``'s cleaned route and ran one more pass of the
 marker step's scripts (flow/check_markers.tcl and flow/route_markers.tcl)
