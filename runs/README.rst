@@ -91,7 +91,9 @@ pr-12m     7f6f17a      sign-off         -17.7        -45         -19.4   n/a   
 pr-12s     163bec7      clean route      n/a          n/a         n/a     n/a        1,219   pr-12m's route, a third marker pass on 1,278 nets (the two clock nets of its short freed): checker 1,333 to 1,219, 3 shorts; 27 router violations left after 33.5 min
 pr-12s     163bec7      final            +0.3         0.0         -11.7   n/a        n/a     final swaps: 9 leaf buffers and 18 cells to SL, setup -23.3 to +0.3 ps, hold -19.1 to -11.7 ps; 101,402 cells, 61.3%; SLVT 7.0%
 pr-12s     163bec7      sign-off         +0.3         0           -11.7   n/a        818     SIGNOFF OPEN, 24 pass: setup met; open hold (1 endpoint), routing 818 (3 shorts), LVS 3 shorts, slew 8 pins, DRC 302
-pr-12t     163bec7+     clean route      n/a          n/a         n/a     n/a        1,213   pr-12s's cleaned route, one pass on the 6 nets of its shorts: 4.0 min, 1 router violation; checker 1,219 to 1,213, shorts 3 to 0; final stage and sign-off not recorded
+pr-12t     163bec7+     clean route      n/a          n/a         n/a     n/a        1,213   pr-12s's cleaned route, one pass on the 6 nets of its shorts: 4.0 min, 1 router violation; checker 1,219 to 1,213, shorts 3 to 0
+pr-12t     163bec7+     final            +0.3         0.0         -11.7   n/a        n/a     final swaps as pr-12s (9 leaf buffers, 18 cells); 101,402 cells
+pr-12t     163bec7+     sign-off         +0.3         0           -11.7   n/a        812     LVS passes (fails only on its stale row, removed); open hold (1 endpoint), routing 812 (no short), slew 8 pins, DRC 300
 =========  ===========  ===============  ===========  ==========  ======  =========  ======  ==========================================
 
 ``5a55aac+`` (``cts-h``) is that commit's flow with runs/trials/cts_hold.patch.
@@ -114,7 +116,9 @@ d5521d8 (``make -o``); its post-route WNS and hold are the estimates after
 repair, and its DRC column there is the router's own count.
 ``163bec7+`` (``pr-12t``) is that commit's flow/route_markers.tcl run outside
 make on the nets of ``pr-12s``'s shorts, which commit 29a7560 made the
-marker step's last pass.
+marker step's last pass, then that commit's final stage and GDS (``make
+-o``) and ``signoff run signoff/ssu.toml -D build_dir=build/run8 --out
+build/signoff-run8``, without ``--record``.
 ``pr-12s`` took ``pr-12m``'s cleaned route and ran one more pass of the
 marker step's scripts (flow/check_markers.tcl and flow/route_markers.tcl)
 outside make, then the final stage and the GDS of commit 163bec7 (``make -o``), and

@@ -52,8 +52,9 @@ swaps on the final route (`pr-12m`, commit 7f6f17a) took sign-off setup to
 906 with 1 short, and closed the clock-pin slew. One more marker pass and
 final swaps that also move clock edges with leaf buffers (`pr-12s`, commit
 163bec7) met setup at sign-off (+0.3 ps) and took hold to -11.7 ps on one
-endpoint, with 818 routing markers and 3 shorts left.
-Every miss of the latest sign-off run (`pr-12s`) stands in signoff/pending;
+endpoint, with 818 routing markers and 3 shorts left. A last marker pass on
+the nets of those shorts (`pr-12t`) passed LVS and left 812 markers.
+Every miss of the latest sign-off run (`pr-12t`) stands in signoff/pending;
 release 1.0 keeps `pr-8`.
 
 | target | limit | measured | run, commit |
@@ -77,8 +78,14 @@ release 1.0 keeps `pr-8`.
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | `make function`, bab50ea |
 | global route overflow | none | 0 | `run-2` |
 | static IR drop | at most 3% per rail | 2.17% (15.2 mV, VDD) | `pr-8` sign-off |
-| DRC, LVS | no marker beyond a stock block's | LVS passes; DRC 337 markers in the deck's windows (M2.S.6 63, M3.S.6 250, M4.S.2 24); `run-2` passed both; `pr-10`: 5 LVS shorts in one spot, DRC 570 markers; `pr-11`: 3 LVS shorts, DRC 375 markers (M2.S.6 76, M3.S.6 299); `pr-12m`: 1 LVS short, DRC 332 (M2.S.6 49, M3.S.6 283); `pr-12s`: 3 LVS shorts, DRC 302 (M2.S.6 38, M3.S.6 264) | `pr-8`, `pr-10`, `pr-11`, `pr-12m`, `pr-12s` sign-off |
-| routing | no marker | 1,597 markers at sign-off (`pr-7`: 1,780; `run-2`: 0); `pr-10` without a marker pass: 2,662; `pr-11` after one: 1,093 (3 shorts); `pr-12m` after two more: 906 (1 short); `pr-12s` after a third: 818 (3 shorts) | `pr-8`, `pr-10`, `pr-11`, `pr-12m`, `pr-12s` sign-off |
+| DRC, LVS | no marker beyond a stock block's | LVS passes; DRC 337 markers in the deck's windows (M2.S.6 63, M3.S.6 250, M4.S.2 24); `run-2` passed both; `pr-10`: 5 LVS shorts in one spot, DRC 570 markers; `pr-11`: 3 LVS shorts, DRC 375 markers (M2.S.6 76, M3.S.6 299); `pr-12m`: 1 LVS short, DRC 332 (M2.S.6 49, M3.S.6 283); `pr-12s`: 3 LVS shorts, DRC 302 (M2.S.6 38, M3.S.6 264); `pr-12t`: LVS passes, DRC 300 (M2.S.6 36, M3.S.6 264) | `pr-8`, `pr-10`, `pr-11`, `pr-12m`, `pr-12s`, `pr-12t` sign-off |
+| routing | no marker | 1,597 markers at sign-off (`pr-7`: 1,780; `run-2`: 0); `pr-10` without a marker pass: 2,662; `pr-11` after one: 1,093 (3 shorts); `pr-12m` after two more: 906 (1 short); `pr-12s` after a third: 818 (3 shorts); `pr-12t` after a pass on the shorts: 812 (no short) | `pr-8`, `pr-10`, `pr-11`, `pr-12m`, `pr-12s`, `pr-12t` sign-off |
+
+The `signoff run` on `pr-12t` (`signoff run signoff/ssu.toml -D
+build_dir=build/run8 --out build/signoff-run8`, without `--record`) passed
+LVS, which failed only on its stale pending row, now removed. Its slack,
+electrical and DRC figures are `pr-12s`'s or within 2 markers of them, and
+routing has 812 markers with no short.
 
 The whole `signoff run` on `pr-12s` (`signoff run signoff/ssu.toml -D
 build_dir=build/run7 --record`) gave SIGNOFF OPEN with 24 checks passed,
@@ -355,10 +362,10 @@ eco/ssu_eco_rtl.patch, which `make eco-src` applies to a copy (eco/README.rst).
   and `pr-8`.
 - `pr-12s` leaves 8 data pins over the slew limit at SS (up to 339.7 ps),
   on nets that the marker passes routed again after the round's repair.
-- LVS fails on `pr-12s` with 3 shorts on M2 that its last marker pass's
+- LVS: `pr-12s` failed with 3 shorts on M2 that its last marker pass's
   router left among its 27 violations. One more pass on the six nets of
-  those shorts left none in the router checker (`pr-12t`, not signed off),
-  and the marker step now ends with such a pass. The short between two clock-levelling
+  those shorts (`pr-12t`) passed LVS at sign-off, and the marker step now
+  ends with such a pass. The short between two clock-levelling
   nets that `pr-11` and `pr-12m` carried is gone, since the marker step now
   frees the clock nets of such a short.
 - Routing a change with every other wire held leaves markers that the router
