@@ -175,10 +175,10 @@ best routed databases that this repository rebuilds, `pr-8` for `ssu` and
 `eco-8` for `ssu_eco`, with the figures in the tables above. Every miss left
 open is listed under "Open" with its cause and the attempts made on it.
 Setup, hold and the routing markers have each had three recorded attempts.
-After the release, `pr-12s` on `run-3`'s route met setup, passed the
-clocks check and took hold to -11.7 ps on one endpoint, but it carries 3
-LVS shorts where `pr-8` passes LVS, and its ECO and views were not run, so
-the release stays on `pr-8`. `make views` and `make eco-views`
+After the release, `pr-12t` on `run-3`'s route met setup and passed LVS and
+the clocks check, with hold -11.7 ps on one endpoint, but its ECO and views
+were not run and its last marker passes ran outside make, so the release
+stays on `pr-8`. `make views` and `make eco-views`
 build the hand-off views of both (doc/integration.rst), and the pin order is
 flow/pins/. `pr-8` also needed one step by hand after its marker pass, named
 under "Open", so make does not rebuild its database exactly.
@@ -279,6 +279,9 @@ eco/ssu_eco_rtl.patch, which `make eco-src` applies to a copy (eco/README.rst).
   sign-off: the clock-pin slew repair after routing no longer gives a port
   register a leaf buffer of its own unless its slew nears the TT limit.
 - LVS passes on `pr-8`, and clock-pin slew stays under 60 ps at TT.
+- LVS passes again on `pr-12t`: the marker step frees the clock nets of a
+  short between clock nets and ends with a pass on the nets of any short
+  left (`pr-12s` had 3 shorts from its last pass's router).
 - Port registers are back inside the window on `pr-11` (latest +37.8 ps),
   where `pr-10` had 50 outside: the round upsizes a leaf that holds a port
   register more than 35 ps late.
@@ -362,12 +365,6 @@ eco/ssu_eco_rtl.patch, which `make eco-src` applies to a copy (eco/README.rst).
   and `pr-8`.
 - `pr-12s` leaves 8 data pins over the slew limit at SS (up to 339.7 ps),
   on nets that the marker passes routed again after the round's repair.
-- LVS: `pr-12s` failed with 3 shorts on M2 that its last marker pass's
-  router left among its 27 violations. One more pass on the six nets of
-  those shorts (`pr-12t`) passed LVS at sign-off, and the marker step now
-  ends with such a pass. The short between two clock-levelling
-  nets that `pr-11` and `pr-12m` carried is gone, since the marker step now
-  frees the clock nets of such a short.
 - Routing a change with every other wire held leaves markers that the router
   does not see: 818 in the `routing` check on `pr-12s` (807 corner
   spacing, 3 shorts, which LVS also finds) and 302 in the DRC deck's
