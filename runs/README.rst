@@ -93,7 +93,7 @@ pr-12s     163bec7      final            +0.3         0.0         -11.7   n/a   
 pr-12s     163bec7      sign-off         +0.3         0           -11.7   n/a        818     SIGNOFF OPEN, 24 pass: setup met; open hold (1 endpoint), routing 818 (3 shorts), LVS 3 shorts, slew 8 pins, DRC 302
 pr-12t     163bec7+     clean route      n/a          n/a         n/a     n/a        1,213   pr-12s's cleaned route, one pass on the 6 nets of its shorts: 4.0 min, 1 router violation; checker 1,219 to 1,213, shorts 3 to 0
 pr-12t     163bec7+     final            +0.3         0.0         -11.7   n/a        n/a     final swaps as pr-12s (9 leaf buffers, 18 cells); 101,402 cells
-pr-12t     163bec7+     sign-off         +0.3         0           -11.7   n/a        812     LVS passes (fails only on its stale row, removed); open hold (1 endpoint), routing 812 (no short), slew 8 pins, DRC 300
+pr-12t     163bec7+     sign-off         +0.3         0           -11.7   n/a        812     SIGNOFF FAIL, 25 pass, only on the stale LVS row (removed); clocks pass; open hold (1 endpoint), routing 812 (no short), slew 8 pins, DRC 300
 =========  ===========  ===============  ===========  ==========  ======  =========  ======  ==========================================
 
 ``5a55aac+`` (``cts-h``) is that commit's flow with runs/trials/cts_hold.patch.

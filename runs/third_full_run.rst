@@ -658,8 +658,8 @@ spacing marker, and the checker went from 1,219 markers with 3 shorts to
 The marker step now ends with such a pass whenever its last check finds a
 short (flow/short_nets.tcl). ``pr-12t``'s final stage gave the same timing
 as ``pr-12s`` (setup +0.3 ps, hold -11.7 ps after the same swaps), and its
-sign-off run passed LVS, which failed only on its stale pending row, now
-removed. Routing has 812 markers and no short, and the DRC deck 300
+sign-off run gave SIGNOFF FAIL with 25 checks passed, the clocks check and
+LVS among them, failing only on the stale LVS pending row, now removed. Routing has 812 markers and no short, and the DRC deck 300
 (M2.S.6 36, M3.S.6 264).
 
 Not run: the views and the ECO on this route.

@@ -82,8 +82,9 @@ release 1.0 keeps `pr-8`.
 | routing | no marker | 1,597 markers at sign-off (`pr-7`: 1,780; `run-2`: 0); `pr-10` without a marker pass: 2,662; `pr-11` after one: 1,093 (3 shorts); `pr-12m` after two more: 906 (1 short); `pr-12s` after a third: 818 (3 shorts); `pr-12t` after a pass on the shorts: 812 (no short) | `pr-8`, `pr-10`, `pr-11`, `pr-12m`, `pr-12s`, `pr-12t` sign-off |
 
 The `signoff run` on `pr-12t` (`signoff run signoff/ssu.toml -D
-build_dir=build/run8 --out build/signoff-run8`, without `--record`) passed
-LVS, which failed only on its stale pending row, now removed. Its slack,
+build_dir=build/run8 --out build/signoff-run8`, without `--record`) gave SIGNOFF FAIL with 25 checks
+passed, the clocks check and LVS among them; it failed only on the stale
+LVS pending row, now removed. Its slack,
 electrical and DRC figures are `pr-12s`'s or within 2 markers of them, and
 routing has 812 markers with no short.
 
