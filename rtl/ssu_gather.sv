@@ -211,6 +211,55 @@ module ssu_gather #(
   assign issue_emit = issue_empty | (issue_shift == 4'd0) | ~issue_start | ~need_second;
   assign early_return = issue_valid & ~issue_emit;
 
+  // The job's last read ends its packet, whatever the running count says: the
+  // count agrees with the read bound only for a range inside one stored
+  // string. Each stage keeps whether its token is the active job's latest read
+  // (latest_*), and finish marks that token's beat to end the packet
+  // (job_end_*). The latest read of a job waiting on its end lookup is at
+  // most six cycles old when the lookup decides the job ends (the lookup
+  // leaves the rank a fixed six cycles after the job, and a lookup job always
+  // reads its second window), so the mark reaches it at the latest in the
+  // output register.
+  logic        issue_latest;
+  logic        latest_6;
+  logic        latest_7;
+  logic        latest_8;
+  logic        latest_9;
+  logic        latest_10;
+  logic        job_end_6;
+  logic        job_end_7;
+  logic        job_end_8;
+  logic        job_end_9;
+  logic        latest_kept;
+
+  assign latest_kept = ~continue_read & ~finish;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_latest <= 1'b0;
+      latest_6 <= 1'b0;
+      latest_7 <= 1'b0;
+      latest_8 <= 1'b0;
+      latest_9 <= 1'b0;
+      latest_10 <= 1'b0;
+      job_end_6 <= 1'b0;
+      job_end_7 <= 1'b0;
+      job_end_8 <= 1'b0;
+      job_end_9 <= 1'b0;
+    end else begin
+      issue_latest <= start_read | continue_read;
+      latest_6 <= issue_valid & issue_latest & latest_kept;
+      latest_7 <= latest_6 & latest_kept;
+      latest_8 <= latest_7 & latest_kept;
+      latest_9 <= latest_8 & latest_kept;
+      latest_10 <= latest_9 & latest_kept;
+      job_end_6 <= issue_valid & issue_latest & finish;
+      job_end_7 <= job_end_6 | (latest_6 & finish);
+      job_end_8 <= job_end_7 | (latest_7 & finish);
+      job_end_9 <= job_end_8 | (latest_8 & finish);
+    end
+  end
+
   // Beat slots
   logic        late_return;
   logic [SLOT_WIDTH-1:0] slots_next;
@@ -551,6 +600,8 @@ module ssu_gather #(
     last_out = 1'b0;
     if (empty_9) begin
       last_out = 1'b1;
+    end else if (job_end_9 || (latest_9 && finish)) begin
+      last_out = 1'b1;
     end else if (!load && spill) begin
       last_out = 1'b1;
     end else if (!wanted_large && ({9'd0, beat_leads} > wanted)) begin
@@ -593,9 +644,11 @@ module ssu_gather #(
     .gated_clk   (gated_clk_10)
   );
 
+  logic beat_last_q;
+
   always_ff @(posedge gated_clk_10) begin
     beat_data <= data_9;
-    beat_last <= last_out;
+    beat_last_q <= last_out;
     if (empty_9) begin
       beat_keep <= 64'd0;
     end else if (!load && spill) begin
@@ -612,5 +665,9 @@ module ssu_gather #(
       beat_valid <= beat_out;
     end
   end
+
+  // A job that ends while its latest read's beat is in the output register
+  // ends the packet there
+  assign beat_last = beat_last_q | (beat_valid & latest_10 & finish);
 
 endmodule

@@ -497,6 +497,7 @@ module ssu_ingest (
   end
 
   logic [7:0]  p4_beat;
+  logic        p4_beat_ok;
   logic [10:0] p4_base_block;
   logic [10:0] p4_next_entry;
   logic        p4_first;
@@ -508,6 +509,7 @@ module ssu_ingest (
     idx_wr_beat <= p3_beat;
     idx_wr_data <= {prefix_field, beat_base, p3_lead};
     p4_beat <= p3_beat;
+    p4_beat_ok <= p3_beat_ok;
     p4_base_block <= base_block;
     p4_next_entry <= next_entry;
     p4_first <= p3_first;
@@ -559,7 +561,10 @@ module ssu_ingest (
   // The macro has no write mask, so the open row is kept here and always
   // written whole. A beat adds at most four entries, so it completes at most
   // one row; a partial row left by a stored string is written in the next
-  // cycle at the latest.
+  // cycle at the latest. Beats past beat 255 belong to a dropped string and
+  // neither fill the row nor move the entry, so the code-point counts of
+  // such a string, which wrap past 32,767, never reach the rows of the
+  // stored strings.
   logic [10:0] dir_entry;
   logic [3:0][7:0] dir_row_data;
   logic [3:0][7:0] dir_row_saved;
@@ -581,9 +586,9 @@ module ssu_ingest (
     row_now = entry_before[10:2];
     row_end = p4_next_entry[2:0] - {entry_before[2], 2'd0};
     for (int j = 0; j < 8; j++) begin
-      slot_fill[j] = p4_valid & (3'(j) >= {1'b0, entry_before[1:0]}) & (3'(j) < row_end);
+      slot_fill[j] = p4_valid & p4_beat_ok & (3'(j) >= {1'b0, entry_before[1:0]}) & (3'(j) < row_end);
     end
-    row_complete = p4_valid & row_end[2];
+    row_complete = p4_valid & p4_beat_ok & row_end[2];
     for (int j = 0; j < 4; j++) begin
       row_filled[j] = slot_fill[j] ? p4_beat : dir_row_data[j];
       row_carry[j] = slot_fill[j + 4] ? p4_beat : 8'd0;
@@ -604,8 +609,10 @@ module ssu_ingest (
       flush_pending <= flush_pending_next;
       if (swap_commit) begin
         dir_entry <= 11'd0;
-      end else if (p4_valid) begin
-        dir_entry <= dropped_end ? p4_base_block : p4_next_entry;
+      end else if (dropped_end) begin
+        dir_entry <= p4_base_block;
+      end else if (p4_valid & p4_beat_ok) begin
+        dir_entry <= p4_next_entry;
       end
     end
   end
