@@ -69,10 +69,10 @@
     "plusargs": [
       "+test=workload",
       "+test=short_strings",
-      "+test=full_half",
+      "+test=full_half,long_drops",
       "+test=short_substrings",
       "+test=resets",
-      "+test=straddle",
+      "+test=straddle,outside_ranges",
       "+test=swap",
       "+test=bounds,eco_starts",
       "+test=backpressure +seed=1",

@@ -143,6 +143,7 @@ package ssu_model_pkg;
     bit beat_written [HALF_BEATS];
     bit byte_used [HALF_BYTES];
     int code_address [int];
+    bit described [int];
     int fill_beats;
     int next_base;
     int stored;
@@ -174,6 +175,8 @@ package ssu_model_pkg;
     bit swap;
     int swap_batch;
     logic [63:0] query;
+    // SUBSTRING outside every stored string: result and packet contents not specified
+    bit loose;
   endclass
 
   class ssu_model;
@@ -261,6 +264,11 @@ package ssu_model_pkg;
       return wanted == 0;
     endfunction
 
+    // Base/16 and code points of a string, as one key
+    function int string_key(int base16, int code_points);
+      return base16 * 32768 + code_points;
+    endfunction
+
     // Ingest one string into the batch that its descriptor names
     function logic [63:0] ingest(beat_t beats [$], int batch_number);
       ssu_batch fill;
@@ -345,6 +353,7 @@ package ssu_model_pkg;
         end
       end
 
+      fill.described[string_key(base / 16, code_points)] = 1'b1;
       descriptor[63:62] = DSC_STORED;
       descriptor[52:45] = 8'(fill.fill_beats);
       descriptor[44:35] = 10'(base / 16);
@@ -371,6 +380,7 @@ package ssu_model_pkg;
       expect_item.query = word;
       expect_item.packet = 1'b0;
       expect_item.swap = 1'b0;
+      expect_item.loose = 1'b0;
       expect_item.result_mask = '1;
       opcode = word[63:62];
       status = RES_OK;
@@ -436,6 +446,11 @@ package ssu_model_pkg;
         end
         if (start < 1) begin
           status = RES_START;
+        end else if (!batch(read_batch).described.exists(string_key(base / 16, string_length))) begin
+          // Status and N are left open, and the packet is judged only for its framing
+          expect_item.packet = 1'b1;
+          expect_item.loose = 1'b1;
+          expect_item.result_mask = 64'hFCFF_FFFF_FFFF_0000;
         end else begin
           expect_item.packet = 1'b1;
           if (length == 0 || start > string_length) begin

@@ -103,6 +103,18 @@ package ssu_stimulus_pkg;
       return bytes;
     endfunction
 
+    // Four-byte code points F0, second, a third byte counting from 80, fourth
+    function bytes_t four_byte_text(int code_points, byte unsigned second, byte unsigned fourth);
+      bytes_t bytes;
+      for (int index = 0; index < code_points; index++) begin
+        bytes.push_back(8'hF0);
+        bytes.push_back(second);
+        bytes.push_back(8'h80 + 8'(index % 64));
+        bytes.push_back(fourth);
+      end
+      return bytes;
+    endfunction
+
     function bytes_t ascii_text(string text);
       bytes_t bytes;
       for (int index = 0; index < text.len(); index++) begin

@@ -150,6 +150,9 @@ module ssu_tb;
   // Scoreboard
   ssu_expect expect_results [$];
   beat_t expect_beats [$];
+  ssu_expect expect_beat_owner [$];
+  int loose_beats = 0;
+  int loose_count = 0;
   ssu_received pending_strings [$];
   ssu_received current_string;
   ssu_known known_strings [$];
@@ -319,11 +322,17 @@ module ssu_tb;
     ssu_expect expect_item;
     expect_item = model.query(qry_data);
     expect_results.push_back(expect_item);
-    if (expect_item.packet) begin
+    if (expect_item.packet && expect_item.loose) begin
+      // One placeholder stands for the whole packet, whatever its length
+      expect_beats.push_back('0);
+      expect_beat_owner.push_back(expect_item);
+      loose_count++;
+    end else if (expect_item.packet) begin
       beats_t beats;
       beats = stimulus.packet_beats(expect_item.bytes);
       foreach (beats[index]) begin
         expect_beats.push_back(beats[index]);
+        expect_beat_owner.push_back(null);
       end
     end
     if (qry_data[63:62] == OP_SWAP) begin
@@ -349,6 +358,9 @@ module ssu_tb;
     if (((res_data ^ expect_item.result) & expect_item.result_mask) != 0) begin
       fail($sformatf("result for query %h: expected %h (mask %h), seen %h",
                      expect_item.query, expect_item.result, expect_item.result_mask, res_data));
+    end
+    if (expect_item.loose && res_data[57:56] != RES_OK) begin
+      drop_loose_packet(expect_item);
     end
     if (expect_item.swap) begin
       swap_counts_seen[expect_item.swap_batch] = int'(res_data[15:0]);
@@ -426,13 +438,66 @@ module ssu_tb;
     ingest_last = cycle;
   endfunction
 
+  // A SUBSTRING outside every stored string that fails sends no packet, so its placeholder goes
+  function automatic void drop_loose_packet(ssu_expect expect_item);
+    if (res_data[15:0] != 16'd0) begin
+      fail($sformatf("result %h for query %h: status %0d with N %0d", res_data, expect_item.query,
+                     res_data[57:56], res_data[15:0]));
+    end
+    if (model.error_count != 32'hFFFF_FFFF) begin
+      model.error_count++;
+    end
+    model.events[2] = 1'b1;
+    foreach (expect_beat_owner[index]) begin
+      if (expect_beat_owner[index] == expect_item) begin
+        if (index == 0 && loose_beats > 0) begin
+          fail($sformatf("packet begun for query %h, whose result %h has status %0d", expect_item.query, res_data,
+                         res_data[57:56]));
+        end
+        expect_beats.delete(index);
+        expect_beat_owner.delete(index);
+        if (index == 0) begin
+          loose_beats = 0;
+        end
+        return;
+      end
+    end
+    fail($sformatf("packet sent for query %h, whose result %h has status %0d", expect_item.query, res_data,
+                   res_data[57:56]));
+  endfunction
+
+  // A beat of a packet whose bytes are not specified, judged for its framing alone
+  function automatic void take_loose_beat();
+    if (!m_axis_tlast && m_axis_tkeep !== '1) begin
+      fail($sformatf("beat %0d of the packet for query %h: keep %h without TLAST", loose_beats,
+                     expect_beat_owner[0].query, m_axis_tkeep));
+    end
+    if (m_axis_tlast && ((m_axis_tkeep & (m_axis_tkeep + 64'd1)) !== 64'd0 ||
+                         (loose_beats > 0 && m_axis_tkeep == '0))) begin
+      fail($sformatf("last beat %0d of the packet for query %h: keep %h", loose_beats, expect_beat_owner[0].query,
+                     m_axis_tkeep));
+    end
+    loose_beats++;
+    if (m_axis_tlast) begin
+      void'(expect_beats.pop_front());
+      void'(expect_beat_owner.pop_front());
+      loose_beats = 0;
+    end
+  endfunction
+
   function automatic void take_output();
     beat_t expected;
     if (expect_beats.size() == 0) begin
       fail($sformatf("output beat (keep %h last %0d) with no SUBSTRING outstanding", m_axis_tkeep, m_axis_tlast));
       return;
     end
+    if (expect_beat_owner[0] != null) begin
+      take_loose_beat();
+      count_output();
+      return;
+    end
     expected = expect_beats.pop_front();
+    void'(expect_beat_owner.pop_front());
     if (m_axis_tkeep !== expected.keep || m_axis_tlast !== expected.last) begin
       fail($sformatf("output beat: expected keep %h last %0d, seen keep %h last %0d",
                      expected.keep, expected.last, m_axis_tkeep, m_axis_tlast));
@@ -448,6 +513,10 @@ module ssu_tb;
         end
       end
     end
+    count_output();
+  endfunction
+
+  function automatic void count_output();
     output_count++;
     if (output_first < 0) begin
       output_first = cycle;
@@ -461,6 +530,8 @@ module ssu_tb;
     query_queue.delete();
     expect_results.delete();
     expect_beats.delete();
+    expect_beat_owner.delete();
+    loose_beats = 0;
     pending_strings.delete();
     current_string = null;
     known_strings.delete();
@@ -957,6 +1028,9 @@ module ssu_tb;
     wait_cycles(8);
     if (empty_data_count > 0) begin
       progress($sformatf("%0d empty output beats", empty_data_count));
+    end
+    if (loose_count > 0) begin
+      progress($sformatf("%0d SUBSTRINGs outside every stored string", loose_count));
     end
     progress($sformatf("done: %0d pass-through checks, %0d errors", pass_checks, error_total));
     if (error_total == 0) begin
@@ -2164,6 +2238,346 @@ module ssu_tb;
     end
   endtask
 
+  // A SUBSTRING with its string fields given, and a start and length that need no saturation
+  function automatic logic [63:0] make_range(bit half, int base16, int string_length, int start, int length);
+    return substring_query(half, base16, string_length, 16'(start), 16'(length), next_tag());
+  endfunction
+
+  // A SUBSTRING near a stored string, with a base or string length that its descriptor does not give
+  function automatic logic [63:0] random_outside(ssu_known known);
+    int count;
+    int base16;
+    int string_length;
+    int start;
+    int length;
+    count = known.code_points;
+    base16 = known.base16;
+    case (stimulus.range(0, 4))
+      0: begin
+        string_length = count + stimulus.range(1, 30);
+        start = stimulus.range(count + 1, count + 30);
+        length = stimulus.range(1, 40);
+      end
+      1: begin
+        string_length = 16384;
+        start = stimulus.range(1, count + 80);
+        length = stimulus.percent(20) ? 65535 : stimulus.range(1, 150);
+      end
+      2: begin
+        base16 = stimulus.range(0, 1023);
+        string_length = stimulus.range(0, 16384);
+        start = stimulus.range(1, 300);
+        length = stimulus.range(0, 300);
+      end
+      3: begin
+        base16 = (known.base16 + stimulus.range(1, 4)) % 1024;
+        string_length = stimulus.range(1, 200);
+        start = stimulus.range(1, 40);
+        length = stimulus.range(1, 60);
+      end
+      default: begin
+        string_length = stimulus.range(16385, 32767);
+        start = stimulus.range(1, count + 40);
+        length = stimulus.range(1, 100);
+      end
+    endcase
+    return make_range(half_of(known.batch), base16, string_length, start, length);
+  endfunction
+
+  // Queries back to back, then one result each in query order and one packet per SUBSTRING with status OK
+  task automatic outside_case(string label, logic [63:0] words [$], int limit, output int packet_bytes [$]);
+    int waited;
+    int kept;
+    int ok_substrings;
+    string sizes;
+
+    case_beats.delete();
+    case_results.delete();
+    case_watch = 1'b1;
+    foreach (words[index]) begin
+      push_query(words[index]);
+    end
+    waited = 0;
+    while (!core_idle() && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    wait_cycles(20);
+    case_watch = 1'b0;
+
+    // Results
+    if (case_results.size() != words.size()) begin
+      fail($sformatf("%s: %0d results for %0d queries after %0d cycles", label, case_results.size(), words.size(),
+                     waited));
+    end
+    ok_substrings = 0;
+    foreach (case_results[index]) begin
+      if (index < words.size() && (case_results[index][63:60] != words[index][3:0] ||
+                                   case_results[index][59:58] != words[index][63:62])) begin
+        fail($sformatf("%s: result %0d is %h, expected tag %0d and opcode %0d of query %h", label, index,
+                       case_results[index], words[index][3:0], words[index][63:62], words[index]));
+      end
+      if (case_results[index][59:58] == OP_SUBSTRING && case_results[index][57:56] == RES_OK) begin
+        ok_substrings++;
+      end
+    end
+
+    // Packets, split at TLAST
+    packet_bytes.delete();
+    kept = 0;
+    foreach (case_beats[index]) begin
+      kept += $countones(case_beats[index].keep);
+      if (case_beats[index].last) begin
+        packet_bytes.push_back(kept);
+        kept = 0;
+      end
+    end
+    if (case_beats.size() > 0 && !case_beats[case_beats.size() - 1].last) begin
+      fail($sformatf("%s: %0d bytes sent after the last TLAST", label, kept));
+    end
+    if (packet_bytes.size() != ok_substrings) begin
+      fail($sformatf("%s: %0d packets for %0d SUBSTRINGs with status OK", label, packet_bytes.size(), ok_substrings));
+    end
+    sizes = "";
+    foreach (packet_bytes[index]) begin
+      sizes = {sizes, $sformatf(" %0d", packet_bytes[index])};
+    end
+    progress($sformatf("%s: %0d results, packets of%s bytes", label, case_results.size(), sizes));
+
+    // Stops the run if the unit never went idle
+    wait_idle(limit);
+  endtask
+
+  // SUBSTRINGs with a base or string length that no descriptor gives
+  task automatic test_outside_ranges();
+    ssu_known strings [$];
+    ssu_known first;
+    ssu_known second;
+    logic [63:0] words [$];
+    logic [63:0] ordinary [$];
+    logic [63:0] shapes [$];
+    int shape_fields [8][4];
+    string shape_names [8];
+    int ordinary_fields [4][4];
+    int directed_fields [3][5];
+    string label;
+    int packet_bytes [$];
+    bit half;
+
+    // An empty fill half in half 0
+    wait_idle(20000);
+    output_ready_percent = 100;
+    result_ready_percent = 100;
+    while (model.batch(swaps_pushed).fill_beats > 0 || half_of(swaps_pushed) != 1'b0) begin
+      swap_and_wait();
+    end
+
+    // A, 40 code points at base 0, and B, 64 code points at base 48
+    send_string(stimulus.four_byte_text(40, 8'h90, 8'h80));
+    send_string(stimulus.four_byte_text(64, 8'h9F, 8'h81));
+    wait_idle(5000);
+    swap_and_wait();
+    readable_strings(strings);
+    if (strings.size() != 2 || strings[0].start_beat != 0 || strings[0].base16 != 0 ||
+        strings[1].start_beat != 3 || strings[1].base16 != 3) begin
+      fail("A and B are not stored at start beats 0 and 3 with bases 0 and 48");
+      return;
+    end
+    first = strings[0];
+    second = strings[1];
+    half = half_of(first.batch);
+
+    // Shapes of a range outside the stored strings, and ordinary SUBSTRINGs of B and A, as base/16, string
+    // length, S and L
+    shape_fields = '{'{0, 16384, 44, 10}, '{0, 48, 41, 8}, '{3, 16384, 60, 30}, '{3, 16384, 70, 5},
+                     '{1000, 16384, 1, 20}, '{1000, 16384, 1, 65535}, '{1, 24, 1, 24}, '{0, 20000, 30, 40}};
+    shape_names = '{"start in the unused code points after A", "A's base with its 8 unused code points",
+                    "run past B, the last stored string", "start past B", "base/16 1000, where nothing was written",
+                    "base/16 1000 to the end of the half", "base inside A", "string length above 16384"};
+    ordinary_fields = '{'{3, 64, 1, 10}, '{3, 64, 5, 3}, '{0, 40, 2, 38}, '{3, 64, 1, 65535}};
+    directed_fields = '{'{0, 16384, 41, 30, 1}, '{3, 64, 1, 10, 3}, '{3, 64, 5, 3, 12}};
+    foreach (shape_fields[index]) begin
+      shapes.push_back(make_range(half, shape_fields[index][0], shape_fields[index][1], shape_fields[index][2],
+                                  shape_fields[index][3]));
+    end
+    foreach (ordinary_fields[index]) begin
+      ordinary.push_back(make_range(half, ordinary_fields[index][0], ordinary_fields[index][1],
+                                    ordinary_fields[index][2], ordinary_fields[index][3]));
+    end
+
+    // Code points 40 to 69 of the half and two SUBSTRINGs of B on consecutive cycles, then each shape
+    // between ordinary SUBSTRINGs, then every shape back to back
+    for (int step = 0; step <= shapes.size() + 1; step++) begin
+      if (step == 0) begin
+        words.delete();
+        foreach (directed_fields[index]) begin
+          words.push_back(substring_query(half, directed_fields[index][0], directed_fields[index][1],
+                                          16'(directed_fields[index][2]), 16'(directed_fields[index][3]),
+                                          directed_fields[index][4]));
+        end
+        label = $sformatf("queries %h, %h, %h", words[0], words[1], words[2]);
+      end else if (step <= shapes.size()) begin
+        words = '{ordinary[0], shapes[step - 1], ordinary[1], ordinary[2]};
+        label = shape_names[step - 1];
+      end else begin
+        words = shapes;
+        words.push_back(ordinary[3]);
+        words.push_back(ordinary[2]);
+        label = "every shape back to back";
+      end
+      outside_case(label, words, 10000, packet_bytes);
+
+      // B's packets and results exactly
+      if (step == 0) begin
+        if (case_results.size() == 3 && (case_results[1][57:56] != RES_OK || case_results[1][15:0] != 16'd10 ||
+                                         case_results[2][57:56] != RES_OK || case_results[2][15:0] != 16'd3)) begin
+          fail($sformatf("results for B: %h and %h, expected status OK with N 10 and 3", case_results[1],
+                         case_results[2]));
+        end
+        if (packet_bytes.size() == 3 && (packet_bytes[1] != 40 || packet_bytes[2] != 12)) begin
+          fail($sformatf("packets for B of %0d and %0d bytes, expected 40 and 12", packet_bytes[1], packet_bytes[2]));
+        end
+      end
+    end
+
+    // Random strings, then outside SUBSTRINGs mixed with ordinary queries, and ordinary ones alone last
+    for (int index = 0; index < 16; index++) begin
+      send_string(stimulus.random_text(stimulus.range(0, 150), 40));
+      if (index % 5 == 1) begin
+        send_string(stimulus.text_of_bytes(stimulus.range(65, 700), 10));
+      end
+    end
+    wait_idle(5000);
+    swap_and_wait();
+    readable_strings(strings);
+    for (int round = 0; round < 5; round++) begin
+      words.delete();
+      for (int index = 0; index < 40; index++) begin
+        ssu_known known;
+        known = strings[stimulus.range(0, strings.size() - 1)];
+        words.push_back(round < 4 && stimulus.percent(40) ? random_outside(known) : random_query(known));
+      end
+      if (round == 2) begin
+        output_ready_percent = 40;
+        result_ready_percent = 60;
+      end
+      outside_case($sformatf("round %0d, %0d%% outside SUBSTRINGs", round, round < 4 ? 40 : 0), words, 40000,
+                   packet_bytes);
+      output_ready_percent = 100;
+      result_ready_percent = 100;
+    end
+  endtask
+
+  // Every 16-code-point group, the whole string and three byte offsets of a stored string
+  task automatic query_groups(ssu_known known);
+    int starts [$];
+    int lengths [$];
+    int offsets [$];
+    starts = '{1};
+    lengths = '{65535};
+    for (int start = 1; start <= known.code_points; start += 16) begin
+      starts.push_back(start);
+      lengths.push_back(16);
+      starts.push_back(start + 9);
+      lengths.push_back(3);
+    end
+    foreach (starts[index]) begin
+      push_query(make_range(half_of(known.batch), known.base16, known.code_points, starts[index], lengths[index]));
+    end
+    if (known.byte_count > 0) begin
+      offsets = '{0, known.byte_count / 2, known.byte_count - 1};
+    end
+    foreach (offsets[index]) begin
+      push_query(make_position(known, offsets[index], 1'b0));
+    end
+  endtask
+
+  // Every stored string of the read half against the model
+  task automatic query_batch(string label);
+    ssu_known strings [$];
+    readable_strings(strings);
+    foreach (strings[index]) begin
+      query_groups(strings[index]);
+      if (index % 16 == 15) begin
+        wait_idle(20000);
+      end
+    end
+    wait_idle(20000);
+    progress($sformatf("%s: %0d stored strings read back", label, strings.size()));
+  endtask
+
+  // Long dropped strings leave the strings stored around them as they were
+  task automatic test_long_drops();
+    ssu_known strings [$];
+    bytes_t bytes;
+    string label;
+    bit nofit;
+    int nofit_before;
+    int malformed_before;
+
+    // An empty fill half
+    wait_idle(20000);
+    if (model.batch(swaps_pushed).fill_beats > 0) begin
+      swap_and_wait();
+    end
+
+    for (int part = 0; part < 3; part++) begin
+      nofit_before = model.nofit_count;
+      malformed_before = model.malformed_count;
+
+      // P of 200 and A of 100 ASCII bytes
+      if (part < 2) begin
+        send_string(stimulus.text_of_bytes(200, 0));
+        send_string(stimulus.text_of_bytes(100, 0));
+      end
+
+      // The dropped string, then strings behind it in the same half
+      case (part)
+        0: begin
+          label = "NOFIT of 33000 bytes after P and A";
+          nofit = 1'b1;
+          send_string(stimulus.text_of_bytes(33000, 0));
+        end
+        1: begin
+          // 520 beats take base plus code points past 32,768 by more than the groups of P and A
+          label = "MALFORMED of 520 beats after P and A";
+          nofit = 1'b0;
+          bytes = stimulus.text_of_bytes(520 * BEAT_BYTES - 1, 0);
+          bytes.push_back(8'hFF);
+          send_string(bytes);
+        end
+        default: begin
+          label = "NOFIT of 17000 bytes after 250 one-beat strings";
+          nofit = 1'b1;
+          for (int index = 0; index < 250; index++) begin
+            send_string(stimulus.text_of_bytes(BEAT_BYTES, 0));
+          end
+          send_string(stimulus.text_of_bytes(17000, 0));
+          send_string(stimulus.ascii_text("end"));
+        end
+      endcase
+      send_string(stimulus.random_text(20, 50));
+      send_string(stimulus.text_of_bytes(2 * BEAT_BYTES, 10));
+      wait_idle(5000);
+      if (model.nofit_count != nofit_before + int'(nofit) ||
+          model.malformed_count != malformed_before + int'(!nofit)) begin
+        fail($sformatf("%s: the long string was not dropped as %s", label, nofit ? "NOFIT" : "MALFORMED"));
+      end
+      swap_and_wait();
+
+      // A whole, then every stored string
+      readable_strings(strings);
+      if (part < 2) begin
+        if (strings.size() != 4 || strings[1].start_beat != 4 || strings[1].base16 != 13) begin
+          fail($sformatf("%s: A is not stored at start beat 4 with base 208", label));
+        end else begin
+          push_query(make_range(half_of(strings[1].batch), strings[1].base16, strings[1].code_points, 1, 100));
+        end
+      end
+      query_batch(label);
+    end
+  endtask
+
   // Clocks
   initial begin : clocks
     string text;
@@ -2266,6 +2680,8 @@ module ssu_tb;
         "backpressure": test_backpressure();
         "apb": test_apb();
         "eco_starts": test_eco_starts();
+        "outside_ranges": test_outside_ranges();
+        "long_drops": test_long_drops();
         default: begin
           fail($sformatf("no test named %s", test_list[which]));
         end
