@@ -280,7 +280,9 @@ still accepted to TLAST, and nothing of it remains in the half.
 * while the descriptor FIFO, which holds 8 descriptors, is full, also in the
   middle of a string,
 * before the first beat of a new string, while all 256 beats of the fill half
-  are used or a SWAP is waiting.
+  are used or a SWAP is waiting. The beats of a string whose TLAST was
+  accepted in the last three cycles count as used here, even when that string
+  is dropped.
 
 A string that has started is held only by the descriptor FIFO. With
 ``dsc_ready`` high, ingest takes one beat per cycle without a break.
@@ -305,9 +307,10 @@ All query words share these fields.
      - Tag, returned in the result
 
 Take the start beat, base and string length from the string's own descriptor.
-Other values still return one result word, and a SUBSTRING with status OK
-still sends exactly one packet, but the contents of both are not specified. A
-string length above 16,384 is used as given.
+Other values still return one result word with the query's tag and opcode,
+bits [55:16] zero and bits [15:0] zero on an error status, and a SUBSTRING
+with status OK still sends exactly one packet. The position, N and the packet's
+bytes are then not specified. A string length above 16,384 is used as given.
 
 SUBSTRING
 ---------
@@ -448,8 +451,15 @@ earlier queries has left the pipeline. A string is no longer in progress once
 its descriptor has entered the descriptor FIFO, even if it has not yet been
 sent on ``dsc_data``. Then the fill half becomes the read half, the new fill
 half is empty and the batch number is incremented. Queries accepted after a
-SWAP wait behind it and are served from the new read half. Opcode 3 returns
-status BAD.
+SWAP wait behind it and are served from the new read half. While a SWAP waits,
+one more query is accepted, and ``qry_ready`` then stays low until the SWAP
+commits. Opcode 3 returns status BAD.
+
+The queries ahead of a SWAP leave the issue stage at one a cycle, whatever
+holds their reads or packets, and an end lookup takes one cycle more. STATUS[19]
+reads 1 from the edge after the SWAP reaches the issue stage, and
+``s_axis_tready`` holds a new string at its first beat from the edge after
+that.
 
 A SUBSTRING or POSITION that names a half other than the read half, or that
 comes before the first SWAP, returns status HALF and sends no packet.
@@ -463,11 +473,14 @@ Results
 =======
 
 Every query returns exactly one result word, in query order. A SUBSTRING's
-result does not wait for its packet, and the two can come in either order.
-Back-pressure on ``m_axis`` holds results, and back-pressure on ``res_data``
-holds packets, only through the query-queue credits and the output-queue
-slots. While ``res_ready`` is low, ``m_axis`` keeps sending until the credits
-run out.
+result leaves only after the last beat of its packet has entered the
+output-beat queue. With ``m_axis_tready`` held low from idle, a packet of up to
+9 beats (8 in the queue and one in the ``m_axis`` register) returns its result
+and the results behind it. A packet of 10 or more beats holds its result, and
+every result behind it, until ``m_axis`` moves. ``m_axis_tready`` must
+therefore not wait for ``res_valid``. Back-pressure on ``res_data`` holds
+packets only through the query-queue credits and the output-queue slots. While
+``res_ready`` is low, ``m_axis`` keeps sending until the credits run out.
 
 .. list-table:: Result word
    :header-rows: 1
@@ -566,8 +579,10 @@ An access to any other address completes with ``apb_pslverr`` 1 and
 ``apb_prdata`` 0, and a write there is ignored. A write to ID, STATUS or STORED
 is ignored and completes without ``apb_pslverr``.
 
-When an event and an APB write that clears its counter or bit fall in the same
-cycle, the clear is applied first and the event then counts.
+STORED, DROPPED and ERRORS count an event, and EVENTS records it, no later
+than the edge at which the descriptor or result word that reports the event is
+transferred. When an event and an APB write that clears its counter or bit
+fall in the same cycle, the clear is applied first and the event then counts.
 
 .. list-table:: STATUS
    :header-rows: 1
@@ -603,6 +618,8 @@ cycle, the clear is applied first and the event then counts.
      - A result with a status other than OK
    * - [3]
      - A SWAP done
+
+Bits that the tables do not list read 0.
 
 Transfers
 ---------
@@ -681,14 +698,23 @@ domain. A packet on ``m_axis`` stops without TLAST, queued results and
 descriptors are lost, and the first ingest beat after release starts a new
 string.
 
-While the core is in reset, an APB access to a core register completes at once
-with ``apb_pslverr`` 1 and ``apb_prdata`` 0, and a write is dropped.
+The ``pclk`` side sees ``rst_n`` through a two-flop synchroniser. A
+core-register access whose setup phase ends at the third ``pclk`` edge after
+``rst_n`` falls, or at a later edge up to the second after it rises, completes
+at once with ``apb_pslverr`` 1 and ``apb_prdata`` 0, and a write is dropped.
+One whose setup phase ends at the first or second edge after the fall goes
+through the handshake and completes with ``apb_pslverr`` 1 some cycles later.
+One whose setup phase ends at the third edge after the rise or later is served
+normally.
 
 A core-register access in flight when ``rst_n`` is asserted completes with
-``apb_pslverr`` 1. One in flight when ``presetn`` is asserted is abandoned,
-because the ``pclk`` side is itself in reset. A write cut either way may or may
-not have taken effect in the core, but it never takes effect twice, and the
-core never performs an access that the master did not start.
+``apb_pslverr`` 1, unless the core has already served it, which takes about
+10 ns from the edge that ends the setup phase. Such an access can complete at
+its usual time without an error, a read with the value from before the reset.
+One in flight when ``presetn`` is asserted is abandoned, because the ``pclk``
+side is itself in reset. A write cut either way may or may not have taken
+effect in the core, but it never takes effect twice, and the core never
+performs an access that the master did not start.
 
 
 Latency and throughput
@@ -713,7 +739,7 @@ response's valid is sampled 1. The testbench prints
      - 7
    * - ``substring_latency_cycles``
      - First ``m_axis_tvalid``
-     - 11
+     - 11, or 12 when the bytes spill past the first window
      - 13
 
 Both hold without contention. In the workload run, ingest sends one beat per
@@ -787,7 +813,8 @@ Where requests meet
    * - ``m_axis_tready`` low
      - The beat holds. The gather stops when the output-beat queue is full, and
        ``qry_ready`` falls once all ``QUEUE_DEPTH`` credits are held. No beat
-       is lost or reordered.
+       is lost or reordered. A long packet also holds its result and the
+       results behind it, as described under Results.
    * - ``res_ready`` low
      - The result holds and no credit returns. Packets already under way
        continue on ``m_axis``. ``qry_ready`` falls once all ``QUEUE_DEPTH``

@@ -242,10 +242,11 @@ from the edge that samples its address to the register that captures its data.
      -
 
 A register written at the end of cycle j is valid just after edge k+j. The
-first SUBSTRING beat is therefore valid after edge k+11 and a POSITION result
-after edge k+5, a latency of 11 and 5 cycles against limits of 13 and 7. The
-way the testbench measures these is given in "SSU interface", section "Latency
-and throughput".
+first SUBSTRING beat is therefore valid after edge k+11, or after edge k+12
+when the wanted bytes spill past the first window, and a POSITION result after
+edge k+5. These are latencies of 11 or 12 cycles and 5 cycles, against limits
+of 13 and 7. The way the testbench measures these is given in "SSU
+interface", section "Latency and throughput".
 
 End of the range
 ----------------
@@ -259,8 +260,11 @@ the end of beat d+1 is wanted, and reads up to there go ahead. The exact end is
 then looked up through the directory and the index in a free issue cycle, which
 the issue stage takes from the query stream, and further reads wait for it.
 
-The running count still decides TKEEP and TLAST. A read that yields no output
-beat returns its beat slot.
+The running count still decides TKEEP and TLAST, and the beat of the job's
+last read carries TLAST in any case. For a range inside one stored string the
+two agree. For any other range the reads can end before the count does, and
+the packet then still ends at the last read. A read that yields no output beat
+returns its beat slot.
 
 Windows and reads
 -----------------
@@ -275,9 +279,9 @@ Credits
 -------
 
 Every query writes its result word into the result queue in cycle 5, a
-SUBSTRING too, whatever the state of its packet. A query takes a query-queue
-credit when it is accepted and returns it when its result word leaves
-``res_data``.
+SUBSTRING too. A SUBSTRING's result word leaves only after the last beat of its
+packet has entered the output-beat queue. A query takes a query-queue credit
+when it is accepted and returns it when its result word leaves ``res_data``.
 The gather reserves one output-queue slot for each output beat it will
 produce, not for each read.
 
@@ -739,7 +743,9 @@ so it owns at most ``ceil(64n/16) = 4n`` directory entries, and the next base
 lies at most 64n code points further on. A full half of 256 beats therefore
 needs at most 1,024 entries, which is one 256x32 macro of four 8-bit entries
 per row. The same bound keeps each absolute code point below 16,384, so the
-base divided by 16 fits in 10 bits.
+base divided by 16 fits in 10 bits. A dropped string can run on past beat 255,
+where its count of code points wraps. Its beats from there on write no data,
+index or directory entry and leave the open directory row as it is.
 
 Code points in a full beat
 --------------------------
@@ -758,13 +764,17 @@ Query-queue depth
 -----------------
 
 A query holds its credit from acceptance until its result word leaves, and the
-credit must then reach the issue stage and ``qry_ready`` again. Every result is
-written in cycle 5 and leaves at the next edge when ``res_ready`` is high, so
-this loop is about 7 cycles for SUBSTRING and POSITION alike. A depth of D
-therefore sustains about ``min(1, D/7)`` queries per cycle. Both 8 and the
-planned 16 entries take one query per cycle. The spare entries absorb short
-stalls of ``res_ready`` and of the output-beat queue. ``QUEUE_DEPTH`` accepts 8
-to 32 after trial synthesis.
+credit must then reach the issue stage and ``qry_ready`` again. A POSITION
+result is written in cycle 5 and leaves at the next edge when ``res_ready`` is
+high, so this loop is about 7 cycles. A SUBSTRING result waits for the last
+beat of its packet, which enters the output-beat queue in cycle 11 at the
+earliest, so its loop is about 14 cycles. A depth of D therefore sustains about
+``min(1, D/7)`` POSITIONs or ``min(1, D/14)`` SUBSTRINGs per cycle. At a depth
+of 8, back-to-back one-beat SUBSTRINGs that each need one window read run at
+574 per 1,000 cycles (300 in 522 cycles), and POSITIONs at one a cycle. At 16
+and 32 entries both take one a cycle. The spare entries absorb short stalls of
+``res_ready`` and of the output-beat queue. ``QUEUE_DEPTH`` accepts 8 to 32
+after trial synthesis.
 
 Output-beat queue depth
 -----------------------
@@ -793,10 +803,11 @@ Latency margin
 SUBSTRING passes three macro reads (directory, index pair, window), and each
 costs one cycle because the macro's own input register is the stage register.
 With a flop ahead of every macro input each read would cost two edges, and
-the first beat would miss the limit of 13. The table gives 11 cycles for
-SUBSTRING and 5 for POSITION, which leaves two cycles of each limit for the
-design. In cycle 5 the lane addresses to lane 3 travel about 190 um, which
-takes about 170 ps of that cycle.
+the first beat would miss the limit of 13. The design takes 11 cycles for
+SUBSTRING, or 12 when the wanted bytes spill past the first window, and 5 for
+POSITION. This leaves at least one cycle of the SUBSTRING limit of 13 and two
+of the POSITION limit of 7. In cycle 5 the lane addresses to lane 3 travel
+about 190 um, which takes about 170 ps of that cycle.
 
 Timing margins
 --------------
@@ -915,5 +926,3 @@ The macro placement, power grid, clock tree and pins are frozen. At most 300
 cells may be added or moved, and new flops join existing clock leaves and scan
 chains. At about 0.09 um2 per gate and 0.36 um2 per scan flop, the ECO needs
 about 15 um2 of free sites, which the lower-density region keeps.
-
-The ECO revision is not built yet.
