@@ -32,6 +32,12 @@ name = "fakeram7_256x32"
 name = "fakeram7_128x64"
 model = ["model/fakeram7_128x64.sv"]
 
+# Static drop on both rails as a share of the core's 0.63 V at SS, with the
+# cells' power taken at the typical corner
+[power.volts]
+VDD = 0.63
+VSS = 0.63
+
 # own checks, each seen to fail on a planted fault
 [[fault]]
 patch = "tests/faults/tlast_unreset.patch"
@@ -55,7 +61,7 @@ reason = "flops are swapped to scan flops and stitched into 16 chains after glob
 [[allow]]
 what = "unread_input"
 names = ["apb_penable"]
-reason = "the slave takes each transfer at the end of its setup phase, because an APB master always follows a setup phase with the access phase of the same transfer and holds address, direction and data until the slave is ready (see the interface description, Transfers)"
+reason = "the slave takes each transfer at the end of its setup phase, because an APB master always follows a setup phase with the access phase of the same transfer and holds address, direction and data until the slave is ready (SSU interface, Transfers)"
 
 [[allow]]
 what = "unread_input"

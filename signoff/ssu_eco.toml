@@ -46,6 +46,12 @@ name = "fakeram7_256x32"
 name = "fakeram7_128x64"
 model = ["model/fakeram7_128x64.sv"]
 
+# Static drop on both rails as a share of the core's 0.63 V at SS, with the
+# cells' power taken at the typical corner
+[power.volts]
+VDD = 0.63
+VSS = 0.63
+
 # code that no input reaches
 [[coverage.exclude]]
 module = "ssu_apb"
@@ -63,7 +69,7 @@ reason = "flops are swapped to scan flops and stitched into 16 chains after glob
 [[allow]]
 what = "unread_input"
 names = ["apb_penable"]
-reason = "the APB slave answers every register in the access phase with no wait state, so it decodes the setup phase and needs no enable"
+reason = "the slave takes each transfer at the end of its setup phase, because an APB master always follows a setup phase with the access phase of the same transfer and holds address, direction and data until the slave is ready (SSU interface, Transfers)"
 
 [[allow]]
 what = "unread_input"
