@@ -2356,8 +2356,8 @@ module ssu_tb;
     logic [63:0] words [$];
     logic [63:0] ordinary [$];
     logic [63:0] shapes [$];
-    int shape_fields [8][4];
-    string shape_names [8];
+    int shape_fields [9][4];
+    string shape_names [9];
     int ordinary_fields [4][4];
     int directed_fields [3][5];
     string label;
@@ -2388,12 +2388,15 @@ module ssu_tb;
     half = half_of(first.batch);
 
     // Shapes of a range outside the stored strings, and ordinary SUBSTRINGs of B and A, as base/16, string
-    // length, S and L
+    // length, S and L. The last shape starts after A and its end falls in B's first beat, so its job makes a
+    // single read, whose 16 leads fall short of L; only that read can end the packet.
     shape_fields = '{'{0, 16384, 44, 10}, '{0, 48, 41, 8}, '{3, 16384, 60, 30}, '{3, 16384, 70, 5},
-                     '{1000, 16384, 1, 20}, '{1000, 16384, 1, 65535}, '{1, 24, 1, 24}, '{0, 20000, 30, 40}};
+                     '{1000, 16384, 1, 20}, '{1000, 16384, 1, 65535}, '{1, 24, 1, 24}, '{0, 20000, 30, 40},
+                     '{0, 16384, 44, 20}};
     shape_names = '{"start in the unused code points after A", "A's base with its 8 unused code points",
                     "run past B, the last stored string", "start past B", "base/16 1000, where nothing was written",
-                    "base/16 1000 to the end of the half", "base inside A", "string length above 16384"};
+                    "base/16 1000 to the end of the half", "base inside A", "string length above 16384",
+                    "start after A, one read with fewer leads than L"};
     ordinary_fields = '{'{3, 64, 1, 10}, '{3, 64, 5, 3}, '{0, 40, 2, 38}, '{3, 64, 1, 65535}};
     directed_fields = '{'{0, 16384, 41, 30, 1}, '{3, 64, 1, 10, 3}, '{3, 64, 5, 3, 12}};
     foreach (shape_fields[index]) begin
