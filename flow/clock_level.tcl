@@ -89,7 +89,7 @@ foreach net [$block getNets] {
 }
 if {$level_parasitics eq "-global_routing"} {
   detailed_placement
-  global_route -end_incremental
+  global_route -end_incremental -congestion_iterations 100 -allow_congestion
   estimate_parasitics -global_routing
 }
 puts "clock level: $split register groups moved off branch nets onto leaf drivers of their own"
@@ -310,9 +310,12 @@ for {set round 1} {$round <= 5} {incr round} {
   # On placement parasitics the new nets are estimated as they are made, and the buffers are
   # legalised once at the end. A fresh estimate after legalising stopped one run with
   # EST-0104 (inconsistent parasitics state), so a failed estimate leaves the incremental one.
+  # These routes serve only the estimates, and the stage ends with a fresh route that must
+  # have no overflow, so congestion is allowed here. Run-4's first incremental route after
+  # removing 731 buffers stopped with GRT-0116 after the default 50 iterations.
   if {$level_parasitics eq "-global_routing"} {
     detailed_placement
-    global_route -end_incremental
+    global_route -end_incremental -congestion_iterations 100 -allow_congestion
     estimate_parasitics -global_routing
   }
   if {$delayed == 0 && $advanced == 0} {
