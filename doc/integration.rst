@@ -221,9 +221,10 @@ Each chain stays on one clock, so you need no lockup latch inside the block.
 Power
 =====
 
-The block's static IR drop is held to 3% of 0.63 V per rail at its M9 supply
-pins, with 35.2 mW of SRAM power included. Run ``pr-8`` measured 2.17%
-(15.2 mV on VDD) at 114.3 mW. Your grid's drop to those pins adds to it, so
+The block's static IR drop is held to 3% of 0.63 V (18.9 mV) per rail at its
+M9 supply pins, with 35.2 mW of SRAM power included. Run ``pr-8`` measured
+15.2 mV on VDD at 114.3 mW, which is 2.41% of 0.63 V and leaves 3.7 mV of the
+18.9 mV for your grid. Your grid's drop to those pins adds to the block's, so
 share the chip's limit out between the two levels.
 
 

@@ -94,6 +94,11 @@ pr-12s     163bec7      sign-off         +0.3         0           -11.7   n/a   
 pr-12t     163bec7+     clean route      n/a          n/a         n/a     n/a        1,213   pr-12s's cleaned route, one pass on the 6 nets of its shorts: 4.0 min, 1 router violation; checker 1,219 to 1,213, shorts 3 to 0
 pr-12t     163bec7+     final            +0.3         0.0         -11.7   n/a        n/a     final swaps as pr-12s (9 leaf buffers, 18 cells); 101,402 cells
 pr-12t     163bec7+     sign-off         +0.3         0           -11.7   n/a        812     SIGNOFF FAIL, 25 pass, only on the stale LVS row (removed); clocks pass; open hold (1 endpoint), routing 812 (no short), slew 8 pins, DRC 300
+synth-4    92da4fa      synthesis        n/a          n/a         n/a     n/a        n/a     73,056 cells, 16,202 flops (depth 16); RTL with the packet-end and dropped-string repairs
+run-4      92da4fa      detailed place   0.0          0.0         7.7     n/a        n/a     83,678 cells, 11,599.6 um2, 52.2%
+run-4      92da4fa      clock tree       -4.5         -9.3        -15.1   n/a        n/a     98,672 cells, 13,228.6 um2, 59.6%; clk spread 121.2 ps; ports inside their windows
+run-4      92da4fa      global route     n/a          n/a         n/a     n/a        n/a     stopped with GRT-0116 in the levelling's first incremental route (731 buffers taken off 439 leaves)
+run-4      3c952eb      global route     -135.6       -12,616.5   -86.9   0          n/a     12 min; 97,908 cells, 59.3%; clk spread 255.0 ps; 33 ingest port registers outside
 =========  ===========  ===============  ===========  ==========  ======  =========  ======  ==========================================
 
 ``5a55aac+`` (``cts-h``) is that commit's flow with runs/trials/cts_hold.patch.

@@ -1,0 +1,83 @@
+Fourth full run
+===============
+
+``run-4`` builds the base revision from the RTL of commit 92da4fa, which ends
+every SUBSTRING packet at its job's last read and stops the directory writes
+of a dropped string past beat 255. Every earlier layout (``run-1`` to
+``run-3`` and the post-route runs on them) is of the RTL before that commit.
+The run uses the committed flow from synthesis on, in build/ssu, with
+``THREADS`` 8 and ``ROUTE_THREADS`` 12.
+
+Synthesis to the clock tree
+---------------------------
+
+Synthesis took 1.5 minutes and placement 5, the clock tree 10.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``run-3`` (RTL e2f65a5, ``run-2``'s placement)
+     - ``run-4`` (RTL 92da4fa)
+   * - Synthesised cells
+     - 72,909
+     - 73,056 (16,202 flops)
+   * - Placed cells, utilization
+     - 83,408, 52.0%
+     - 83,678, 52.2%
+   * - Setup WNS at placement (ideal clocks)
+     - +0.8 ps
+     - 0.0 ps
+   * - Clock-tree stage: cells, utilization
+     - 98,926, 60.0%
+     - 98,672, 59.6%
+   * - Setup WNS after the tree, SS
+     - -23.2 ps (2 endpoints)
+     - -4.5 ps (5 endpoints)
+   * - Hold WNS after the tree
+     - -1.9 ps (3 endpoints)
+     - -15.1 ps at FF (32 endpoints)
+   * - ``clk`` spread after the tree, SS
+     - 110.8 ps
+     - 121.2 ps
+
+Port registers are all inside their windows after the tree (ingest inputs
+from -27.6 to +31.8 ps of the mean, against 44.4 ps).
+
+Global route
+------------
+
+The first start of the stage stopped with GRT-0116 in the first incremental
+route after levelling. That round had taken 731 delay buffers off 439
+early leaves (``run-3``: 340 off 238), and the incremental route ran the
+default 50 congestion iterations with no overflow allowed, while the first
+route of the stage had needed 12 extra iterations. Those incremental routes
+serve only the estimates of the next levelling round, and the stage ends
+with a fresh route of every net that must finish without overflow, so
+commit 3c952eb gives them 100 iterations and allows congestion there. The
+stage then took 12 minutes, with five levelling rounds (731, 53, 27, 25
+and 5 buffers taken off, 29, 1, 5, 17 and 25 added) and a fresh route with
+no overflow. Its own report::
+
+  clock     check  WNS (ps)  TNS (ps)  failing endpoints
+  clk       setup    -135.6  -12616.5  463
+  clk       hold      -86.9  -11271.4  736
+  corner     setup WNS (ps)  hold WNS (ps)
+  slow  SS          -135.6          -86.9
+  fast  FF           154.5          -53.5
+  clock     sinks  min (ps)  mean (ps)  max (ps)  spread (ps)
+  clk       15549     368.4      530.4     623.3        255.0
+
+As on ``run-3`` (-106.9 ps on 769 endpoints, hold -79.3 ps, spread
+249.4 ps), the fresh route lays whole gated trees again and the ``clk``
+spread more than doubles. The worst setup path is a skew path: from
+``u_gather.shift_8[2]_reg``, clocked at 529.2 ps, to
+``u_gather.leads_9[44][6]_reg``, clocked at 460.1 ps. 33 ingest input
+registers fall outside their window (earliest -105.9 ps). The post-route
+stage's leaf repairs are the flow's answer to both, as on ``run-3``.
+
+Detailed route
+--------------
+
+Detailed routing started at 08:58 on 12 threads with the stage's five
+passes (``run-3``: 3 h 53 min).

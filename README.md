@@ -21,7 +21,12 @@ across the middle, with the index columns and directory macros at the west.
 
 Figures come from the runs named, on the commit given (runs/ holds the table
 and records). The macro figures rest on the kit's typical-only views and are
-estimates. The design is not signed off. The second full run, `run-2`, took
+estimates. The design is not signed off. Every layout figure below is of the
+RTL before commit 92da4fa, which mends two faults (a SUBSTRING packet
+without TLAST, and directory writes of a dropped string past beat 255), so
+none of those layouts holds the current RTL. The layout of the current RTL,
+`run-4` (runs/fourth_full_run.rst), has reached detailed routing; the bench,
+coverage and mutants figures are of the current RTL. The second full run, `run-2`, took
 the design to GDS with the new clock plan, but its trees spread once their
 trunks were routed (runs/second_full_run.rst). The post-route stage, which
 routes its changes with every other wire held, then ran three rounds on that
@@ -65,19 +70,19 @@ release 1.0 keeps `pr-8`.
 | port registers within 5% of the mean clock arrival | 44 ps on `clk` | all inside at `pr-8`'s sign-off (`pr-7`: `u_core_reset.stage2_reg` at 53.8 ps); 50 ingest registers up to 50.0 ps on `pr-10`; all inside on `pr-11` (latest +37.8 ps), `pr-12m` and `pr-12s` | `pr-8`, `pr-10`, `pr-11`, `pr-12m`, `pr-12s` sign-off |
 | clock-pin slew at TT | 60 ps | no pin over on `pr-8` (`pr-7`: 55.6 ps; `run-2`: 205 ps, 344 pins over); 14 pins up to 79.9 ps on `pr-10`; 27 pins up to 123.7 ps on `pr-11`, 20 of them on one leaf net routed again by the marker pass; no pin over on `pr-12m`, whose marker passes keep the clock wires | `pr-8`, `pr-10`, `pr-11`, `pr-12m` sign-off |
 | port budgets (ingest 445, output 355, host 400, pass-through 550/500, APB 4000 ps) | met | all met at placement, smallest margin +0.7 ps on ingest inputs after the tree | `run-1`, 62f3c54 |
-| SUBSTRING latency | at most 13 cycles | 12 (11 when the start's bytes fit one window) | bench `workload`, bab50ea |
-| POSITION latency | at most 7 cycles | 5 | bench `workload`, bab50ea |
-| ingest beats per 1,000 cycles | at least 950 | 1000 | bench `workload`, bab50ea |
-| output beats per 1,000 cycles | at least 950 | 953 | bench `workload`, bab50ea |
-| queries per 1,000 cycles | at least 950 | 1000; one-beat SUBSTRINGs 930 | bench `workload`, `short_substrings`, bab50ea |
-| placed cells | about 50,000 in the requirements, corrected to 70,000 synthesised and 80,000 placed | 72,909 synthesised, 83,408 at placement, 92,005 routed (`pr-8`), 100,656 with the hold buffers of `pr-10`, 101,206 on `pr-11`, 101,402 on `pr-12m` | `run-2`; `pr-8`; `pr-10`; `pr-11`; `pr-12m` |
+| SUBSTRING latency | at most 13 cycles | 12 (11 when the start's bytes fit one window) | bench `workload`, bab50ea and 5bad549 |
+| POSITION latency | at most 7 cycles | 5 | bench `workload`, bab50ea and 5bad549 |
+| ingest beats per 1,000 cycles | at least 950 | 1000 | bench `workload`, bab50ea and 5bad549 |
+| output beats per 1,000 cycles | at least 950 | 953 | bench `workload`, bab50ea and 5bad549 |
+| queries per 1,000 cycles | at least 950 | 1000; one-beat SUBSTRINGs 930 | bench `workload`, `short_substrings`, bab50ea and 5bad549 |
+| placed cells | about 50,000 in the requirements, corrected to 70,000 synthesised and 80,000 placed | 72,909 synthesised, 83,408 at placement, 92,005 routed (`pr-8`), 100,656 with the hold buffers of `pr-10`, 101,206 on `pr-11`, 101,402 on `pr-12m`; 73,056 synthesised and 83,678 at placement on the current RTL | `run-2`; `pr-8`; `pr-10`; `pr-11`; `pr-12m`; `run-4` |
 | die area | at most 39,000 um2 | 38,820.1 um2 (278.64 x 139.32 um) | floorplan, 1a933cd |
 | SLVT share | at most 35% | 3.6% routed on `pr-8`; 6.3% on `pr-10`; 6.7% on `pr-11`; 7.0% on `pr-12m` | `pr-8`, 71162d3; `pr-10`, 352d1fe; `pr-11`, d5521d8; `pr-12m`, 7f6f17a |
 | starting utilization | 48% | 50.9% after placement (outline fixed at the depth-16 synthesis) | `place-3` |
-| coverage | 90% of lines and branches | 100% and 100% (one unreachable case arm excluded) | `make function`, bab50ea |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | `make function`, bab50ea |
-| global route overflow | none | 0 | `run-2` |
-| static IR drop | at most 3% per rail | 2.17% (15.2 mV, VDD) | `pr-8` sign-off |
+| coverage | 90% of lines and branches | 100% and 100% (1,059 lines, 409 branches; one unreachable case arm excluded) | `make function`, 5bad549 |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | `make function`, 5bad549 |
+| global route overflow | none | 0 | `run-2`; `run-4` |
+| static IR drop | at most 3% of 0.63 V (18.9 mV) per rail | 15.2 mV on VDD, 2.41% of 0.63 V | `pr-8` sign-off |
 | DRC, LVS | no marker beyond a stock block's | LVS passes; DRC 337 markers in the deck's windows (M2.S.6 63, M3.S.6 250, M4.S.2 24); `run-2` passed both; `pr-10`: 5 LVS shorts in one spot, DRC 570 markers; `pr-11`: 3 LVS shorts, DRC 375 markers (M2.S.6 76, M3.S.6 299); `pr-12m`: 1 LVS short, DRC 332 (M2.S.6 49, M3.S.6 283); `pr-12s`: 3 LVS shorts, DRC 302 (M2.S.6 38, M3.S.6 264); `pr-12t`: LVS passes, DRC 300 (M2.S.6 36, M3.S.6 264) | `pr-8`, `pr-10`, `pr-11`, `pr-12m`, `pr-12s`, `pr-12t` sign-off |
 | routing | no marker | 1,597 markers at sign-off (`pr-7`: 1,780; `run-2`: 0); `pr-10` without a marker pass: 2,662; `pr-11` after one: 1,093 (3 shorts); `pr-12m` after two more: 906 (1 short); `pr-12s` after a third: 818 (3 shorts); `pr-12t` after a pass on the shorts: 812 (no short) | `pr-8`, `pr-10`, `pr-11`, `pr-12m`, `pr-12s`, `pr-12t` sign-off |
 
@@ -156,7 +161,7 @@ with signoff/ssu_eco.toml:
 | setup and hold, SS and FF | not negative | setup -41.7 ps (88 endpoints), hold -132.6 ps at SS and -92.5 ps at FF, the base revision's paths | `eco-8` sign-off |
 | port registers, clock-pin slew, LVS | as the base | pass | `eco-8` sign-off |
 | routing, DRC | no marker | 1,330 markers; 332 in the deck's windows | `eco-8` sign-off |
-| static IR drop | at most 3% per rail | 2.17% (15.2 mV) | `eco-8` sign-off |
+| static IR drop | at most 3% of 0.63 V (18.9 mV) per rail | 15.2 mV, 2.41% of 0.63 V | `eco-8` sign-off |
 
 Its sign-off run gave SIGNOFF OPEN, with only the base revision's listed
 classes open: slack, data slew (the same pin), routing and DRC. A first run of the marker
@@ -255,6 +260,14 @@ has been made since: commit e2f65a5 gives the gather's byte shift four kept
 copies of its shift select, because that select (about 2,000 loads a bit) set
 the worst setup path after the clock tree in `run-1`.
 
+Commit 92da4fa mends two faults that the bench's `outside_ranges` and
+`long_drops` tests show. The gather ends every SUBSTRING packet with TLAST at
+its job's last read, since the running count alone can end later than the
+reads for a range that is not inside one stored string. Ingest's beats past
+beat 255, which belong to a dropped string, no longer fill the open
+directory row or move its entry, since the string's code-point count wraps
+there.
+
 The ECO revision's RTL change is not in rtl/. It is the patch
 eco/ssu_eco_rtl.patch, which `make eco-src` applies to a copy (eco/README.rst).
 
@@ -263,7 +276,8 @@ eco/ssu_eco_rtl.patch, which `make eco-src` applies to a copy (eco/README.rst).
 - Specification, interface and review tables (R1 to R11, S1 to S4, and C1 to
   C8 of the clock distribution review, with the items still open marked).
 - Reference model and self-checking top-level bench, twelve runs, all passing
-  on the RTL, with the goals' figures printed; coverage 100% of lines and
+  on the RTL (`outside_ranges` and `long_drops` fail on the RTL before commit
+  92da4fa), with the goals' figures printed; coverage 100% of lines and
   branches, in CI. Every drawn mutant is caught (30 of 30) and 18 of 20 in the
   control logic.
 - Full RTL at full size, one module per file, with its 18 macros, at
