@@ -55,7 +55,7 @@ or the flow run that covers the finding.
        first beat came at edge 16 (limit 13) and POSITION at edge 9 (limit 7).
      - high
      - The macro's own input register is the stage register, which gives 11
-       and 5 cycles.
+       cycles (12 when the wanted bytes spill past the first window) and 5.
      - ``workload`` (latency figures)
    * - R6
      - At 255 x 128 um the bands north and south of the macros total

@@ -338,6 +338,14 @@ eco/ssu_eco_rtl.patch, which `make eco-src` applies to a copy (eco/README.rst).
 
 ## Open
 
+- No layout of the current RTL is finished. Every layout figure in this
+  README, both revisions' signoff/pending rows and release 1.0 are of the
+  RTL before commit 92da4fa. `run-4` rebuilds the base revision from that
+  commit and has reached detailed routing (runs/fourth_full_run.rst). Its
+  post-route rounds, marker step, final swaps and sign-off, then the ECO
+  revision on its final database and that sign-off, are still to run. The
+  IR-drop check now judges both rails against 0.63 V, and no sign-off run
+  has used it yet.
 - Hold is not closed. The latest sign-off, `pr-12s` (`run-3`'s route after
   three post-route rounds, five marker passes and the final swaps,
   runs/third_full_run.rst), meets setup (+0.3 ps at SS) and misses hold by
