@@ -215,11 +215,11 @@ module ssu_gather #(
   // count agrees with the read bound only for a range inside one stored
   // string. Each stage keeps whether its token is the active job's latest read
   // (latest_*), and finish marks that token's beat to end the packet
-  // (job_end_*). The latest read of a job waiting on its end lookup is at
-  // most six cycles old when the lookup decides the job ends (the lookup
-  // leaves the rank a fixed six cycles after the job, and a lookup job always
-  // reads its second window), so the mark reaches it at the latest in the
-  // output register.
+  // (job_end_*). The end lookup reaches the gather at most six cycles after
+  // its job starts, since it takes the next issue cycle, and a lookup job
+  // always reads its second window. The latest read is then at most six
+  // cycles old when finish rises, so the mark reaches it at the latest in
+  // the output register.
   logic        issue_latest;
   logic        latest_6;
   logic        latest_7;

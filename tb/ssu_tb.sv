@@ -2360,6 +2360,10 @@ module ssu_tb;
     string shape_names [9];
     int ordinary_fields [4][4];
     int directed_fields [3][5];
+    int lead_fields [3][2];
+    logic [63:0] leads [$];
+    logic [63:0] beyond_a;
+    string reads;
     string label;
     int packet_bytes [$];
     bit half;
@@ -2440,6 +2444,31 @@ module ssu_tb;
         if (packet_bytes.size() == 3 && (packet_bytes[1] != 40 || packet_bytes[2] != 12)) begin
           fail($sformatf("packets for B of %0d and %0d bytes, expected 40 and 12", packet_bytes[1], packet_bytes[2]));
         end
+      end
+    end
+
+    // Code points 40 to 69 of the half behind one or two SUBSTRINGs of B that read one, two or three windows each.
+    // Each read after the first of a SUBSTRING ahead delays the outside job's reads by a cycle but not its end
+    // lookup, so the job ends 6 down to 2 cycles after its last read, and only that read can end its packet.
+    lead_fields = '{'{1, 10}, '{1, 24}, '{2, 24}};
+    foreach (lead_fields[index]) begin
+      leads.push_back(make_range(half, second.base16, second.code_points, lead_fields[index][0],
+                                 lead_fields[index][1]));
+    end
+    beyond_a = make_range(half, 0, 16384, 41, 30);
+    for (int earlier = -1; earlier < 3; earlier++) begin
+      for (int later = 0; later < 3; later++) begin
+        words.delete();
+        reads = "";
+        if (earlier >= 0) begin
+          words.push_back(leads[earlier]);
+          reads = $sformatf(" %0d and", earlier + 1);
+        end
+        words.push_back(leads[later]);
+        words.push_back(beyond_a);
+        words.push_back(ordinary[1]);
+        label = $sformatf("code points 40 to 69 of the half behind SUBSTRINGs of B, reads%s %0d", reads, later + 1);
+        outside_case(label, words, 10000, packet_bytes);
       end
     end
 
