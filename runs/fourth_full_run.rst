@@ -79,5 +79,37 @@ stage's leaf repairs are the flow's answer to both, as on ``run-3``.
 Detailed route
 --------------
 
-Detailed routing started at 08:58 on 12 threads with the stage's five
-passes (``run-3``: 3 h 53 min).
+Detailed routing ran its five passes in 2 h 14 min on 12 threads with
+nothing beside it (peak 36.3 GB), and left 4 metal-spacing violations (1 on
+M2, 3 on M3) for the marker step. The router's count after each pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - ``run-3``
+     - ``run-4``
+   * - 0
+     - 26,757
+     - 28,031
+   * - 1
+     - 3,709
+     - 3,285
+   * - 2
+     - 2,454
+     - 2,026
+   * - 3
+     - 363
+     - 141
+   * - 4
+     - 115
+     - 4
+
+The signal wires total 847,966 um (M6 205,642, M3 178,319, M5 156,207, M4
+155,528, M2 81,191, M7 71,077) with 940,272 vias.
+
+Post-route
+----------
+
+One round of the post-route stage (``POST_ROUTE_ROUNDS=1``) started from the
+routed database at 11:28.

@@ -79,8 +79,8 @@ release 1.0 keeps `pr-8`.
 | die area | at most 39,000 um2 | 38,820.1 um2 (278.64 x 139.32 um) | floorplan, 1a933cd |
 | SLVT share | at most 35% | 3.6% routed on `pr-8`; 6.3% on `pr-10`; 6.7% on `pr-11`; 7.0% on `pr-12m` | `pr-8`, 71162d3; `pr-10`, 352d1fe; `pr-11`, d5521d8; `pr-12m`, 7f6f17a |
 | starting utilization | 48% | 50.9% after placement (outline fixed at the depth-16 synthesis) | `place-3` |
-| coverage | 90% of lines and branches | 100% and 100% (1,059 lines, 409 branches; one unreachable case arm excluded) | `make function`, 5bad549 |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | `make function`, 5bad549 |
+| coverage | 90% of lines and branches | 100% and 100% (1,059 lines, 409 branches; one unreachable case arm excluded) | `make function`, ce1ac59 |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | `make function`, ce1ac59 |
 | global route overflow | none | 0 | `run-2`; `run-4` |
 | static IR drop | at most 3% of 0.63 V (18.9 mV) per rail | 15.2 mV on VDD, 2.41% of 0.63 V | `pr-8` sign-off |
 | DRC, LVS | no marker beyond a stock block's | LVS passes; DRC 337 markers in the deck's windows (M2.S.6 63, M3.S.6 250, M4.S.2 24); `run-2` passed both; `pr-10`: 5 LVS shorts in one spot, DRC 570 markers; `pr-11`: 3 LVS shorts, DRC 375 markers (M2.S.6 76, M3.S.6 299); `pr-12m`: 1 LVS short, DRC 332 (M2.S.6 49, M3.S.6 283); `pr-12s`: 3 LVS shorts, DRC 302 (M2.S.6 38, M3.S.6 264); `pr-12t`: LVS passes, DRC 300 (M2.S.6 36, M3.S.6 264) | `pr-8`, `pr-10`, `pr-11`, `pr-12m`, `pr-12s`, `pr-12t` sign-off |
@@ -408,8 +408,9 @@ eco/ssu_eco_rtl.patch, which `make eco-src` applies to a copy (eco/README.rst).
   pass, and 340 nets around them were routed again.
 - Detailed routing of the whole design took 5 hours on 12 threads, most of
   it on M2 near the pins. It now stops after five passes (3 h 53 min on
-  `run-3`, 115 violations left for the marker step), but a rebuild from the
-  clock tree to sign-off still does not fit one session.
+  `run-3` with a trial beside it, 115 violations left for the marker step;
+  2 h 14 min on `run-4`, 4 left), but a rebuild from the RTL to sign-off of
+  both revisions still does not fit one session.
 - Data slew reaches 362 ps at SS on one pin of `pr-8`,
   `u_buffer.g_capture[1].captured[86]_reg/D` (`pr-7`: 13 pins, up to
   468 ps), 392 ps on 47 pins of `pr-10`, 362 ps on 8 pins of `pr-11` and
