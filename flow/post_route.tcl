@@ -466,8 +466,9 @@ source $flow_dir/route_changes.tcl
 # Stop the router before its stubborn-tile iterations
 # pr-7's third round spent 60 of its 64 iterations on 2 to 9 markers, and run-4's first round,
 # at 66 violations after its guide-tile iterations, was killed by the memory limit at 44 GB in
-# the first stubborn-tile iteration. What is left goes to the marker passes after the rounds.
-route_changes $build_dir/reports/post_route_drc_$round.rpt $build_dir/post_route_failed.odb $changed_cells 7
+# the first stubborn-tile iteration (iteration 7; the router runs iterations 0 to the end
+# iteration given). What is left goes to the marker passes after the rounds.
+route_changes $build_dir/reports/post_route_drc_$round.rpt $build_dir/post_route_failed.odb $changed_cells 6
 check_antennas -report_file $build_dir/reports/post_route_antennas_$round.txt
 source $flow_dir/check_wires.tcl
 global_connect

@@ -99,7 +99,9 @@ run-4      92da4fa      detailed place   0.0          0.0         7.7     n/a   
 run-4      92da4fa      clock tree       -4.5         -9.3        -15.1   n/a        n/a     98,672 cells, 13,228.6 um2, 59.6%; clk spread 121.2 ps; ports inside their windows
 run-4      92da4fa      global route     n/a          n/a         n/a     n/a        n/a     stopped with GRT-0116 in the levelling's first incremental route (731 buffers taken off 439 leaves)
 run-4      3c952eb      global route     -135.6       -12,616.5   -86.9   0          n/a     12 min; 97,908 cells, 59.3%; clk spread 255.0 ps; 33 ingest port registers outside
-run-4      3c952eb      detailed route   n/a          n/a         n/a     0          4       5 passes, 2 h 14 min on 12 threads (28,031 after the first pass); 36.3 GB peak
+run-4      3c952eb      detailed route   n/a          n/a         n/a     0          4       iterations 0 to 5, 2 h 14 min on 12 threads (28,031 after the first); 36.3 GB peak
+run-4      3c952eb      post route       -29.9        n/a         10.0    n/a        66      round 1 on estimates: 3,531 cells added, 2,642 SL swaps; 12,505 nets routed again; killed at 44.4 GB in the first stubborn-tile iteration
+run-4      bb12670      post route       n/a          n/a         n/a     n/a        66      second start, router end iteration 7: killed the same way in iteration 7, since the router runs iterations 0 to 7
 =========  ===========  ===============  ===========  ==========  ======  =========  ======  ==========================================
 
 ``5a55aac+`` (``cts-h``) is that commit's flow with runs/trials/cts_hold.patch.

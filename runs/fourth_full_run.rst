@@ -79,9 +79,10 @@ stage's leaf repairs are the flow's answer to both, as on ``run-3``.
 Detailed route
 --------------
 
-Detailed routing ran its five passes in 2 h 14 min on 12 threads with
+Detailed routing ran its iterations 0 to 5 (``ROUTE_END_ITER`` 5; the router
+runs every iteration up to the one given) in 2 h 14 min on 12 threads with
 nothing beside it (peak 36.3 GB), and left 4 metal-spacing violations (1 on
-M2, 3 on M3) for the marker step. The router's count after each pass:
+M2, 3 on M3) for the marker step. The router's count after each iteration:
 
 .. list-table::
    :header-rows: 1
@@ -104,6 +105,9 @@ M2, 3 on M3) for the marker step. The router's count after each pass:
    * - 4
      - 115
      - 4
+   * - 5 (guide tiles)
+     - not recorded
+     - 4
 
 The signal wires total 847,966 um (M6 205,642, M3 178,319, M5 156,207, M4
 155,528, M2 81,191, M7 71,077) with 940,272 vias.
@@ -112,4 +116,26 @@ Post-route
 ----------
 
 One round of the post-route stage (``POST_ROUTE_ROUNDS=1``) started from the
-routed database at 11:28.
+routed database. Extracted and before any repair, the database read setup
+-144.9 ps and hold -96.9 ps (``run-3``: -130.0 and -73.0 ps). The round
+upsized 27 clock drivers and added 40 leaf buffers for clock-pin slew at TT,
+upsized 25 of the 26 leaves whose port register was over 35 ps late, split
+the far loads of 6 long nets with 24 buffers, swapped 2,688 cells to SL for
+setup (-171.7 to -29.9 ps on estimates, 106 endpoints left), repaired hold
+on 2,925 endpoints (-117.2 to +10.0 ps on estimates) and buffered 92 nets
+over a slew or capacitance limit. In all it added 3,531 cells, resized 113,
+swapped 2,642 thresholds and moved none, and 7,187 nets were to be routed
+again::
+
+  route_changes: 77399 nets held with 1191686 shapes, 12505 nets over 3644
+  changed cells routed again (0.3 min)
+
+The router went from 22,497 violations after its first pass to 66 after
+its fifth and stayed there through both guide-tile iterations. The first
+stubborn-tile iteration then grew to 44.4 GB on 12 threads, and the memory
+limit killed the session, with nothing else running. Commit bb12670 gave the
+round's router an end iteration of 7 in place of 30, since what is left goes
+to the marker passes after the rounds, but the router runs every iteration
+up to the one given, and the second start was killed the same way in
+iteration 7. The end iteration is now 6 (the last guide-tile iteration), and
+the round ran a third time.

@@ -215,8 +215,8 @@ Debian's `xvfb` and `xauth`.
 
 Runs are repeatable at a fixed thread count: `THREADS` (8) for every stage and `ROUTE_THREADS` (12) for detailed routing.
 The clock-tree stage repairs setup and then hold, with the kit's hold buffers
-allowed for the hold repair. Detailed routing stops after `ROUTE_END_ITER`
-(5) passes. The post-route stage starts from the routed database written
+allowed for the hold repair. Detailed routing stops after iteration `ROUTE_END_ITER`
+(5), its sixth. The post-route stage starts from the routed database written
 as DEF and read again (flow/rebuild_db.tcl), and repairs clock-pin slew at
 TT and late port-register leaves first, then buffers the far loads of long
 nets on failing paths (`POST_ROUTE_SPLIT_DELAY`, 50 ps of wire), repairs
@@ -407,7 +407,7 @@ eco/ssu_eco_rtl.patch, which `make eco-src` applies to a copy (eco/README.rst).
   hand: the router left three shorts between two clock nets after the marker
   pass, and 340 nets around them were routed again.
 - Detailed routing of the whole design took 5 hours on 12 threads, most of
-  it on M2 near the pins. It now stops after five passes (3 h 53 min on
+  it on M2 near the pins. It now stops after iteration 5 (3 h 53 min on
   `run-3` with a trial beside it, 115 violations left for the marker step;
   2 h 14 min on `run-4`, 4 left), but a rebuild from the RTL to sign-off of
   both revisions still does not fit one session.
