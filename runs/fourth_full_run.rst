@@ -138,4 +138,15 @@ round's router an end iteration of 7 in place of 30, since what is left goes
 to the marker passes after the rounds, but the router runs every iteration
 up to the one given, and the second start was killed the same way in
 iteration 7. The end iteration is now 6 (the last guide-tile iteration), and
-the round ran a third time.
+the round ran a third time, to the same 66 violations::
+
+  route_changes: detailed routing took 22.8 min, 77399 held nets unchanged
+  check_wires: every signal net is routed
+
+The round's database is build/ssu/post_route.odb, written by ``make
+post_route POST_ROUTE_ROUNDS=1`` with the earlier stages taken as built
+(``make -o``). Its routed timing has not been extracted, and the marker
+step, the final stage and sign-off were not run on it, so neither the
+repaired RTL's layout nor the IR-drop check against 0.63 V has a sign-off
+figure yet. A later round needs ``POST_ROUTE_ROUNDS`` unset (3) and so
+starts the stage again from the routed database.

@@ -25,7 +25,7 @@ estimates. The design is not signed off. Every layout figure below is of the
 RTL before commit 92da4fa, which mends two faults (a SUBSTRING packet
 without TLAST, and directory writes of a dropped string past beat 255), so
 none of those layouts holds the current RTL. The layout of the current RTL,
-`run-4` (runs/fourth_full_run.rst), has reached detailed routing; the bench,
+`run-4` (runs/fourth_full_run.rst), has one post-route round; the bench,
 coverage and mutants figures are of the current RTL. The second full run, `run-2`, took
 the design to GDS with the new clock plan, but its trees spread once their
 trunks were routed (runs/second_full_run.rst). The post-route stage, which
@@ -341,9 +341,11 @@ eco/ssu_eco_rtl.patch, which `make eco-src` applies to a copy (eco/README.rst).
 - No layout of the current RTL is finished. Every layout figure in this
   README, both revisions' signoff/pending rows and release 1.0 are of the
   RTL before commit 92da4fa. `run-4` rebuilds the base revision from that
-  commit and has reached detailed routing (runs/fourth_full_run.rst). Its
-  post-route rounds, marker step, final swaps and sign-off, then the ECO
-  revision on its final database and that sign-off, are still to run. The
+  commit (runs/fourth_full_run.rst): detailed routing left 4 violations,
+  and one post-route round (setup -29.9 ps and hold +10.0 ps on estimates,
+  66 router violations after its route) is in build/ssu. Its further
+  rounds, marker step, final swaps and sign-off, then the ECO revision on
+  its final database and that sign-off, are still to run. The
   IR-drop check now judges both rails against 0.63 V, and no sign-off run
   has used it yet.
 - Hold is not closed. The latest sign-off, `pr-12s` (`run-3`'s route after
