@@ -103,6 +103,7 @@ run-4      3c952eb      detailed route   n/a          n/a         n/a     0     
 run-4      3c952eb      post route       -29.9        n/a         10.0    n/a        66      round 1 on estimates: 3,531 cells added, 2,642 SL swaps; 12,505 nets routed again; killed at 44.4 GB in the first stubborn-tile iteration
 run-4      bb12670      post route       n/a          n/a         n/a     n/a        66      second start, router end iteration 7: killed the same way in iteration 7, since the router runs iterations 0 to 7
 run-4      9484b8b      post route       -29.9        n/a         10.0    n/a        66      round 1, router to iteration 6: 12,505 nets in 22.8 min, 66 router violations, held nets unchanged; estimates before routing; not extracted
+run-4      9484b8b      post route       -110.7       -11,834.2   -46.4   n/a        66      round 1 routed and extracted (own session, SS and FF); marker step, final stage and sign-off not run
 =========  ===========  ===============  ===========  ==========  ======  =========  ======  ==========================================
 
 ``5a55aac+`` (``cts-h``) is that commit's flow with runs/trials/cts_hold.patch.

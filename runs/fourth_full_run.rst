@@ -145,8 +145,19 @@ the round ran a third time, to the same 66 violations::
 
 The round's database is build/ssu/post_route.odb, written by ``make
 post_route POST_ROUTE_ROUNDS=1`` with the earlier stages taken as built
-(``make -o``). Its routed timing has not been extracted, and the marker
-step, the final stage and sign-off were not run on it, so neither the
-repaired RTL's layout nor the IR-drop check against 0.63 V has a sign-off
-figure yet. A later round needs ``POST_ROUTE_ROUNDS`` unset (3) and so
+(``make -o``). Extracted by flow/extract.tcl and timed in a session of its
+own at SS and FF (a script outside the repository that reads the database,
+the SPEF for each corner and the ``func`` SDC), it reads::
+
+  worst slack max -110.7
+  worst slack min -46.4
+  tns max -11834.2
+
+with the worst setup endpoints at ``u_issue.entry[1][20]_reg`` (-110.7 ps),
+``u_gather.leads_9[59][6]_reg`` (-92.9 ps) and ``u_ingest.tready_q_reg``
+(-87.8 ps), and the worst hold endpoints at ingest's ``p1_data`` registers
+(-46.4 ps). The round's estimate of -29.9 ps lost 81 ps once routed, about
+the loss that ``run-3``'s rounds showed. The marker step, the final stage and
+sign-off were not run on it, so neither the repaired RTL's layout nor the
+IR-drop check against 0.63 V has a sign-off figure yet. A later round needs ``POST_ROUTE_ROUNDS`` unset (3) and so
 starts the stage again from the routed database.

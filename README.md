@@ -343,7 +343,8 @@ eco/ssu_eco_rtl.patch, which `make eco-src` applies to a copy (eco/README.rst).
   RTL before commit 92da4fa. `run-4` rebuilds the base revision from that
   commit (runs/fourth_full_run.rst): detailed routing left 4 violations,
   and one post-route round (setup -29.9 ps and hold +10.0 ps on estimates,
-  66 router violations after its route) is in build/ssu. Its further
+  -110.7 ps and -46.4 ps once routed and extracted, 66 router violations)
+  is in build/ssu. Its further
   rounds, marker step, final swaps and sign-off, then the ECO revision on
   its final database and that sign-off, are still to run. The
   IR-drop check now judges both rails against 0.63 V, and no sign-off run
