@@ -166,14 +166,17 @@ define route_markers
 endef
 
 # Repair and route again in rounds until the extracted timing holds, at most POST_ROUTE_ROUNDS
+# Every round starts, as the first does, from its input written as DEF and read into a new database.
 $(BUILD_DIR)/post_route.odb: $(BUILD_DIR)/detail_route.odb flow/post_route.tcl flow/rebuild_db.tcl flow/extract.tcl flow/routing.tcl flow/check_wires.tcl flow/route_changes.tcl
 	REBUILD_STEP=write REBUILD_INPUT=$< REBUILD_DEF=$(BUILD_DIR)/post_route_input.def $(OPENROAD) -log $(BUILD_DIR)/post_route_rebuild.log flow/rebuild_db.tcl
 	REBUILD_STEP=read REBUILD_DEF=$(BUILD_DIR)/post_route_input.def REBUILD_OUTPUT=$(BUILD_DIR)/post_route_input.odb $(OPENROAD) -log $(BUILD_DIR)/post_route_rebuild_read.log flow/rebuild_db.tcl
 	EXTRACT_DB=$(BUILD_DIR)/post_route_input.odb EXTRACT_SPEF=$(BUILD_DIR)/post_route_before.spef $(OPENROAD) -log $(BUILD_DIR)/post_route_extract.log flow/extract.tcl
 	$(POST_ROUTE_ENV) POST_ROUTE_INPUT=$(BUILD_DIR)/post_route_input.odb POST_ROUTE_ROUND=1 $(OPENROAD) -log $(BUILD_DIR)/post_route.log flow/post_route.tcl
 	@for round in $$(seq 2 $(POST_ROUTE_ROUNDS)); do \
-	  EXTRACT_DB=$@ EXTRACT_SPEF=$(BUILD_DIR)/post_route_before.spef $(OPENROAD) -log $(BUILD_DIR)/post_route_extract_$$round.log flow/extract.tcl || exit 1; \
-	  $(POST_ROUTE_ENV) POST_ROUTE_INPUT=$@ POST_ROUTE_ROUND=$$round $(OPENROAD) -log $(BUILD_DIR)/post_route_$$round.log flow/post_route.tcl || exit 1; \
+	  REBUILD_STEP=write REBUILD_INPUT=$@ REBUILD_DEF=$(BUILD_DIR)/post_route_input.def $(OPENROAD) -log $(BUILD_DIR)/post_route_rebuild_$$round.log flow/rebuild_db.tcl || exit 1; \
+	  REBUILD_STEP=read REBUILD_DEF=$(BUILD_DIR)/post_route_input.def REBUILD_OUTPUT=$(BUILD_DIR)/post_route_input.odb $(OPENROAD) -log $(BUILD_DIR)/post_route_rebuild_read_$$round.log flow/rebuild_db.tcl || exit 1; \
+	  EXTRACT_DB=$(BUILD_DIR)/post_route_input.odb EXTRACT_SPEF=$(BUILD_DIR)/post_route_before.spef $(OPENROAD) -log $(BUILD_DIR)/post_route_extract_$$round.log flow/extract.tcl || exit 1; \
+	  $(POST_ROUTE_ENV) POST_ROUTE_INPUT=$(BUILD_DIR)/post_route_input.odb POST_ROUTE_ROUND=$$round $(OPENROAD) -log $(BUILD_DIR)/post_route_$$round.log flow/post_route.tcl || exit 1; \
 	  if grep -q "timing met on the routed wires" $(BUILD_DIR)/post_route_$$round.log; then break; fi; \
 	done
 

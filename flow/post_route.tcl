@@ -148,8 +148,15 @@ proc slow_clock_pins {} {
 }
 set clock_group_size [expr {16 * $dbu}]
 
+# Leave BUFx16f leaves as they are and buffer their slow pins
+# A buffer inserted on a net whose driver was resized in the same session stops the estimator
+# with EST-0104 (inconsistent parasitics state). Run-4's second round upsized a BUFx16f leaf
+# that the first had upsized, found its far pin still slow, and stopped there. Such a net
+# keeps its slow pins, which the summary counts.
+set clock_upsize [dict remove $upsize BUFx16f_ASAP7_75t_L]
 set upsized [dict create]
 set leaf_buffers 0
+set unbuffered [dict create]
 for {set pass 1} {$pass <= 3} {incr pass} {
   set slow [slow_clock_pins]
   puts "post-route repair: pass $pass, [llength [concat {*}[dict values $slow]]] clock pins on [dict size $slow] nets over $clock_slew_limit ps at TT"
@@ -160,8 +167,12 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     set net [$block findNet $name]
     lassign [clock_sinks $net] sinks branches
     set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
-    if {$branches == 0 && $driver ne "" && ![dict exists $upsized [$driver getName]] && [dict exists $upsize [[$driver getMaster] getName]]} {
+    if {$branches == 0 && $driver ne "" && ![dict exists $upsized [$driver getName]] && [dict exists $clock_upsize [[$driver getMaster] getName]]} {
       lappend leaf_drivers $driver
+      continue
+    }
+    if {$driver ne "" && [dict exists $upsized [$driver getName]]} {
+      dict set unbuffered $name 1
       continue
     }
     set groups [dict create]
@@ -189,7 +200,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   }
 }
 set slow [slow_clock_pins]
-puts "post-route repair: [dict size $upsized] clock drivers upsized, $leaf_buffers leaf buffers added, [llength [concat {*}[dict values $slow]]] clock pins still over $clock_slew_limit ps at TT"
+puts "post-route repair: [dict size $upsized] clock drivers upsized, $leaf_buffers leaf buffers added, [llength [concat {*}[dict values $slow]]] clock pins still over $clock_slew_limit ps at TT ([dict size $unbuffered] nets not buffered after their driver was upsized)"
 
 # Give late port registers a stronger leaf driver
 # Port registers must stay within 5% of the period (44.4 ps) of the mean clock arrival at SS.
@@ -303,6 +314,43 @@ for {set pass 1} {$pass <= 2} {incr pass} {
 }
 puts "post-route repair: $split_buffers buffers on [dict size $split_done] long nets"
 
+# Take out hold buffers that failing setup paths no longer need
+# The clock-tree stage placed its hold buffers against that stage's clock arrivals, and the
+# levelling on the fresh global route then moved whole leaves. In run-4's first round the worst
+# setup path (qry_valid to u_issue.entry[1][20]_reg, -110.7 ps) ran through three HB4xp67 of
+# 224 ps at SS whose outputs kept 89 to 111 ps of hold slack. A hold cell on a failing setup
+# path goes when the hold slack at its output exceeds its own delay at SS plus the hold margin,
+# which bounds its delay at every corner. Slack is read again after each removal.
+set hold_candidates [dict create]
+foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 5000 -endpoint_path_count 1] {
+  foreach pin [[$path_end path] pins] {
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    if {[string match HB* [get_property $cell ref_name]]} {
+      dict set hold_candidates [get_full_name $cell] $cell
+    }
+  }
+}
+set hold_removed 0
+foreach cell [dict values $hold_candidates] {
+  set input [get_pins -of_objects $cell -filter "direction == input"]
+  set output [get_pins -of_objects $cell -filter "direction == output"]
+  set delay [expr {[pin_arrival $output] - [pin_arrival $input]}]
+  if {[get_property $output slack_max] < 0.0 && [get_property $output slack_min] > $delay + $::env(HOLD_MARGIN)} {
+    set db_name [[sta::sta_to_db_inst $cell] getName]
+    remove_buffers $cell
+    if {[$block findInst $db_name] eq "NULL"} {
+      incr hold_removed
+      unset before($db_name)
+    }
+  }
+}
+puts "post-route repair: [dict size $hold_candidates] hold cells on failing setup paths, $hold_removed taken out"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
 # Repair setup with the moves of POST_ROUTE_SETUP_SEQUENCE, then hold
 # Threshold swaps (vt_swap) keep every pin and wire, so nothing routes again and the router's
 # markers on held wires do not grow. pr-8's rounds, which also sized and buffered, left 1,597
@@ -320,6 +368,8 @@ if {$::env(POST_ROUTE_HOLD)} {
   unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
   set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
 }
 
 # List the nets over a slew or capacitance limit on their extracted wires
@@ -378,11 +428,15 @@ proc same_footprint {name inst} {
 
 # Legalise the new and resized cells only
 # Every other cell is LOCKED for the placer and set back to PLACED afterwards, so that no
-# routed net moves with a neighbour.
+# routed net moves with a neighbour. A new cell can take the name of a hold cell taken out
+# above, so its place is compared too.
+proc same_place {name inst} {
+  return [expr {[lrange $::before($name) 1 3] eq [list {*}[$inst getLocation] [$inst getOrient]]}]
+}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [same_footprint $name $inst]} {
+  if {[$inst getPlacementStatus] eq "PLACED" && [same_footprint $name $inst] && [same_place $name $inst]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -398,7 +452,7 @@ set touched {}
 set changed_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[same_footprint $name $inst] && [lrange $before($name) 1 3] eq [list {*}[$inst getLocation] [$inst getOrient]]} {
+  if {[same_footprint $name $inst] && [same_place $name $inst]} {
     continue
   }
   lappend changed_cells $inst
@@ -439,7 +493,7 @@ foreach inst [$block getInsts] {
     incr resized
   } elseif {[lindex $before($name) 0] ne [[$inst getMaster] getName]} {
     incr swapped
-  } elseif {[lrange $before($name) 1 3] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+  } elseif {![same_place $name $inst]} {
     incr moved
   }
 }
@@ -448,6 +502,7 @@ puts $handle "cells added    $added"
 puts $handle "cells resized  $resized"
 puts $handle "cells swapped  $swapped (threshold only)"
 puts $handle "cells moved    $moved"
+puts $handle "cells removed  $hold_removed (hold cells)"
 puts $handle "nets rerouted  [dict size $touched]"
 close $handle
 
