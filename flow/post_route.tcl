@@ -92,6 +92,152 @@ foreach bterm [$block getBTerms] {
   puts "post-route repair: [$bterm getName] gets a port buffer ahead of $loads pins"
 }
 
+# Change buffers ahead of the clock repair
+# A buffer inserted or removed after replace_cell in the same session stopped the estimator with
+# EST-0104 (inconsistent parasitics state) in run-4's fifth round, so the splits and removals
+# come before the clock drivers are resized. Hold repair still follows the clock repair.
+set clock_group_size [expr {16 * $dbu}]
+
+# Split the far loads of long nets on failing paths
+# In pr-10m one BUFx10 from u_queue.job_read drove 74 loads of the data-bank address logic
+# over 44 um, and its far loads saw 96 ps of wire and a slow edge (setup -64.0 ps). Threshold
+# swaps cannot mend that. Where a failing path meets more than POST_ROUTE_SPLIT_DELAY ps of
+# wire on a net of eight loads or more, the loads that see over half of the net's worst wire
+# delay get a buffer for each 16 um square that they stand in, sized by its loads.
+set split_delay $::env(POST_ROUTE_SPLIT_DELAY)
+proc pin_arrival {pin} {
+  return [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+}
+
+# Split a net once over all rounds
+# Run-4's rounds split net14065 in each of four rounds and net12637 and net14076 in three,
+# and left chains of split buffers of one load each ahead of the far loads.
+proc split_before {net} {
+  foreach iterm [$net getITerms] {
+    if {[string match split_buffer* [[$iterm getInst] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Repeat once, since a split can leave the next path to the same endpoint the worst
+set split_buffers 0
+set split_done [dict create]
+for {set pass 1} {$pass <= 2} {incr pass} {
+  # Name the stages of the paths first, since a timing query frees the path ends
+  set stages [dict create]
+  foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 2000 -endpoint_path_count 4] {
+    set previous ""
+    foreach pin [lreverse [[$path_end path] pins]] {
+      set name [get_full_name $pin]
+      set direction [get_property $pin direction]
+      if {[string first / $name] < 0} {
+        set previous ""
+        continue
+      }
+      if {$previous ne "" && $direction eq "input"} {
+        dict set stages $previous,$name [list $previous $name]
+      }
+      set previous [expr {$direction eq "output" ? $name : ""}]
+    }
+  }
+  set split_nets [dict create]
+  foreach stage [dict values $stages] {
+    lassign $stage driver load
+    set net [get_nets -of_objects [get_pins $load]]
+    set db_net [sta::sta_to_db_net $net]
+    set wire_delay [expr {[pin_arrival [get_pins $load]] - [pin_arrival [get_pins $driver]]}]
+    if {[$db_net getSigType] ne "CLOCK" && $wire_delay > $split_delay && [llength [$db_net getITerms]] > 8
+        && ![dict exists $split_done [get_full_name $net]] && ![split_before $db_net]} {
+      dict set split_nets [get_full_name $net] [list $net [get_pins $driver]]
+      dict set split_done [get_full_name $net] 1
+    }
+  }
+
+  # Buffer the far loads, one buffer for each 16 um square
+  dict for {name entry} $split_nets {
+    lassign $entry net driver
+    set start [pin_arrival $driver]
+    set worst 0.0
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      set worst [expr {max($worst, [pin_arrival $pin] - $start)}]
+    }
+    set squares [dict create]
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      if {[pin_arrival $pin] - $start <= $worst / 2.0} {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      set box [$iterm getBBox]
+      dict lappend squares [expr {[$box xMin] / $clock_group_size}],[expr {[$box yMin] / $clock_group_size}] $pin
+    }
+    dict for {key group} $squares {
+      set x 0.0
+      set y 0.0
+      foreach pin $group {
+        set box [[sta::sta_to_db_pin $pin] getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu / [llength $group]}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu / [llength $group]}]
+      }
+      set loads [llength $group]
+      set cell [expr {$loads <= 12 ? "BUFx4f_ASAP7_75t_L" : $loads <= 24 ? "BUFx6f_ASAP7_75t_L" : "BUFx10_ASAP7_75t_L"}]
+      insert_buffer -buffer_cell $cell -net $net -load_pins $group -location [list $x $y] \
+        -buffer_name split_buffer -net_name split_net
+      incr split_buffers
+    }
+    puts [format "post-route repair: %s, %.1f ps of wire, far loads split into %d squares" $name $worst [dict size $squares]]
+  }
+}
+puts "post-route repair: $split_buffers buffers on [dict size $split_done] long nets"
+
+# Take out hold buffers and split chains that failing setup paths no longer need
+# The clock-tree stage placed its hold buffers against that stage's clock arrivals, and the
+# levelling on the fresh global route then moved whole leaves. In run-4's first round the worst
+# setup path (qry_valid to u_issue.entry[1][20]_reg, -110.7 ps) ran through three HB4xp67 of
+# 224 ps at SS whose outputs kept 89 to 111 ps of hold slack. A hold cell on a failing setup
+# path goes when the hold slack at its output exceeds its own delay at SS plus the hold margin,
+# which bounds its delay at every corner. Slack is read again after each removal. A split
+# buffer that drives one pin of another buffer, left by a split of an earlier round, goes by
+# the same rule: on run-4's third round the worst path (-69.5 ps routed) ran through three
+# split buffers in a row.
+proc chained_split {cell} {
+  if {![string match split_buffer* [get_full_name $cell]]} {
+    return 0
+  }
+  set loads [get_pins -quiet -of_objects [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]] -filter "direction == input"]
+  return [expr {[llength $loads] == 1 && [string match BUF* [get_property [get_cells -of_objects $loads] ref_name]]}]
+}
+set hold_candidates [dict create]
+foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 5000 -endpoint_path_count 1] {
+  foreach pin [[$path_end path] pins] {
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    if {[string match HB* [get_property $cell ref_name]] || [chained_split $cell]} {
+      dict set hold_candidates [get_full_name $cell] $cell
+    }
+  }
+}
+set hold_removed 0
+foreach cell [dict values $hold_candidates] {
+  set input [get_pins -of_objects $cell -filter "direction == input"]
+  set output [get_pins -of_objects $cell -filter "direction == output"]
+  set delay [expr {[pin_arrival $output] - [pin_arrival $input]}]
+  if {[get_property $output slack_max] < 0.0 && [get_property $output slack_min] > $delay + $::env(HOLD_MARGIN)} {
+    set db_name [[sta::sta_to_db_inst $cell] getName]
+    remove_buffers $cell
+    if {[$block findInst $db_name] eq "NULL"} {
+      incr hold_removed
+      unset before($db_name)
+    }
+  }
+}
+puts "post-route repair: [dict size $hold_candidates] hold cells and chained split buffers on failing setup paths, $hold_removed taken out"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
 # Drive the clock nets whose register pins are slow
 # Run-2 had 344 register clock pins over the 60 ps limit at TT, on BUFx8 leaves of up to 32
 # registers and on lone registers left on branch nets. A leaf net gets a stronger driver, and
@@ -146,7 +292,6 @@ proc slow_clock_pins {} {
   }
   return $slow
 }
-set clock_group_size [expr {16 * $dbu}]
 
 # Leave BUFx16f leaves as they are and buffer their slow pins
 # A buffer inserted on a net whose driver was resized in the same session stops the estimator
@@ -232,124 +377,6 @@ dict for {name inst} $late_leaves {
   }
 }
 puts "post-route repair: [dict size $late_leaves] leaves with a port register over 35 ps late, $late_upsized upsized"
-
-# Split the far loads of long nets on failing paths
-# In pr-10m one BUFx10 from u_queue.job_read drove 74 loads of the data-bank address logic
-# over 44 um, and its far loads saw 96 ps of wire and a slow edge (setup -64.0 ps). Threshold
-# swaps cannot mend that. Where a failing path meets more than POST_ROUTE_SPLIT_DELAY ps of
-# wire on a net of eight loads or more, the loads that see over half of the net's worst wire
-# delay get a buffer for each 16 um square that they stand in, sized by its loads.
-set split_delay $::env(POST_ROUTE_SPLIT_DELAY)
-proc pin_arrival {pin} {
-  return [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
-}
-
-# Repeat once, since a split can leave the next path to the same endpoint the worst
-set split_buffers 0
-set split_done [dict create]
-for {set pass 1} {$pass <= 2} {incr pass} {
-  # Name the stages of the paths first, since a timing query frees the path ends
-  set stages [dict create]
-  foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 2000 -endpoint_path_count 4] {
-    set previous ""
-    foreach pin [lreverse [[$path_end path] pins]] {
-      set name [get_full_name $pin]
-      set direction [get_property $pin direction]
-      if {[string first / $name] < 0} {
-        set previous ""
-        continue
-      }
-      if {$previous ne "" && $direction eq "input"} {
-        dict set stages $previous,$name [list $previous $name]
-      }
-      set previous [expr {$direction eq "output" ? $name : ""}]
-    }
-  }
-  set split_nets [dict create]
-  foreach stage [dict values $stages] {
-    lassign $stage driver load
-    set net [get_nets -of_objects [get_pins $load]]
-    set db_net [sta::sta_to_db_net $net]
-    set wire_delay [expr {[pin_arrival [get_pins $load]] - [pin_arrival [get_pins $driver]]}]
-    if {[$db_net getSigType] ne "CLOCK" && $wire_delay > $split_delay && [llength [$db_net getITerms]] > 8
-        && ![dict exists $split_done [get_full_name $net]]} {
-      dict set split_nets [get_full_name $net] [list $net [get_pins $driver]]
-      dict set split_done [get_full_name $net] 1
-    }
-  }
-
-  # Buffer the far loads, one buffer for each 16 um square
-  dict for {name entry} $split_nets {
-    lassign $entry net driver
-    set start [pin_arrival $driver]
-    set worst 0.0
-    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-      set worst [expr {max($worst, [pin_arrival $pin] - $start)}]
-    }
-    set squares [dict create]
-    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-      if {[pin_arrival $pin] - $start <= $worst / 2.0} {
-        continue
-      }
-      set iterm [sta::sta_to_db_pin $pin]
-      set box [$iterm getBBox]
-      dict lappend squares [expr {[$box xMin] / $clock_group_size}],[expr {[$box yMin] / $clock_group_size}] $pin
-    }
-    dict for {key group} $squares {
-      set x 0.0
-      set y 0.0
-      foreach pin $group {
-        set box [[sta::sta_to_db_pin $pin] getBBox]
-        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu / [llength $group]}]
-        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu / [llength $group]}]
-      }
-      set loads [llength $group]
-      set cell [expr {$loads <= 12 ? "BUFx4f_ASAP7_75t_L" : $loads <= 24 ? "BUFx6f_ASAP7_75t_L" : "BUFx10_ASAP7_75t_L"}]
-      insert_buffer -buffer_cell $cell -net $net -load_pins $group -location [list $x $y] \
-        -buffer_name split_buffer -net_name split_net
-      incr split_buffers
-    }
-    puts [format "post-route repair: %s, %.1f ps of wire, far loads split into %d squares" $name $worst [dict size $squares]]
-  }
-}
-puts "post-route repair: $split_buffers buffers on [dict size $split_done] long nets"
-
-# Take out hold buffers that failing setup paths no longer need
-# The clock-tree stage placed its hold buffers against that stage's clock arrivals, and the
-# levelling on the fresh global route then moved whole leaves. In run-4's first round the worst
-# setup path (qry_valid to u_issue.entry[1][20]_reg, -110.7 ps) ran through three HB4xp67 of
-# 224 ps at SS whose outputs kept 89 to 111 ps of hold slack. A hold cell on a failing setup
-# path goes when the hold slack at its output exceeds its own delay at SS plus the hold margin,
-# which bounds its delay at every corner. Slack is read again after each removal.
-set hold_candidates [dict create]
-foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 5000 -endpoint_path_count 1] {
-  foreach pin [[$path_end path] pins] {
-    if {[get_property $pin direction] ne "output"} {
-      continue
-    }
-    set cell [get_cells -of_objects $pin]
-    if {[string match HB* [get_property $cell ref_name]]} {
-      dict set hold_candidates [get_full_name $cell] $cell
-    }
-  }
-}
-set hold_removed 0
-foreach cell [dict values $hold_candidates] {
-  set input [get_pins -of_objects $cell -filter "direction == input"]
-  set output [get_pins -of_objects $cell -filter "direction == output"]
-  set delay [expr {[pin_arrival $output] - [pin_arrival $input]}]
-  if {[get_property $output slack_max] < 0.0 && [get_property $output slack_min] > $delay + $::env(HOLD_MARGIN)} {
-    set db_name [[sta::sta_to_db_inst $cell] getName]
-    remove_buffers $cell
-    if {[$block findInst $db_name] eq "NULL"} {
-      incr hold_removed
-      unset before($db_name)
-    }
-  }
-}
-puts "post-route repair: [dict size $hold_candidates] hold cells on failing setup paths, $hold_removed taken out"
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
 
 # Repair setup with the moves of POST_ROUTE_SETUP_SEQUENCE, then hold
 # Threshold swaps (vt_swap) keep every pin and wire, so nothing routes again and the router's
@@ -502,7 +529,7 @@ puts $handle "cells added    $added"
 puts $handle "cells resized  $resized"
 puts $handle "cells swapped  $swapped (threshold only)"
 puts $handle "cells moved    $moved"
-puts $handle "cells removed  $hold_removed (hold cells)"
+puts $handle "cells removed  $hold_removed (hold cells and chained split buffers)"
 puts $handle "nets rerouted  [dict size $touched]"
 close $handle
 

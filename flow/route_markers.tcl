@@ -10,9 +10,15 @@ set block [ord::get_db_block]
 set handle [open $::env(MARKER_NETS) r]
 set names [split [string trim [read $handle]] \n]
 close $handle
+# Leave the supply nets, whose shorts the signal net's new route mends
 set unguided {}
+set supply {}
 foreach name $names {
   set net [$block findNet $name]
+  if {[$net getSigType] in {POWER GROUND}} {
+    lappend supply $name
+    continue
+  }
   if {![llength [$net getGuides]]} {
     lappend unguided $name
   }
@@ -24,7 +30,7 @@ foreach name $names {
 if {[llength $unguided]} {
   error "route_markers: [llength $unguided] nets have no guide, among them [lrange $unguided 0 4]"
 }
-puts "route_markers: [llength $names] nets to route again"
+puts "route_markers: [expr {[llength $names] - [llength $supply]}] nets to route again, supply nets [lsort -unique $supply] left as they are"
 
 # Route them with every other wire held
 set_thread_count $::env(ROUTE_THREADS)
