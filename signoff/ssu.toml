@@ -32,11 +32,9 @@ name = "fakeram7_256x32"
 name = "fakeram7_128x64"
 model = ["model/fakeram7_128x64.sv"]
 
-# Static drop on both rails as a share of the core's 0.63 V at SS, with the
-# cells' power taken at the typical corner
-[power.volts]
-VDD = 0.63
-VSS = 0.63
+# Static drop on both rails at the slow corner, whose supply is the core's 0.63 V
+[power]
+corner = "SS"
 
 # own checks, each seen to fail on a planted fault
 [[fault]]
