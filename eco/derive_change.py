@@ -339,12 +339,21 @@ def prove(netlist, classes, wanted, chosen, folder):
     script = [f"read_liberty -ignore_miss_func {path}" for path in library_files()]
     script += ["read_verilog check.v", "hierarchy -top check", "flatten", "opt_clean"]
     for bit in range(len(chosen)):
-        script.append(f"sat -prove difference[{bit}] 0 -verify")
+        script.append(f"sat -prove difference[{bit}] 0")
     with open(f"{folder}/check.ys", "w") as handle:
         handle.write("\n".join(script) + "\n")
     result = subprocess.run(["yosys", "-q", "-l", "check.log", "check.ys"], cwd=folder,
                             capture_output=True, text=True)
-    return result.returncode == 0
+    if result.returncode != 0:
+        sys.exit(f"derive_change: yosys stopped in the SAT check, see {folder}/check.log")
+
+    # Read one verdict for each bit, in the order of the script
+    with open(f"{folder}/check.log") as handle:
+        verdicts = re.findall(r"SAT proof finished - (no model found: SUCCESS|model found: FAIL)", handle.read())
+    if len(verdicts) != len(chosen):
+        sys.exit(f"derive_change: {len(verdicts)} SAT verdicts for {len(chosen)} bits, see {folder}/check.log")
+    indices = [index for index, _ in sorted(chosen.items())]
+    return [index for index, verdict in zip(indices, verdicts) if "FAIL" in verdict]
 
 
 def library_files(vts=None):
@@ -677,11 +686,23 @@ def main():
     for index in needed:
         if index in found:
             chosen[index] = min(found[index], key=lambda c: (c[1], level.get(c[0], 0), c[0]))
+    # Keep only the matches that SAT proves, and try the next candidate of a bit that fails
+    # Simulation can pass a net that differs from the head bit only on rare values: on run-4's
+    # netlist one of the 39 matches failed its proof.
+    for attempt in range(8):
+        failing = prove(netlist, classes, wanted, chosen, f"{folder}/prove")
+        if not failing:
+            break
+        for index in failing:
+            found[index] = [c for c in found[index] if c != chosen[index]]
+            del chosen[index]
+            if found[index]:
+                chosen[index] = min(found[index], key=lambda c: (c[1], level.get(c[0], 0), c[0]))
+        log(f"head bits {failing} failed their SAT proof, {len([i for i in failing if i in chosen])} with another candidate")
+    else:
+        sys.exit(f"derive_change: head bits still fail their SAT proof after 8 attempts, see {folder}/prove/check.log")
     missing = sorted(set(needed) - set(chosen))
-    log(f"{len(chosen)} head bits found by simulation, {len(missing)} selected again from the entries {missing}")
-    if not prove(netlist, classes, wanted, chosen, f"{folder}/prove"):
-        sys.exit(f"derive_change: SAT check failed, see {folder}/prove/check.log")
-    log("head bits proved equal to the entry select by SAT")
+    log(f"{len(chosen)} head bits found by simulation and proved by SAT, {len(missing)} selected again from the entries {missing}")
 
     # Directory macros by half
     directory = {}
