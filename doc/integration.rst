@@ -33,13 +33,14 @@ The three clocks are asynchronous to each other, and the block holds its own
 crossings. Setup uncertainty is 25 ps and hold uncertainty 8 ps on every clock.
 In scan shift every clock runs at 10 ns. Every port register runs from the
 ungated tree and is meant to be clocked within 5% of the period of its clock's
-mean arrival. In the layout of run ``pr-8`` every port register lies within
-that window at SS.
+mean arrival. In the layout of run ``run-4``, 33 ingest input registers lie
+outside that window at SS, up to 108.6 ps before the mean, and the others
+lie within it.
 
 The Liberty views time every port against the block's propagated clock
 trees, so their arcs already hold the insertion delays below. Balance the
 clock that you bring to each port against these means. The figures are from
-the final stage of run ``pr-8`` on extracted wires.
+the final stage of run ``run-4`` on extracted wires.
 
 .. list-table::
    :header-rows: 1
@@ -53,40 +54,40 @@ the final stage of run ``pr-8`` on extracted wires.
      - Spread (ps)
    * - ``clk``
      - SS
-     - 359.3
-     - 549.7
-     - 624.8
-     - 265.5
+     - 359.1
+     - 522.3
+     - 627.6
+     - 268.5
    * - ``fab_clk``
      - SS
-     - 332.6
-     - 348.0
-     - 373.1
-     - 40.4
+     - 290.4
+     - 310.5
+     - 330.1
+     - 39.6
    * - ``pclk``
      - SS
-     - 94.6
-     - 95.5
-     - 96.3
-     - 1.7
+     - 114.6
+     - 116.5
+     - 119.6
+     - 4.9
    * - ``clk``
      - FF
-     - 221.4
-     - 333.5
-     - 382.9
-     - 161.6
+     - 224.8
+     - 325.5
+     - 416.9
+     - 192.1
    * - ``fab_clk``
      - FF
-     - 223.3
-     - 236.5
-     - 248.0
-     - 24.7
+     - 183.5
+     - 204.4
+     - 225.6
+     - 42.1
    * - ``pclk``
      - FF
-     - 55.7
-     - 56.6
-     - 57.5
-     - 1.8
+     - 67.3
+     - 68.6
+     - 70.5
+     - 3.2
 
 
 Resets
@@ -222,9 +223,9 @@ Power
 =====
 
 The block's static IR drop is held to 3% of 0.63 V (18.9 mV) per rail at its
-M9 supply pins, with 35.2 mW of SRAM power included. Run ``pr-8`` measured
-15.2 mV on VDD at 114.3 mW, which is 2.41% of 0.63 V and leaves 3.7 mV of the
-18.9 mV for your grid. Your grid's drop to those pins adds to the block's, so
+M9 supply pins at the slow corner, with 35.2 mW of SRAM power included. Run
+``run-4`` measured 16.8 mV on VDD (2.67% of 0.63 V) and 16.2 mV on VSS at
+111.9 mW, which leaves 2.1 mV of the 18.9 mV for your grid. Your grid's drop to those pins adds to the block's, so
 share the chip's limit out between the two levels.
 
 

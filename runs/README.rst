@@ -102,8 +102,16 @@ run-4      3c952eb      global route     -135.6       -12,616.5   -86.9   0     
 run-4      3c952eb      detailed route   n/a          n/a         n/a     0          4       iterations 0 to 5, 2 h 14 min on 12 threads (28,031 after the first); 36.3 GB peak
 run-4      3c952eb      post route       -29.9        n/a         10.0    n/a        66      round 1 on estimates: 3,531 cells added, 2,642 SL swaps; 12,505 nets routed again; killed at 44.4 GB in the first stubborn-tile iteration
 run-4      bb12670      post route       n/a          n/a         n/a     n/a        66      second start, router end iteration 7: killed the same way in iteration 7, since the router runs iterations 0 to 7
-run-4      9484b8b      post route       -29.9        n/a         10.0    n/a        66      round 1, router to iteration 6: 12,505 nets in 22.8 min, 66 router violations, held nets unchanged; estimates before routing; not extracted
-run-4      9484b8b      post route       -110.7       -11,834.2   -46.4   n/a        66      round 1 routed and extracted (own session, SS and FF); marker step, final stage and sign-off not run
+run-4      9484b8b      post route       -29.9        n/a         10.0    n/a        66      round 1, router to iteration 6: 12,505 nets in 22.8 min, 66 router violations, held nets unchanged; setup after setup repair and before hold repair, on estimates
+run-4      9484b8b      post route       -110.7       -11,834.2   -46.4   n/a        66      round 1 routed and extracted (own session, SS and FF)
+run-4      96ebc28      post route       -19.2        n/a         10.0    n/a        47      round 2 on estimates: 168 hold cells of the tree stage taken out of failing setup paths, 1,298 SL swaps, 54 hold buffers; 3,218 nets routed in 19.8 min
+run-4      96ebc28      post route       -27.2        n/a         10.0    n/a        45      round 3 (round 2 routed: -72.5, -29.1); 674 nets in 10.3 min
+run-4      96ebc28      post route       -7.1         n/a         10.0    n/a        32      round 4 (round 3 routed: -69.5, +2.9); 375 nets in 7.3 min
+run-4      50d26f0      post route       -4.9         n/a         10.0    n/a        1       round 5 (round 4 routed: -95.1, +4.8): 7 hold cells and chained split buffers taken out; 61 nets in 6.6 min
+run-4      50d26f0      clean route      n/a          n/a         n/a     n/a        3,709   no marker pass (POST_ROUTE_MARKER_PASSES=0); router checker 3,756 markers with 41 shorts, 3 shorts after the pass on the nets of shorts
+run-4      50d26f0      final            -0.2         -0.2        6.0     n/a        n/a     -26.8 ps before the final swaps (6 leaf buffers and 4 cells to SL); 101,815 cells, 13,600.5 um2, 61.2%; SLVT 7.0%; clk spread 268.5 ps SS
+run-4      50d26f0      sign-off         -0.2         -0           6.0     n/a        2,749   SIGNOFF FAIL, 22 pass: LVS (3 shorts), clocks (33 ingest port registers to 108.6 ps early), ir (VSS named in power.volts); open slack (1 endpoint), slew 31 pins, routing 2,749, DRC 988
+run-4      94ee1fd      sign-off         n/a          n/a         n/a     n/a        n/a     power and ir only, at the SS corner: 111.9 mW; drop 16.8 mV on VDD (2.67% of 0.63 V) and 16.2 mV on VSS; pass
 =========  ===========  ===============  ===========  ==========  ======  =========  ======  ==========================================
 
 ``5a55aac+`` (``cts-h``) is that commit's flow with runs/trials/cts_hold.patch.

@@ -156,8 +156,178 @@ the SPEF for each corner and the ``func`` SDC), it reads::
 with the worst setup endpoints at ``u_issue.entry[1][20]_reg`` (-110.7 ps),
 ``u_gather.leads_9[59][6]_reg`` (-92.9 ps) and ``u_ingest.tready_q_reg``
 (-87.8 ps), and the worst hold endpoints at ingest's ``p1_data`` registers
-(-46.4 ps). The round's estimate of -29.9 ps lost 81 ps once routed, about
-the loss that ``run-3``'s rounds showed. The marker step, the final stage and
-sign-off were not run on it, so neither the repaired RTL's layout nor the
-IR-drop check against 0.63 V has a sign-off figure yet. A later round needs ``POST_ROUTE_ROUNDS`` unset (3) and so
-starts the stage again from the routed database.
+(-46.4 ps). The round's -29.9 ps was read after setup repair and before
+hold repair, and the round printed no setup figure after hold repair, so
+the 81 ps between it and the routed figure is not all estimate error.
+
+Further rounds
+--------------
+
+Rounds 2 to 5 ran the loop body of the stage by hand, each on the last
+round's database written as DEF and read again, extracted, repaired and
+routed (the Makefile's loop has done the same since commit 96ebc28). The
+first starts of round 2 stopped inside the tool:
+
+- Straight from round 1's database, and again from its rebuilt copy, the
+  clock-pin repair stopped with ``EST-0104`` (inconsistent parasitics
+  state). Its pass 1 upsized the BUFx16f leaf of ``clknet_leaf_1_u_ingest.p1_clk``
+  (upsized once already by round 1), and pass 2 inserted a leaf buffer on
+  the same net. A buffer inserted on a net whose driver was resized in the
+  same session is what stops the estimator; BUFx16f leaves are no longer
+  upsized, and a net whose driver was upsized is not buffered.
+- The worst routed path of round 1, ``qry_valid`` to
+  ``u_issue.entry[1][20]_reg`` (-110.7 ps), ran through three HB4xp67 of the
+  clock-tree stage (64.8, 81.4 and 78.3 ps at SS) whose outputs kept 88.7 to
+  111.1 ps of hold slack. The leaf of ``u_issue.entry`` is now 94 ps ahead
+  of the mean arrival (seven levelling buffers), so those cells no longer
+  serve hold there. The round now takes out each hold cell on a failing
+  setup path whose output keeps more hold slack than its own delay at SS
+  plus the hold margin.
+- With that step, legalisation stopped at ``DPL-0033``: hold repair gave
+  new cells the names of removed ones, and the lock before legalising took
+  them for unchanged cells. The lock and the change list now compare each
+  cell's place too.
+
+Round 5 stopped twice more with ``EST-0104``, in the split step's
+``insert_buffer`` and, with splitting off, in ``remove_buffers``, each time
+after the clock repair had resized a leaf driver with ``replace_cell``.
+Splits and removals now come before the clock repair (commit 50d26f0), and
+the third start ran through. Round 5 also leaves alone the nets that an
+earlier round split: the first
+four rounds split ``net14065`` each time and ``net12637`` and ``net14076``
+three times, and round 3's worst routed path, ``u_gather.shift_8[2]_reg``
+to ``u_gather.leads_9[10][6]_reg`` (-69.5 ps), ran through three split
+buffers in a row (``split_buffer110``, ``split_buffer72`` and
+``split_buffer41``, the last two with one load each) ahead of a 50-load
+BUFx5. A split buffer that drives one pin of another buffer is taken out
+by the same rule as the hold cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Routed before (setup, hold)
+     - Taken out
+     - After threshold swaps (estimate)
+     - After hold repair (estimate)
+     - Added, threshold swaps
+     - Nets routed, time, router violations
+   * - 1
+     - -144.9, -96.9
+     - (step not in the flow)
+     - -29.9
+     - not printed, hold +10.0
+     - 3,531, 2,642
+     - 12,505, 22.8 min, 66
+   * - 2
+     - -110.7, -46.4
+     - 168 of 855 hold cells (-87.8)
+     - -19.2
+     - -19.2, +10.0
+     - 437, 1,298
+     - 3,218, 19.8 min, 47
+   * - 3
+     - -72.5, -29.1
+     - 2 of 6 (-54.0 with splits)
+     - -27.2
+     - -27.2, +10.0
+     - 72, 1,311
+     - 674, 10.3 min, 45
+   * - 4
+     - -69.5, +2.9
+     - 0 (-50.5 with splits)
+     - -7.1
+     - -7.1, +10.0
+     - 31, 710
+     - 375, 7.3 min, 32
+   * - 5
+     - -95.1, +4.8
+     - 7 of 14 (-48.4 with the clock repair)
+     - -4.9
+     - -4.9, +10.0
+     - 13, 168
+     - 61, 6.6 min, 1
+
+Each routed figure is the next round's own reading before repair. On the
+third round's result, timed once with the round's estimates and once
+extracted, the 191 endpoints that failed setup when routed lost 38 ps of
+slack on average, all of it in data arrival (capture clocks moved by
+0.3 ps). The worst 30 are ``u_gather.leads_9`` registers, and the worst of
+them runs through the split chain named above.
+
+Marker step, final stage and sign-off
+-------------------------------------
+
+The marker step ran with ``POST_ROUTE_MARKER_PASSES=0``, so that sign-off
+of both revisions fits the session: one check, one pass on the nets of
+shorts, one check. Its first start stopped, since a short named VSS, which
+has no guide; commit 50d26f0 leaves supply nets to their signal net's new
+route. The router checker::
+
+  check_markers: 3756 markers on 4252 signal nets     (41 shorts)
+  route_markers: 64 nets to route again, supply nets VSS left as they are
+  check_markers: 3709 markers on 4247 signal nets     (3 shorts)
+
+The final stage, extracted, read setup -26.8 ps on 84 endpoints and hold
++7.9 ps, every worst path a ``u_gather.leads_9`` register. The final swaps
+moved 6 gather leaves and 4 cells to SL::
+
+  final_swap: after, 4 cells swapped, setup -0.2 ps, hold 6.0 ps on 0 endpoints
+
+The whole ``signoff run signoff/ssu.toml -D build_dir=build/ssu --record``
+gave::
+
+  SIGNOFF FAIL ssu (not signed off): 22 passed; failed: ir, lvs, clocks;
+  open: routing, drc, slack, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``run-4``
+     - ``pr-12t`` (RTL before 92da4fa)
+   * - Setup, SS
+     - -0.18 ps, 1 endpoint
+     - +0.3 ps
+   * - Hold, FF
+     - +6.0 ps
+     - -11.7 ps, 1 endpoint
+   * - Port registers outside 44.4 ps
+     - 33 ingest inputs, to 108.6 ps early
+     - none
+   * - Data slew over 320 ps, SS
+     - 31 pins, to 367.9 ps
+     - 8 pins, to 339.7 ps
+   * - LVS
+     - 3 shorts
+     - pass
+   * - Routing markers
+     - 2,749 (3 shorts)
+     - 812
+   * - DRC markers in the deck's windows
+     - 988 (M2.S.6 210, M3.S.6 778)
+     - 300
+
+The ``ir`` check stopped on the configuration (``power.volts: VSS must be a
+power net of the core, at no more than the libraries' 0.7 V``). Commit
+94ee1fd takes the SS corner as the power corner, whose supply is 0.63 V on
+both rails, and ``signoff run --only power,ir --record`` on the same
+database then read 111.9 mW (92.2 mW of it the macros) and a drop of
+16.8 mV on VDD (2.67% of 0.63 V) and 16.2 mV on VSS (2.57%), both at the
+west index column, within 18.9 mV. At the typical corner the main run had
+read 114.5 mW.
+
+The project's own checks on the database pass: the scan flush of all 16
+chains (the cut chain fails it), the four-state run (its planted fault
+fails it) and flow/check_targets.tcl. The 33 early ingest registers are the
+33 that the global route left outside (earliest -105.9 ps there); the
+rounds only upsize late leaves. The 3 shorts are what the one pass on the
+nets of shorts left. Neither was repaired in this run.
+
+While the sign-off ran, a ``make scan`` without ``-o`` found every source
+newer than the build (the checkout is laid anew each session) and began to
+rebuild the flow. It rewrote build/ssu/synth.v and floorplan.odb before it
+was stopped in global placement. Sign-off reads synth.v for its equivalence
+check, which ran in the same minutes. The new synth.v gives the same cone
+comparison with the ECO netlist as the old one did two minutes earlier. No
+later stage reads floorplan.odb, and the later databases were not touched.

@@ -7,19 +7,19 @@ ssu,bench_position_latency_cycles,5
 ssu,bench_queries_per_kcycle,1000
 ssu,bench_short_substrings_per_kcycle,930
 ssu,bench_substring_latency_cycles,12
-ssu,cell_area_um2,13424.3
+ssu,cell_area_um2,13411.5
 ssu,core_area_um2,37033.2
 ssu,die_area_um2,38820.1
-ssu,excepted_endpoints,64476
+ssu,excepted_endpoints,64520
 ssu,exceptions,16
-ssu,hold_slack_ns,-0.011738
+ssu,hold_slack_ns,0.005996
 ssu,max_delays_ns,10.8889
 ssu,period_ns,0.8889
-ssu,power_mw,114.434
-ssu,setup_slack_ns,0.000174
-ssu,synth_cells,72909
-ssu,timed_endpoints,86552
-ssu,wire_length_um,863345
+ssu,power_mw,111.897
+ssu,setup_slack_ns,-0.000182
+ssu,synth_cells,73056
+ssu,timed_endpoints,86607
+ssu,wire_length_um,863117
 ssu_eco,bench_aligned_20_substrings_per_kcycle,1000
 ssu_eco,bench_aligned_64_substrings_per_kcycle,1000
 ssu_eco,bench_ingest_beats_per_kcycle,1000
