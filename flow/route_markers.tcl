@@ -30,7 +30,10 @@ foreach name $names {
 if {[llength $unguided]} {
   error "route_markers: [llength $unguided] nets have no guide, among them [lrange $unguided 0 4]"
 }
-puts "route_markers: [expr {[llength $names] - [llength $supply]}] nets to route again, supply nets [lsort -unique $supply] left as they are"
+puts "route_markers: [expr {[llength $names] - [llength $supply]}] nets to route again"
+if {[llength $supply]} {
+  puts "route_markers: supply nets [lsort -unique $supply] left as they are"
+}
 
 # Route them with every other wire held
 set_thread_count $::env(ROUTE_THREADS)
