@@ -279,16 +279,19 @@ Applying the change
    wire (flow/check_wires.tcl), and writes the routed database.
 9. The router's checker then runs on the whole die in a run of its own, and
    both nets of each of its markers are routed again with every other wire
-   held, up to four times, as after the base's post-route rounds
+   held, up to ``POST_ROUTE_MARKER_PASSES`` (4) times, as after the base's
+   post-route rounds, and a last pass routes the nets of any short left
    (flow/check_markers.tcl, flow/route_markers.tcl).
 10. ``flow/eco_final.tcl`` fills the rows, writes the database, DEF, netlist,
     parasitics and SDC, and reports the slack at the moved pins before and
     after.
 11. ``flow/eco_swap.tcl`` reads the final database with its parasitics in a
     session of its own and swaps the change's cells on any path that still
-    misses setup at a moved pin to the SL flavour. The L and SL cells share
-    footprint and pins, so no wire changes and the parasitics stay valid. It
-    writes the database, DEF and netlist again and renews the reports.
+    misses setup at a moved pin to the SL flavour, then the base cells of
+    such paths that keep ``FINAL_SWAP_HOLD_GUARD`` (15 ps) of hold slack,
+    clock cells excepted. The L and SL cells share footprint and pins, so no
+    cell moves, no wire changes and the parasitics stay valid. It writes the
+    database, DEF and netlist again and renews the reports.
 
 Clock nets are kept as routed in step 9, since the clock tree is frozen
 (see ECO on ``pr-8`` below).
@@ -453,8 +456,86 @@ worst pin +14.6 ps), with 3,329 SL cells in all. Its sign-off run
 ``frozen``, ``equiv`` and ``rtl`` among them, and the open ones are the base
 revision's listed misses (routing 1,330 and DRC 332 markers, setup -41.7 ps
 and hold -132.6 ps on the base's paths, one data-slew pin). ``eco-8`` is the
-ECO revision's record.
+ECO revision of release 1.0.
 
+
+ECO on ``run-4``
+----------------
+
+``run-4`` is the base revision's layout of the RTL of commit 92da4fa, which
+mends a SUBSTRING packet without TLAST and the directory writes of a dropped
+string. The ECO ran on its final database with ``make eco eco-views
+eco-scan POST_ROUTE_MARKER_PASSES=0``, so that both sign-off runs fit one
+session.
+
+The first start stopped in the derivation: one of the 39 head bits that
+simulation matched on ``run-4``'s netlist (bit 48) failed its SAT proof.
+eco/derive_change.py now reads a verdict for each bit and tries the bit's
+next candidate, which SAT proved (commit 79b7361). The change has 268 cells
+and moves 68 pins. The 425 nets that gained or lost a pin and the held nets
+over new cells, 785 in all, were routed with the other 96,525 held, and the
+router ended its 64 iterations with 5 violations after 30.1 min (10 of them
+with the session stopped, while the base revision's sign-off used the
+memory). The router checker then found 3,739 markers with 3 shorts, the
+base's 3, and the pass on the nets of the shorts left 1 short.
+
+After the change's own 13 threshold swaps, six of its pins (directory
+address and enable) still missed setup by up to 26.6 ps, on paths from
+``u_issue.read_pointer_reg`` through base cells to the clip select. The swap
+step now swaps the base cells of such paths too (commit 4189c2f), which
+keeps every place and wire: 43 base cells went to SL, and all 68 pins meet
+setup (worst +27.0 ps, ``u_issue.empty_1_reg/D``) and hold (worst +14.0 ps,
+the half-0 directory's ``ce_in``).
+
+``signoff run signoff/ssu_eco.toml -D eco_dir=build/ssu_eco -D
+base_dir=build/ssu --record`` (``eco-9``) gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Sign-off
+     - ``eco-9`` (on ``run-4``)
+     - ``run-4``, the base
+   * - verdict
+     - SIGNOFF FAIL, 23 pass
+     - SIGNOFF FAIL, 22 pass
+   * - ``frozen``
+     - 10 of 10; 268 added, 0 moved, 0 removed, 43 resized
+     - n/a
+   * - ``equiv``, ``rtl``
+     - pass
+     - pass
+   * - setup at SS
+     - -0.22 ps, 1 endpoint (the base's)
+     - -0.18 ps, the same endpoint
+   * - hold
+     - +6.0 ps at FF
+     - +6.0 ps at FF
+   * - port registers outside 44.4 ps
+     - 33, to 108.7 ps early
+     - 33, to 108.6 ps early
+   * - LVS
+     - 1 short (``_040732_`` to ``net15129``)
+     - 3 shorts
+   * - routing markers
+     - 2,778, 1 short
+     - 2,749, 3 shorts
+   * - DRC markers in the deck's windows
+     - 1,016 (M2.S.6 217, M3.S.6 799)
+     - 988
+   * - data slew over 320 ps at SS
+     - 31 pins
+     - 31 pins
+   * - IR drop at SS, 0.63 V
+     - 16.8 mV VDD, 16.2 mV VSS
+     - 16.8 mV VDD, 16.2 mV VSS
+
+So the ECO passes every check that the change itself decides, and carries
+the base revision's misses. Its routing check failed rather than stayed
+open, since the pending row named only rule markers, and its short is one of
+the base's three, on the base net ``_040732_``, which the ECO's pass on the
+nets of shorts routed again. ``eco-9`` is the ECO revision's record.
 
 Sign-off configuration
 ======================

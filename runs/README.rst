@@ -112,7 +112,26 @@ run-4      50d26f0      clean route      n/a          n/a         n/a     n/a   
 run-4      50d26f0      final            -0.2         -0.2        6.0     n/a        n/a     -26.8 ps before the final swaps (6 leaf buffers and 4 cells to SL); 101,815 cells, 13,600.5 um2, 61.2%; SLVT 7.0%; clk spread 268.5 ps SS
 run-4      50d26f0      sign-off         -0.2         -0           6.0     n/a        2,749   SIGNOFF FAIL, 22 pass: LVS (3 shorts), clocks (33 ingest port registers to 108.6 ps early), ir (VSS named in power.volts); open slack (1 endpoint), slew 31 pins, routing 2,749, DRC 988
 run-4      94ee1fd      sign-off         n/a          n/a         n/a     n/a        n/a     power and ir only, at the SS corner: 111.9 mW; drop 16.8 mV on VDD (2.67% of 0.63 V) and 16.2 mV on VSS; pass
+eco-9      79b7361      ECO route        n/a          n/a         n/a     n/a        5       ECO on run-4: 268 cells added, 0 moved; 785 nets routed with 96,525 held, 5 router violations after 64 iterations; checker 3,739 markers, 1 short after the pass on the nets of shorts
+eco-9      4189c2f      final            -0.2         -0.2        6.0     n/a        n/a     13 change cells and 43 base cells on its paths to SL: all 68 change pins meet setup (+27.0 ps) and hold (+14.0 ps); 102,083 cells; SLVT 7.1%
+eco-9      4189c2f      sign-off         -0.2         -0           6.0     n/a        2,778   SIGNOFF FAIL, 23 pass: routing and LVS (1 short), clocks (the base's 33 port registers); open slack (base endpoint), slew 31 pins, DRC 1,016; frozen, equiv, rtl, ir pass
 =========  ===========  ===============  ===========  ==========  ======  =========  ======  ==========================================
+
+``eco-9`` ran ``make eco eco-views eco-scan POST_ROUTE_MARKER_PASSES=0`` of commit 79b7361 on
+``run-4``'s final database, the swap step of commit 4189c2f from the final
+database on, and ``signoff run signoff/ssu_eco.toml -D eco_dir=build/ssu_eco
+-D base_dir=build/ssu --record``.
+
+``run-4``'s round 1 ran the post-route stage of commit 9484b8b by make
+(``POST_ROUTE_ROUNDS=1``). Rounds 2 to 5 ran the stage's loop body by hand on
+the last round's database (rebuild from DEF, flow/extract.tcl, then
+flow/post_route.tcl with ``POST_ROUTE_ROUND`` set), rounds 2 to 4 with the
+flow of commit 96ebc28 and round 5 with that of 50d26f0. The marker step,
+the final stage, the GDS and the views then ran by make with
+``POST_ROUTE_MARKER_PASSES=0`` and the routed stages taken as built (``make
+-o``), and sign-off ran ``signoff run signoff/ssu.toml -D build_dir=build/ssu
+--record``, then ``--only power,ir --record`` with commit 94ee1fd's
+configuration.
 
 ``5a55aac+`` (``cts-h``) is that commit's flow with runs/trials/cts_hold.patch.
 ``run-3`` took ``cts-h``'s database as its clock-tree stage, since commit

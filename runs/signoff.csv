@@ -28,17 +28,17 @@ ssu_eco,bench_position_latency_cycles,5
 ssu_eco,bench_queries_per_kcycle,1000
 ssu_eco,bench_short_substrings_per_kcycle,930
 ssu_eco,bench_substring_latency_cycles,12
-ssu_eco,cell_area_um2,12493.8
+ssu_eco,cell_area_um2,13442.1
 ssu_eco,core_area_um2,37033.2
 ssu_eco,die_area_um2,38820.1
-ssu_eco,eco_cells_added_or_moved,263
-ssu_eco,excepted_endpoints,64476
+ssu_eco,eco_cells_added_or_moved,268
+ssu_eco,excepted_endpoints,64520
 ssu_eco,exceptions,16
-ssu_eco,hold_slack_ns,-0.13264
+ssu_eco,hold_slack_ns,0.005996
 ssu_eco,max_delays_ns,10.8889
 ssu_eco,period_ns,0.8889
-ssu_eco,power_mw,114.359
-ssu_eco,setup_slack_ns,-0.041725
-ssu_eco,synth_cells,72670
-ssu_eco,timed_endpoints,86552
-ssu_eco,wire_length_um,830522
+ssu_eco,power_mw,111.948
+ssu_eco,setup_slack_ns,-0.000221
+ssu_eco,synth_cells,73026
+ssu_eco,timed_endpoints,86607
+ssu_eco,wire_length_um,866092
