@@ -40,10 +40,10 @@ proc swap_cells {pattern} {
       }
       set names {}
       foreach path_pin [[[lindex [find_timing_paths -to $pin -path_delay max -group_path_count 1] 0] path] pins] {
-        lappend names [get_full_name [get_cells -of_objects $path_pin]]
+        lappend names [[sta::sta_to_db_inst [get_cells -of_objects $path_pin]] getName]
       }
       foreach name [lsort -unique $names] {
-        set inst [$block findInst [string map {\\ ""} $name]]
+        set inst [$block findInst $name]
         if {$inst eq "NULL" || ![string match $pattern [$inst getName]]} {
           continue
         }

@@ -31,13 +31,14 @@ set hold_before [hold_misses]
 puts [format "final_swap: before, setup %.1f ps, hold %.1f ps on %d endpoints" [worst_slack max] [worst_slack min] [dict size $hold_before]]
 
 # Name the cells of each path
-# A timing query frees the path ends of an earlier one, so every path is named first.
+# A timing query frees the path ends of an earlier one, so every path is named first. The names
+# are the database's, whose brackets are escaped, so that findInst finds registers too.
 proc path_cells {path_ends} {
   set paths {}
   foreach path_end $path_ends {
     set cells {}
     foreach pin [[$path_end path] pins] {
-      lappend cells [get_full_name [get_cells -of_objects $pin]]
+      lappend cells [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName]
     }
     lappend paths $cells
   }
