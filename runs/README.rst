@@ -115,7 +115,15 @@ run-4      94ee1fd      sign-off         n/a          n/a         n/a     n/a   
 eco-9      79b7361      ECO route        n/a          n/a         n/a     n/a        5       ECO on run-4: 268 cells added, 0 moved; 785 nets routed with 96,525 held, 5 router violations after 64 iterations; checker 3,739 markers, 1 short after the pass on the nets of shorts
 eco-9      4189c2f      final            -0.2         -0.2        6.0     n/a        n/a     13 change cells and 43 base cells on its paths to SL: all 68 change pins meet setup (+27.0 ps) and hold (+14.0 ps); 102,083 cells; SLVT 7.1%
 eco-9      4189c2f      sign-off         -0.2         -0           6.0     n/a        2,778   SIGNOFF FAIL, 23 pass: routing and LVS (1 short), clocks (the base's 33 port registers); open slack (base endpoint), slew 31 pins, DRC 1,016; frozen, equiv, rtl, ir pass
+run-4s     7d2838a      final            4.7          0.0         6.0     n/a        n/a     run-4's clean route, final stage of 7d2838a: 6 leaf buffers and 12 cells to SL (registers found by database name); SLVT 7.0%
+run-4s     7d2838a      sign-off         4.7          0           6.0     n/a        2,749   SIGNOFF OPEN, 24 pass: setup and hold met; open LVS (3 shorts), clocks (33 ingest port registers), slew 31 pins, routing 2,749, DRC 988
 =========  ===========  ===============  ===========  ==========  ======  =========  ======  ==========================================
+
+``run-4s`` copied ``run-4``'s clean route and bands into a folder of its
+own, ran ``make final gds`` of commit 7d2838a there with the clean route
+taken as built, and ``signoff run signoff/ssu.toml -D build_dir=build/ssu_swap
+--record --out build/signoff-run4s``; runs/signoff.csv holds its figures for
+``ssu``.
 
 ``eco-9`` ran ``make eco eco-views eco-scan POST_ROUTE_MARKER_PASSES=0`` of commit 79b7361 on
 ``run-4``'s final database, the swap step of commit 4189c2f from the final

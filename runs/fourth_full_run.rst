@@ -331,3 +331,30 @@ was stopped in global placement. Sign-off reads synth.v for its equivalence
 check, which ran in the same minutes. The new synth.v gives the same cone
 comparison with the ECO netlist as the old one did two minutes earlier. No
 later stage reads floorplan.odb, and the later databases were not touched.
+
+Final swaps on registers (``run-4s``)
+-------------------------------------
+
+The final swaps named each path's cells by their timing names, whose
+brackets are not escaped, so ``findInst`` missed every register, and the
+launching and capturing flops of a setup miss were never tried. Commit
+7d2838a names them by the database. The final stage of that commit ran on
+``run-4``'s clean route in a folder of its own (``make final gds`` with the
+clean route taken as built), as ``run-4s``::
+
+  final_swap: 6 leaf buffers swapped to SL
+  final_swap: pass 1, 8 failing endpoints, 12 cells swapped to SL, setup now 4.7 ps
+  final_swap: after, 12 cells swapped, setup 4.7 ps, hold 6.0 ps on 0 endpoints
+
+where ``run-4``'s final stage had swapped 4 cells and stopped at -0.2 ps.
+Sign-off's slack check on it (``--only slack,electrical,lvs``) read setup
++4.67 ps at SS (``u_gather.shift_8[0]_reg`` to
+``u_gather.leads_9[31][6]_reg``) and hold +6.0 ps at FF, in both modes.
+The whole ``signoff run`` on ``run-4s`` (``--record``) then gave::
+
+  SIGNOFF OPEN ssu (not signed off): 24 passed; open: routing, drc, lvs,
+  clocks, electrical
+
+with LVS, port skew, slew, routing and DRC as on ``run-4``, every one of them
+listed in signoff/pending. The ECO revision (``eco-9``) is laid out on
+``run-4``, since it ran before the fix.

@@ -12,11 +12,11 @@ ssu,core_area_um2,37033.2
 ssu,die_area_um2,38820.1
 ssu,excepted_endpoints,64520
 ssu,exceptions,16
-ssu,hold_slack_ns,0.005996
+ssu,hold_slack_ns,0.006003
 ssu,max_delays_ns,10.8889
 ssu,period_ns,0.8889
-ssu,power_mw,111.897
-ssu,setup_slack_ns,-0.000182
+ssu,power_mw,111.898
+ssu,setup_slack_ns,0.004672
 ssu,synth_cells,73056
 ssu,timed_endpoints,86607
 ssu,wire_length_um,863117

@@ -11,33 +11,35 @@ control registers sit on APB. The block is hardened flat in ASAP7 at
 
 ![Routed layout](runs/routed.png)
 
-The picture is `run-4`'s routed and filled database, drawn by `make
-image-final` and scaled to 1,500 pixels. The data banks stand in one row
+The picture is `run-4`'s routed and filled database (`run-4s` differs from
+it only in threshold swaps), drawn by `make image-final` and scaled to 1,500
+pixels. The data banks stand in one row
 across the middle, with the index columns and directory macros at the west.
 
 ## Targets and results
 
-The layout figures are of `run-4` (runs/fourth_full_run.rst), the layout of
+The layout figures are of `run-4s` (runs/fourth_full_run.rst), the layout of
 the current RTL (commit 92da4fa): the committed flow from synthesis to the
 routed database, five post-route rounds, the marker step's pass on the nets
-of shorts without a marker pass, the final swaps, and the whole `signoff
-run` on its database. The bench, coverage and mutant figures are of the
+of shorts without a marker pass, and the final stage of commit 7d2838a, whose
+swaps now reach registers. `run-4` is the same route with the final stage
+before that commit (setup -0.18 ps at sign-off), and the ECO revision below
+is laid out on it. The rows of `run-4` and `run-4s` in runs/README.rst name
+the commit of each step. The bench, coverage and mutant figures are of the
 current RTL. Macro figures rest on the kit's typical-only views and are
-estimates. The rows of `run-4` in runs/README.rst name the commit of each
-step. The design is not signed off. The sign-off run gave SIGNOFF FAIL
-with 22 checks passed: it failed on LVS (3 shorts), on port skew (33 ingest
-port registers up to 108.6 ps early) and on the IR-drop configuration, which
-named VSS as a supply and stopped the check; the drop was then judged at the
-slow corner in a run of its own (16.8 mV on VDD and 16.2 mV on VSS,
-within 18.9 mV). Open: setup (one endpoint at -0.18 ps), data slew (31
-pins), routing and DRC markers. Every miss stands
-in signoff/pending and under "Open". Earlier layouts, all of the RTL before
-commit 92da4fa, are in the run table (runs/README.rst).
+estimates.
 
-| target | limit | measured on `run-4` | source |
+The design is not signed off. The whole `signoff run` on `run-4s` gave
+SIGNOFF OPEN with 24 checks passed. Setup and hold are met. Open, each in
+signoff/pending and under "Open": LVS (3 shorts), port skew (33 ingest port
+registers up to 108.6 ps early), data slew (31 pins), routing and DRC
+markers. Earlier layouts, all of the RTL before commit 92da4fa, are in the
+run table (runs/README.rst).
+
+| target | limit | measured on `run-4s` | source |
 |---|---|---|---|
 | clock `clk` | 0.8889 ns | 0.8889 ns in the SDC | constraints/ssu_func.sdc |
-| setup, SS, 5% OCV, 25 ps uncertainty | not negative | -0.18 ps on one endpoint (`u_gather.shift_8[2]_reg` to `u_gather.leads_9[10][6]_reg`); -26.8 ps before the final swaps | sign-off; final stage |
+| setup, SS, 5% OCV, 25 ps uncertainty | not negative | +4.67 ps (`u_gather.shift_8[0]_reg` to `u_gather.leads_9[31][6]_reg`); -26.8 ps before the final swaps | sign-off; final stage |
 | hold, SS and FF, 8 ps uncertainty | not negative | met in `func` and `shift`, worst +6.0 ps at FF (+13.8 ps at SS in the final stage) | sign-off |
 | port registers within 5% of the mean clock arrival | 44.4 ps on `clk` | 33 of 1,433 outside, all ingest input registers, down to 108.6 ps early at SS | sign-off `clocks` |
 | clock-pin slew at TT | 60 ps | met | sign-off `clocks` |
@@ -50,7 +52,7 @@ commit 92da4fa, are in the run table (runs/README.rst).
 | queries per 1,000 cycles | at least 950 | 1000; one-beat SUBSTRINGs 930 | bench `workload`, `short_substrings` |
 | placed cells | about 50,000 in the requirements, corrected to 70,000 synthesised and 80,000 placed | 73,056 synthesised, 83,678 at placement, 101,815 routed | `run-4` |
 | die area | at most 39,000 um2 | 38,820.1 um2 (278.64 x 139.32 um) | floorplan |
-| SLVT share | at most 35% | 7.0% | final stage |
+| SLVT share | at most 35% | 7.0% (7,168 cells) | final stage |
 | starting utilization | 48% | 52.2% after placement, 61.2% routed (outline fixed at the first synthesis) | `run-4` |
 | coverage | 90% of lines and branches | 100% and 100% (1,059 lines, 409 branches; one unreachable case arm excluded) | sign-off `coverage` |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | sign-off `mutants` |
@@ -60,9 +62,10 @@ commit 92da4fa, are in the run table (runs/README.rst).
 | DRC | no marker beyond a stock block's | 988 markers in the deck's windows (M2.S.6 210, M3.S.6 778) | sign-off `drc` |
 | routing | no marker | 2,749 markers, 3 of them shorts | sign-off `routing` |
 
-The project's own checks on the same database pass: the scan flush of all
-16 chains (the cut chain fails it), the four-state run (its planted fault
-fails it), and every floorplan, SLVT and scan target (flow/check_targets.tcl).
+The project's own checks pass on `run-4`'s database, from which `run-4s`
+differs only in 8 threshold swaps: the scan flush of all 16 chains (the cut
+chain fails it), the four-state run (its planted fault fails it), and every
+floorplan, SLVT and scan target (flow/check_targets.tcl).
 
 The ECO revision `ssu_eco` is applied by flow/eco.tcl to `run-4`'s final
 database (`eco-9`, eco/README.rst), followed by the marker step's pass on the
@@ -216,8 +219,8 @@ eco/ssu_eco_rtl.patch, which `make eco-src` applies to a copy (eco/README.rst).
   again on global routes, fill and views.
 - Synthesis keeps the RTL's register names, and the `rtl` check pairs every
   register on `run-4`'s layout.
-- Hold at sign-off on `run-4`: +6.0 ps at FF and +13.8 ps at SS, in `func`
-  and `shift`. The post-route rounds take out the clock-tree stage's hold
+- Setup and hold at sign-off on `run-4s`: setup +4.67 ps at SS, hold
+  +6.0 ps at FF and +13.8 ps at SS, in `func` and `shift`. The post-route rounds take out the clock-tree stage's hold
   cells that failing setup paths no longer need, and hold repair after
   routing covers the rest, scan enable included.
 - Clock-pin slew at TT on `run-4`: the marker step keeps clock wires as
@@ -225,7 +228,7 @@ eco/ssu_eco_rtl.patch, which `make eco-src` applies to a copy (eco/README.rst).
 - Static IR drop against 0.63 V: both configurations judge it at the slow
   corner, and `run-4` passes (16.8 mV on VDD, 16.2 mV on VSS).
 - The flow's final timing equals the sign-off command's on the same database
-  (runs/correlation.rst): -0.2 ps against -0.18 ps on `run-4`.
+  (runs/correlation.rst): +4.7 ps against +4.67 ps on `run-4s`.
 - Scan flush simulation of all 16 chains on the final netlist, with a cut
   chain that fails it.
 - ECO revision: specification, model switch, bench test (`eco_starts`), RTL
@@ -240,14 +243,13 @@ eco/ssu_eco_rtl.patch, which `make eco-src` applies to a copy (eco/README.rst).
   database rebuilt from DEF, made in a run of its own so that the router's
   patch rectangles survive, and a threshold swap keeps its cell's wires. The
   final swaps then move clock edges with leaf buffers and swap the cells of
-  the paths that the rounds left, with no wire moved (-26.8 to -0.2 ps on
-  `run-4`).
+  the paths that the rounds left, registers included, with no wire moved
+  (-26.8 to +4.7 ps on `run-4s`).
 
 ## Open
 
-- The design is not signed off. `run-4`'s sign-off run failed on LVS, port
-  skew and the IR configuration (since judged in a run of its own, and
-  passed), with setup, data slew, routing and DRC open, each listed below and
+- The design is not signed off. `run-4s`'s sign-off run gave SIGNOFF OPEN with 24 checks passed,
+  with LVS, port skew, data slew, routing and DRC open, each listed below and
   in signoff/pending. `run-4`'s post-route rounds 2 to 5 ran the stage's
   loop by hand under later flow commits than round 1, and its marker step ran
   with `POST_ROUTE_MARKER_PASSES=0` for time, so `make` from a clean checkout
@@ -262,11 +264,6 @@ eco/ssu_eco_rtl.patch, which `make eco-src` applies to a copy (eco/README.rst).
   leaves once the fresh global route lays the gated trees again (33 outside
   on `run-3` and `run-4` after the global route), and the post-route round
   only upsizes leaves that are late.
-- Setup misses by 0.18 ps at SS on one endpoint,
-  `u_gather.shift_8[2]_reg` to `u_gather.leads_9[10][6]_reg`, through a
-  split buffer of an earlier round (124 ps with its input wire) and an
-  OR3x1 of 97 ps. Every cell of the path but its two flops is SL already,
-  and the final swaps left both flops as they were.
 - The post-route rounds lose setup between their estimate and the routed
   wires: 38 ps on average over the 191 endpoints that failed after round 3,
   all in data arrival, and round 4 routed to -95.1 ps from an estimate of
@@ -330,4 +327,5 @@ eco/ssu_eco_rtl.patch, which `make eco-src` applies to a copy (eco/README.rst).
   proves equal to the patched RTL, and every pin of the change meets setup
   and hold, but it carries the base revision's misses, one short among them.
   Its router ended with 5 violations after 64 iterations, and no marker pass
-  ran.
+  ran. It is laid out on `run-4`, not on `run-4s`, and the ECO swap step's
+  change in commit 7d2838a has not run.
