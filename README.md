@@ -248,9 +248,9 @@ eco/ssu_eco_rtl.patch, which `make eco-src` applies to a copy (eco/README.rst).
 
 ## Open
 
-- The design is not signed off. `run-4s`'s sign-off run gave SIGNOFF OPEN with 24 checks passed,
-  with LVS, port skew, data slew, routing and DRC open, each listed below and
-  in signoff/pending. `run-4`'s post-route rounds 2 to 5 ran the stage's
+- The design is not signed off. `run-4s`'s sign-off run gave SIGNOFF OPEN
+  with 24 checks passed, and LVS, port skew, data slew, routing and DRC
+  open, each listed below and in signoff/pending. `run-4`'s post-route rounds 2 to 5 ran the stage's
   loop by hand under later flow commits than round 1, and its marker step ran
   with `POST_ROUTE_MARKER_PASSES=0` for time, so `make` from a clean checkout
   does not rebuild this database exactly (runs/README.rst names each
@@ -273,7 +273,7 @@ eco/ssu_eco_rtl.patch, which `make eco-src` applies to a copy (eco/README.rst).
   `_071301_/A`), on nets that the rounds routed again after their slew
   repair, which works on estimates.
 - Routing a change with every other wire held leaves markers that the router
-  does not see: 2,749 in the `routing` check on `run-4` (2,725 corner
+  does not see: 2,749 in the `routing` check on `run-4s` (2,725 corner
   spacing on M2 to M6) and 988 in the DRC deck's windows (M2.S.6, M3.S.6),
   where `run-2`, routed once from scratch, had none. `run-4` ran no marker
   pass; on `run-3`'s route five passes took the count from 1,957 to 812
@@ -282,7 +282,7 @@ eco/ssu_eco_rtl.patch, which `make eco-src` applies to a copy (eco/README.rst).
 - `run-3`'s global-route stage left the database's instance table broken
   (of 200 instances created in it, 195 appeared in the block). The
   post-route stage rebuilds each round's database from DEF; whether
-  `run-4`'s global-route stage does the same was not checked.
+  `run-4`'s global-route stage left its table broken too was not checked.
 - Detailed routing of the whole design takes 2 h 14 min on 12 threads
   (`run-4`), so a rebuild from the RTL to sign-off of both revisions does
   not fit one session, and `make signoff` has not been run from a clean
