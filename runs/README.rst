@@ -117,6 +117,9 @@ eco-9      4189c2f      final            -0.2         -0.2        6.0     n/a   
 eco-9      4189c2f      sign-off         -0.2         -0           6.0     n/a        2,778   SIGNOFF FAIL, 23 pass: routing and LVS (1 short), clocks (the base's 33 port registers); open slack (base endpoint), slew 31 pins, DRC 1,016; frozen, equiv, rtl, ir pass
 run-4s     7d2838a      final            4.7          0.0         6.0     n/a        n/a     run-4's clean route, final stage of 7d2838a: 6 leaf buffers and 12 cells to SL (registers found by database name); SLVT 7.0%
 run-4s     7d2838a      sign-off         4.7          0           6.0     n/a        2,749   SIGNOFF OPEN, 24 pass: setup and hold met; open LVS (3 shorts), clocks (33 ingest port registers), slew 31 pins, routing 2,749, DRC 988
+run-4t     7d2838a      clean route      n/a          n/a         n/a     n/a        n/a     run-4's clean route, two more passes on the nets of shorts outside make (6 nets, then 2): no router violation left
+run-4t     7d2838a      final            4.7          0.0         6.0     n/a        n/a     final stage and GDS of 7d2838a, the same 12 swaps as run-4s
+run-4t     7d2838a      sign-off         4.7          0           6.0     n/a        2,749   SIGNOFF OPEN, 25 pass: setup +4.69 ps, hold +6.0 ps, LVS pass; open clocks (33 ingest port registers), slew 31 pins, routing 2,749 (no short), DRC 989
 =========  ===========  ===============  ===========  ==========  ======  =========  ======  ==========================================
 
 ``run-4s`` copied ``run-4``'s clean route and bands into a folder of its
@@ -124,6 +127,13 @@ own, ran ``make final gds`` of commit 7d2838a there with the clean route
 taken as built, and ``signoff run signoff/ssu.toml -D build_dir=build/ssu_swap
 --record --out build/signoff-run4s``; runs/signoff.csv holds its figures for
 ``ssu``.
+
+``run-4t`` copied ``run-4``'s clean route into build/ssu_fix, ran
+flow/route_markers.tcl outside make twice with ``MARKER_NETS`` naming the nets
+of the shorts left (``MARKER_DB`` the copy), then ``make final gds`` of
+commit 7d2838a there with the clean route taken as built, and ``signoff run
+signoff/ssu.toml -D build_dir=build/ssu_fix --record --out
+build/signoff-run4t``.
 
 ``eco-9`` ran ``make eco eco-views eco-scan POST_ROUTE_MARKER_PASSES=0`` of commit 79b7361 on
 ``run-4``'s final database, the swap step of commit 4189c2f from the final

@@ -358,3 +358,24 @@ The whole ``signoff run`` on ``run-4s`` (``--record``) then gave::
 with LVS, port skew, slew, routing and DRC as on ``run-4``, every one of them
 listed in signoff/pending. The ECO revision (``eco-9``) is laid out on
 ``run-4``, since it ran before the fix.
+
+Passes on the nets of shorts (``run-4t``)
+-----------------------------------------
+
+The marker step routes the nets of the shorts left once, and ``run-4``'s
+pass left 3 of 41. Two more passes of flow/route_markers.tcl ran outside make
+on a copy of ``run-4``'s clean route: the 6 nets of those shorts (3.2 min,
+1 router violation left, a short between ``_040732_`` and ``net15129``), then
+those 2 nets (1.0 min, none left). The final stage and GDS of commit 7d2838a
+then ran on it by make, with the same swaps as ``run-4s`` (setup +4.7 ps,
+hold +6.0 ps). Sign-off's ``lvs``, ``routing`` and ``slack`` checks
+(``--only``) found no short, 2,749 routing markers and timing met.
+The whole ``signoff run`` on it (``--record``) then gave::
+
+  SIGNOFF OPEN ssu (not signed off): 25 passed; open: routing, drc, clocks,
+  electrical
+
+with setup +4.69 ps at SS, hold +6.0 ps at FF, LVS passing, 2,749 routing
+markers without a short, 989 DRC markers (M2.S.6 212, M3.S.6 777), the same
+33 early ingest port registers and the same 31 slew pins. ``run-4t`` is the
+base revision's record; ``eco-9`` is laid out on ``run-4``.

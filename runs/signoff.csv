@@ -16,10 +16,10 @@ ssu,hold_slack_ns,0.006003
 ssu,max_delays_ns,10.8889
 ssu,period_ns,0.8889
 ssu,power_mw,111.898
-ssu,setup_slack_ns,0.004672
+ssu,setup_slack_ns,0.004686
 ssu,synth_cells,73056
 ssu,timed_endpoints,86607
-ssu,wire_length_um,863117
+ssu,wire_length_um,863126
 ssu_eco,bench_aligned_20_substrings_per_kcycle,1000
 ssu_eco,bench_aligned_64_substrings_per_kcycle,1000
 ssu_eco,bench_ingest_beats_per_kcycle,1000

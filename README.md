@@ -11,35 +11,36 @@ control registers sit on APB. The block is hardened flat in ASAP7 at
 
 ![Routed layout](runs/routed.png)
 
-The picture is `run-4`'s routed and filled database (`run-4s` differs from
-it only in threshold swaps), drawn by `make image-final` and scaled to 1,500
+The picture is `run-4`'s routed and filled database (`run-4t` differs from
+it in threshold swaps and 8 nets routed again), drawn by `make image-final` and scaled to 1,500
 pixels. The data banks stand in one row
 across the middle, with the index columns and directory macros at the west.
 
 ## Targets and results
 
-The layout figures are of `run-4s` (runs/fourth_full_run.rst), the layout of
+The layout figures are of `run-4t` (runs/fourth_full_run.rst), the layout of
 the current RTL (commit 92da4fa): the committed flow from synthesis to the
 routed database, five post-route rounds, the marker step's pass on the nets
-of shorts without a marker pass, and the final stage of commit 7d2838a, whose
-swaps now reach registers. `run-4` is the same route with the final stage
-before that commit (setup -0.18 ps at sign-off), and the ECO revision below
-is laid out on it. The rows of `run-4` and `run-4s` in runs/README.rst name
-the commit of each step. The bench, coverage and mutant figures are of the
-current RTL. Macro figures rest on the kit's typical-only views and are
-estimates.
+of shorts without a marker pass, two more such passes run outside make, and
+the final stage of commit 7d2838a, whose swaps now reach registers. `run-4`
+is the same route with one pass on the nets of shorts and the final stage
+before that commit (3 shorts, setup -0.18 ps at sign-off), and the ECO
+revision below is laid out on it. The rows of `run-4`, `run-4s` and
+`run-4t` in runs/README.rst name the commit of each step. The bench,
+coverage and mutant figures are of the current RTL. Macro figures rest on
+the kit's typical-only views and are estimates.
 
-The design is not signed off. The whole `signoff run` on `run-4s` gave
-SIGNOFF OPEN with 24 checks passed. Setup and hold are met. Open, each in
-signoff/pending and under "Open": LVS (3 shorts), port skew (33 ingest port
-registers up to 108.6 ps early), data slew (31 pins), routing and DRC
-markers. Earlier layouts, all of the RTL before commit 92da4fa, are in the
-run table (runs/README.rst).
+The design is not signed off. The whole `signoff run` on `run-4t` gave
+SIGNOFF OPEN with 25 checks passed. Setup, hold and LVS pass. Open, each
+in signoff/pending and under "Open": port skew (33 ingest port registers up
+to 108.6 ps early), data slew (31 pins), routing and DRC markers. Earlier
+layouts, all of the RTL before commit 92da4fa, are in the run table
+(runs/README.rst).
 
-| target | limit | measured on `run-4s` | source |
+| target | limit | measured on `run-4t` | source |
 |---|---|---|---|
 | clock `clk` | 0.8889 ns | 0.8889 ns in the SDC | constraints/ssu_func.sdc |
-| setup, SS, 5% OCV, 25 ps uncertainty | not negative | +4.67 ps (`u_gather.shift_8[0]_reg` to `u_gather.leads_9[31][6]_reg`); -26.8 ps before the final swaps | sign-off; final stage |
+| setup, SS, 5% OCV, 25 ps uncertainty | not negative | +4.69 ps (`u_gather.shift_8[0]_reg` to `u_gather.leads_9[31][6]_reg`); -26.8 ps before the final swaps | sign-off; final stage |
 | hold, SS and FF, 8 ps uncertainty | not negative | met in `func` and `shift`, worst +6.0 ps at FF (+13.8 ps at SS in the final stage) | sign-off |
 | port registers within 5% of the mean clock arrival | 44.4 ps on `clk` | 33 of 1,433 outside, all ingest input registers, down to 108.6 ps early at SS | sign-off `clocks` |
 | clock-pin slew at TT | 60 ps | met | sign-off `clocks` |
@@ -58,12 +59,12 @@ run table (runs/README.rst).
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | sign-off `mutants` |
 | global route overflow | none | 0 | `run-4` |
 | static IR drop, SS | at most 3% of 0.63 V (18.9 mV) per rail | 16.8 mV on VDD (2.67% of 0.63 V) and 16.2 mV on VSS (2.57%), at 111.9 mW; 2.1 mV left for the chip grid | sign-off `ir` at the slow corner |
-| LVS | no short or open | 3 shorts on M2 and M3 | sign-off `lvs` |
-| DRC | no marker beyond a stock block's | 988 markers in the deck's windows (M2.S.6 210, M3.S.6 778) | sign-off `drc` |
-| routing | no marker | 2,749 markers, 3 of them shorts | sign-off `routing` |
+| LVS | no short or open | passes (`run-4`: 3 shorts) | sign-off `lvs` |
+| DRC | no marker beyond a stock block's | 989 markers in the deck's windows (M2.S.6 212, M3.S.6 777) | sign-off `drc` |
+| routing | no marker | 2,749 markers, no short | sign-off `routing` |
 
-The project's own checks pass on `run-4`'s database, from which `run-4s`
-differs only in 8 threshold swaps: the scan flush of all 16 chains (the cut
+The project's own checks pass on `run-4`'s database, from which `run-4t`
+differs in 8 threshold swaps and 8 nets routed again: the scan flush of all 16 chains (the cut
 chain fails it), the four-state run (its planted fault fails it), and every
 floorplan, SLVT and scan target (flow/check_targets.tcl).
 
@@ -219,8 +220,9 @@ eco/ssu_eco_rtl.patch, which `make eco-src` applies to a copy (eco/README.rst).
   again on global routes, fill and views.
 - Synthesis keeps the RTL's register names, and the `rtl` check pairs every
   register on `run-4`'s layout.
-- Setup and hold at sign-off on `run-4s`: setup +4.67 ps at SS, hold
-  +6.0 ps at FF and +13.8 ps at SS, in `func` and `shift`. The post-route rounds take out the clock-tree stage's hold
+- Setup and hold at sign-off on `run-4t`: setup +4.69 ps at SS, hold
+  +6.0 ps at FF and +13.8 ps at SS, in `func` and `shift`. LVS passes on
+  `run-4t`. The post-route rounds take out the clock-tree stage's hold
   cells that failing setup paths no longer need, and hold repair after
   routing covers the rest, scan enable included.
 - Clock-pin slew at TT on `run-4`: the marker step keeps clock wires as
@@ -244,21 +246,22 @@ eco/ssu_eco_rtl.patch, which `make eco-src` applies to a copy (eco/README.rst).
   patch rectangles survive, and a threshold swap keeps its cell's wires. The
   final swaps then move clock edges with leaf buffers and swap the cells of
   the paths that the rounds left, registers included, with no wire moved
-  (-26.8 to +4.7 ps on `run-4s`).
+  (-26.8 to +4.7 ps on `run-4s` and `run-4t`).
 
 ## Open
 
-- The design is not signed off. `run-4s`'s sign-off run gave SIGNOFF OPEN
-  with 24 checks passed, and LVS, port skew, data slew, routing and DRC
-  open, each listed below and in signoff/pending. `run-4`'s post-route rounds 2 to 5 ran the stage's
-  loop by hand under later flow commits than round 1, and its marker step ran
-  with `POST_ROUTE_MARKER_PASSES=0` for time, so `make` from a clean checkout
-  does not rebuild this database exactly (runs/README.rst names each
-  command).
-- LVS: 3 shorts on M2 and M3 between signal nets, left by the marker step's
-  pass on the nets of shorts (41 shorts before it). `pr-12t` mended the same
-  case with one more pass on the nets of the shorts left; the step makes only
-  one such pass.
+- The design is not signed off. `run-4t`'s sign-off run gave SIGNOFF OPEN
+  with 25 checks passed, and port skew, data slew, routing and DRC open,
+  each listed below and in signoff/pending. Its last two passes on the nets
+  of shorts ran outside make, `run-4`'s post-route rounds 2 to 5 ran the
+  stage's loop by hand under later flow commits than round 1, and the marker
+  step ran with `POST_ROUTE_MARKER_PASSES=0` for time, so `make` from a
+  clean checkout does not rebuild this database exactly (runs/README.rst
+  names each command).
+- The marker step makes one pass on the nets of the shorts left, which took
+  `run-4` from 41 shorts to 3. `run-4t` needed two more passes, run outside
+  make (3 to 1 to none), as `pr-12t` did, so the step should repeat its pass
+  while shorts are left. The ECO revision, laid out on `run-4`, keeps 1 short.
 - Port skew: 33 ingest input registers (`u_ingest.p0_data`) are clocked up to
   108.6 ps before the `clk` mean at SS, against 44.4 ps. They lie on early
   leaves once the fresh global route lays the gated trees again (33 outside
@@ -273,8 +276,8 @@ eco/ssu_eco_rtl.patch, which `make eco-src` applies to a copy (eco/README.rst).
   `_071301_/A`), on nets that the rounds routed again after their slew
   repair, which works on estimates.
 - Routing a change with every other wire held leaves markers that the router
-  does not see: 2,749 in the `routing` check on `run-4s` (2,725 corner
-  spacing on M2 to M6) and 988 in the DRC deck's windows (M2.S.6, M3.S.6),
+  does not see: 2,749 in the `routing` check on `run-4t` (2,728 corner
+  spacing on M2 to M6) and 989 in the DRC deck's windows (M2.S.6, M3.S.6),
   where `run-2`, routed once from scratch, had none. `run-4` ran no marker
   pass; on `run-3`'s route five passes took the count from 1,957 to 812
   (runs/third_full_run.rst). Three ways of routing a change on the stored
@@ -327,5 +330,5 @@ eco/ssu_eco_rtl.patch, which `make eco-src` applies to a copy (eco/README.rst).
   proves equal to the patched RTL, and every pin of the change meets setup
   and hold, but it carries the base revision's misses, one short among them.
   Its router ended with 5 violations after 64 iterations, and no marker pass
-  ran. It is laid out on `run-4`, not on `run-4s`, and the ECO swap step's
+  ran. It is laid out on `run-4`, not on `run-4t`, and the ECO swap step's
   change in commit 7d2838a has not run.
