@@ -38,8 +38,8 @@ or the flow run that covers the finding.
        SUBSTRINGs held every slot and the gather hung. The second read also
        held every lane bank, which gave 0.5 queries per cycle.
      - high
-     - One slot per output beat. The second read is skipped when the start
-       plus four bytes per wanted code point lies in the first window.
+     - One slot per output beat. The second read is skipped when the end
+       lies in the index pair and inside the first window.
      - ``short_substrings``
    * - R4
      - After three writes every handshake toggle is 1. ``presetn`` alone
@@ -54,8 +54,9 @@ or the flow run that covers the finding.
      - A flop ahead of every macro input made each read take two edges. The
        first beat came at edge 16 (limit 13) and POSITION at edge 9 (limit 7).
      - high
-     - The macro's own input register is the stage register, which gives 11
-       cycles (12 when the wanted bytes spill past the first window) and 5.
+     - The macro's own input register is the stage register, which gives at
+       most 12 cycles (11 when the start byte is on a lane boundary or the
+       end lies in the index pair and inside the first window) and 5.
      - ``workload`` (latency figures)
    * - R6
      - At 255 x 128 um the bands north and south of the macros total

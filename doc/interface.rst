@@ -739,7 +739,8 @@ response's valid is sampled 1. The testbench prints
      - 7
    * - ``substring_latency_cycles``
      - First ``m_axis_tvalid``
-     - 11, or 12 when the bytes spill past the first window
+     - At most 12, and 11 when the start byte is on a lane boundary or the
+       end lies in the index pair and inside the first window
      - 13
 
 Both hold without contention. In the workload run, ingest sends one beat per

@@ -242,10 +242,11 @@ from the edge that samples its address to the register that captures its data.
      -
 
 A register written at the end of cycle j is valid just after edge k+j. The
-first SUBSTRING beat is therefore valid after edge k+11, or after edge k+12
-when the wanted bytes spill past the first window, and a POSITION result after
-edge k+5. These are latencies of 11 or 12 cycles and 5 cycles, against limits
-of 13 and 7. The way the testbench measures these is given in "SSU
+first SUBSTRING beat is valid after edge k+12 at the latest, and after edge
+k+11 when the start byte is on a lane boundary or the end lies in the index
+pair and inside the first window. A POSITION result is valid after edge k+5.
+These are latencies of at most 12 cycles and 5 cycles, against limits of 13
+and 7. The way the testbench measures these is given in "SSU
 interface", section "Latency and throughput".
 
 End of the range
@@ -270,8 +271,9 @@ Windows and reads
 -----------------
 
 A window is 64 bytes from lane ``s/16`` of beat b through lane ``s/16 - 1`` of
-beat b+1. The second read of cycle 7 is skipped when the end found above lies
-inside the first window. In steady state one read serves one output beat. The
+beat b+1. The second read of cycle 7 is skipped when the end lies in the index
+pair and inside the first window. A job that has a second read and a start
+that is not on a lane boundary takes no beat from its first read. In steady state one read serves one output beat. The
 last code point ends where its lead byte says, which can add one beat that
 holds only its continuation bytes.
 
@@ -293,8 +295,8 @@ On long strings ingest and output each move one 64-byte beat per cycle at the
 same time, which is 72 GB/s each way at 1.125 GHz. The query queue takes one
 query per cycle at the planned depth of 16. Two cases cost one cycle each:
 
-* A SUBSTRING whose bytes spill past its first window takes a second read
-  cycle.
+* A SUBSTRING takes a second read cycle when its bytes spill past its first
+  window or its end lies beyond its index pair.
 * A SUBSTRING whose end lies beyond its index pair takes one issue cycle for
   the end lookup.
 
@@ -803,9 +805,9 @@ Latency margin
 SUBSTRING passes three macro reads (directory, index pair, window), and each
 costs one cycle because the macro's own input register is the stage register.
 With a flop ahead of every macro input each read would cost two edges, and
-the first beat would miss the limit of 13. The design takes 11 cycles for
-SUBSTRING, or 12 when the wanted bytes spill past the first window, and 5 for
-POSITION. This leaves at least one cycle of the SUBSTRING limit of 13 and two
+the first beat would miss the limit of 13. The design takes at most 12 cycles
+for SUBSTRING, and 11 when the start byte is on a lane boundary or the end lies
+in the index pair and inside the first window. POSITION takes 5. This leaves at least one cycle of the SUBSTRING limit of 13 and two
 of the POSITION limit of 7. In cycle 5 the lane addresses to lane 3 travel
 about 190 um, which takes about 170 ps of that cycle.
 

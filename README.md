@@ -46,7 +46,7 @@ layouts, all of the RTL before commit 92da4fa, are in the run table
 | clock-pin slew at TT | 60 ps | met | sign-off `clocks` |
 | data slew | 320 ps | 31 pins over at SS, up to 367.9 ps | sign-off `electrical` |
 | port budgets (ingest 445, output 355, host 400, pass-through 550/500, APB 4000 ps) | met | met, smallest margin +8.8 ps on host inputs | final stage |
-| SUBSTRING latency | at most 13 cycles | 12 (11 when the start's bytes fit one window) | bench `workload` |
+| SUBSTRING latency | at most 13 cycles | at most 12 (11 when the start byte is on a lane boundary or the end lies in the index pair and inside the first window) | bench `workload` |
 | POSITION latency | at most 7 cycles | 5 | bench `workload` |
 | ingest beats per 1,000 cycles | at least 950 | 1000 | bench `workload` |
 | output beats per 1,000 cycles | at least 950 | 953 | bench `workload` |
@@ -186,18 +186,13 @@ named, and its record says how.
 ## RTL freeze
 
 The RTL is frozen at commit bab50ea. A later RTL change needs a reason from a
-report, a review or a failing test, named in its commit message. One change
-has been made since: commit e2f65a5 gives the gather's byte shift four kept
-copies of its shift select, because that select (about 2,000 loads a bit) set
-the worst setup path after the clock tree in `run-1`.
+report, a review or a failing test, named in its commit message. The changes
+since the freeze:
 
-Commit 92da4fa mends two faults that the bench's `outside_ranges` and
-`long_drops` tests show. The gather ends every SUBSTRING packet with TLAST at
-its job's last read, since the running count alone can end later than the
-reads for a range that is not inside one stored string. Ingest's beats past
-beat 255, which belong to a dropped string, no longer fill the open
-directory row or move its entry, since the string's code-point count wraps
-there.
+| commit | change | reason |
+|---|---|---|
+| e2f65a5 | four kept copies of the gather's byte-shift select | the select's fanout set the worst setup path after the clock tree in `run-1` |
+| 92da4fa | the gather ends each SUBSTRING packet at its job's last read, and a dropped string's beats past beat 255 no longer write the directory | the bench's `outside_ranges` and `long_drops` tests failed |
 
 The ECO revision's RTL change is not in rtl/. It is the patch
 eco/ssu_eco_rtl.patch, which `make eco-src` applies to a copy (eco/README.rst).
@@ -317,7 +312,7 @@ eco/ssu_eco_rtl.patch, which `make eco-src` applies to a copy (eco/README.rst).
   after a job's first, when the flag no longer reaches any output. An
   induction proof on a copy of the gather's job logic, run outside the
   repository, found no difference there, and found one in two cycles when the
-  flag was instead loaded with 1. The bench now checks that a SUBSTRING read
+  flag was instead loaded with 1. The bench checks that a SUBSTRING read
   in one window gives its first beat after exactly 11 cycles, which fails on
   that second fault (four probes at 12 cycles).
 - The design is about 73,000 synthesised and 80,000 placed cells at queue
