@@ -38,10 +38,17 @@ export POST_ROUTE_SPLIT_DELAY ?= 50
 export POST_ROUTE_SLEW_MARGIN ?= 20
 export POST_ROUTE_WIRE_SCALE ?= 1.2
 export POST_ROUTE_MARKER_PASSES ?= 4
+# Passes on the nets of shorts alone, each with the nets of the shorts that the last one left
+export POST_ROUTE_SHORT_PASSES ?= 4
 # Threshold swaps on the final route keep this much slack of the other check (ps)
 export FINAL_SWAP_HOLD_GUARD ?= 15
 export FINAL_SWAP_SETUP_GUARD ?= 30
 export FINAL_SWAP_PASSES ?= 6
+# Early port registers are delayed until they lie within this fraction of the port window.
+# At 0.5 the ingest leaf of run-4u took five buffers and came out 8 ps past the mean at SS,
+# and two of its inputs then missed hold at FF by up to 3.2 ps (runs/fourth_full_run.rst).
+export FINAL_REPAIR_SKEW_TARGET ?= 0.7
+export FINAL_REPAIR_SLEW_MARGIN ?= 30
 ROUTE_ENV := FLOW_CORNERS="slow fast" FLOW_SCAN_FREE=1
 # Post-route repair also loads TT, where the clock-pin slew limit applies
 POST_ROUTE_ENV := $(ROUTE_ENV) FLOW_CORNERS="slow fast typical"
@@ -56,7 +63,7 @@ OPENROAD := openroad -no_init -no_splash -exit
 FLOW_SCRIPTS := flow/setup.tcl flow/parasitics.tcl
 SIGNOFF_CONFIG := signoff/ssu.toml
 
-.PHONY: image image-final views signoff ci ci-rtl ci-layout function fourstate check-fourstate-fault scan check-scan-fault synth floorplan place_global place cts global_route detail_route post_route clean_route final gds ci-flow early check-flow check-targets check-bad-targets reports clean
+.PHONY: image image-final views signoff ci ci-rtl ci-layout function fourstate check-fourstate-fault scan check-scan-fault synth floorplan place_global place cts global_route detail_route post_route clean_route final_repair final gds ci-flow early check-flow check-targets check-bad-targets reports clean
 
 # Continuous integration: the README's test command
 # The RTL checks and the layout checks share no files, so they run side by side.
@@ -129,6 +136,7 @@ global_route: $(BUILD_DIR)/global_route.odb
 detail_route: $(BUILD_DIR)/detail_route.odb
 post_route: $(BUILD_DIR)/post_route.odb
 clean_route: $(BUILD_DIR)/clean_route.odb
+final_repair: $(BUILD_DIR)/final_repair.odb
 final: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds
 
@@ -142,27 +150,33 @@ $(BUILD_DIR)/detail_route.odb: $(BUILD_DIR)/global_route.odb flow/detail_route.t
 	$(ROUTE_ENV) $(OPENROAD) -log $(BUILD_DIR)/detail_route.log flow/detail_route.tcl
 
 # Check a routed database with the router checker and route the nets of its markers again,
-# at most POST_ROUTE_MARKER_PASSES times: $(1) is the database, $(2) the build folder, $(3)
-# the prefix of the logs and reports, and $(4) 1 to keep clock wires as they are. Each pass
-# ends with some router violations, shorts among them, so a last pass routes the nets of the
-# shorts alone, which took pr-12s from 3 shorts to none (runs/third_full_run.rst).
+# at most $(5) times: $(1) is the database, $(2) the build folder, $(3) the prefix of the
+# logs and reports, and $(4) 1 to keep clock wires as they are. Each pass
+# ends with some router violations, shorts among them, so further passes route the nets of the
+# shorts alone until none is left, at most POST_ROUTE_SHORT_PASSES times. One such pass took
+# pr-12s from 3 shorts to none (runs/third_full_run.rst), and run-4t needed two
+# (runs/fourth_full_run.rst).
 define route_markers
-	@for pass in $$(seq 1 $$(($(POST_ROUTE_MARKER_PASSES) + 1))); do \
+	@for pass in $$(seq 1 $$(($(5) + 1))); do \
 	  MARKER_DB=$(1) MARKER_REPORT=$(2)/reports/$(3)_markers_$$pass.rpt MARKER_NETS=$(2)/$(3)_nets.txt MARKER_HOLD_CLOCKS=$(4) BUILD_DIR=$(2) \
 	    $(OPENROAD) -log $(2)/$(3)_check_$$pass.log flow/check_markers.tcl || exit 1; \
 	  if [ ! -s $(2)/$(3)_nets.txt ]; then break; fi; \
-	  if [ $$pass -gt $(POST_ROUTE_MARKER_PASSES) ]; then echo "$(3): markers left after $(POST_ROUTE_MARKER_PASSES) passes"; break; fi; \
+	  if [ $$pass -gt $(5) ]; then echo "$(3): markers left after $(5) passes"; break; fi; \
 	  MARKER_DB=$(1) MARKER_NETS=$(2)/$(3)_nets.txt MARKER_DRC=$(2)/reports/$(3)_drc_$$pass.rpt BUILD_DIR=$(2) \
 	    $(ROUTE_ENV) $(OPENROAD) -log $(2)/$(3)_$$pass.log flow/route_markers.tcl || exit 1; \
 	done; \
-	MARKER_REPORT=$(2)/reports/$(3)_markers_$$pass.rpt MARKER_NETS=$(2)/$(3)_short_nets.txt \
-	  $(OPENROAD) -log $(2)/$(3)_shorts.log flow/short_nets.tcl || exit 1; \
-	if [ -s $(2)/$(3)_short_nets.txt ]; then \
-	  MARKER_DB=$(1) MARKER_NETS=$(2)/$(3)_short_nets.txt MARKER_DRC=$(2)/reports/$(3)_drc_shorts.rpt BUILD_DIR=$(2) \
-	    $(ROUTE_ENV) $(OPENROAD) -log $(2)/$(3)_shorts_route.log flow/route_markers.tcl || exit 1; \
-	  MARKER_DB=$(1) MARKER_REPORT=$(2)/reports/$(3)_markers_shorts.rpt MARKER_NETS=$(2)/$(3)_nets.txt MARKER_HOLD_CLOCKS=$(4) BUILD_DIR=$(2) \
-	    $(OPENROAD) -log $(2)/$(3)_check_shorts.log flow/check_markers.tcl || exit 1; \
-	fi
+	report=$(2)/reports/$(3)_markers_$$pass.rpt; \
+	for short_pass in $$(seq 1 $$(($(POST_ROUTE_SHORT_PASSES) + 1))); do \
+	  MARKER_REPORT=$$report MARKER_NETS=$(2)/$(3)_short_nets.txt \
+	    $(OPENROAD) -log $(2)/$(3)_shorts_$$short_pass.log flow/short_nets.tcl || exit 1; \
+	  if [ ! -s $(2)/$(3)_short_nets.txt ]; then break; fi; \
+	  if [ $$short_pass -gt $(POST_ROUTE_SHORT_PASSES) ]; then echo "$(3): shorts left after $(POST_ROUTE_SHORT_PASSES) passes"; break; fi; \
+	  MARKER_DB=$(1) MARKER_NETS=$(2)/$(3)_short_nets.txt MARKER_DRC=$(2)/reports/$(3)_drc_shorts_$$short_pass.rpt BUILD_DIR=$(2) \
+	    $(ROUTE_ENV) $(OPENROAD) -log $(2)/$(3)_shorts_route_$$short_pass.log flow/route_markers.tcl || exit 1; \
+	  report=$(2)/reports/$(3)_markers_shorts_$$short_pass.rpt; \
+	  MARKER_DB=$(1) MARKER_REPORT=$$report MARKER_NETS=$(2)/$(3)_nets.txt MARKER_HOLD_CLOCKS=$(4) BUILD_DIR=$(2) \
+	    $(OPENROAD) -log $(2)/$(3)_check_shorts_$$short_pass.log flow/check_markers.tcl || exit 1; \
+	done
 endef
 
 # Repair and route again in rounds until the extracted timing holds, at most POST_ROUTE_ROUNDS
@@ -185,9 +199,20 @@ $(BUILD_DIR)/post_route.odb: $(BUILD_DIR)/detail_route.odb flow/post_route.tcl f
 # 20 clock pins on it rose to 123.7 ps of slew at TT (runs/third_full_run.rst).
 $(BUILD_DIR)/clean_route.odb: $(BUILD_DIR)/post_route.odb flow/markers.tcl flow/check_markers.tcl flow/route_markers.tcl flow/short_nets.tcl flow/route_changes.tcl
 	cp $< $@
-	$(call route_markers,$@,$(BUILD_DIR),clean_route,1)
+	$(call route_markers,$@,$(BUILD_DIR),clean_route,1,$(POST_ROUTE_MARKER_PASSES))
 
-$(BUILD_DIR)/final.odb: $(BUILD_DIR)/clean_route.odb flow/final.tcl flow/final_swap.tcl flow/netlist.tcl
+# Last repairs on the clean route: early port registers get a delayed leaf, and nets over a
+# slew or capacitance limit are repaired, with every other wire held. The marker check that
+# follows routes the nets of shorts only.
+$(BUILD_DIR)/final_repair_routed.odb: $(BUILD_DIR)/clean_route.odb flow/final_repair.tcl flow/clock_arrival.tcl flow/extract.tcl flow/routing.tcl flow/check_wires.tcl flow/route_changes.tcl
+	EXTRACT_DB=$< EXTRACT_SPEF=$(BUILD_DIR)/final_repair_before.spef $(OPENROAD) -log $(BUILD_DIR)/final_repair_extract.log flow/extract.tcl
+	$(ROUTE_ENV) $(OPENROAD) -log $(BUILD_DIR)/final_repair.log flow/final_repair.tcl
+
+$(BUILD_DIR)/final_repair.odb: $(BUILD_DIR)/final_repair_routed.odb flow/markers.tcl flow/check_markers.tcl flow/route_markers.tcl flow/short_nets.tcl flow/route_changes.tcl
+	cp $< $@
+	$(call route_markers,$@,$(BUILD_DIR),final_repair,1,0)
+
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/final_repair.odb flow/final.tcl flow/final_swap.tcl flow/netlist.tcl
 	$(ROUTE_ENV) $(OPENROAD) -log $(BUILD_DIR)/final.log flow/final.tcl
 	$(ROUTE_ENV) $(OPENROAD) -log $(BUILD_DIR)/final_swap.log flow/final_swap.tcl
 
@@ -329,7 +354,7 @@ $(ECO_DIR)/eco_routed.odb: $(ECO_START)/final.odb $(ECO_START)/final.spef $(ECO_
 
 $(ECO_DIR)/eco_clean.odb: $(ECO_DIR)/eco_routed.odb flow/markers.tcl flow/check_markers.tcl flow/route_markers.tcl flow/short_nets.tcl flow/route_changes.tcl
 	cp $< $@
-	$(call route_markers,$@,$(ECO_DIR),eco_clean,1)
+	$(call route_markers,$@,$(ECO_DIR),eco_clean,1,$(POST_ROUTE_MARKER_PASSES))
 
 $(ECO_DIR)/final.odb: $(ECO_DIR)/eco_clean.odb flow/eco_final.tcl flow/eco_swap.tcl flow/eco_endpoints.tcl flow/netlist.tcl
 	BUILD_DIR=$(ECO_START) ECO_DIR=$(ECO_DIR) $(ROUTE_ENV) $(OPENROAD) -log $(ECO_DIR)/eco_final.log flow/eco_final.tcl

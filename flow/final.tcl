@@ -1,7 +1,7 @@
 # Fill and final views
 source [file join [file dirname [info script]] setup.tcl]
 
-read_db $build_dir/clean_route.odb
+read_db $build_dir/final_repair.odb
 source $flow_dir/parasitics.tcl
 
 # Fill every gap in the rows
