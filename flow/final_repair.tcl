@@ -1,4 +1,4 @@
-# Last repairs on the clean route
+# Port-register leaves on the clean route
 source [file join [file dirname [info script]] setup.tcl]
 
 read_db $build_dir/clean_route.odb
@@ -125,43 +125,7 @@ puts "final repair: [dict size $early_groups] leaves with early port registers, 
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Repair slew and capacitance on the nets over a limit only
-# Every other net is held, so that only those nets and the new ones route again. The margin
-# covers the change between the estimate and the routed wire.
-set check_file $build_dir/reports/final_repair_limits.txt
-report_check_types -max_slew -max_capacitance -violators > $check_file
-set handle [open $check_file]
-set over_nets [dict create]
-foreach line [split [read $handle] \n] {
-  if {![string match {*(VIOLATED)*} $line]} {
-    continue
-  }
-  set name [lindex $line 0]
-  set pin [get_pins -quiet $name]
-  if {$pin eq ""} {
-    set pin [get_ports -quiet $name]
-  }
-  if {$pin eq ""} {
-    error "final repair: no pin or port $name in $check_file"
-  }
-  set net [get_nets -quiet -of_objects $pin]
-  if {$net ne ""} {
-    dict set over_nets [get_full_name $net] $net
-  }
-}
-close $handle
-puts "final repair: [dict size $over_nets] nets over a slew or capacitance limit"
-set held_nets [get_nets -quiet -hierarchical *]
-set_dont_touch $held_nets
-if {[dict size $over_nets] > 0} {
-  unset_dont_touch [dict values $over_nets]
-}
-repair_design -slew_margin $::env(FINAL_REPAIR_SLEW_MARGIN) -cap_margin $::env(FINAL_REPAIR_SLEW_MARGIN)
-unset_dont_touch $held_nets
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-
-# Legalise the new and resized cells only
+# Legalise the new cells only
 # Every other cell is LOCKED for the placer and set back to PLACED afterwards.
 proc footprint {master} {
   return [regsub {_ASAP7_75t_S?L$} $master ""]
