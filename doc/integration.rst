@@ -33,14 +33,13 @@ The three clocks are asynchronous to each other, and the block holds its own
 crossings. Setup uncertainty is 25 ps and hold uncertainty 8 ps on every clock.
 In scan shift every clock runs at 10 ns. Every port register runs from the
 ungated tree and is meant to be clocked within 5% of the period of its clock's
-mean arrival. In the layout of run ``run-4``, 33 ingest input registers lie
-outside that window at SS, up to 108.6 ps before the mean, and the others
-lie within it.
+mean arrival. In the layout of run ``run-4v`` every port register lies
+within that window at SS, TT and FF, the worst 37.4 ps before the mean at SS.
 
 The Liberty views time every port against the block's propagated clock
 trees, so their arcs already hold the insertion delays below. Balance the
 clock that you bring to each port against these means. The figures are from
-the final stage of run ``run-4`` on extracted wires.
+the final stage of run ``run-4v`` on extracted wires.
 
 .. list-table::
    :header-rows: 1
@@ -55,9 +54,9 @@ the final stage of run ``run-4`` on extracted wires.
    * - ``clk``
      - SS
      - 359.1
-     - 522.3
-     - 627.6
-     - 268.5
+     - 522.4
+     - 627.5
+     - 268.4
    * - ``fab_clk``
      - SS
      - 290.4
@@ -73,7 +72,7 @@ the final stage of run ``run-4`` on extracted wires.
    * - ``clk``
      - FF
      - 224.8
-     - 325.5
+     - 325.6
      - 416.9
      - 192.1
    * - ``fab_clk``
@@ -224,7 +223,7 @@ Power
 
 The block's static IR drop is held to 3% of 0.63 V (18.9 mV) per rail at its
 M9 supply pins at the slow corner, with 35.2 mW of SRAM power included. Run
-``run-4`` measured 16.8 mV on VDD (2.67% of 0.63 V) and 16.2 mV on VSS at
+``run-4v`` measured 16.8 mV on VDD (2.67% of 0.63 V) and 16.2 mV on VSS at
 111.9 mW, which leaves 2.1 mV of the 18.9 mV for your grid. Your grid's drop to those pins adds to the block's, so
 share the chip's limit out between the two levels.
 

@@ -535,7 +535,72 @@ So the ECO passes every check that the change itself decides, and carries
 the base revision's misses. Its routing check failed rather than stayed
 open, since the pending row named only rule markers, and its short is one of
 the base's three, on the base net ``_040732_``, which the ECO's pass on the
-nets of shorts routed again. ``eco-9`` is the ECO revision's record.
+nets of shorts routed again. ``eco-9`` was laid out before the fixes of
+the ECO swap step (commit 7d2838a) and of the marker step.
+
+ECO on ``run-4t`` and ``run-4v``
+--------------------------------
+
+``eco-10`` ran the same change on ``run-4t`` with the marker step that
+repeats its pass on the nets of shorts. It routed 785 nets with the others
+held in 17.7 min (5 router violations), the router checker found no short,
+and 13 change cells and 52 base cells on the change's paths went to SL.
+All 68 pins met setup (+25.6 ps) and hold (+14.0 ps), and the layout met
+setup (+4.7 ps) and hold (+6.0 ps) in the swap step. Its sign-off run was stopped after 12 minutes, to free
+the memory for the base's final repair, since ``run-4t``'s 33 early port
+registers were then being mended.
+
+``eco-11`` is the change on ``run-4v``, the base with the final repair of
+its port-register leaves (runs/fourth_full_run.rst), with the same figures
+for the change: 268 cells added and 0 moved, 785 nets routed in 19.2 min,
+no short, 52 base cells swapped, worst change pin +25.6 ps setup and
++14.0 ps hold. ``signoff run signoff/ssu_eco.toml -D eco_dir=build/ssu_eco3
+-D base_dir=build/ssu_rep --record`` gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Sign-off
+     - ``eco-11`` (on ``run-4v``)
+     - ``run-4v``, the base
+   * - verdict
+     - SIGNOFF OPEN, 26 pass
+     - SIGNOFF OPEN, 26 pass
+   * - ``frozen``
+     - 10 of 10; 268 added or moved
+     - n/a
+   * - ``equiv``, ``rtl``
+     - pass
+     - pass
+   * - setup at SS
+     - +4.41 ps (the base's endpoint)
+     - +4.41 ps
+   * - hold
+     - +6.0 ps at FF
+     - +6.0 ps at FF
+   * - port registers outside 44.4 ps
+     - none (worst 37.4 ps)
+     - none (worst 37.4 ps)
+   * - LVS
+     - pass
+     - pass
+   * - routing markers
+     - 2,787, no short
+     - 2,759, no short
+   * - DRC markers in the deck's windows
+     - 1,015 (M2.S.6 219, M3.S.6 796)
+     - 990 (M2.S.6 213, M3.S.6 777)
+   * - data slew over 320 ps at SS
+     - 30 pins
+     - 30 pins
+   * - IR drop at SS, 0.63 V
+     - 16.8 mV VDD, 16.2 mV VSS
+     - 16.8 mV VDD, 16.2 mV VSS
+
+The ECO adds 28 routing markers and 25 DRC markers of the same classes as
+the base's. Every other open item is the base revision's. The scan flush
+passes on its netlist. ``eco-11`` is the ECO revision's record.
 
 Sign-off configuration
 ======================

@@ -120,6 +120,17 @@ run-4s     7d2838a      sign-off         4.7          0           6.0     n/a   
 run-4t     7d2838a      clean route      n/a          n/a         n/a     n/a        n/a     run-4's clean route, two more passes on the nets of shorts outside make (6 nets, then 2): no router violation left
 run-4t     7d2838a      final            4.7          0.0         6.0     n/a        n/a     final stage and GDS of 7d2838a, the same 12 swaps as run-4s
 run-4t     7d2838a      sign-off         4.7          0           6.0     n/a        2,749   SIGNOFF OPEN, 25 pass: setup +4.69 ps, hold +6.0 ps, LVS pass; open clocks (33 ingest port registers), slew 31 pins, routing 2,749 (no short), DRC 989
+eco-10     5abc21b+     ECO route        n/a          n/a         n/a     n/a        5       ECO on run-4t: 268 cells added, 0 moved; 785 nets routed with 96,525 held in 17.7 min, 5 router violations; checker 3,752 markers, no short
+eco-10     5abc21b+     final            4.7          0.0         6.0     n/a        n/a     13 change cells and 52 base cells on its paths to SL: all 68 change pins meet setup (+25.7 ps) and hold (+14.0 ps); the base's 33 port registers outside; sign-off stopped after 12 min for memory
+run-4u     b861393      final repair     -26.8        n/a         -8.2    n/a        n/a     run-4t's clean route, target 0.5 and slew repair (estimates): 11 delay buffers on 3 leaves, 3 slew buffers; 118 nets routed again in 11.5 min; 35 shorts, 2, none
+run-4u     b861393      final            2.8          0.0         -3.2    n/a        n/a     ingest port registers -40.7 to +31.1 ps; the five-buffer leaf 8 ps past the mean, 2 of its inputs miss hold at FF; 44 slew pins at SS (flow's check)
+run-4v     e616fcf      final repair     -26.8        n/a         7.9     n/a        n/a     run-4t's clean route, target 0.7: 9 delay buffers on 3 leaves; 75 nets routed again in 6.0 min; 9 shorts, none after one pass on their 8 nets; checker 3,719 markers
+run-4v     e616fcf      final            4.4          0.0         6.0     n/a        n/a     -27.0 ps before the final swaps (12 cells to SL); 101,824 cells, 13,602.0 um2, 61.3%; SLVT 7.0%; every port register within the window (ingest -41.2 to +30.9 ps)
+run-4v     e616fcf      sign-off         4.4          0           6.0     n/a        2,759   SIGNOFF FAIL, 25 pass: clocks failed only on its pending port-skew row, since every port register is within 44.4 ps (worst 37.4 ps)
+run-4v     e616fcf      sign-off         4.4          0           6.0     n/a        2,759   SIGNOFF OPEN, 26 pass, with the row removed: setup +4.41 ps, hold +6.0 ps, port skew and LVS pass; open slew 30 pins, routing 2,759 (no short), DRC 990
+eco-11     e616fcf      ECO route        n/a          n/a         n/a     n/a        5       ECO on run-4v: 268 cells added, 0 moved; 785 nets routed with the others held in 19.2 min, 5 router violations; checker 3,762 markers, no short
+eco-11     e616fcf      final            4.4          0.0         6.0     n/a        n/a     13 change cells and 52 base cells on its paths to SL: all 68 change pins meet setup (+25.6 ps) and hold (+14.0 ps); 102,092 cells; SLVT 7.1%
+eco-11     e616fcf      sign-off         4.4          0           6.0     n/a        2,787   SIGNOFF OPEN, 26 pass: frozen, equiv, rtl, slack, clocks, LVS, ir pass; open slew 30 pins (the base's), routing 2,787 (no short), DRC 1,015
 =========  ===========  ===============  ===========  ==========  ======  =========  ======  ==========================================
 
 ``run-4s`` copied ``run-4``'s clean route and bands into a folder of its
@@ -134,6 +145,28 @@ of the shorts left (``MARKER_DB`` the copy), then ``make final gds`` of
 commit 7d2838a there with the clean route taken as built, and ``signoff run
 signoff/ssu.toml -D build_dir=build/ssu_fix --record --out
 build/signoff-run4t``.
+
+``eco-10`` ran ``make eco POST_ROUTE_MARKER_PASSES=0`` of commit 5abc21b,
+with the marker step of commit b861393, on ``run-4t``'s final database
+(``BUILD_DIR=build/ssu_fix ECO_DIR=build/ssu_eco2``), the synthesis and
+proof copied from ``eco-9``'s folder, since the RTL and patch are the same.
+
+``run-4u`` and ``run-4v`` copied ``run-4t``'s clean route and bands into
+folders of their own and ran ``make gds`` there with the clean route taken
+as built (``make -o``), ``run-4u`` with ``FINAL_REPAIR_SKEW_TARGET=0.5`` and
+``ROUTE_THREADS=8``, and ``run-4v`` with the defaults of commit e616fcf,
+whose flow/final_repair.tcl ran outside make with make's settings before
+make took the rest. The final-repair WNS and hold are the estimates in the
+stage. ``run-4v``'s sign-off ran ``signoff run signoff/ssu.toml -D
+build_dir=build/ssu_rep --record --out build/signoff-run4v``, with run-4's
+synth.v in that folder.
+
+``eco-11`` ran ``make eco eco-views eco-scan POST_ROUTE_MARKER_PASSES=0``
+of commit e616fcf on ``run-4v``'s final database (``BUILD_DIR=build/ssu_rep
+ECO_DIR=build/ssu_eco3``, the ECO route with ``ROUTE_THREADS=8``), with the synthesis and proof copied from
+``eco-9``'s folder, and ``signoff run signoff/ssu_eco.toml -D
+eco_dir=build/ssu_eco3 -D base_dir=build/ssu_rep --record --out
+build/signoff-eco11``.
 
 ``eco-9`` ran ``make eco eco-views eco-scan POST_ROUTE_MARKER_PASSES=0`` of commit 79b7361 on
 ``run-4``'s final database, the swap step of commit 4189c2f from the final

@@ -379,3 +379,92 @@ with setup +4.69 ps at SS, hold +6.0 ps at FF, LVS passing, 2,749 routing
 markers without a short, 989 DRC markers (M2.S.6 212, M3.S.6 777), the same
 33 early ingest port registers and the same 31 slew pins. ``run-4t`` is the
 base revision's record; ``eco-9`` is laid out on ``run-4``.
+
+Final repair of early port-register leaves (``run-4u``, ``run-4v``)
+-------------------------------------------------------------------
+
+The 33 early ingest registers sit on three leaves: 30 on the BUFx16f leaf
+``clknet_leaf_44_clk_regs`` (95 to 108 ps before the mean at SS), 2 on
+``clknet_leaf_43_clk_regs`` and 1 on ``clknet_leaf_20_clk_regs``. The
+post-route rounds only upsize late leaves. Commit b861393 adds the stage
+flow/final_repair.tcl between the clean route and the final stage. It moves
+the early port registers of each leaf behind a BUFx12f of their own and adds
+BUFx4f ahead of it until the earliest lies within FINAL_REPAIR_SKEW_TARGET
+of the 44.4 ps window, timed on placement estimates for the new nets. The
+new cells are legalised with every other cell locked, and the touched nets
+are routed with every other wire held. The marker step that follows routes
+only the nets of shorts, and now repeats that pass while shorts remain.
+Both runs start from ``run-4t``'s clean route, each in a folder of its own.
+
+``run-4u`` ran at a target of 0.5 and also repaired the 4 nets over the
+slew limit with ``repair_design``. The 30-register leaf took five buffers::
+
+  final repair: leaf clknet_leaf_44_clk_regs, 30 early port registers, 4 buffers, earliest 477.8 ps, -25.5 ps from the mean
+  final repair: leaf clknet_leaf_44_clk_regs, 30 early port registers, 5 buffers, earliest 495.2 ps, -8.5 ps from the mean
+
+Routed and extracted, that leaf came out 8 ps past the mean at SS, 10 ps
+later than estimated, and two of its inputs from ``s_axis_tdata`` missed
+hold at FF (-3.2 ps at ``u_ingest.p0_data[197]_reg``, -1.9 ps at
+``[196]``), since their input delay counts from the unmoved reference
+register. The slew repair did not hold after routing either. Judged on
+placement estimates for the nets that it changes, ``repair_design`` saw the
+long net ``net12493`` (a BUFx6f driving 19 loads over 86 um, 43.2 fF of
+wire) as repaired and left it as it was, while it added 3 buffers to the
+scan-enable chain, whose BUFx24 stages each drive 60 to 75 pins and pass a
+growing slew on (59 ps at the first stage to 347 ps at the last). The flow's
+own check then counted 44 pins over 320 ps at SS, against 31 before. The
+slew repair was therefore taken out of the stage, and the default target
+set to 0.7.
+
+``run-4v`` is the stage as committed: 9 delay buffers (three on leaf 43, two
+on leaf 20, four on leaf 44), 75 nets routed again in 6.0 min, 9 shorts
+after that route, none after one pass on their 8 nets. The final stage of
+the same commit then gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, final stage
+     - ``run-4t``
+     - ``run-4u`` (0.5, slew repair)
+     - ``run-4v`` (0.7)
+   * - Setup, SS, after the final swaps
+     - +4.7 ps
+     - +2.8 ps
+     - +4.4 ps
+   * - Hold, FF
+     - +6.0 ps
+     - -3.2 ps, 2 endpoints
+     - +6.0 ps
+   * - Ingest input registers, earliest and latest
+     - -117.4 to +31.1 ps (33 outside)
+     - -40.7 to +31.1 ps
+     - -41.2 to +30.9 ps
+   * - Data slew over 320 ps, SS
+     - 31 pins (sign-off)
+     - 44 pins (the flow's check)
+     - 30 pins (the flow's check)
+
+The whole ``signoff run`` on ``run-4v`` (``--record``) first gave SIGNOFF
+FAIL with 25 checks passed, since the clocks check failed on its pending
+row alone::
+
+  fail pending/port_skew/*: nothing fails under the pending row ssu:clocks:port_skew/*: remove the row
+
+Every port register lay within the window::
+
+  port_skew/func/SS/clk 0.037382 ns (at most 0.044445), u_ingest.p0_data[329]_reg/CLK at 0.4509, mean 0.4883; 0 of 1433 port registers over
+
+With the row removed, the same run gave::
+
+  SIGNOFF OPEN ssu (not signed off): 26 passed; open: routing, drc, electrical
+
+with setup +4.41 ps at SS, hold +6.0 ps at FF, LVS passing, 30 slew pins
+at SS (46 at FF), 2,759 routing markers without a short and 990 DRC markers
+(M2.S.6 213, M3.S.6 777). The scan flush of all 16 chains passes on its
+netlist and the cut chain fails it. ``run-4v`` is the base revision's
+record, and the ECO revision is laid out on it (``eco-11``,
+eco/README.rst).
+
+Not done here: the slew misses, whose causes are given in signoff/pending,
+and the routing and DRC markers of held-wire routing.

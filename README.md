@@ -11,82 +11,79 @@ control registers sit on APB. The block is hardened flat in ASAP7 at
 
 ![Routed layout](runs/routed.png)
 
-The picture is `run-4`'s routed and filled database (`run-4t` differs from
-it in threshold swaps and 8 nets routed again), drawn by `make image-final` and scaled to 1,500
-pixels. The data banks stand in one row
-across the middle, with the index columns and directory macros at the west.
+The picture is `run-4v`'s routed and filled database, drawn by `make
+image-final` and scaled to 1,500 pixels. The data banks
+stand in one row across the middle, with the index columns and directory
+macros at the west.
 
 ## Targets and results
 
-The layout figures are of `run-4t` (runs/fourth_full_run.rst), the layout of
+The layout figures are of `run-4v` (runs/fourth_full_run.rst), the layout of
 the current RTL (commit 92da4fa): the committed flow from synthesis to the
-routed database, five post-route rounds, the marker step's pass on the nets
-of shorts without a marker pass, two more such passes run outside make, and
-the final stage of commit 7d2838a, whose swaps now reach registers. `run-4`
-is the same route with one pass on the nets of shorts and the final stage
-before that commit (3 shorts, setup -0.18 ps at sign-off), and the ECO
-revision below is laid out on it. The rows of `run-4`, `run-4s` and
-`run-4t` in runs/README.rst name the commit of each step. The bench,
-coverage and mutant figures are of the current RTL. Macro figures rest on
-the kit's typical-only views and are estimates.
+routed database, five post-route rounds, the marker step without a marker
+pass, three passes on the nets of shorts (two of them outside make), the
+final repair of the port-register leaves with its own pass on the nets of
+shorts, and the final stage of commit e616fcf. The rows of `run-4`, `run-4t` and `run-4v` in
+runs/README.rst name the commit of each step. The bench, coverage and
+mutant figures are of the current RTL. Macro figures rest on the kit's
+typical-only views and are estimates.
 
-The design is not signed off. The whole `signoff run` on `run-4t` gave
-SIGNOFF OPEN with 25 checks passed. Setup, hold and LVS pass. Open, each
-in signoff/pending and under "Open": port skew (33 ingest port registers up
-to 108.6 ps early), data slew (31 pins), routing and DRC markers. Earlier
-layouts, all of the RTL before commit 92da4fa, are in the run table
-(runs/README.rst).
+The design is not signed off. The whole `signoff run` on `run-4v` gave
+SIGNOFF OPEN with 26 checks passed. Setup, hold, port skew and LVS pass.
+Open, each in signoff/pending and under "Open": data slew (30 pins),
+routing and DRC markers. Earlier layouts, all of the RTL before commit
+92da4fa, are in the run table (runs/README.rst).
 
-| target | limit | measured on `run-4t` | source |
+| target | limit | measured on `run-4v` | source |
 |---|---|---|---|
 | clock `clk` | 0.8889 ns | 0.8889 ns in the SDC | constraints/ssu_func.sdc |
-| setup, SS, 5% OCV, 25 ps uncertainty | not negative | +4.69 ps (`u_gather.shift_8[0]_reg` to `u_gather.leads_9[31][6]_reg`); -26.8 ps before the final swaps | sign-off; final stage |
-| hold, SS and FF, 8 ps uncertainty | not negative | met in `func` and `shift`, worst +6.0 ps at FF (+13.8 ps at SS in the final stage) | sign-off |
-| port registers within 5% of the mean clock arrival | 44.4 ps on `clk` | 33 of 1,433 outside, all ingest input registers, down to 108.6 ps early at SS | sign-off `clocks` |
+| setup, SS, 5% OCV, 25 ps uncertainty | not negative | +4.41 ps (`u_gather.shift_8[0]_reg` to `u_gather.leads_9[31][6]_reg`); -27.0 ps before the final swaps | sign-off; final stage |
+| hold, SS and FF, 8 ps uncertainty | not negative | met in `func` and `shift`, worst +6.0 ps at FF and +13.9 ps at SS | sign-off |
+| port registers within 5% of the mean clock arrival | 44.4 ps on `clk` | all 1,433 within, worst 37.4 ps early at SS (`u_ingest.p0_data[329]_reg`); `run-4t`: 33 ingest input registers outside, to 108.6 ps | sign-off `clocks` |
 | clock-pin slew at TT | 60 ps | met | sign-off `clocks` |
-| data slew | 320 ps | 31 pins over at SS, up to 367.9 ps | sign-off `electrical` |
-| port budgets (ingest 445, output 355, host 400, pass-through 550/500, APB 4000 ps) | met | met, smallest margin +8.8 ps on host inputs | final stage |
+| data slew | 320 ps | 30 pins over at SS, up to 367.8 ps; 46 at FF on scan-enable pins | sign-off `electrical` |
+| port budgets (ingest 445, output 355, host 400, pass-through 550/500, APB 4000 ps) | met | met, smallest margin +8.5 ps on host inputs | final stage |
 | SUBSTRING latency | at most 13 cycles | at most 12 (11 when the start byte is on a lane boundary or the end lies in the index pair and inside the first window) | bench `workload` |
 | POSITION latency | at most 7 cycles | 5 | bench `workload` |
 | ingest beats per 1,000 cycles | at least 950 | 1000 | bench `workload` |
 | output beats per 1,000 cycles | at least 950 | 953 | bench `workload` |
 | queries per 1,000 cycles | at least 950 | 1000; one-beat SUBSTRINGs 930 | bench `workload`, `short_substrings` |
-| placed cells | about 50,000 in the requirements, corrected to 70,000 synthesised and 80,000 placed | 73,056 synthesised, 83,678 at placement, 101,815 routed | `run-4` |
+| placed cells | about 50,000 in the requirements, corrected to 70,000 synthesised and 80,000 placed | 73,056 synthesised, 83,678 at placement (`run-4`), 101,824 routed | `run-4v` |
 | die area | at most 39,000 um2 | 38,820.1 um2 (278.64 x 139.32 um) | floorplan |
 | SLVT share | at most 35% | 7.0% (7,168 cells) | final stage |
-| starting utilization | 48% | 52.2% after placement, 61.2% routed (outline fixed at the first synthesis) | `run-4` |
+| starting utilization | 48% | 52.2% after placement (`run-4`), 61.3% routed (outline fixed at the first synthesis) | `run-4v` |
 | coverage | 90% of lines and branches | 100% and 100% (1,059 lines, 409 branches; one unreachable case arm excluded) | sign-off `coverage` |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | sign-off `mutants` |
 | global route overflow | none | 0 | `run-4` |
 | static IR drop, SS | at most 3% of 0.63 V (18.9 mV) per rail | 16.8 mV on VDD (2.67% of 0.63 V) and 16.2 mV on VSS (2.57%), at 111.9 mW; 2.1 mV left for the chip grid | sign-off `ir` at the slow corner |
-| LVS | no short or open | passes (`run-4`: 3 shorts) | sign-off `lvs` |
-| DRC | no marker beyond a stock block's | 989 markers in the deck's windows (M2.S.6 212, M3.S.6 777) | sign-off `drc` |
-| routing | no marker | 2,749 markers, no short | sign-off `routing` |
+| LVS | no short or open | passes | sign-off `lvs` |
+| DRC | no marker beyond a stock block's | 990 markers in the deck's windows (M2.S.6 213, M3.S.6 777) | sign-off `drc` |
+| routing | no marker | 2,759 markers, no short | sign-off `routing` |
 
-The project's own checks pass on `run-4`'s database, from which `run-4t`
-differs in 8 threshold swaps and 8 nets routed again: the scan flush of all 16 chains (the cut
-chain fails it), the four-state run (its planted fault fails it), and every
-floorplan, SLVT and scan target (flow/check_targets.tcl).
+The project's own checks pass: the scan flush of all 16 chains on `run-4v`'s
+final netlist (the cut chain fails it), the four-state run (its planted
+fault fails it), and every floorplan, SLVT and scan target on `run-4`'s
+placed database, which `run-4v` shares (flow/check_targets.tcl).
 
-The ECO revision `ssu_eco` is applied by flow/eco.tcl to `run-4`'s final
-database (`eco-9`, eco/README.rst), followed by the marker step's pass on the
-nets of shorts and threshold swaps on the change's failing paths, and signed
-off with signoff/ssu_eco.toml. Its sign-off run gave SIGNOFF FAIL with 23
-checks passed: LVS and routing failed on one short (one of the base's three,
-routed again), and the clocks check on the base's 33 early port registers.
-The other open items are the base revision's.
+The ECO revision `ssu_eco` is applied by flow/eco.tcl to `run-4v`'s final
+database (`eco-11`, eco/README.rst), followed by the marker step's passes on
+the nets of shorts and threshold swaps on the change's failing paths, and
+signed off with signoff/ssu_eco.toml. Its sign-off run gave SIGNOFF OPEN
+with 26 checks passed. The open items are the base revision's: data slew,
+routing and DRC markers.
 
-| target | limit | measured on `eco-9` | source |
+| target | limit | measured on `eco-11` | source |
 |---|---|---|---|
-| cells added or moved | at most 300 | 268 added, 0 moved, 0 removed (43 base cells swapped to SL in place) | sign-off `frozen`, `goals` |
+| cells added or moved | at most 300 | 268 added, 0 moved, 0 removed (52 base cells on the change's paths swapped to SL in place) | sign-off `frozen`, `goals` |
 | frozen: ports, clock tree, pins, pin order, outline, placement, V7 to M9 | unchanged | all 10 items pass | sign-off `frozen` |
 | equivalence with the patched RTL | proved | `equiv` and `rtl` pass | sign-off |
-| setup and hold at the change's 68 pins, SS and FF | not negative | all met, worst +27.0 ps setup (`u_issue.empty_1_reg/D`) and +14.0 ps hold | swap step |
-| setup and hold, SS and FF | not negative | setup -0.22 ps on the base's endpoint, hold +6.0 ps | sign-off |
-| port registers within 44.4 ps | as the base | the base's 33 ingest input registers outside | sign-off `clocks` |
-| LVS | no short or open | 1 short on M2 | sign-off `lvs` |
-| routing, DRC | no marker | 2,778 markers (1 short); 1,016 in the deck's windows | sign-off |
-| static IR drop, SS | at most 3% of 0.63 V (18.9 mV) per rail | 16.8 mV on VDD, 16.2 mV on VSS, at 111.9 mW | sign-off `ir` |
+| setup and hold at the change's 68 pins, SS and FF | not negative | all met, worst +25.6 ps setup (`u_issue.empty_1_reg/D`) and +14.0 ps hold | swap step |
+| setup and hold, SS and FF | not negative | setup +4.41 ps at SS (the base's endpoint), hold +6.0 ps at FF | sign-off |
+| port registers within 44.4 ps | as the base | all within, worst 37.4 ps | sign-off `clocks` |
+| LVS | no short or open | passes | sign-off `lvs` |
+| data slew | 320 ps | the base's 30 pins at SS | sign-off `electrical` |
+| routing, DRC | no marker | 2,787 markers, no short; 1,015 in the deck's windows | sign-off |
+| static IR drop, SS | at most 3% of 0.63 V (18.9 mV) per rail | 16.8 mV on VDD, 16.2 mV on VSS | sign-off `ir` |
 
 ## Release 1.0
 
@@ -95,8 +92,8 @@ Release 1.0 is the commit tagged `v1.0`. It is not signed off, and
 hands over `pr-8` for `ssu` and `eco-8` for `ssu_eco`, both laid out from
 the RTL before commit 92da4fa, so both carry the two faults that the commit
 mends (a SUBSTRING packet without TLAST, and directory writes of a dropped
-string past beat 255). `run-4` and its ECO are the layouts of the mended RTL;
-no release has been tagged on them. `make views` and `make eco-views` build
+string past beat 255). `run-4v` and its ECO `eco-11` are the layouts of the
+mended RTL; no release has been tagged on them. `make views` and `make eco-views` build
 the hand-off views of both revisions (doc/integration.rst), and the pin
 order is flow/pins/.
 
@@ -115,7 +112,7 @@ Debian's `xvfb` and `xauth`.
 | `make ci` | the test command: bench, coverage and mutants, the four-state run and its planted fault, the flow through detailed placement with its checks, and early sign-off |
 | `make function` | `signoff run signoff/ssu.toml --only lock,design,bench,coverage,mutants` |
 | `make fourstate` | four-state reset run in Icarus (tests/fourstate) |
-| `make synth`, `floorplan`, `place_global`, `place`, `cts`, `global_route`, `detail_route`, `post_route`, `clean_route`, `final`, `gds` | the flow stages, each with a checkpoint in build/ssu |
+| `make synth`, `floorplan`, `place_global`, `place`, `cts`, `global_route`, `detail_route`, `post_route`, `clean_route`, `final_repair`, `final`, `gds` | the flow stages, each with a checkpoint in build/ssu |
 | `make views` | the hand-off views in build/ssu/views (doc/integration.rst) |
 | `make scan`, `make check-scan-fault` | the scan flush through all 16 chains of the final netlist, and the cut chain that must fail it |
 | `make check-flow`, `make check-targets` | constraint, macro and supply checks, and the floorplan, SLVT and scan targets, on the placed database |
@@ -143,8 +140,14 @@ resistance and capacitance raised by
 `POST_ROUTE_WIRE_SCALE` (1.2). The `clean_route` step then checks the whole die with
 the router's checker and routes the nets of its markers again, up to
 `POST_ROUTE_MARKER_PASSES` (4) times, with clock nets kept as routed
-unless a short names no signal net, and ends with one pass on the nets of
-any short that is left. The ECO does the same before its fill.
+unless a short names no signal net, and ends with passes on the nets of
+the shorts that are left, up to `POST_ROUTE_SHORT_PASSES` (4) while any
+remain. The ECO does the same before its fill. The `final_repair` step
+(flow/final_repair.tcl) then moves the early port registers of each clock
+leaf behind a buffer of their own, with buffers added ahead of it until the
+earliest lies within `FINAL_REPAIR_SKEW_TARGET` (0.7) of the 44.4 ps
+window, routes the touched nets with every other wire held, and passes the
+nets of any short again.
 The final stage ends with a session of its own (flow/final_swap.tcl) that
 swaps the L cells of failing setup paths on the final route to SL, keeping
 `FINAL_SWAP_HOLD_GUARD` (15 ps) of hold slack, and SL cells on hold misses
@@ -214,16 +217,22 @@ eco/ssu_eco_rtl.patch, which `make eco-src` applies to a copy (eco/README.rst).
   one tie cell per load, clock trees levelled at SS and FF after the tree and
   again on global routes, fill and views.
 - Synthesis keeps the RTL's register names, and the `rtl` check pairs every
-  register on `run-4`'s layout.
-- Setup and hold at sign-off on `run-4t`: setup +4.69 ps at SS, hold
-  +6.0 ps at FF and +13.8 ps at SS, in `func` and `shift`. LVS passes on
-  `run-4t`. The post-route rounds take out the clock-tree stage's hold
+  register on `run-4v`'s layout.
+- Setup and hold at sign-off on `run-4v`: setup +4.41 ps at SS, hold
+  +6.0 ps at FF and +13.9 ps at SS, in `func` and `shift`. LVS passes on
+  `run-4v`. The post-route rounds take out the clock-tree stage's hold
   cells that failing setup paths no longer need, and hold repair after
   routing covers the rest, scan enable included.
-- Clock-pin slew at TT on `run-4`: the marker step keeps clock wires as
+- Clock-pin slew at TT on `run-4v`: the marker step keeps clock wires as
   routed, and the rounds judge clock pins at TT.
+- Port skew on `run-4v`: every one of the 1,433 port registers lies within
+  44.4 ps of the `clk` mean at SS, TT and FF (worst 37.4 ps at SS). The
+  final-repair stage moved the 33 early ingest registers of three leaves
+  behind 9 delay buffers.
+- The marker step repeats its pass on the nets of shorts while shorts remain
+  (35 to 2 to none on `run-4u`, 9 to none on `run-4v`).
 - Static IR drop against 0.63 V: both configurations judge it at the slow
-  corner, and `run-4` passes (16.8 mV on VDD, 16.2 mV on VSS).
+  corner, and `run-4v` passes (16.8 mV on VDD, 16.2 mV on VSS).
 - The flow's final timing equals the sign-off command's on the same database
   (runs/correlation.rst): +4.7 ps against +4.67 ps on `run-4s`.
 - Scan flush simulation of all 16 chains on the final netlist, with a cut
@@ -245,34 +254,31 @@ eco/ssu_eco_rtl.patch, which `make eco-src` applies to a copy (eco/README.rst).
 
 ## Open
 
-- The design is not signed off. `run-4t`'s sign-off run gave SIGNOFF OPEN
-  with 25 checks passed, and port skew, data slew, routing and DRC open,
-  each listed below and in signoff/pending. Its last two passes on the nets
-  of shorts ran outside make, `run-4`'s post-route rounds 2 to 5 ran the
+- The design is not signed off. `run-4v`'s sign-off run gave SIGNOFF OPEN
+  with 26 checks passed, and data slew, routing and DRC open, each listed
+  below and in signoff/pending. Two of its three passes on the nets of
+  shorts ran outside make, `run-4`'s post-route rounds 2 to 5 ran the
   stage's loop by hand under later flow commits than round 1, and the marker
   step ran with `POST_ROUTE_MARKER_PASSES=0` for time, so `make` from a
   clean checkout does not rebuild this database exactly (runs/README.rst
   names each command).
-- The marker step makes one pass on the nets of the shorts left, which took
-  `run-4` from 41 shorts to 3. `run-4t` needed two more passes, run outside
-  make (3 to 1 to none), as `pr-12t` did, so the step should repeat its pass
-  while shorts are left. The ECO revision, laid out on `run-4`, keeps 1 short.
-- Port skew: 33 ingest input registers (`u_ingest.p0_data`) are clocked up to
-  108.6 ps before the `clk` mean at SS, against 44.4 ps. They lie on early
-  leaves once the fresh global route lays the gated trees again (33 outside
-  on `run-3` and `run-4` after the global route), and the post-route round
-  only upsizes leaves that are late.
 - The post-route rounds lose setup between their estimate and the routed
   wires: 38 ps on average over the 191 endpoints that failed after round 3,
   all in data arrival, and round 4 routed to -95.1 ps from an estimate of
   -7.1 ps. Part of it came from splitting the same nets in every round, which
   round 5 no longer does; the rest is not traced.
-- 31 data pins over the 320 ps slew limit at SS (up to 367.9 ps at
-  `_071301_/A`), on nets that the rounds routed again after their slew
-  repair, which works on estimates.
+- 30 data pins over the 320 ps slew limit at SS on `run-4v` (up to
+  367.8 ps at `_071301_/A`), 46 at FF. The worst are the far loads of
+  `net12493`, a BUFx6f driving 19 loads over 86 um of wire, and the
+  scan-enable chain, whose BUFx24 stages each drive 60 to 75 pins and pass a
+  growing slew on, from 59 ps at the first stage to 347 ps at the last.
+  `repair_design` on those nets, which judges what it changes on placement
+  estimates, did not hold after routing (44 pins on `run-4u`), so the
+  final-repair stage leaves them. Repeaters placed by wire length, or a
+  scan-enable tree in place of the chain, have not been tried.
 - Routing a change with every other wire held leaves markers that the router
-  does not see: 2,749 in the `routing` check on `run-4t` (2,728 corner
-  spacing on M2 to M6) and 989 in the DRC deck's windows (M2.S.6, M3.S.6),
+  does not see: 2,759 in the `routing` check on `run-4v` (2,738 corner
+  spacing on M2 to M6) and 990 in the DRC deck's windows (M2.S.6, M3.S.6),
   where `run-2`, routed once from scratch, had none. `run-4` ran no marker
   pass; on `run-3`'s route five passes took the count from 1,957 to 812
   (runs/third_full_run.rst). Three ways of routing a change on the stored
@@ -321,9 +327,8 @@ eco/ssu_eco_rtl.patch, which `make eco-src` applies to a copy (eco/README.rst).
   design is neither padded nor cut.
 - The scan flush proves the chains' structure and shift at zero delay only;
   shift timing rests on the `shift` mode of the sign-off run.
-- The ECO revision is not signed off. `eco-9` keeps every frozen item,
-  proves equal to the patched RTL, and every pin of the change meets setup
-  and hold, but it carries the base revision's misses, one short among them.
-  Its router ended with 5 violations after 64 iterations, and no marker pass
-  ran. It is laid out on `run-4`, not on `run-4t`, and the ECO swap step's
-  change in commit 7d2838a has not run.
+- The ECO revision is not signed off. `eco-11` keeps every frozen item,
+  proves equal to the patched RTL, meets setup, hold and port skew, and
+  passes LVS, but it carries the base revision's slew, routing and DRC
+  misses. Its router ended with 5 violations after 64 iterations, and no
+  marker pass ran.
