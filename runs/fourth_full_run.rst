@@ -467,4 +467,8 @@ record, and the ECO revision is laid out on it (``eco-11``,
 eco/README.rst).
 
 Not done here: the slew misses, whose causes are given in signoff/pending,
-and the routing and DRC markers of held-wire routing.
+and the routing and DRC markers of held-wire routing. A probe on
+``run-4v``'s extracted wires, in a session of its own that wrote nothing
+back, put a BUFx16f in place of ``net12493``'s BUFx6f driver: the worst pin
+went only from 367.8 to 333.2 ps, since the net's 43.2 fF of wire dominates,
+so its far loads need a buffer of their own.

@@ -274,8 +274,12 @@ eco/ssu_eco_rtl.patch, which `make eco-src` applies to a copy (eco/README.rst).
   growing slew on, from 59 ps at the first stage to 347 ps at the last.
   `repair_design` on those nets, which judges what it changes on placement
   estimates, did not hold after routing (44 pins on `run-4u`), so the
-  final-repair stage leaves them. Repeaters placed by wire length, or a
-  scan-enable tree in place of the chain, have not been tried.
+  final-repair stage leaves them. On `run-4v`'s extracted wires, a BUFx16f
+  in place of that BUFx6f takes the worst pin only from 367.8 to 333.2 ps
+  (a probe in a session of its own, not written back), since the net's
+  43.2 fF of wire dominates, so its far loads need a buffer of their own.
+  Splitting the far loads of such nets, or a scan-enable tree in place of
+  the chain, has not been tried.
 - Routing a change with every other wire held leaves markers that the router
   does not see: 2,759 in the `routing` check on `run-4v` (2,738 corner
   spacing on M2 to M6) and 990 in the DRC deck's windows (M2.S.6, M3.S.6),
