@@ -48,6 +48,8 @@ export FINAL_SWAP_PASSES ?= 6
 # At 0.5 the ingest leaf of run-4u took five buffers and came out 8 ps past the mean at SS,
 # and two of its inputs then missed hold at FF by up to 3.2 ps (runs/fourth_full_run.rst).
 export FINAL_REPAIR_SKEW_TARGET ?= 0.7
+# Loads slower than this share of the slew limit move behind a buffer on a net over the limit
+export FINAL_REPAIR_SLEW_SHARE ?= 0.8
 ROUTE_ENV := FLOW_CORNERS="slow fast" FLOW_SCAN_FREE=1
 # Post-route repair also loads TT, where the clock-pin slew limit applies
 POST_ROUTE_ENV := $(ROUTE_ENV) FLOW_CORNERS="slow fast typical"
@@ -200,8 +202,9 @@ $(BUILD_DIR)/clean_route.odb: $(BUILD_DIR)/post_route.odb flow/markers.tcl flow/
 	cp $< $@
 	$(call route_markers,$@,$(BUILD_DIR),clean_route,1,$(POST_ROUTE_MARKER_PASSES))
 
-# Last repair on the clean route: early port registers get a delayed leaf, with every other
-# wire held. The marker check that follows routes the nets of shorts only.
+# Last repairs on the clean route: early port registers get a delayed leaf, and the slow
+# loads of nets over the slew limit a buffer, with every other wire held. The marker check
+# that follows routes the nets of shorts only.
 $(BUILD_DIR)/final_repair_routed.odb: $(BUILD_DIR)/clean_route.odb flow/final_repair.tcl flow/clock_arrival.tcl flow/extract.tcl flow/routing.tcl flow/check_wires.tcl flow/route_changes.tcl
 	EXTRACT_DB=$< EXTRACT_SPEF=$(BUILD_DIR)/final_repair_before.spef $(OPENROAD) -log $(BUILD_DIR)/final_repair_extract.log flow/extract.tcl
 	$(ROUTE_ENV) $(OPENROAD) -log $(BUILD_DIR)/final_repair.log flow/final_repair.tcl

@@ -1,4 +1,4 @@
-# Port-register leaves on the clean route
+# Last repairs on the clean route
 source [file join [file dirname [info script]] setup.tcl]
 
 read_db $build_dir/clean_route.odb
@@ -122,6 +122,66 @@ dict for {net_name group} $early_groups {
   }
 }
 puts "final repair: [dict size $early_groups] leaves with early port registers, $delay_buffers delay buffers"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Split the slow loads of nets over the slew limit
+# On run-4u, repair_design judged the nets that it changed on placement estimates and left
+# net12493 (a BUFx6f, 19 loads, 43.2 fF of extracted wire) over the limit; a stronger driver
+# alone took its worst pin only from 367.8 to 333.2 ps. Every load of such a net whose slew
+# on the extracted wire exceeds FINAL_REPAIR_SLEW_SHARE of the limit moves behind a buffer,
+# one for each 16 um square, so that the net loses the far wire. The slews are read before
+# any buffer goes in, since a changed net is timed on estimates from then on.
+set check_file $build_dir/reports/final_repair_limits.txt
+report_check_types -max_slew -violators > $check_file
+set handle [open $check_file]
+set slew_nets [dict create]
+foreach line [split [read $handle] \n] {
+  if {![string match {*(VIOLATED)*} $line]} {
+    continue
+  }
+  set pin [get_pins -quiet [lindex $line 0]]
+  if {$pin eq ""} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net ne "" && [[sta::sta_to_db_net $net] getSigType] ne "CLOCK"} {
+    dict set slew_nets [get_full_name $net] [list $net [lindex $line 1]]
+  }
+}
+close $handle
+set square [expr {16 * $dbu}]
+set slew_groups {}
+dict for {name entry} $slew_nets {
+  lassign $entry net limit
+  set squares [dict create]
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    if {[get_property $pin slew_max] <= $::env(FINAL_REPAIR_SLEW_SHARE) * $limit} {
+      continue
+    }
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    dict lappend squares [expr {[$box xMin] / $square}],[expr {[$box yMin] / $square}] $pin
+  }
+  dict for {key group} $squares {
+    lappend slew_groups [list $net $group]
+  }
+  puts "final repair: $name over the slew limit, slow loads in [dict size $squares] squares"
+}
+foreach entry $slew_groups {
+  lassign $entry net group
+  set x 0.0
+  set y 0.0
+  foreach pin $group {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu / [llength $group]}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu / [llength $group]}]
+  }
+  set loads [llength $group]
+  set cell [expr {$loads <= 12 ? "BUFx4f_ASAP7_75t_L" : $loads <= 24 ? "BUFx6f_ASAP7_75t_L" : "BUFx10_ASAP7_75t_L"}]
+  insert_buffer -buffer_cell $cell -net $net -load_pins $group -location [list $x $y] \
+    -buffer_name slew_buffer -net_name slew_net
+}
+puts "final repair: [dict size $slew_nets] nets over the slew limit, [llength $slew_groups] slew buffers"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
