@@ -33,13 +33,13 @@ The three clocks are asynchronous to each other, and the block holds its own
 crossings. Setup uncertainty is 25 ps and hold uncertainty 8 ps on every clock.
 In scan shift every clock runs at 10 ns. Every port register runs from the
 ungated tree and is meant to be clocked within 5% of the period of its clock's
-mean arrival. In the layout of run ``run-4v`` every port register lies
+mean arrival. In the layout of run ``run-4w`` every port register lies
 within that window at SS, TT and FF, the worst 37.4 ps before the mean at SS.
 
 The Liberty views time every port against the block's propagated clock
 trees, so their arcs already hold the insertion delays below. Balance the
 clock that you bring to each port against these means. The figures are from
-the final stage of run ``run-4v`` on extracted wires.
+the final stage of run ``run-4w`` on extracted wires.
 
 .. list-table::
    :header-rows: 1
@@ -55,14 +55,14 @@ the final stage of run ``run-4v`` on extracted wires.
      - SS
      - 359.1
      - 522.4
-     - 627.5
-     - 268.4
+     - 627.6
+     - 268.5
    * - ``fab_clk``
      - SS
      - 290.4
-     - 310.5
-     - 330.1
-     - 39.6
+     - 310.3
+     - 329.8
+     - 39.4
    * - ``pclk``
      - SS
      - 114.6
@@ -78,9 +78,9 @@ the final stage of run ``run-4v`` on extracted wires.
    * - ``fab_clk``
      - FF
      - 183.5
-     - 204.4
-     - 225.6
-     - 42.1
+     - 204.3
+     - 225.4
+     - 41.9
    * - ``pclk``
      - FF
      - 67.3
@@ -223,7 +223,7 @@ Power
 
 The block's static IR drop is held to 3% of 0.63 V (18.9 mV) per rail at its
 M9 supply pins at the slow corner, with 35.2 mW of SRAM power included. Run
-``run-4v`` measured 16.8 mV on VDD (2.67% of 0.63 V) and 16.2 mV on VSS at
+``run-4w`` measured 16.8 mV on VDD (2.67% of 0.63 V) and 16.2 mV on VSS at
 111.9 mW, which leaves 2.1 mV of the 18.9 mV for your grid. Your grid's drop to those pins adds to the block's, so
 share the chip's limit out between the two levels.
 

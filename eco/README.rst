@@ -600,7 +600,20 @@ no short, 52 base cells swapped, worst change pin +25.6 ps setup and
 
 The ECO adds 28 routing markers and 25 DRC markers of the same classes as
 the base's. Every other open item is the base revision's. The scan flush
-passes on its netlist. ``eco-11`` is the ECO revision's record.
+passes on its netlist.
+
+``eco-12`` is the same change on ``run-4w``, whose final repair also split
+the slow loads of the nets over the slew limit. It routed 785 nets in
+20.4 min (5 router violations) with no short, swapped 14 change cells and
+42 base cells to SL, and all 68 pins meet setup (worst +24.3 ps,
+``u_issue.target_1[10]_reg/D``) and hold (+14.0 ps). ``signoff run
+signoff/ssu_eco.toml -D eco_dir=build/ssu_eco4 -D base_dir=build/ssu_rep2
+--record`` gave SIGNOFF OPEN with 26 checks passed: frozen (10 of 10, 268
+added or moved), equiv, rtl, setup +1.57 ps, hold +6.0 ps, port skew
+(37.5 ps), LVS and IR pass; open are the base's 17 scan-enable slew pins at
+FF, 2,798 routing markers without a short (run-4w: 2,772) and 1,018 DRC
+markers (M2.S.6 221, M3.S.6 797). The scan flush passes on its netlist.
+``eco-12`` is the ECO revision's record.
 
 Sign-off configuration
 ======================

@@ -131,6 +131,12 @@ run-4v     e616fcf      sign-off         4.4          0           6.0     n/a   
 eco-11     e616fcf      ECO route        n/a          n/a         n/a     n/a        5       ECO on run-4v: 268 cells added, 0 moved; 785 nets routed with the others held in 19.2 min, 5 router violations; checker 3,762 markers, no short
 eco-11     e616fcf      final            4.4          0.0         6.0     n/a        n/a     13 change cells and 52 base cells on its paths to SL: all 68 change pins meet setup (+25.6 ps) and hold (+14.0 ps); 102,092 cells; SLVT 7.1%
 eco-11     e616fcf      sign-off         4.4          0           6.0     n/a        2,787   SIGNOFF OPEN, 26 pass: frozen, equiv, rtl, slack, clocks, LVS, ir pass; open slew 30 pins (the base's), routing 2,787 (no short), DRC 1,015
+run-4w     d8e0bc0      final repair     -27.1        n/a         7.1     n/a        n/a     run-4t's clean route: 9 delay buffers and 9 slew buffers (slow loads of 4 nets, slews read on the extracted wires); 147 nets routed again in 7.0 min; 31 shorts, 1, none; no pin over the slew limit at SS, TT or FF (flow's check)
+run-4w     d8e0bc0      final            1.6          0.0         6.0     n/a        n/a     -27.1 ps before the final swaps (6 leaf buffers and 7 cells to SL); 101,833 cells, 13,603.1 um2, 61.3%; SLVT 7.0%; every port register within the window
+run-4w     d8e0bc0      sign-off         1.6          0           6.0     n/a        2,772   SIGNOFF OPEN, 26 pass: setup +1.57 ps, hold +6.0 ps, port skew and LVS pass; open slew 17 scan-enable pins at FF only (to 338 ps), routing 2,772 (no short), DRC 996
+eco-12     d8e0bc0      ECO route        n/a          n/a         n/a     n/a        5       ECO on run-4w: 268 cells added, 0 moved; 785 nets routed with the others held in 20.4 min, 5 router violations; checker 3,762 markers, no short
+eco-12     d8e0bc0      final            1.6          0.0         6.0     n/a        n/a     14 change cells and 42 base cells on its paths to SL: all 68 change pins meet setup (+24.3 ps) and hold (+14.0 ps); 102,101 cells; SLVT 7.1%
+eco-12     d8e0bc0      sign-off         1.6          0           6.0     n/a        2,798   SIGNOFF OPEN, 26 pass: frozen, equiv, rtl, slack, clocks, LVS, ir pass; open slew 17 scan-enable pins at FF (the base's), routing 2,798 (no short), DRC 1,018
 =========  ===========  ===============  ===========  ==========  ======  =========  ======  ==========================================
 
 ``run-4s`` copied ``run-4``'s clean route and bands into a folder of its
@@ -160,6 +166,20 @@ make took the rest. The final-repair WNS and hold are the estimates in the
 stage. ``run-4v``'s sign-off ran ``signoff run signoff/ssu.toml -D
 build_dir=build/ssu_rep --record --out build/signoff-run4v``, with run-4's
 synth.v in that folder.
+
+``run-4w`` copied ``run-4v``'s clean route, bands, extraction and synth.v
+into build/ssu_rep2 and ran ``make gds`` of commit d8e0bc0 there with the
+clean route taken as built, then ``signoff run signoff/ssu.toml -D
+build_dir=build/ssu_rep2 --record --out build/signoff-run4w``. Its
+final-repair figures are the stage's estimates, and its slews before fill
+come from an extraction of final_repair_routed.odb in a session of its own.
+
+``eco-12`` ran ``make eco eco-views eco-scan POST_ROUTE_MARKER_PASSES=0``
+of commit d8e0bc0 on ``run-4w``'s final database (``BUILD_DIR=build/ssu_rep2
+ECO_DIR=build/ssu_eco4``, the ECO route with ``ROUTE_THREADS=8``), with the
+synthesis and proof copied from ``eco-9``'s folder, and ``signoff run
+signoff/ssu_eco.toml -D eco_dir=build/ssu_eco4 -D base_dir=build/ssu_rep2
+--record --out build/signoff-eco12``.
 
 ``eco-11`` ran ``make eco eco-views eco-scan POST_ROUTE_MARKER_PASSES=0``
 of commit e616fcf on ``run-4v``'s final database (``BUILD_DIR=build/ssu_rep

@@ -462,9 +462,8 @@ With the row removed, the same run gave::
 with setup +4.41 ps at SS, hold +6.0 ps at FF, LVS passing, 30 slew pins
 at SS (46 at FF), 2,759 routing markers without a short and 990 DRC markers
 (M2.S.6 213, M3.S.6 777). The scan flush of all 16 chains passes on its
-netlist and the cut chain fails it. ``run-4v`` is the base revision's
-record, and the ECO revision is laid out on it (``eco-11``,
-eco/README.rst).
+netlist and the cut chain fails it. The ECO on it is ``eco-11``
+(eco/README.rst). ``run-4w`` below replaced ``run-4v`` as the record.
 
 Not done here: the slew misses, whose causes are given in signoff/pending,
 and the routing and DRC markers of held-wire routing. A probe on
@@ -472,3 +471,59 @@ and the routing and DRC markers of held-wire routing. A probe on
 back, put a BUFx16f in place of ``net12493``'s BUFx6f driver: the worst pin
 went only from 367.8 to 333.2 ps, since the net's 43.2 fF of wire dominates,
 so its far loads need a buffer of their own.
+
+Slew split in the final repair (``run-4w``)
+-------------------------------------------
+
+That probe and ``run-4u`` point at the wire, not the driver, and at a
+repair that judges what it changes on estimates. Commit d8e0bc0 makes the
+final repair read the slew of every load of the nets over the limit on the
+extracted wires before any buffer goes in, and move the loads slower than
+0.8 of the limit behind a buffer for each 16 um square. ``run-4w`` is that
+stage on ``run-4t``'s clean route, in a folder of its own::
+
+  final repair: net12493 over the slew limit, slow loads in 4 squares
+  final repair: net22444 over the slew limit, slow loads in 2 squares
+  final repair: net15149 over the slew limit, slow loads in 1 squares
+  final repair: _005195_ over the slew limit, slow loads in 2 squares
+  final repair: 4 nets over the slew limit, 9 slew buffers
+
+with the same 9 delay buffers as ``run-4v``. It routed 147 nets again in
+7.0 min, left 31 shorts, then 1, then none. On the routed database before
+fill, extracted in a session of its own, the flow's check found no pin over
+the slew or capacitance limit at SS, TT or FF. The final stage swapped 6
+leaf buffers and 7 cells and ended at setup +1.6 ps and hold +6.0 ps. The
+whole ``signoff run`` (``--record``) gave::
+
+  SIGNOFF OPEN ssu (not signed off): 26 passed; open: routing, drc, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off
+     - ``run-4v``
+     - ``run-4w``
+   * - Setup, SS
+     - +4.41 ps
+     - +1.57 ps (``u_gather.shift_8[1]_reg`` to ``u_gather.leads_9[63][6]_reg``)
+   * - Hold, FF
+     - +6.0 ps
+     - +6.0 ps
+   * - Port skew, SS
+     - 37.4 ps, none outside
+     - 37.4 ps, none outside
+   * - Data slew over 320 ps
+     - 30 pins at SS, 38 at TT, 46 at FF
+     - none at SS or TT, 17 scan-enable pins at FF (to 338 ps)
+   * - Routing markers
+     - 2,759, no short
+     - 2,772, no short
+   * - DRC markers in the deck's windows
+     - 990
+     - 996 (M2.S.6 213, M3.S.6 783)
+
+The 17 pins at FF are scan-enable pins of ingest registers
+(``u_ingest.p0_data[268]_reg/SE`` and ``[270]`` at 338 ps) on the chain of
+BUFx24 stages. The flow's own check at FF, on its own extraction, finds
+none, so the stage did not see them. ``run-4w`` is the base revision's
+record, and the ECO revision is laid out on it (``eco-12``, eco/README.rst).

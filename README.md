@@ -11,78 +11,80 @@ control registers sit on APB. The block is hardened flat in ASAP7 at
 
 ![Routed layout](runs/routed.png)
 
-The picture is `run-4v`'s routed and filled database, drawn by `make
+The picture is `run-4w`'s routed and filled database, drawn by `make
 image-final` and scaled to 1,500 pixels. The data banks
 stand in one row across the middle, with the index columns and directory
 macros at the west.
 
 ## Targets and results
 
-The layout figures are of `run-4v` (runs/fourth_full_run.rst), the layout of
+The layout figures are of `run-4w` (runs/fourth_full_run.rst), the layout of
 the current RTL (commit 92da4fa): the committed flow from synthesis to the
 routed database, five post-route rounds, the marker step without a marker
 pass, three passes on the nets of shorts (two of them outside make), the
-final repair of the port-register leaves with its own pass on the nets of
-shorts, and the final stage of commit e616fcf. The rows of `run-4`, `run-4t` and `run-4v` in
+final repair of the port-register leaves and of the slow loads of nets over
+the slew limit with its own passes on the nets of shorts, and the final stage
+of commit d8e0bc0. The rows of `run-4`, `run-4t` and `run-4w` in
 runs/README.rst name the commit of each step. The bench, coverage and
 mutant figures are of the current RTL. Macro figures rest on the kit's
 typical-only views and are estimates.
 
-The design is not signed off. The whole `signoff run` on `run-4v` gave
-SIGNOFF OPEN with 26 checks passed. Setup, hold, port skew and LVS pass.
-Open, each in signoff/pending and under "Open": data slew (30 pins),
-routing and DRC markers. Earlier layouts, all of the RTL before commit
-92da4fa, are in the run table (runs/README.rst).
+The design is not signed off. The whole `signoff run` on `run-4w` gave
+SIGNOFF OPEN with 26 checks passed. Setup, hold, port skew and LVS pass,
+and data slew at SS and TT. Open, each in signoff/pending and under "Open":
+data slew at FF (17 scan-enable pins), routing and DRC markers. Earlier
+layouts, all of the RTL before commit 92da4fa, are in the run table
+(runs/README.rst).
 
-| target | limit | measured on `run-4v` | source |
+| target | limit | measured on `run-4w` | source |
 |---|---|---|---|
 | clock `clk` | 0.8889 ns | 0.8889 ns in the SDC | constraints/ssu_func.sdc |
-| setup, SS, 5% OCV, 25 ps uncertainty | not negative | +4.41 ps (`u_gather.shift_8[0]_reg` to `u_gather.leads_9[31][6]_reg`); -27.0 ps before the final swaps | sign-off; final stage |
-| hold, SS and FF, 8 ps uncertainty | not negative | met in `func` and `shift`, worst +6.0 ps at FF and +13.9 ps at SS | sign-off |
+| setup, SS, 5% OCV, 25 ps uncertainty | not negative | +1.57 ps (`u_gather.shift_8[1]_reg` to `u_gather.leads_9[63][6]_reg`); -27.1 ps before the final swaps | sign-off; final stage |
+| hold, SS and FF, 8 ps uncertainty | not negative | met in `func` and `shift`, worst +6.0 ps at FF and +13.8 ps at SS | sign-off |
 | port registers within 5% of the mean clock arrival | 44.4 ps on `clk` | all 1,433 within, worst 37.4 ps early at SS (`u_ingest.p0_data[329]_reg`); `run-4t`: 33 ingest input registers outside, to 108.6 ps | sign-off `clocks` |
 | clock-pin slew at TT | 60 ps | met | sign-off `clocks` |
-| data slew | 320 ps | 30 pins over at SS, up to 367.8 ps; 46 at FF on scan-enable pins | sign-off `electrical` |
+| data slew | 320 ps | met at SS and TT; 17 scan-enable pins over at FF, up to 338 ps (`run-4v`: 30 at SS) | sign-off `electrical` |
 | port budgets (ingest 445, output 355, host 400, pass-through 550/500, APB 4000 ps) | met | met, smallest margin +8.5 ps on host inputs | final stage |
 | SUBSTRING latency | at most 13 cycles | at most 12 (11 when the start byte is on a lane boundary or the end lies in the index pair and inside the first window) | bench `workload` |
 | POSITION latency | at most 7 cycles | 5 | bench `workload` |
 | ingest beats per 1,000 cycles | at least 950 | 1000 | bench `workload` |
 | output beats per 1,000 cycles | at least 950 | 953 | bench `workload` |
 | queries per 1,000 cycles | at least 950 | 1000; one-beat SUBSTRINGs 930 | bench `workload`, `short_substrings` |
-| placed cells | about 50,000 in the requirements, corrected to 70,000 synthesised and 80,000 placed | 73,056 synthesised, 83,678 at placement (`run-4`), 101,824 routed | `run-4v` |
+| placed cells | about 50,000 in the requirements, corrected to 70,000 synthesised and 80,000 placed | 73,056 synthesised, 83,678 at placement (`run-4`), 101,833 routed | `run-4w` |
 | die area | at most 39,000 um2 | 38,820.1 um2 (278.64 x 139.32 um) | floorplan |
-| SLVT share | at most 35% | 7.0% (7,168 cells) | final stage |
-| starting utilization | 48% | 52.2% after placement (`run-4`), 61.3% routed (outline fixed at the first synthesis) | `run-4v` |
+| SLVT share | at most 35% | 7.0% (7,163 cells) | final stage |
+| starting utilization | 48% | 52.2% after placement (`run-4`), 61.3% routed (outline fixed at the first synthesis) | `run-4w` |
 | coverage | 90% of lines and branches | 100% and 100% (1,059 lines, 409 branches; one unreachable case arm excluded) | sign-off `coverage` |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | sign-off `mutants` |
 | global route overflow | none | 0 | `run-4` |
 | static IR drop, SS | at most 3% of 0.63 V (18.9 mV) per rail | 16.8 mV on VDD (2.67% of 0.63 V) and 16.2 mV on VSS (2.57%), at 111.9 mW; 2.1 mV left for the chip grid | sign-off `ir` at the slow corner |
 | LVS | no short or open | passes | sign-off `lvs` |
-| DRC | no marker beyond a stock block's | 990 markers in the deck's windows (M2.S.6 213, M3.S.6 777) | sign-off `drc` |
-| routing | no marker | 2,759 markers, no short | sign-off `routing` |
+| DRC | no marker beyond a stock block's | 996 markers in the deck's windows (M2.S.6 213, M3.S.6 783) | sign-off `drc` |
+| routing | no marker | 2,772 markers, no short | sign-off `routing` |
 
-The project's own checks pass: the scan flush of all 16 chains on `run-4v`'s
+The project's own checks pass: the scan flush of all 16 chains on `run-4w`'s
 final netlist (the cut chain fails it), the four-state run (its planted
 fault fails it), and every floorplan, SLVT and scan target on `run-4`'s
-placed database, which `run-4v` shares (flow/check_targets.tcl).
+placed database, which `run-4w` shares (flow/check_targets.tcl).
 
-The ECO revision `ssu_eco` is applied by flow/eco.tcl to `run-4v`'s final
-database (`eco-11`, eco/README.rst), followed by the marker step's passes on
+The ECO revision `ssu_eco` is applied by flow/eco.tcl to `run-4w`'s final
+database (`eco-12`, eco/README.rst), followed by the marker step's passes on
 the nets of shorts and threshold swaps on the change's failing paths, and
 signed off with signoff/ssu_eco.toml. Its sign-off run gave SIGNOFF OPEN
-with 26 checks passed. The open items are the base revision's: data slew,
-routing and DRC markers.
+with 26 checks passed. The open items are the base revision's: data slew at
+FF, routing and DRC markers.
 
-| target | limit | measured on `eco-11` | source |
+| target | limit | measured on `eco-12` | source |
 |---|---|---|---|
-| cells added or moved | at most 300 | 268 added, 0 moved, 0 removed (52 base cells on the change's paths swapped to SL in place) | sign-off `frozen`, `goals` |
+| cells added or moved | at most 300 | 268 added, 0 moved, 0 removed (42 base cells on the change's paths swapped to SL in place) | sign-off `frozen`, `goals` |
 | frozen: ports, clock tree, pins, pin order, outline, placement, V7 to M9 | unchanged | all 10 items pass | sign-off `frozen` |
 | equivalence with the patched RTL | proved | `equiv` and `rtl` pass | sign-off |
-| setup and hold at the change's 68 pins, SS and FF | not negative | all met, worst +25.6 ps setup (`u_issue.empty_1_reg/D`) and +14.0 ps hold | swap step |
-| setup and hold, SS and FF | not negative | setup +4.41 ps at SS (the base's endpoint), hold +6.0 ps at FF | sign-off |
-| port registers within 44.4 ps | as the base | all within, worst 37.4 ps | sign-off `clocks` |
+| setup and hold at the change's 68 pins, SS and FF | not negative | all met, worst +24.3 ps setup (`u_issue.target_1[10]_reg/D`) and +14.0 ps hold | swap step |
+| setup and hold, SS and FF | not negative | setup +1.57 ps at SS (the base's endpoint), hold +6.0 ps at FF | sign-off |
+| port registers within 44.4 ps | as the base | all within, worst 37.5 ps | sign-off `clocks` |
 | LVS | no short or open | passes | sign-off `lvs` |
-| data slew | 320 ps | the base's 30 pins at SS | sign-off `electrical` |
-| routing, DRC | no marker | 2,787 markers, no short; 1,015 in the deck's windows | sign-off |
+| data slew | 320 ps | met at SS and TT; the base's 17 scan-enable pins at FF | sign-off `electrical` |
+| routing, DRC | no marker | 2,798 markers, no short; 1,018 in the deck's windows | sign-off |
 | static IR drop, SS | at most 3% of 0.63 V (18.9 mV) per rail | 16.8 mV on VDD, 16.2 mV on VSS | sign-off `ir` |
 
 ## Release 1.0
@@ -92,7 +94,7 @@ Release 1.0 is the commit tagged `v1.0`. It is not signed off, and
 hands over `pr-8` for `ssu` and `eco-8` for `ssu_eco`, both laid out from
 the RTL before commit 92da4fa, so both carry the two faults that the commit
 mends (a SUBSTRING packet without TLAST, and directory writes of a dropped
-string past beat 255). `run-4v` and its ECO `eco-11` are the layouts of the
+string past beat 255). `run-4w` and its ECO `eco-12` are the layouts of the
 mended RTL; no release has been tagged on them. `make views` and `make eco-views` build
 the hand-off views of both revisions (doc/integration.rst), and the pin
 order is flow/pins/.
@@ -146,8 +148,10 @@ remain. The ECO does the same before its fill. The `final_repair` step
 (flow/final_repair.tcl) then moves the early port registers of each clock
 leaf behind a buffer of their own, with buffers added ahead of it until the
 earliest lies within `FINAL_REPAIR_SKEW_TARGET` (0.7) of the 44.4 ps
-window, routes the touched nets with every other wire held, and passes the
-nets of any short again.
+window, moves the loads of nets over the slew limit whose slew on the
+extracted wires exceeds `FINAL_REPAIR_SLEW_SHARE` (0.8) of it behind a
+buffer for each 16 um square, routes the touched nets with every other wire
+held, and passes the nets of any short again.
 The final stage ends with a session of its own (flow/final_swap.tcl) that
 swaps the L cells of failing setup paths on the final route to SL, keeping
 `FINAL_SWAP_HOLD_GUARD` (15 ps) of hold slack, and SL cells on hold misses
@@ -217,22 +221,26 @@ eco/ssu_eco_rtl.patch, which `make eco-src` applies to a copy (eco/README.rst).
   one tie cell per load, clock trees levelled at SS and FF after the tree and
   again on global routes, fill and views.
 - Synthesis keeps the RTL's register names, and the `rtl` check pairs every
-  register on `run-4v`'s layout.
-- Setup and hold at sign-off on `run-4v`: setup +4.41 ps at SS, hold
-  +6.0 ps at FF and +13.9 ps at SS, in `func` and `shift`. LVS passes on
-  `run-4v`. The post-route rounds take out the clock-tree stage's hold
+  register on `run-4w`'s layout.
+- Setup and hold at sign-off on `run-4w`: setup +1.57 ps at SS, hold
+  +6.0 ps at FF and +13.8 ps at SS, in `func` and `shift`. LVS passes on
+  `run-4w`. The post-route rounds take out the clock-tree stage's hold
   cells that failing setup paths no longer need, and hold repair after
   routing covers the rest, scan enable included.
-- Clock-pin slew at TT on `run-4v`: the marker step keeps clock wires as
+- Clock-pin slew at TT on `run-4w`: the marker step keeps clock wires as
   routed, and the rounds judge clock pins at TT.
-- Port skew on `run-4v`: every one of the 1,433 port registers lies within
+- Port skew on `run-4w`: every one of the 1,433 port registers lies within
   44.4 ps of the `clk` mean at SS, TT and FF (worst 37.4 ps at SS). The
   final-repair stage moved the 33 early ingest registers of three leaves
   behind 9 delay buffers.
 - The marker step repeats its pass on the nets of shorts while shorts remain
-  (35 to 2 to none on `run-4u`, 9 to none on `run-4v`).
+  (35 to 2 to none on `run-4u`, 9 to none on `run-4v`, 31 to 1 to none on
+  `run-4w`).
+- Data slew at SS and TT on `run-4w`: the final-repair stage reads each
+  load's slew on the extracted wires and moves the slow loads of the 4 nets
+  over the limit behind 9 buffers (30 pins over at SS on `run-4v`).
 - Static IR drop against 0.63 V: both configurations judge it at the slow
-  corner, and `run-4v` passes (16.8 mV on VDD, 16.2 mV on VSS).
+  corner, and `run-4w` passes (16.8 mV on VDD, 16.2 mV on VSS).
 - The flow's final timing equals the sign-off command's on the same database
   (runs/correlation.rst): +4.7 ps against +4.67 ps on `run-4s`.
 - Scan flush simulation of all 16 chains on the final netlist, with a cut
@@ -254,8 +262,8 @@ eco/ssu_eco_rtl.patch, which `make eco-src` applies to a copy (eco/README.rst).
 
 ## Open
 
-- The design is not signed off. `run-4v`'s sign-off run gave SIGNOFF OPEN
-  with 26 checks passed, and data slew, routing and DRC open, each listed
+- The design is not signed off. `run-4w`'s sign-off run gave SIGNOFF OPEN
+  with 26 checks passed, and data slew at FF, routing and DRC open, each listed
   below and in signoff/pending. Two of its three passes on the nets of
   shorts ran outside make, `run-4`'s post-route rounds 2 to 5 ran the
   stage's loop by hand under later flow commits than round 1, and the marker
@@ -267,22 +275,15 @@ eco/ssu_eco_rtl.patch, which `make eco-src` applies to a copy (eco/README.rst).
   all in data arrival, and round 4 routed to -95.1 ps from an estimate of
   -7.1 ps. Part of it came from splitting the same nets in every round, which
   round 5 no longer does; the rest is not traced.
-- 30 data pins over the 320 ps slew limit at SS on `run-4v` (up to
-  367.8 ps at `_071301_/A`), 46 at FF. The worst are the far loads of
-  `net12493`, a BUFx6f driving 19 loads over 86 um of wire, and the
-  scan-enable chain, whose BUFx24 stages each drive 60 to 75 pins and pass a
-  growing slew on, from 59 ps at the first stage to 347 ps at the last.
-  `repair_design` on those nets, which judges what it changes on placement
-  estimates, did not hold after routing (44 pins on `run-4u`), so the
-  final-repair stage leaves them. On `run-4v`'s extracted wires, a BUFx16f
-  in place of that BUFx6f takes the worst pin only from 367.8 to 333.2 ps
-  (a probe in a session of its own, not written back), since the net's
-  43.2 fF of wire dominates, so its far loads need a buffer of their own.
-  Splitting the far loads of such nets, or a scan-enable tree in place of
-  the chain, has not been tried.
+- 17 scan-enable pins over the 320 ps slew limit at FF on `run-4w` (up to
+  338 ps at `u_ingest.p0_data[268]_reg/SE`), none at SS or TT. The
+  scan-enable net is a chain of BUFx24 stages, each driving 60 to 75 pins
+  and passing its slew on, and the flow's own check at FF, on its own
+  extraction, finds none of these, so the final repair does not see them.
+  A scan-enable tree in place of the chain has not been tried.
 - Routing a change with every other wire held leaves markers that the router
-  does not see: 2,759 in the `routing` check on `run-4v` (2,738 corner
-  spacing on M2 to M6) and 990 in the DRC deck's windows (M2.S.6, M3.S.6),
+  does not see: 2,772 in the `routing` check on `run-4w` (2,750 corner
+  spacing on M2 to M6) and 996 in the DRC deck's windows (M2.S.6, M3.S.6),
   where `run-2`, routed once from scratch, had none. `run-4` ran no marker
   pass; on `run-3`'s route five passes took the count from 1,957 to 812
   (runs/third_full_run.rst). Three ways of routing a change on the stored
@@ -331,8 +332,8 @@ eco/ssu_eco_rtl.patch, which `make eco-src` applies to a copy (eco/README.rst).
   design is neither padded nor cut.
 - The scan flush proves the chains' structure and shift at zero delay only;
   shift timing rests on the `shift` mode of the sign-off run.
-- The ECO revision is not signed off. `eco-11` keeps every frozen item,
+- The ECO revision is not signed off. `eco-12` keeps every frozen item,
   proves equal to the patched RTL, meets setup, hold and port skew, and
-  passes LVS, but it carries the base revision's slew, routing and DRC
-  misses. Its router ended with 5 violations after 64 iterations, and no
-  marker pass ran.
+  passes LVS, but it carries the base revision's slew misses at FF and its
+  routing and DRC markers. Its router ended with 5 violations after 64
+  iterations, and no marker pass ran.
