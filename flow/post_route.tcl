@@ -230,7 +230,8 @@ foreach cell [dict values $hold_candidates] {
     remove_buffers $cell
     if {[$block findInst $db_name] eq "NULL"} {
       incr hold_removed
-      unset before($db_name)
+      # A split buffer added earlier in this round has no entry of its own
+      unset -nocomplain before($db_name)
     }
   }
 }
