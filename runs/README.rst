@@ -137,7 +137,16 @@ run-4w     d8e0bc0      sign-off         1.6          0           6.0     n/a   
 eco-12     d8e0bc0      ECO route        n/a          n/a         n/a     n/a        5       ECO on run-4w: 268 cells added, 0 moved; 785 nets routed with the others held in 20.4 min, 5 router violations; checker 3,762 markers, no short
 eco-12     d8e0bc0      final            1.6          0.0         6.0     n/a        n/a     14 change cells and 42 base cells on its paths to SL: all 68 change pins meet setup (+24.3 ps) and hold (+14.0 ps); 102,101 cells; SLVT 7.1%
 eco-12     d8e0bc0      sign-off         1.6          0           6.0     n/a        2,798   SIGNOFF OPEN, 26 pass: frozen, equiv, rtl, slack, clocks, LVS, ir pass; open slew 17 scan-enable pins at FF (the base's), routing 2,798 (no short), DRC 1,018
+run-5      7ff3461      global route     -135.6       -12,616.5   -86.9   0          n/a     make signoff in a clean clone: every figure as run-4's; 97,908 cells, 59.3%; clk spread 255.0 ps
+run-5      7ff3461      detailed route   n/a          n/a         n/a     0          4       iterations 0 to 5, 3 h 06 min on 12 threads on this machine (28,031 after the first); 36.7 GB peak
+run-5      7ff3461      post route       -30.3        n/a         10.0    n/a        62      round 1 on estimates, past the stop of 87608c0: 22 split buffers, 11 of 40 hold cells and split buffers taken out, 3,461 added; 12,157 nets routed again in 37.6 min, held nets unchanged
+run-5      7ff3461      post route       -108.6       n/a         -41.4   n/a        n/a     round 1 routed and extracted (round 2's own extraction)
+run-5      7ff3461      post route       -8.4         n/a         10.0    n/a        n/a     round 2 on estimates: 34 split buffers on 11 nets, 152 of 793 hold cells and split buffers taken out, 42 clock leaf buffers; stopped while routing, for the session's time
 =========  ===========  ===============  ===========  ==========  ======  =========  ======  ==========================================
+
+``run-5`` ran ``make signoff`` of commit 7ff3461 in a clean clone of the
+repository with an empty build folder and the Makefile's settings, and was
+stopped in the second post-route round.
 
 ``run-4s`` copied ``run-4``'s clean route and bands into a folder of its
 own, ran ``make final gds`` of commit 7d2838a there with the clean route
@@ -319,7 +328,9 @@ after routing), clock_route_trials.rst (global-route trials of the tree),
 incremental_route.rst (routing the post-route repair and the ECO on a stored
 route), hold_repair.rst (where the hold misses are, and the hold round after
 routing), third_full_run.rst (the rebuild with hold repaired at the clock
-tree).
+tree), fourth_full_run.rst (the rebuild of the current RTL, its post-route
+rounds, final repair and sign-off), fifth_full_run.rst (``make signoff`` from
+a clean checkout).
 
 runs/signoff.csv holds the main figures of the last whole sign-off run. It is
 written by ``signoff run signoff/ssu.toml --record`` and not edited by hand;

@@ -292,10 +292,12 @@ eco/ssu_eco_rtl.patch, which `make eco-src` applies to a copy (eco/README.rst).
   (of 200 instances created in it, 195 appeared in the block). The
   post-route stage rebuilds each round's database from DEF; whether
   `run-4`'s global-route stage left its table broken too was not checked.
-- Detailed routing of the whole design takes 2 h 14 min on 12 threads
-  (`run-4`), so a rebuild from the RTL to sign-off of both revisions does
-  not fit one session, and `make signoff` has not been run from a clean
-  checkout in one go.
+- `make signoff` has not been run to its end from a clean checkout.
+  `run-5`, the target of commit 7ff3461 in a clean clone, rebuilt `run-4`'s
+  global route exactly, routed in 3 h 06 min on 12 threads (2 h 14 min for
+  `run-4`), ran the first post-route round through and was stopped in the
+  second, because the whole target takes longer than one session
+  (runs/fifth_full_run.rst).
 - The clock trees insert 522 ps on average at SS on `run-4` (359 to
   628 ps), over the plan's budget of 400 ps (clock distribution review, C1).
 - One-beat SUBSTRINGs run at 930 per 1,000 cycles and long SUBSTRINGs' output
