@@ -141,12 +141,18 @@ run-5      7ff3461      global route     -135.6       -12,616.5   -86.9   0     
 run-5      7ff3461      detailed route   n/a          n/a         n/a     0          4       iterations 0 to 5, 3 h 06 min on 12 threads on this machine (28,031 after the first); 36.7 GB peak
 run-5      7ff3461      post route       -30.3        n/a         10.0    n/a        62      round 1 on estimates, past the stop of 87608c0: 22 split buffers, 11 of 40 hold cells and split buffers taken out, 3,461 added; 12,157 nets routed again in 37.6 min, held nets unchanged
 run-5      7ff3461      post route       -108.6       n/a         -41.4   n/a        n/a     round 1 routed and extracted (round 2's own extraction)
-run-5      7ff3461      post route       -8.4         n/a         10.0    n/a        n/a     round 2 on estimates: 34 split buffers on 11 nets, 152 of 793 hold cells and split buffers taken out, 42 clock leaf buffers; stopped while routing, for the session's time
+run-5      7ff3461      post route       -8.4         n/a         10.0    n/a        66      round 2 on estimates: 34 split buffers on 11 nets, 152 of 793 hold cells and split buffers taken out, 42 clock leaf buffers; 2,829 nets routed again in 30.6 min, held nets unchanged
+run-5      7ff3461      post route       -43.6        n/a         -46.5   n/a        n/a     round 2 routed and extracted (round 3's own extraction)
+run-5      7ff3461      post route       -10.5        n/a         10.0    n/a        54      round 3 on estimates: 6 split buffers on 2 nets, 2 of 7 taken out, 141 added; 1,370 nets routed again in 24.1 min, held nets unchanged
+run-5      7ff3461      clean route      n/a          n/a         n/a     n/a        2,167   marker pass 1 of 4 on 4,112 nets in 63.1 min, 30 router violations left; checker 3,705 (22 shorts) to 2,167 (7 shorts)
 =========  ===========  ===============  ===========  ==========  ======  =========  ======  ==========================================
 
 ``run-5`` ran ``make signoff`` of commit 7ff3461 in a clean clone of the
 repository with an empty build folder and the Makefile's settings, and was
-stopped in the second post-route round.
+stopped in the second post-route round. In the next session the stage's loop
+body ran rounds 2 and 3 from round 1's rebuilt and extracted result, which
+the stop had left, and ``make signoff`` then ran again in the same clone from
+the marker step on (runs/fifth_full_run.rst).
 
 ``run-4s`` copied ``run-4``'s clean route and bands into a folder of its
 own, ran ``make final gds`` of commit 7d2838a there with the clean route

@@ -5,8 +5,11 @@ Fifth full run
 repository, started with an empty build folder and the Makefile's settings
 (``THREADS`` 8, ``ROUTE_THREADS`` 12). Its RTL is that of ``run-4``
 (commit 92da4fa). It was run to find out whether the target runs through
-the stage at which commit 87608c0 stopped, and it was stopped in the second
-post-route round, because the whole target takes longer than one session.
+the stage at which commit 87608c0 stopped. The first session stopped it in
+the second post-route round, because the whole target takes longer than one
+session. The next session ran rounds 2 and 3 from what that stop had left,
+and then ``make signoff`` again in the same clone, which took every built
+stage as it was and started at the marker step.
 
 The stop at commit 87608c0
 --------------------------
@@ -78,18 +81,84 @@ route took 52 minutes longer on this machine than ``run-4``'s did.
    * - Round 2: setup after setup repair, hold after hold repair (estimates)
      - -19.2 ps, +10.0 ps
      - -8.4 ps, +10.0 ps
+   * - Round 2: cells added, resized, threshold swaps
+     - 437, not recorded, 1,298
+     - 355, 217, 1,449
+   * - Round 2: nets routed again, time, router violations
+     - 3,218, 19.8 min, 47
+     - 2,829 (1,252 touched by the repair), 30.6 min, 66
+   * - Round 2 routed and extracted: setup and hold
+     - -72.5 ps, -29.1 ps
+     - -43.6 ps, -46.5 ps
+   * - Round 3: split buffers, hold cells and split buffers taken out
+     - not comparable
+     - 6 on 2 nets, 2 of 7 candidates
+   * - Round 3: setup after setup repair, hold after hold repair (estimates)
+     - -27.2 ps, +10.0 ps
+     - -10.5 ps, +10.0 ps
+   * - Round 3: cells added, resized, threshold swaps
+     - 72, not recorded, 1,311
+     - 141, 79, 1,212
+   * - Round 3: nets routed again, time, router violations
+     - 674, 10.3 min, 45
+     - 1,370 (435 touched by the repair), 24.1 min, 54
 
-Right after the removals the round read a worst setup slack of -4,467.5 ps,
+``run-4``'s column holds its rounds by hand under later flow commits
+(runs/fourth_full_run.rst), so only its first round is the same flow.
+``run-5``'s third round is the last that the Makefile runs
+(``POST_ROUTE_ROUNDS`` 3), and its routed timing is read next by the final
+repair's own extraction.
+
+Rounds 2 and 3
+--------------
+
+The stop in round 2 came after round 1's result had been written as DEF,
+read into a new database and extracted, which is where the Makefile's loop
+starts each round. Those files were kept, and the loop body ran from them
+for rounds 2 and 3 (flow/post_route.tcl with ``POST_ROUTE_ROUND`` 2, then
+the rebuild, the extraction and round 3), in a one-target makefile read
+beside the project's, so that the Makefile's exported settings applied.
+Round 2 routed in 30.6 min and round 3 in 24.1 min, each with every held
+net unchanged and every signal net routed.
+
+The slack reading after the removals
+------------------------------------
+
+Right after the removals, round 1 printed a worst setup slack of -4,467.5 ps,
 and -30.3 ps after the clock-pin repair and setup repair that follow. The
-cause of that reading was not traced.
+round was run again up to that point with runs/trials/removal_slack.patch,
+which prints the timer's worst slack after each removal and, with
+``REMOVAL_FULL_UPDATE`` set to 1, times the whole design again once the
+reading falls under -1 ns::
+
+  removal_slack: split_buffer1 taken out, added this round 1, worst slack -4488.3 ps
+  removal_slack: worst path found ends at u_gather.leads_9[9][6]_reg/D, -126.4 ps
+  removal_slack: worst slack vertex u_apb.scratch[27]_reg/D
+  removal_slack: after a full timing update, worst slack -126.4 ps
+
+The reading comes from the timer's record of its worst endpoint, which
+keeps a stale entry (at a ``pclk`` register) once ``split_buffer1``, a split
+buffer that the same round had added, is taken out. The paths themselves
+are timed afresh: the worst one found ends at -126.4 ps, and a full update
+gives the same figure. The rule judges each candidate by the slack and
+arrival at its own pins, and both runs took out the same 11 cells in the
+same order, so the stale entry changed only the printed line. The flow was
+left as it is.
+
+Marker step
+-----------
+
+``make signoff`` started the marker step at 18:31 with the Makefile's
+``POST_ROUTE_MARKER_PASSES`` of 4. The router checker read 3,705 markers on
+4,112 signal nets, 22 of them shorts (``run-4``: 3,756 with 41 shorts), and
+kept the wires of 341 clock nets. The first pass routed the 4,112 nets again
+in 63.1 min, to 30 router violations, and the checker then read 2,167
+markers on 2,316 nets, 7 of them shorts.
 
 What was not run
 ----------------
 
-The run was stopped while the second post-route round routed its changes,
-after its repairs, in which the removal rule took out 152 cells without a
-stop. The rest of the post-route stage, the marker step, the final repair,
-the final stage, the GDS, the views, the project's own checks on the final
-database, both sign-off runs and the ECO of ``make signoff`` have not run
-from a clean checkout. The layout figures of the README remain those of
-``run-4w`` and ``eco-12``.
+The rest of the marker step, the final repair, the final stage, the GDS, the
+views, the project's own checks on the final database, both sign-off runs
+and the ECO of ``make signoff`` have not run from a clean checkout. The
+layout figures of the README remain those of ``run-4w`` and ``eco-12``.
