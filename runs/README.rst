@@ -145,6 +145,8 @@ run-5      7ff3461      post route       -8.4         n/a         10.0    n/a   
 run-5      7ff3461      post route       -43.6        n/a         -46.5   n/a        n/a     round 2 routed and extracted (round 3's own extraction)
 run-5      7ff3461      post route       -10.5        n/a         10.0    n/a        54      round 3 on estimates: 6 split buffers on 2 nets, 2 of 7 taken out, 141 added; 1,370 nets routed again in 24.1 min, held nets unchanged
 run-5      7ff3461      clean route      n/a          n/a         n/a     n/a        2,167   marker pass 1 of 4 on 4,112 nets in 63.1 min, 30 router violations left; checker 3,705 (22 shorts) to 2,167 (7 shorts)
+run-5      7ff3461      clean route      n/a          n/a         n/a     n/a        1,856   marker pass 2 of 4 on 2,316 nets in 111.3 min, 42 router violations left; checker 2,167 (7 shorts) to 1,856 (26 shorts)
+run-5      7ff3461      clean route      n/a          n/a         n/a     n/a        1,604   marker pass 3 of 4 on 1,787 nets in 78.1 min, 49 router violations left; checker 1,856 (26 shorts) to 1,604 (19 shorts); pass 4 stopped while routing, for the session's time
 =========  ===========  ===============  ===========  ==========  ======  =========  ======  ==========================================
 
 ``run-5`` ran ``make signoff`` of commit 7ff3461 in a clean clone of the

@@ -153,12 +153,56 @@ Marker step
 4,112 signal nets, 22 of them shorts (``run-4``: 3,756 with 41 shorts), and
 kept the wires of 341 clock nets. The first pass routed the 4,112 nets again
 in 63.1 min, to 30 router violations, and the checker then read 2,167
-markers on 2,316 nets, 7 of them shorts.
+markers on 2,316 nets, 7 of them shorts. The second pass routed those 2,316
+nets in 111.3 min (a clean-clone CI check shared the machine for about 20 of
+them), to 42 router violations, and the checker read 1,856 markers on 1,787
+nets, 26 of them shorts. The third pass routed the 1,787 nets in 78.1 min,
+to 49 router violations, and the checker read 1,604 markers on 1,491 nets,
+19 of them shorts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check after
+     - Markers
+     - Corner spacing
+     - End-of-line keep-out
+     - Shorts
+     - Nets to route again
+   * - the post-route rounds
+     - 3,705
+     - 2,696
+     - 705
+     - 22
+     - 4,112
+   * - pass 1
+     - 2,167
+     - 1,581
+     - 424
+     - 7
+     - 2,316
+   * - pass 2
+     - 1,856
+     - 1,259
+     - 418
+     - 26
+     - 1,787
+   * - pass 3
+     - 1,604
+     - 1,046
+     - 395
+     - 19
+     - 1,491
 
 What was not run
 ----------------
 
-The rest of the marker step, the final repair, the final stage, the GDS, the
-views, the project's own checks on the final database, both sign-off runs
-and the ECO of ``make signoff`` have not run from a clean checkout. The
-layout figures of the README remain those of ``run-4w`` and ``eco-12``.
+The fourth marker pass was stopped while it routed, to land within the
+session, so the marker step has not ended. The database after the third
+pass and its reports are kept outside the checkout. The fourth pass, the
+passes on the nets of shorts, the final repair, the final stage, the GDS,
+the views, the project's own checks on the final database, both sign-off
+runs and the ECO of ``make signoff`` have not run from a clean checkout. At
+this machine's speed each marker pass takes one to two hours, and the ECO's
+marker step has four more. The layout figures of the README remain those of
+``run-4w`` and ``eco-12``.

@@ -296,9 +296,10 @@ eco/ssu_eco_rtl.patch, which `make eco-src` applies to a copy (eco/README.rst).
   `run-5`, the target of commit 7ff3461 in a clean clone, rebuilt `run-4`'s
   global route exactly, routed in 3 h 06 min on 12 threads (2 h 14 min for
   `run-4`) and ran the three post-route rounds (the second and third from
-  what a stop in the second had left). Its marker step, with four passes of
-  about an hour each, and every stage after it have not yet run to their
-  end, because the whole target takes longer than one session
+  what a stop in the second had left). Its marker step ran three of its four
+  passes (router checker 3,705 to 1,604 markers) and was stopped in the
+  fourth. That step and every stage after it have not yet run to their end,
+  because the whole target takes longer than one session on this machine
   (runs/fifth_full_run.rst).
 - The clock trees insert 522 ps on average at SS on `run-4` (359 to
   628 ps), over the plan's budget of 400 ps (clock distribution review, C1).
